@@ -278,7 +278,9 @@ IEEE product in every rounding mode, including the sign of a zero product. ``vfa
 Masks. An element whose ``op_mask`` bit is 0 keeps the old value of vd, and its flags are not
 counted. For ``vst`` the mask bit gates the element's write to memory (``st_strb``). For
 ``vld`` a masked-off element keeps the old register value. ``op_mask`` of zero is legal and
-leaves everything unchanged, and the operation still completes.
+leaves every register and memory element unchanged. The operation still completes, a ``vld``
+still sends its load request and takes both beats, and a ``vst`` still sends both beats, with
+zero strobes. ``st_data`` carries the element of vs1 whether or not its strobe is set.
 
 Arithmetic
 ----------
@@ -310,7 +312,7 @@ in hardware, and no traps.
    * - a nonzero result that is tiny after rounding and inexact
      - the rounded result, which may be a subnormal or zero
      - underflow, inexact
-   * - an exact zero sum of two nonzero terms of opposite signs
+   * - an exact zero sum of terms of opposite signs, zero terms included
      - +0, or -0 in round down
      - none
 

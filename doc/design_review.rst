@@ -1,0 +1,167 @@
+Design review
+=============
+
+The implementation plan was reviewed against the requirements before design work began, and a
+second set of cases was worked through the plan afterwards. Each row gives the failing case, its
+severity, the fix that the specification now carries, and the testbench run or flow run that
+covers it. A run named here that has not yet been made is marked as planned.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - v10 = v1*v2 + v3 issues at edge t, and the lanes' registered ready reaches the band at
+       t+3, so v11 = v10*v4 + v5 issued at t+2 reads the old v10. Waiting for a fresh ready
+       after every issue halves the FMA rate.
+     - high
+     - The issue control keeps its own exact copy of the pending-write table, set at issue with
+       each destination's result edge.
+     - testbench run ``chains`` (chain through vs1 against the model) and the throughput figure
+       of run ``workload``
+   * - R2
+     - A dependent released only on the write edge always gets its operand at R+6, so the
+       one-cycle own-lane bypass is never used.
+     - medium
+     - The issue control starts the reads of a dependent early enough that its addend meets the
+       own-lane bypass at R+1.
+     - run ``chains``, which asserts the completion spacing of an addend-only chain
+   * - R3
+     - Two shuffles at peak rate: the second operation's beat 0 overwrites the band input
+       registers at edge c+4 while the first operation's beat 1 still needs them at c+5, so
+       elements 4 to 7 of its result are wrong.
+     - high
+     - A beat-0 hold register in the band keeps all eight sources for two cycles.
+     - run ``shuffle`` (back-to-back shuffles, shuffle then FMA)
+   * - R4
+     - v12 = v1*v2 + v12 followed by the same operation, with the second read on the first
+       write edge. The addend does not pass the lane output register where the bypass was, so
+       the old v12 is added.
+     - high
+     - The write bypass multiplexer sits on the bank read data, ahead of both the lane output
+       register and the addend registers.
+     - run ``chains`` (accumulation chain at every issue spacing)
+   * - R5
+     - An FMA writes v8 in bank 0 and a load writes v5 in bank 1 on the same edge, and the next
+       operation reads both. A single bypass entry holds only one of them.
+     - medium
+     - One bypass entry per bank.
+     - run ``chains`` (FMA and load writes on one edge, read by the next operation)
+   * - R6
+     - With a plain toggle the clk side cannot fetch the lane-disable field after rst_n: with no
+       write since power-up nothing is sent and op_ready never rises, and with fixed reset
+       values the hang returns for one parity of the write count.
+     - high
+     - After rst_n the clk side flips a request toggle and the management side answers with its
+       own toggle while it holds the field steady.
+     - run ``reset_core`` after odd and even numbers of writes, and the handshake model
+   * - R7
+     - A management reset alone in mid-traffic with lane 2 disabled clears the field, so lane 2
+       computes again, or the status is misreported.
+     - medium
+     - A management reset clears only the register port's handshake and the management copy,
+       which reloads from the core side.
+     - run ``reset_mgmt``
+   * - R8
+     - rst_n falls 200 ps before edge N with op_valid high. A synchronously cleared op_ready
+       falls only at N, so the core sees the operation taken while the band register is
+       cleared, and its tag never completes.
+     - medium
+     - Ready and valid outputs are gated by the asynchronously asserted internal reset.
+     - run ``reset_core`` (op_valid high while rst_n falls at several phases of clk)
+   * - R9
+     - The L1 accepts load A, then rst_n alone follows. After it, A's beats are written to the
+       destination of load B and every later load is shifted by one.
+     - medium
+     - The interface requires the L1 return path to be reset with rst_n, and the testbench's L1
+       model does so.
+     - run ``reset_core`` with loads outstanding
+   * - R10
+     - About 85 mgmt_clk flops against chains of about 1,200 flops cannot form a balanced chain
+       of their own.
+     - low
+     - The mgmt_clk flops head one band chain behind a lockup latch, and the shift mode times
+       both clocks with one 10 ns waveform.
+     - scan shift simulation and the chain-length report (planned with the scan stitch)
+   * - R11
+     - The macro's signal pins lie along its 28 um edge. Rotated to face the logic, four macros
+       need 112 to 128 um in a 107 um lane, and their M4 supply stripes run parallel to the M5
+       straps.
+     - high
+     - Two mirrored pairs of unrotated macros (R0 and MY) face a shared logic channel.
+     - lane floorplan run and the floorplan check of macro orientation
+   * - R12
+     - A minimum input delay of 0 against a 400 ps clock tree would need about 450 ps of hold
+       padding on every input.
+     - none
+     - Port budgets count from the mean clock arrival at the port registers, so the tree
+       latency cancels. The plan already implied it and now says so.
+     - hold report at the top's ports at the fast corner (planned)
+   * - R13
+     - At the fast corner, 5% derates on about 216 ps of unshared clock path leave a lane to band
+       bit about 5 ps short of hold, and the macros' 50 ps hold time needs about three buffers
+       an input.
+     - medium
+     - About two BUFx2 per crossing bit are budgeted, the banks are clocked about 40 ps ahead of
+       their drivers, the lane tree is held to 250 ps, and band and lane leaf latency are
+       matched within 10 ps.
+     - flat timing at the fast corner and the hold-buffer share script (planned)
+   * - R14
+     - 28,000 cells at 0.12 um2 with four macros at 56% give about 107 x 72 um, not the
+       116 x 78 um first written.
+     - low
+     - The lane outline is derived from the measured cell area at trial synthesis.
+     - utilization figure of the placed lane
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Lane 0 disabled, independent FMAs. In three cycles a helper lane needs four multiplicands
+       for its own two elements and two multiplicands and the addend of the borrowed element,
+       seven words, while xi_data carries six, so the operation would take four cycles.
+     - high
+     - The borrowed addend reaches the helper lane on its wi_data port, which a healthy lane
+       does not otherwise use.
+     - run ``spare``, which measures two-thirds rate with each lane disabled
+   * - S2
+     - Field 0000 applied, 0001 written and waiting behind a load miss, then a management reset
+       alone. The management copy reloads 0000 while the core side later applies 0001, and a
+       later core reset reloads 0000 and re-enables the failed lane.
+     - high
+     - After a management reset the copy reloads from the newest field that the core side
+       holds, applied or waiting.
+     - run ``reset_mgmt`` (this sequence followed by rst_n) and the handshake model
+   * - S3
+     - The L1 takes beat 0 of store A, then rst_n clears the store queue. An L1 that counts beats
+       takes beat 0 of the next store as a second beat, and every later store is shifted.
+     - high
+     - Each store beat carries its beat number in st_addr[5], so the L1 keeps no beat count.
+       The interface states that a reset can leave a store half written.
+     - run ``reset_core`` (rst_n between the beats of a store, with an L1 model that does not
+       count beats)
+   * - S4
+     - In the top's database the lanes are abstracts, so a top-level drop analysis with only the
+       band's four macros misses the lanes' current, most of the die's.
+     - medium
+     - Each lane's power from the workload, its four macros at 4 mW included, is applied at the
+       lane's supply pins in the top's drop analysis, and the analysis fails if a lane has no
+       power.
+     - top-level IR drop in the first full sign-off pass (planned)
