@@ -1,0 +1,131 @@
+module vpu_mgmt_core (
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       core_idle,
+  output logic [3:0] lane_disable,
+  output logic       field_ready,
+  output logic       field_pending,
+
+  input  logic       mgmt_rst_n,
+  input  logic       answer_toggle,
+  input  logic       answer_valid,
+  input  logic [3:0] answer_field,
+  output logic       request_toggle,
+  output logic       report_ready,
+  output logic [3:0] report_newest,
+  output logic [3:0] report_applied,
+  output logic       report_pending
+);
+
+  logic       answer_seen;
+  logic       mgmt_live;
+  logic       mgmt_live_q;
+  logic       answer_open;
+  logic       answer_event;
+  logic       request_armed;
+  logic       answer_valid_q;
+  logic [3:0] answer_field_q;
+  logic       fresh;
+  logic [3:0] field_waiting;
+  logic       take;
+  logic [3:0] newest;
+  logic       changed;
+  logic       apply;
+  logic [3:0] applied_next;
+  logic [3:0] waiting_next;
+  logic       pending_next;
+  logic       ready_next;
+  logic [3:0] newest_next;
+  logic       clear;
+
+  // toggle and management reset from the mgmt_clk domain, not reset for the same reason
+  // as on the other side
+  vpu_sync u_answer_sync (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .async_in(answer_toggle),
+    .sync_out(answer_seen)
+  );
+
+  vpu_sync u_mgmt_reset_sync (
+    .clk     (clk),
+    .rst_n   (1'b1),
+    .async_in(mgmt_rst_n),
+    .sync_out(mgmt_live)
+  );
+
+  // answer seen
+  assign answer_open = mgmt_live_q && mgmt_live && (answer_seen == request_toggle) && !answer_event && !request_armed;
+
+  always_ff @(posedge clk) begin
+    if (answer_open) begin
+      answer_valid_q <= answer_valid;
+      answer_field_q <= answer_field;
+    end
+  end
+
+  // field update
+  // Only an answer to a request made after the core reset is applied.
+  assign take = answer_event && fresh && answer_valid_q;
+  assign newest = field_pending ? field_waiting : lane_disable;
+  assign changed = take && (answer_field_q != newest);
+  assign apply = field_pending && core_idle;
+  assign applied_next = apply ? field_waiting : lane_disable;
+  assign waiting_next = changed ? answer_field_q : field_waiting;
+  assign pending_next = changed || (field_pending && !core_idle);
+  assign ready_next = field_ready || take;
+  assign newest_next = pending_next ? waiting_next : applied_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mgmt_live_q   <= 1'b0;
+      answer_event  <= 1'b0;
+      request_armed <= 1'b0;
+      fresh         <= 1'b0;
+      lane_disable  <= '0;
+      field_pending <= 1'b0;
+      field_ready   <= 1'b0;
+    end else begin
+      mgmt_live_q   <= mgmt_live;
+      answer_event  <= answer_open;
+      request_armed <= answer_event;
+      if (request_armed) begin
+        fresh <= 1'b1;
+      end
+      lane_disable  <= applied_next;
+      field_pending <= pending_next;
+      field_ready   <= ready_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    field_waiting <= waiting_next;
+  end
+
+  // request
+  // The report is the state after this answer, loaded one edge before the toggle flips.
+  assign clear = !rst_n && !mgmt_live;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      report_ready   <= 1'b0;
+      report_newest  <= '0;
+      report_applied <= '0;
+      report_pending <= 1'b0;
+    end else if (answer_event) begin
+      report_ready   <= ready_next;
+      report_newest  <= newest_next;
+      report_applied <= applied_next;
+      report_pending <= pending_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      request_toggle <= 1'b0;
+    end else if (request_armed) begin
+      request_toggle <= ~request_toggle;
+    end
+  end
+
+endmodule

@@ -1,0 +1,171 @@
+module vpu_mgmt_port (
+  input  logic        mgmt_clk,
+  input  logic        rst_n,
+  input  logic        mgmt_req,
+  input  logic        mgmt_we,
+  input  logic [3:0]  mgmt_addr,
+  // only the lane field is stored
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [31:0] mgmt_wdata,
+  // verilator lint_on UNUSEDSIGNAL
+  output logic        mgmt_ack,
+  output logic        mgmt_err,
+  output logic [31:0] mgmt_rdata,
+
+  input  logic        rst_core_n,
+  input  logic        request_toggle,
+  input  logic        report_ready,
+  input  logic [3:0]  report_newest,
+  input  logic [3:0]  report_applied,
+  input  logic        report_pending,
+  output logic        answer_toggle,
+  output logic        answer_valid,
+  output logic [3:0]  answer_field
+);
+
+  logic       request_seen;
+  logic       core_live;
+  logic       core_live_q;
+  logic       request_open;
+  logic       request_event;
+  logic       answer_armed;
+  logic       report_ready_q;
+  logic [3:0] report_newest_q;
+  logic [3:0] report_applied_q;
+  logic       report_pending_q;
+  logic [3:0] copy;
+  logic       loaded;
+  logic       reload;
+  logic [3:0] reload_field;
+  logic       clear;
+
+  logic       ack_q;
+  logic       err_q;
+  logic [4:0] rdata_q;
+  logic       take;
+  logic       multiple;
+  logic       refuse;
+  logic       write_take;
+  logic       status_waiting;
+  logic [4:0] read_data;
+
+  // toggle and core reset from the clk domain; neither synchroniser is reset, because a
+  // local reset must not change what this side sees of the other
+  vpu_sync u_request_sync (
+    .clk     (mgmt_clk),
+    .rst_n   (1'b1),
+    .async_in(request_toggle),
+    .sync_out(request_seen)
+  );
+
+  vpu_sync u_core_reset_sync (
+    .clk     (mgmt_clk),
+    .rst_n   (1'b1),
+    .async_in(rst_core_n),
+    .sync_out(core_live)
+  );
+
+  // request seen
+  // A turn is taken only after rst_core_n has been seen high on two edges, so that the
+  // request toggle synchroniser has flushed any clear made during the core reset.
+  assign request_open = core_live_q && core_live && (request_seen != answer_toggle) && !request_event && !answer_armed;
+
+  assign reload = request_event && !loaded;
+  assign reload_field = (reload && report_ready_q) ? report_newest_q : copy;
+
+  always_ff @(posedge mgmt_clk) begin
+    if (!rst_n) begin
+      core_live_q      <= 1'b0;
+      request_event    <= 1'b0;
+      answer_armed     <= 1'b0;
+      report_ready_q   <= 1'b0;
+      report_newest_q  <= '0;
+      report_applied_q <= '0;
+      report_pending_q <= 1'b0;
+    end else begin
+      core_live_q   <= core_live;
+      request_event <= request_open;
+      answer_armed  <= request_event;
+      if (request_open) begin
+        report_ready_q   <= report_ready;
+        report_newest_q  <= report_newest;
+        report_applied_q <= report_applied;
+        report_pending_q <= report_pending;
+      end
+    end
+  end
+
+  // answer
+  // The answer is loaded one edge before its toggle flips, and neither enable sees the
+  // reset, so an asynchronous reset assertion cannot flip the toggle with half-loaded data.
+  // Toggle and field are cleared only while both resets are seen low.
+  assign clear = !rst_n && !core_live;
+
+  always_ff @(posedge mgmt_clk) begin
+    if (clear) begin
+      answer_valid <= 1'b0;
+      answer_field <= '0;
+    end else if (request_event) begin
+      answer_valid <= 1'b1;
+      answer_field <= reload_field;
+    end
+  end
+
+  always_ff @(posedge mgmt_clk) begin
+    if (clear) begin
+      answer_toggle <= 1'b0;
+    end else if (answer_armed) begin
+      answer_toggle <= ~answer_toggle;
+    end
+  end
+
+  // register port
+  assign take = mgmt_req && !ack_q;
+  assign multiple = (mgmt_wdata[0] && mgmt_wdata[1]) || (mgmt_wdata[0] && mgmt_wdata[2])
+                 || (mgmt_wdata[0] && mgmt_wdata[3]) || (mgmt_wdata[1] && mgmt_wdata[2])
+                 || (mgmt_wdata[1] && mgmt_wdata[3]) || (mgmt_wdata[2] && mgmt_wdata[3]);
+  assign refuse = (mgmt_addr > 4'd1) || (mgmt_addr == 4'd1 && mgmt_we) || (mgmt_addr == 4'd0 && mgmt_we && multiple);
+  assign write_take = take && mgmt_we && (mgmt_addr == 4'd0) && !multiple;
+
+  assign status_waiting = report_pending_q || (copy != report_applied_q);
+
+  always_comb begin
+    case (mgmt_addr)
+      4'd0:    read_data = {1'b0, copy};
+      4'd1:    read_data = {status_waiting, report_applied_q};
+      default: read_data = '0;
+    endcase
+  end
+
+  always_ff @(posedge mgmt_clk) begin
+    if (!rst_n) begin
+      copy    <= '0;
+      loaded  <= 1'b0;
+      ack_q   <= 1'b0;
+      err_q   <= 1'b0;
+      rdata_q <= '0;
+    end else begin
+      if (write_take) begin
+        copy <= mgmt_wdata[3:0];
+      end else begin
+        copy <= reload_field;
+      end
+      if (write_take || request_event) begin
+        loaded <= 1'b1;
+      end
+      ack_q <= take;
+      err_q <= take && refuse;
+      if (take && !mgmt_we) begin
+        rdata_q <= read_data;
+      end else begin
+        rdata_q <= '0;
+      end
+    end
+  end
+
+  // ack falls with the asynchronous reset assertion, ahead of the next edge
+  assign mgmt_ack = ack_q && rst_n;
+  assign mgmt_err = err_q;
+  assign mgmt_rdata = {27'd0, rdata_q};
+
+endmodule
