@@ -396,11 +396,14 @@ Ordering of loads and stores (the outcome where requests meet on one address):
    * - load and store to different lines
      - order free
 
-The L1 must make a store beat visible to every load request that it accepts after that beat.
+The L1 must make a store beat visible to every load request that it accepts after that beat,
+and must return a load's data as they stood when it accepted the request, without any store beat
+that it accepts later.
 
 Register file writes. A load beat and an FMA result that would write the same bank of a lane in
-one cycle are resolved in favour of the FMA, and the load beat waits, with ``ld_ready`` low,
-until its bank is free. This changes timing only.
+one cycle are resolved in favour of the FMA, and the load beat waits in the band until its bank
+is free. The band holds up to three returned beats, and ``ld_ready`` falls when they are all
+waiting. This changes timing only.
 
 Register port
 -------------

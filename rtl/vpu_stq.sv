@@ -1,5 +1,5 @@
 module vpu_stq #(
-  parameter int SQ_DEPTH = 32
+  parameter int SQ_DEPTH = 16
 ) (
   input  logic         clk,
   input  logic         rst_core_n,
