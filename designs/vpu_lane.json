@@ -33,7 +33,50 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "vpu_top_tb",
+    "files": [
+      "rtl/vpu_sync.sv",
+      "rtl/vpu_reset_sync.sv",
+      "rtl/vpu_issue_fifo.sv",
+      "rtl/vpu_issue_queue.sv",
+      "rtl/vpu_issue_sched.sv",
+      "rtl/vpu_issue_cmp.sv",
+      "rtl/vpu_issue_lanes.sv",
+      "rtl/vpu_permute.sv",
+      "rtl/vpu_mgmt_port.sv",
+      "rtl/vpu_mgmt_core.sv",
+      "rtl/vpu_mgmt.sv",
+      "rtl/vpu_stq_priority.sv",
+      "rtl/vpu_stq.sv",
+      "rtl/vpu_top.sv",
+      "tb/vpu_model_pkg.sv",
+      "tb/vpu_l1_model.sv",
+      "tb/vpu_top_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/ieee_ops.hex",
+      "tests/cases/ieee_expect.hex",
+      "tests/cases/fp64_known.txt"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_lane0",
+    "plusargs": [
+      "+test=workload",
+      "+test=ieee",
+      "+test=chains",
+      "+test=shuffle",
+      "+test=conflicts",
+      "+test=memory",
+      "+test=spare",
+      "+test=reset_core",
+      "+test=reset_mgmt",
+      "+test=reset_both",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": null,
   "macros": [

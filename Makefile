@@ -1,0 +1,227 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+export TMPDIR = /tmp
+
+LANE_JSON ?= designs/vpu_lane.json
+LANE_WORK ?= build/lane
+TOP_JSON ?= designs/vpu_top.json
+TOP_WORK ?= build/top
+
+# The platform overwrites DONT_USE_CELLS, so it goes on the command line.
+# DFFHQx4 has no scan twin; ICG and SDFH stay usable.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
+rtl_of = $(shell /usr/bin/python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# orfs LEVEL JSON WORK: the stock flow with this project's configuration
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk DESIGN_JSON=$(abspath $(2)) \
+	WORK_HOME=$(abspath $(3)) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+
+orfs_lane = $(call orfs,lane,$(LANE_JSON),$(LANE_WORK))
+
+# cell_count WORK DESIGN: the synthesised cell count, macros and ties included
+cell_count = awk '$$NF == "cells" { print "$(2) cells after synthesis:", $$1; exit }' \
+	$(1)/reports/asap7/$(2)/base/synth_stat.txt | tee $(1)/synth_cells.txt
+
+# A stage runs again when the content of its inputs changes. Its key hashes
+# those files and the key of the stage before; the key file is rewritten only
+# when the hash differs, so make's date check then follows content.
+define key
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.files
+	@{ echo '$(DONT_USE) $(3)'; cat $(2) /dev/null $@.files; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+
+.PHONY: FORCE
+FORCE:
+
+# lane
+LANE_CONFIG = flow/lane/config.mk flow/asap7.mk
+
+$(LANE_WORK)/synth.key: FORCE
+	$(call key,$(LANE_JSON) $(call rtl_of,$(LANE_JSON)) flow/sdc/vpu_lane.sdc $(LANE_CONFIG),)
+$(LANE_WORK)/floorplan.key: $(LANE_WORK)/synth.key FORCE
+	$(call key,flow/scripts/scan_swap.tcl flow/scripts/lane_macros.tcl flow/scripts/lane_pdn.tcl $(LANE_CONFIG),$<)
+$(LANE_WORK)/place.key: $(LANE_WORK)/floorplan.key FORCE
+	$(call key,flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl flow/scripts/lane_pins.tcl flow/scripts/place_repair.tcl $(LANE_CONFIG),$<)
+$(LANE_WORK)/cts.key: $(LANE_WORK)/place.key FORCE
+	$(call key,flow/scripts/post_cts.tcl $(LANE_CONFIG),$<)
+
+$(LANE_WORK)/synth.done: $(LANE_WORK)/synth.key
+	$(orfs_lane) do-yosys-canonicalize do-yosys do-1_synth
+	$(call cell_count,$(LANE_WORK),vpu_lane)
+	touch $@
+$(LANE_WORK)/floorplan.done: $(LANE_WORK)/floorplan.key $(LANE_WORK)/synth.done
+	$(orfs_lane) do-floorplan
+	touch $@
+$(LANE_WORK)/globalplace.done: $(LANE_WORK)/place.key $(LANE_WORK)/floorplan.done
+	$(orfs_lane) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+$(LANE_WORK)/place.done: $(LANE_WORK)/globalplace.done
+	$(orfs_lane) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(orfs_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
+		RUN_LOG_NAME_STEM=3_place_summary STAGE=3_place
+	touch $@
+$(LANE_WORK)/cts.done: $(LANE_WORK)/cts.key $(LANE_WORK)/place.done
+	$(orfs_lane) do-cts
+	touch $@
+
+.PHONY: synth-lane floorplan-lane globalplace-lane place-lane cts-lane
+synth-lane: $(LANE_WORK)/synth.done
+floorplan-lane: $(LANE_WORK)/floorplan.done
+globalplace-lane: $(LANE_WORK)/globalplace.done
+place-lane: $(LANE_WORK)/place.done
+cts-lane: $(LANE_WORK)/cts.done
+
+# lane views for the top: from the lane with its clock tree (4_cts) until it is
+# routed, then from 6_final; a view without the tree models the clock pin as
+# an unbuffered net
+LANE_VIEW_SOURCE ?= 4_cts
+LANE_VIEW_STAGE = $(word $(firstword $(subst _, ,$(LANE_VIEW_SOURCE))),x x place cts x final)
+LANE_VIEWS = $(LANE_WORK)/views
+
+$(LANE_WORK)/views.key: $(LANE_WORK)/$(LANE_VIEW_STAGE).key FORCE
+	$(call key,flow/scripts/write_views.tcl $(LANE_CONFIG),$<,$(LANE_VIEW_SOURCE))
+$(LANE_WORK)/views.done: $(LANE_WORK)/views.key $(LANE_WORK)/$(LANE_VIEW_STAGE).done
+	for corner in slow typical fast; do \
+		$(orfs_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
+			RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$(LANE_VIEW_SOURCE) \
+			VIEWS_DIR=$(abspath $(LANE_VIEWS)) || exit 1; \
+	done
+	touch $@
+
+.PHONY: views-lane
+views-lane: $(LANE_WORK)/views.done
+
+# top
+TOP_CONFIG = flow/top/config.mk flow/asap7.mk
+orfs_top = $(call orfs,top,$(TOP_JSON),$(TOP_WORK)) LANE_VIEWS=$(abspath $(LANE_VIEWS))
+
+$(TOP_WORK)/synth.key: FORCE
+	$(call key,$(TOP_JSON) $(call rtl_of,$(TOP_JSON)) flow/sdc/vpu_top.sdc flow/scripts/lane_blackbox.tcl $(TOP_CONFIG),)
+$(TOP_WORK)/floorplan.key: $(TOP_WORK)/synth.key $(LANE_WORK)/views.done FORCE
+	$(call key,$(wildcard $(LANE_VIEWS)/*) flow/scripts/scan_swap.tcl flow/scripts/top_macros.tcl flow/scripts/top_channels.tcl flow/scripts/top_pdn.tcl flow/scripts/top_reserve.tcl $(TOP_CONFIG),$<)
+$(TOP_WORK)/place.key: $(TOP_WORK)/floorplan.key FORCE
+	$(call key,flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl flow/scripts/top_pins.tcl flow/scripts/place_repair.tcl $(TOP_CONFIG),$<)
+
+# synthesis needs only the lane's ports, so the top's cell count comes early
+$(TOP_WORK)/synth.done: $(TOP_WORK)/synth.key
+	$(orfs_top) do-yosys-canonicalize do-yosys
+	$(call cell_count,$(TOP_WORK),vpu_top)
+	touch $@
+$(TOP_WORK)/floorplan.done: $(TOP_WORK)/floorplan.key $(TOP_WORK)/synth.done
+	$(orfs_top) do-1_synth do-floorplan
+	touch $@
+$(TOP_WORK)/globalplace.done: $(TOP_WORK)/place.key $(TOP_WORK)/floorplan.done
+	$(orfs_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+$(TOP_WORK)/place.done: $(TOP_WORK)/globalplace.done
+	$(orfs_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
+		RUN_LOG_NAME_STEM=3_place_summary STAGE=3_place
+	touch $@
+
+.PHONY: synth-top floorplan-top globalplace-top place-top
+synth-top: $(TOP_WORK)/synth.done
+floorplan-top: $(TOP_WORK)/floorplan.done
+globalplace-top: $(TOP_WORK)/globalplace.done
+place-top: $(TOP_WORK)/place.done
+
+# floorplan and scan targets; CHECK_STAGE 3_place holds the legalised
+# database instead of the globally placed one
+CHECK_STAGE ?= 3_3_place_gp
+check_done = $(if $(filter 3_place,$(CHECK_STAGE)),place,globalplace).done
+check_floorplan = $(1) run RUN_SCRIPT=$(CURDIR)/flow/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	LEVEL=$(2) ODB=$(abspath $(3))
+
+.PHONY: check-floorplan-lane check-floorplan-top
+check-floorplan-lane: $(LANE_WORK)/$(check_done)
+	$(call check_floorplan,$(orfs_lane),lane,$(LANE_WORK)/results/asap7/vpu_lane/base/$(CHECK_STAGE).odb)
+check-floorplan-top: $(TOP_WORK)/$(check_done)
+	$(call check_floorplan,$(orfs_top),top,$(TOP_WORK)/results/asap7/vpu_top/base/$(CHECK_STAGE).odb)
+
+# the check must fail on a damaged lane
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: $(LANE_WORK)/globalplace.done
+	$(orfs_lane) run RUN_SCRIPT=$(CURDIR)/tests/cases/floorplan_damage.tcl \
+		RUN_LOG_NAME_STEM=floorplan_damage ODB=$(abspath $(LANE_WORK)/results/asap7/vpu_lane/base/3_3_place_gp.odb) \
+		DAMAGED_ODB=$(abspath $(LANE_WORK)/results/asap7/vpu_lane/base/3_3_place_gp_damaged.odb)
+	! $(call check_floorplan,$(orfs_lane),lane,$(LANE_WORK)/results/asap7/vpu_lane/base/3_3_place_gp_damaged.odb) \
+		> $(LANE_WORK)/damaged_check.log 2>&1
+	grep -q "FAIL: .* are a MY, R0 pair" $(LANE_WORK)/damaged_check.log
+	grep -q "FAIL: pin clk lies on the south edge" $(LANE_WORK)/damaged_check.log
+	grep -q "FAIL: every flop but a synchroniser's first stage is a scan flop" $(LANE_WORK)/damaged_check.log
+	@echo "floorplan check fails on the damaged lane, as it must"
+
+# the SDC against the placed database: no unmatched object, no unconstrained endpoint
+check_constraints = $(1) run RUN_SCRIPT=$(CURDIR)/flow/check_constraints.tcl RUN_LOG_NAME_STEM=check_constraints \
+	ODB=$(abspath $(2))
+
+.PHONY: check-constraints-lane check-constraints-top
+check-constraints-lane: $(LANE_WORK)/globalplace.done
+	$(call check_constraints,$(orfs_lane),$(LANE_WORK)/results/asap7/vpu_lane/base/3_3_place_gp.odb)
+check-constraints-top: $(TOP_WORK)/globalplace.done
+	$(call check_constraints,$(orfs_top),$(TOP_WORK)/results/asap7/vpu_top/base/3_3_place_gp.odb)
+
+# the check must fail on a constraint that finds nothing
+.PHONY: check-constraints-selftest
+check-constraints-selftest: $(LANE_WORK)/globalplace.done
+	! $(call check_constraints,$(orfs_lane) PROJECT_SDC=$(CURDIR)/tests/cases/sdc_broken.sdc \
+		BROKEN_FROM=$(CURDIR)/flow/sdc/vpu_lane.sdc,$(LANE_WORK)/results/asap7/vpu_lane/base/3_3_place_gp.odb) \
+		> $(LANE_WORK)/broken_check.log 2>&1
+	grep -q "FAIL: .*port 'no_such_port' not found" $(LANE_WORK)/broken_check.log
+	@echo "constraint check fails on the broken SDC, as it must"
+
+# sign-off's early run: on the placed lane, and on the top's netlist
+.PHONY: early-lane early-top
+early-lane: $(LANE_WORK)/globalplace.done
+	signoff run signoff/vpu_lane.toml --early $(LANE_WORK)/results/asap7/vpu_lane/base/3_3_place_gp.odb
+early-top: $(TOP_WORK)/synth.done
+	signoff run signoff/vpu_top.toml --early $(TOP_WORK)/results/asap7/vpu_top/base/1_2_yosys.v
+
+# the flow's part of CI: the lane to global placement with its checks, and
+# the top's netlist
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) check-constraints-lane check-floorplan-lane early-lane
+	$(MAKE) check-constraints-selftest check-floorplan-selftest
+	$(MAKE) early-top
+
+# the test command of CI and the README
+.PHONY: test
+test:
+	tests/run_all.sh
+
+# protocol models, outside CI (Debian package rumur)
+MURPHI_MODELS = $(wildcard model/murphi/*.m)
+.PHONY: model
+model:
+	python3 model/vpu_model.py --selftest
+	mkdir -p build/model
+	for m in $(MURPHI_MODELS); do \
+		name=$$(basename $$m .m); \
+		rumur --output build/model/$$name.c $$m || exit 1; \
+		cc -O2 -mcx16 -o build/model/$$name build/model/$$name.c -lpthread || exit 1; \
+		timeout 300 build/model/$$name > build/model/$$name.log 2>&1; status=$$?; \
+		tail -4 build/model/$$name.log; \
+		grep -q "No error found" build/model/$$name.log || { echo "model $$name failed (exit $$status)"; exit 1; }; \
+	done
+
+# layout pictures for the run records
+PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef
+CELL_LEFS = $(PLATFORM_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+	$(PLATFORM_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef
+.PHONY: pictures
+pictures:
+	mkdir -p build/pictures
+	ODB=$(LANE_WORK)/results/asap7/vpu_lane/base/3_place.odb DEF=build/pictures/vpu_lane_place.def \
+		openroad -exit -no_init -no_splash flow/scripts/write_def.tcl
+	ODB=$(TOP_WORK)/results/asap7/vpu_top/base/3_place.odb DEF=build/pictures/vpu_top_place.def \
+		openroad -exit -no_init -no_splash flow/scripts/write_def.tcl
+	python3 flow/scripts/placement_png.py --def build/pictures/vpu_lane_place.def --lef $(CELL_LEFS) \
+		--png build/pictures/vpu_lane_place.png --width 600
+	python3 flow/scripts/placement_png.py --def build/pictures/vpu_top_place.def --lef $(CELL_LEFS) \
+		$(LANE_VIEWS)/vpu_lane.lef --png build/pictures/vpu_top_place.png --width 700

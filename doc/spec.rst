@@ -1,0 +1,874 @@
+Titicaca-VPU specification
+==========================
+
+Titicaca-VPU is the double-precision vector unit of one core, one of 64 on the processor. It
+executes decoded vector operations on 128 registers of eight binary64 elements, with four FMA
+lanes that together complete one vector FMA every two cycles. It is built in ASAP7 for a 0.9 GHz
+core clock (1.111 ns) as four identical hardened lane partitions around a top-level band, about
+129,000 cells and 20 register-file macros in all. What is seen at the ports and registers is
+given in the interface document (Titicaca-VPU interface), which is part of this specification.
+
+Partitioning
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - contents
+   * - top
+     - ``vpu_top``
+     - 1
+     - issue control, permute crossbar, store queue (four macros), load and store ports, register
+       port and its crossing, reset synchronisers
+   * - lane partition
+     - ``vpu_lane``
+     - ``u_lane0`` (north-west), ``u_lane1`` (north-east), ``u_lane2`` (south-west), ``u_lane3``
+       (south-east)
+     - one FMA, the lane's register-file slice in four banks, write bypass, scoreboard and mask
+       merge, load write path, spare paths
+
+Lane L holds elements L and L+4 of every register. An operation is processed in two beats of
+four elements, beat 0 holding elements 0 to 3. Every lane port is registered on both sides, so a
+path between a lane and the band is a flop-to-flop path over a wire.
+
+Register file
+-------------
+
+Each lane has four banks, each a ``fakeregfile_64x64`` (1R1W, 64 words of 64 bits, read data
+registered) behind the wrapper ``vpu_regfile_bank``. Beat b of register r lies in bank
+(r + b) mod 4 at word {r[6:2], b}. The two beats of one register therefore lie in neighbouring
+banks, and three sources whose register numbers are distinct mod 4 are read in two cycles with no
+bank read twice in a cycle. Any bank conflict stretches the read to three cycles. Because each
+bank holds at most three of the six reads of an operation, ranking the reads of each bank gives a
+three-cycle schedule for every conflict. A read on the edge that writes the same word returns the
+old word from the macro, and the bank's write bypass supplies the new one.
+
+Floorplan
+---------
+
+The lanes stand in a 2x2 arrangement around a central horizontal band that holds the top's own
+logic and its four macros. The north pair is placed R0 and the south pair MX, so every lane's
+pin edge faces the band. Every lane signal pin lies on that edge, on M3 and M5, with the clock pin
+at its middle. The core interface enters at the band's west end, the L1 at its east end, and the
+register port and test ports on the south edge. ``clk`` enters at the north edge and reaches the
+root of the clock tree down the north channel.
+
+Lane outline. The outline follows from the cell area at trial synthesis and the fixed lane
+utilization of 56%, macros included, with a 3:2 aspect ratio. The first estimate, at
+0.12 um2 a cell, was
+
+.. math::
+
+   A_{lane} = (28000 \times 0.12 + 4 \times 8.36 \times 28.0) / 0.56 = 7672\ \mathrm{um^2},
+   \quad W = \sqrt{1.5 A_{lane}} = 107\ \mathrm{um}, \quad H = 72\ \mathrm{um}.
+
+The outline that is built is given under Sizes, from the measured area.
+
+Bank macros. The macro's signal pins all lie on M4 along one 28 um edge. Rotated to face the lane
+edge, four macros would need over 112 um of a 107 um edge, and their M4 supply stripes would run
+parallel to the lane's M5 straps. They are therefore placed unrotated, as two mirrored pairs (R0
+and MY), each pair's pin edges facing a shared logic channel of about 5 um. The four macros form
+a block of about 44 x 28 um next to the pin edge, between the lane ports and the FMA.
+
+Die. Two lanes side by side with a vertical channel of at most 10 um, and a band of about 40 um
+between the pairs, give a first die of about 225 x 185 um. The channels hold no standard cells.
+The band holds, west to east: the operation queue, issue control and completion; the permute
+crossbar at the centre; the store queue with its four macros and the L1 load and store registers
+at the east end. The register port and its synchronisers sit at the south side of the centre,
+next to the register port's pins in the south channel.
+
+Routing layers. Lanes route on M1 to M5 and the top on M1 to M7. The clock H-tree runs on M6
+(horizontal) and M7 (vertical). M8 and M9 carry power only.
+
+Clocking
+--------
+
+``clk`` runs everything but the register port. ``mgmt_clk`` runs only the register block at the
+band's south side, and is asynchronous to ``clk``.
+
+H-tree. A root buffer at the band's centre drives an M6 trunk west and east to the two pairs'
+vertical midlines, and M7 branches north and south from there to the four lane clock pins, with
+buffers placed symmetrically and a non-default rule of double width and spacing. The four branches
+are equal in length by construction (about 59 um on M6 and 20 um on M7 from the root for the first
+die), so the taps are matched by symmetry rather than by tuning. The band's own registers and
+macros get a conventional tree from the same root, built with the H-tree nets listed so that they
+are not buffered again, and balanced to the lane's internal clock latency as given by the lane's
+timing view.
+
+.. list-table:: Clock budgets
+   :header-rows: 1
+
+   * - item
+     - limit
+   * - insertion delay, clk port to any flop or macro clock pin
+     - 600 ps
+   * - clk port to the lane taps
+     - about 150 ps
+   * - lane clock pin to any lane sink
+     - 250 ps
+   * - skew across the hierarchy
+     - 100 ps
+   * - spread of the four tap arrivals, at SS and at FF
+     - 15 ps
+   * - band leaf latency against lane leaf latency, at SS and at FF
+     - 10 ps
+
+The bank macros are clocked about 40 ps ahead of the flops that drive them. This absorbs most
+of their 50 ps hold time at every corner, and gives the read path the same time back.
+
+Clock gates (``ICGx2_ASAP7_75t_L`` behind ``vpu_clock_gate``, with SE tied to ``scan_en``) gate
+the FMA stages, the permute registers and the store-queue entries on their valid bits.
+
+Power
+-----
+
+The supplies are VDD and VSS. The lane grid is M1 followpins and M2, with M5 straps that form the
+lane's supply pins. The top has an M8 and M9 mesh with via stacks through M6 and M7 onto the lane
+straps, and a band grid of the same pitch. The static drop limit of 3% of the supply is shared as
+1% inside a lane and 2% at the top, because the drops of the two levels add. Each register-file
+macro is taken at 4 mW. In the top's drop analysis each lane's power, taken from the workload
+run with its four macros at 4 mW each, is applied at the lane's supply pins, and the analysis
+fails if a lane has no power.
+
+Timing
+------
+
+Setup is timed at SS (0.63 V, 100 C) with 5% derates and 30 ps of uncertainty, and hold at SS and
+FF with 8 ps. With about 60 ps of flop overhead and the 5% derate, a stage has about 950 ps for logic and wire,
+and the RTL aims at about 850 ps of logic so that scan muxes, clock gating and placement fit.
+LVT is the main threshold. SLVT is used only where placed timing needs it, and stays at or below
+32% of cells. At placement, with scan flops and clock gates in, the worst slow-corner slack must
+be within 5% of the period (-55 ps) before routing starts.
+
+.. list-table:: Port budgets (percent of the clk period unless stated)
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+   * - ``op_*`` (decoded operations)
+     - 40%
+     - 40% (``op_ready``)
+   * - ``op_scalar``
+     - 45%
+     -
+   * - ``cmp_*``
+     -
+     - 40%
+   * - ``ld_*``, ``st_*``
+     - 50%
+     - 50%
+   * - ``mgmt_*``
+     - 4 ns against mgmt_clk
+     - 4 ns against mgmt_clk
+   * - ``scan_in``, ``scan_out`` (shift mode)
+     - 40% of the shift period
+     - 40% of the shift period
+
+Port budgets count from the mean clock arrival at the port registers, because the core and the
+L1 are clocked from the same chip tree. Minimum input and output delays are 0 ns, so a port
+register needs only its own hold time and the 8 ps uncertainty. Inputs are driven by
+``BUFx4_ASAP7_75t_L`` and outputs see 10 fF.
+
+Hold between lanes and band. Even with perfect balance, 5% derates on about 200 ps of unshared
+clock path at FF leave a crossing bit a few picoseconds short, so the hold budget allows about
+two BUFx2 on each of the roughly 2,100 crossing bits (about 300 um2) plus the macro inputs.
+Hold buffers must stay under 10% of cell area.
+
+FMA
+---
+
+The FMA computes round(a*b + c) in binary64 with one rounding, in a pipeline of five stages
+(``LATENCY`` of ``vpu_fma``, equal to ``FMA_LATENCY`` of ``vpu_pkg``). The operand registers are
+loaded at edge 0 and the result register at edge 5, and a new operation can enter every cycle.
+The data registers of each stage are clocked through one clock gate, enabled by the valid bit
+that enters the stage, so idle stages hold. The valid pipeline is reset by ``rst_n`` and is not
+gated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - loaded at edge
+     - work
+   * - 1
+     - 1
+     - Unpack and classify the operands and form the special results (NaN, infinity, invalid).
+       Normalize subnormal a and b. Compute the addend alignment shift (0 to 161) and the base
+       exponent. Recode b into 27 radix-4 Booth digits.
+   * - 2
+     - 2
+     - Select 27 partial products and reduce them in a seven-level carry-save tree, modulo
+       2^110. Shift the addend into a 161-bit field with a sticky bit, inverted for subtraction.
+       The low 109 addend bits join the tree at level 4. Form the subnormal limit on the
+       normalization shift.
+   * - 3
+     - 3
+     - Add the two rows in a 110-bit adder that gives both the sum and the sum plus one, add the
+       carry into the 53 high addend bits, select magnitude and sign, and count leading zeros of
+       both polarities over 161 bits.
+   * - 4
+     - 4
+     - Shift left to normalize, stopping at the minimum exponent for subnormal results, and form
+       the mantissa, guard, round and sticky bits and the exponent.
+   * - 5
+     - 5
+     - Round in the selected mode, detect overflow and tininess after rounding, select special
+       results, and form the flags.
+
+The multiplier is a hand-written radix-4 Booth carry-save tree. Measured alone with its digits
+registered, it took 10,260 cells and 1,250 ps with its final adder, against 17,123 cells and
+1,215 ps for Yosys's Booth mapping of ``*`` and 15,446 cells and 1,459 ps for plain ``*``, and
+only the hand-written tree gives the carry-save output that lets the addend join before a single
+carry-propagate adder. The flow keeps hand-written prefix adders as written (empty
+``ADDER_MAP_FILE``, ``SYNTH_ARGS`` of ``-noabc``), because the stock adder mapping turns them
+into ripple chains and put stage 3 at 2.2 ns.
+
+After synthesis the unit alone has 18,808 cells (862 flip-flops and five clock gates) and
+2,450 um2 of cell area. Placed alone at 56% utilization with estimated wires, LVT cells and 30 ps
+of uncertainty at SS, every stage meets 1.111 ns, the worst being stage 3 at 981 ps of arrival
+(93 ps of slack). These figures are from a placed, unrouted unit without derates or scan flops.
+Stage 1 assumes 60 ps from the operand registers, so the lane's ``xi`` registers, which sit at the
+lane's pin edge, must be placed so that this wire stays short. The result register has no reset
+and holds an unknown value until the first result, which ``out_valid`` qualifies.
+
+The unit test (``tb/vpu_fma_unit_tb.sv``, run by ``tests/unit/run_vpu_fma_unit.sh``) checks
+11,556 vectors from ``tests/cases/gen_fma_vectors.py`` in bursts with random gaps, the exact
+latency, the hold of the result while idle, and a reset in mid-traffic.
+
+Micro-architecture
+------------------
+
+The issue control decides the whole timing of an operation on one edge, its decision edge D,
+from registered state only. Every later step in the band and in the lanes happens at a fixed
+offset from D. The lanes are datapaths driven by per-cycle commands on their ``ctl_*`` buses,
+and the issue control always knows which bank of which lane is read or written on which edge.
+L is the FMA latency, counted from the edge that loads the FMA operand registers to the edge
+that loads its result register. It is ``FMA_LATENCY`` in ``vpu_pkg`` and must equal the
+``LATENCY`` of ``vpu_fma`` (5 at present). The operand registers of beat 0 are loaded on
+X = D + 9.
+
+Operation timeline
+~~~~~~~~~~~~~~~~~~
+
+Edges of an FMA-class operation without a bank conflict, counted from its decision edge. Each
+beat-1 step follows its beat-0 step one edge later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - step
+     - place
+   * - D
+     - decision: the operation leaves the queue and its tag enters the result queue
+     - band
+   * - D+3
+     - read command of beat 0 in the lane's input register
+     - lane
+   * - D+4
+     - bank read, beat 0 (D+3 to D+5 with a bank conflict)
+     - lane
+   * - D+5
+     - lane output register ``xo``, beat 0
+     - lane
+   * - D+6
+     - band input register, beat 0
+     - band
+   * - D+7
+     - band input register, beat 1, and beat 0 copied to the hold register
+     - band
+   * - D+8
+     - permute output register, beat 0
+     - band
+   * - X = D+9
+     - operand registers (the ``xi`` register and the addend register), beat 0
+     - lane
+   * - R = X+L
+     - result register, beat 0
+     - lane
+   * - R+1
+     - bank write, beat 0
+     - lane
+   * - R+2
+     - ``sts_valid`` with the flags of the operation (after the beat-1 result)
+     - lane
+
+Lane control and status buses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every bus is registered in the band and again at the lane's input. A command that the lane
+registers on edge E-1 acts on edge E. The read group drives the bank macros straight from the
+lane's input register. All four lanes get the same read and ``xo`` commands, except the addend
+pair of a disabled lane. The per-lane fields carry the lane's mask bits and spare role, so the
+lane itself has no lane number.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``ctl_rd_en``
+     - 4
+     - bank k reads on the next edge
+   * - ``ctl_rd_addr``
+     - 24
+     - word address of bank k, in bits 6k+5 to 6k
+   * - ``ctl_rd_dest``
+     - 12
+     - destination of the word read from bank k, in bits 3k+2 to 3k: 0 none, 1 and 2 source a
+       beat 0 and beat 1, 3 and 4 source b beat 0 and beat 1, 5 addend stage 1, 6 addend
+       stage 2
+   * - ``ctl_xo_mode``
+     - 2
+     - ``xo`` loads: 1 beat 0 of a and b, 2 beat 1 of a and b, 3 the addend pair (c0 low,
+       c1 high)
+   * - ``ctl_xo_mulzero``
+     - 1
+     - addend stage 1 takes a zero with the sign of a times b of the beat being sent
+       (``vfmul``)
+   * - ``ctl_fma_valid``
+     - 1
+     - the FMA takes the slot
+   * - ``ctl_side_valid``
+     - 1
+     - the side path takes the slot (``vshuf``, ``vbcast``, reserved codes)
+   * - ``ctl_slot_enable``
+     - 1
+     - the slot's element is enabled by ``op_mask``
+   * - ``ctl_slot_remote``
+     - 1
+     - the slot computes a borrowed element, whose result leaves on ``ro``
+   * - ``ctl_slot_last``
+     - 1
+     - last slot of the operation, reported on ``sts_valid`` after its result
+   * - ``ctl_slot_vd``, ``ctl_slot_beat``
+     - 7, 1
+     - destination register and beat of the slot
+   * - ``ctl_rm``
+     - 2
+     - rounding mode of the slot
+   * - ``ctl_addend_sel``
+     - 2
+     - source of the addend register: 0 addend stage 4, 1 the lane's own result (own-lane
+       bypass), 2 the ``wi`` register
+   * - ``ctl_addend_neg``
+     - 1
+     - the addend's sign is inverted
+   * - ``ctl_ld_vd``, ``ctl_ld_beat``
+     - 7, 1
+     - destination of the load element on ``li``, whose ``li_valid`` is the write enable
+   * - ``ctl_wi_write``
+     - 1
+     - ``wi`` carries a borrowed result for this lane, to be written
+   * - ``ctl_wi_vd``, ``ctl_wi_beat``
+     - 7, 1
+     - its destination register and beat
+   * - ``sts_valid``
+     - 1
+     - the lane has finished the last slot of one operation
+   * - ``sts_flags``
+     - 5
+     - OR of the flags of the lane's enabled elements of that operation, borrowed elements
+       included, and zero while ``sts_valid`` is low
+
+``xo_data`` carries a in bits 63 to 0 and b in bits 127 to 64, and ``xi_data`` the same
+multiplicands after the crossbar. ``ro_data`` is a borrowed result, ``wi_data`` a borrowed
+addend (helper lane) or a borrowed result (disabled lane), and ``li_data`` the lane's element
+of a load beat.
+
+Register reads
+~~~~~~~~~~~~~~
+
+An operation reads up to six words: beats 0 and 1 of source a (``vs1``), b (``vs2``) and c
+(``vs3``, the addend). The reads fall in three read slots, on D+3, D+4 and D+5, and the last
+slot always closes the window, so the two beats of a and b leave the lane on D+5 and D+6 in
+every case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - slot D+3
+     - slot D+4
+     - slot D+5
+   * - sources in distinct banks
+     -
+     - a0, b0, c0
+     - a1, b1, c1
+   * - bank conflict
+     - a and b reads of rank 0
+     - a and b reads of rank 1
+     - c0, c1
+
+With a conflict, a bank holds at most one read of each source. The a and b reads of a bank are
+ranked beat 0 first and a before b, so every beat-0 word is read by D+4 and every word by D+5.
+A word read before its ``xo`` edge waits in one of four hold registers (a0, a1, b0, b1). The
+addend words enter a four-stage addend pipeline that ends in the addend register on X. Without
+a conflict c0 and c1 enter stage 1 on D+5 and D+6, with one c0 enters stage 2 and c1 stage 1,
+both on D+6.
+
+A new read window may start when the previous one has closed. Two operations that read
+registers are therefore decided at least 2 edges apart, and 3 when the later one has a bank
+conflict, which is the one-cycle cost of the conflict.
+
+Band input and permute
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane's ``xo`` register feeds two band input registers, one per beat. On the beat-1 edge
+the beat-0 register is copied to a hold register. The crossbar takes elements 0 to 3 from the
+hold registers and 4 to 7 from the beat-1 registers, which stay unchanged for the two output
+cycles of an operation (three in sparing) while the next operation's beat 0 arrives. For each
+lane and each of a and b it selects one of the eight elements or a constant (``op_scalar`` for
+a, +1.0 for b), and can invert the sign. The selects are registered on D+7 and D+8, and the
+output registers drive ``xi``. The data of a ``vst`` go from the two band input registers to
+the store queue in the cycles after D+6 and D+7.
+
+.. list-table:: Multiplicands of destination element i
+   :header-rows: 1
+
+   * - code
+     - a
+     - b
+   * - 0 to 3, 4
+     - vs1[i], negated for 2 and 3
+     - vs2[i]
+   * - 5, 6
+     - vs1[i]
+     - +1.0
+   * - 7
+     - ``op_scalar``
+     - vs2[i]
+   * - 8
+     - vs1[i & 6]
+     - vs2[i]
+   * - 9
+     - vs1[i | 1]
+     - vs2[i ^ 1], negated for even i
+   * - 10
+     - vs1[``op_sel`` field i], to the side path
+     -
+   * - 11
+     - ``op_scalar``, to the side path
+     -
+
+The addend is negated in the lane for codes 1, 3 and 6. For ``vfmul`` the lane forms the addend
+as a zero with the sign of a times b, so a zero product keeps its IEEE sign.
+
+Pending writes and the issue rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The issue control keeps a history of its decisions, one entry per edge for L+15 edges: whether
+the operation writes a register, the register, whether ``op_mask`` is all ones, whether part of
+it is written late through sparing, and the mask bits of the disabled lane's elements. Because
+every write is a fixed number of edges after its decision, this is the pending-write table with
+each destination's write edge. Loads are kept in a separate 128-bit table of registers with a
+load in flight, set on the load's decision and cleared when its last beat is taken from the store
+queue. The lanes keep only the records of their in-flight slots (destination, beat, enable),
+which travel beside the FMA and select each write, so the issue control's table is the only
+one consulted for issue.
+
+With age the number of edges between the producer's decision and the consumer's, a consumer is
+decided no earlier than:
+
+.. list-table::
+   :header-rows: 1
+
+   * - consumer
+     - age
+   * - reads the register as a or b
+     - L+6, or L+8 with a bank conflict
+   * - reads the register as c
+     - L+6, or exactly L+1 through the own-lane bypass
+   * - any of the above, producer partly written through sparing
+     - 6 more
+   * - ``vld`` whose destination has a pending FMA-class write
+     - L+6, or L+12 for a producer written through sparing
+   * - reads or writes a register with a load in flight
+     - after the load's last beat is taken
+
+Early start. A consumer that needs a producer only as its addend may be decided at exactly age
+L+1. Its early read of c travels down the addend pipeline, and on X the addend register takes
+the producer's result instead, one edge after the producer's result register. This is allowed
+only when the producer enables every element and no lane is disabled. A producer whose
+``op_mask`` is not all ones leaves the old value in its disabled elements, and that value may
+come from a write later than the consumer's early read, so its consumers wait for the write
+bypass at age L+6. If the consumer cannot be decided at exactly L+1 (another operation holds the
+slot), it waits until L+6.
+
+Write port and bypasses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank has one write port, shared by the FMA or side-path result (on R+1), a borrowed result
+arriving on ``wi`` and a load element arriving on ``li``. The issue control never lets two of
+them meet on one bank of one lane. A masked element is merged by not writing its word.
+``vshuf``, ``vbcast`` and the reserved codes pass their value through a side path of L
+registers, so their writes keep the FMA's result edge. A reserved code runs as a broadcast with
+no element enabled, and completes with zero flags.
+
+Each bank keeps the address and data of the word written on the last edge. A read on that edge
+takes the new word from this entry, ahead of the hold, ``xo`` and addend registers, so every
+source, the addend included, sees a write of the same edge. A load write and an FMA write to
+two banks on one edge are both caught.
+
+Load writes
+~~~~~~~~~~~
+
+A load beat taken from the store queue on edge T is registered in the band (``li_*``) on T, in
+the lane on T+1, and written on T+2. ``ldb_ready`` is low when an FMA-class, side-path or
+borrowed-result write to the beat's bank is due on T+2, so the FMA wins and the beat waits. It
+is also low while the load completion queue is full. The issue rule above assumes that the store
+queue takes a load's first beat no earlier than the third edge after the load's allocation.
+
+Lane sparing
+~~~~~~~~~~~~
+
+With lane d disabled, an FMA-class operation has three slots, X, X+1 and X+2, and its next
+decision is at least 3 edges later. Lane d reads as usual, sends a and b on D+5 and D+6, and
+sends its addend pair (c0, c1) on ``xo`` on D+7. In the third slot lane d+1 (mod 4) computes
+element d and lane d+2 element d+4: the multiplicands come on ``xi`` and the addend on ``wi``
+(band register on D+9, addend register on D+11). The two results leave on ``ro`` on D+L+12,
+are registered in the band, go to lane d on ``wi`` on D+L+14 and D+L+15, and are written on
+D+L+16 and D+L+17. Lane d's FMA gets no slot. ``vshuf`` and ``vbcast`` keep two slots and run
+in every lane, lane d included. A side-path operation is held back when its write in lane d
+would meet a borrowed-result write on one bank, or would precede a borrowed-result write to
+the same register. The own-lane bypass is not used in sparing.
+
+Completion
+~~~~~~~~~~
+
+The four lanes report ``sts_valid`` for each FMA-class or side-path operation on the same edge,
+after its last slot. The band ORs their flags and marks the oldest waiting entry of a 16-entry
+result queue, which is written on the decision in decision order. With a lane disabled the mark
+is delayed three edges, past lane d's last write. A store completes from ``stq_done``, and a
+load with ``cmp_valid`` registered on the edge that writes its last beat. One completion leaves
+per cycle: stores first, then loads, then the result queue.
+
+Latencies
+~~~~~~~~~
+
+Without contention, at the ports, in clk edges. An edge count from acceptance runs from the
+edge on which ``op_valid`` and ``op_ready`` are taken to the edge on which the core takes
+``cmp_valid``. The figures in parentheses are for L = 5 and were measured in a directed
+simulation of ``vpu_top``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - normal
+     - one lane disabled
+   * - acceptance to completion, independent ``vfmadd``
+     - L+17 (22)
+     - L+21 (26)
+   * - completion spacing, chain dependent through ``vs1``
+     - L+6 (11)
+     - L+12 (17)
+   * - completion spacing, chain dependent only through ``vs3``
+     - L+1 (6)
+     - L+12 (17)
+   * - acceptance to completion, ``vld`` with a 1-cycle L1
+     - 7 + q1 + q2 (11)
+     - 7 + q1 + q2 (11)
+   * - cycles per ``vfmadd``, sustained independent stream
+     - 2
+     - 3
+
+For the load, the L1 offers beat 0 in the cycle after it takes the request, q1 is the number of
+edges from the load's allocation to its ``ld_req`` transfer, and q2 from the ``ld`` transfer of
+beat 1 to the ``ldb`` transfer of beat 1. The store queue as built gives q1 = 2 and q2 = 2, an
+estimate from its pipeline that the testbench does not assert. The edges that are the issue control's own are the decision (2 after acceptance)
+and the write and completion (3 after the last ``ldb`` transfer).
+
+Store queue
+-----------
+
+The store queue holds ``SQ_DEPTH`` vector stores, each with its line address, element mask and
+tag in flip-flops and its data in four ``fakeregfile_64x64`` macros, macro k holding elements k
+and k+4 at word {entry, beat}. It also holds a table of four loads in flight. Stores and loads
+are allocated by the issue control in acceptance order, at most one a cycle.
+
+``SQ_DEPTH`` is 16. The first synthesis of the top with a depth of 32 gave 35,978 cells, of which
+the store queue alone was about 13,700 (9,500 at a depth of 16). Because the top's own logic is
+planned at about 17,000 cells, the smallest accepted depth is used. Throughput does not depend on
+the depth.
+
+Forwarding. In the cycle after a load is allocated, its line is compared with every entry that
+has not yet left for the L1, all of which are older than the load. For each element the youngest
+matching entry whose mask enables it is selected, and the selection is written into the load's
+row two edges after allocation. When the L1 returns a beat, the forwarded elements are read from
+the macros and merged with the L1's data element by element.
+
+Ordering rules. The message model of the store queue (``model/murphi/stq_messages.m``) fails
+when any one of these rules is removed, and each failure is a testbench case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - failure without it
+   * - the forwarding selection is fixed from the entry state of the allocation edge, before the
+       load request can leave
+     - a store that drains around the load's compare is neither forwarded nor seen by the L1
+   * - a load request leaves only when every older store has both data beats in the queue
+     - the merge reads store data that have not been written
+   * - no store beat is offered to the L1 while an older load's request has not been accepted
+     - a load held by ``ld_req_ready`` sees a younger store
+   * - a drained entry is not reused while a load in flight forwards from it
+     - a new store overwrites data that a waiting load still needs
+   * - the load table's occupancy covers the output stage
+     - one load more than the table holds is allocated
+   * - the L1 returns a load's data as they stood when it accepted the request
+     - a store beat accepted after the request is seen by an older load (an L1 obligation,
+       stated in the interface)
+
+Timing. A load's request can transfer two edges after its allocation at the earliest. A beat
+taken from the L1 on edge T enters a two-entry input buffer and can be handed to the issue
+control on T+2. With an L1 that returns in the next cycle, the first beat is handed over five
+edges after allocation, which meets the issue control's assumption of at least three. Stores
+leave in order through an output register and one spare register, as two beats that each carry
+their address and strobes.
+
+The model of the store-queue pipeline (``model/murphi/stq_pipeline.m``), cycle by cycle with
+all its tables, was being cut down to run within five minutes when this revision was written,
+and its result is not yet recorded.
+
+Sizes
+-----
+
+The figures below come from the flow's synthesis and placement reports (ASAP7, SS corner),
+with the register-file macros as their abstract and typical-only views, so their timing is an
+estimate. The lane outline follows from the placed lane's cell area at 56% utilization with its
+four macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells after synthesis
+     - cells placed
+     - cell area
+     - outline
+     - utilization
+   * - ``vpu_lane``
+     - 26,665
+     - 26,230
+     - 3,672 um2
+     - 114.21 x 76.14 um
+     - 56.2%
+   * - ``vpu_top`` own logic, ``SQ_DEPTH`` 32
+     - 35,978
+     -
+     -
+     -
+     -
+   * - ``vpu_top`` own logic, ``SQ_DEPTH`` 16
+     - 30,452
+     - 31,054
+     - 5,118 um2
+     - see the top floorplan
+     -
+
+The top's own logic is larger than the planned 17,000 cells. Most of it is the lane-facing
+registers that the plan requires on the band side (about 5,000 flip-flops of band input, hold,
+permute output and lane control registers) and the store queue's address compare and forwarding
+selection. It stays under the top's sign-off ceiling of 34,000 cells. The RTL is not yet frozen.
+
+Verification
+------------
+
+The top-level testbench (``tb/vpu_top_tb.sv``, module ``vpu_top_tb``) drives ``vpu_top`` through
+its ports alone and checks every output against a reference model of the whole unit. It is
+written from the interface document and the requirements, not from the RTL, and runs under
+Verilator (``--binary --timing``) in the sign-off command's ``bench`` check. Each run is selected
+by ``+test=NAME`` and ``+seed=N``; the command adds ``+period_ns`` for ``clk``.
+
+Testbench
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - file
+     - function
+   * - reference model
+     - ``tb/vpu_model_pkg.sv``, ``tb/vpu_top_tb.sv``
+     - 128 registers of eight binary64 elements, a memory of 64-byte lines, the operation table
+       with masks and flags, and binary64 FMA with a single rounding in all four modes
+       (exact wide-integer sum, subnormals, tininess after rounding, canonical NaN). Each
+       operation is executed at its acceptance, in acceptance order.
+   * - L1 model
+     - ``tb/vpu_l1_model.sv``
+     - load requests with random ``ld_req_ready``, returns in request order after a random
+       latency with random gaps, store beats placed by ``st_addr[5]`` with random
+       ``st_ready``. The return path is reset with ``rst_n``.
+   * - operation driver
+     - ``tb/vpu_top_tb.sv``
+     - holds ``op_valid`` and the payload until ``op_ready``, never reuses a tag in flight, and
+       drives random payloads while idle
+   * - register port driver
+     - ``tb/vpu_top_tb.sv``
+     - one request at a time on ``mgmt_clk`` (10 ns, phase offset from the seed), offered no
+       earlier than the recovery after ``mgmt_rst_n``
+
+A line that the L1 returns is the line as it stood when the request was accepted, before any
+store beat taken on the same edge. A line's contents before any store are a function of its
+address, shared by the model and the L1 model.
+
+A reset makes the model forget what it cannot know. Every destination element of an operation
+in flight at ``rst_n`` is marked unknown, and every memory element of a store still queued
+returns to the L1's contents, so a store that was half sent stays half written. Unknown
+elements are not compared. The runs that reset the core load fresh lines into the registers
+that were left unknown, so their final read-back covers every element again.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - check
+   * - completions
+     - every accepted tag completes exactly once, with the model's flags (the OR over enabled
+       elements). A ``vld`` completes only after both of its beats were taken.
+   * - store beats
+     - in acceptance order, with the model's address, strobes and data of all four elements
+       (``st_data`` carries vs1 whether or not the strobe is set). No beat leaves before its
+       ``vst`` has completed, nor ahead of the request of an older ``vld``.
+   * - load requests
+     - one per ``vld``, in acceptance order, with the line address
+   * - register state
+     - every run ends by storing all 128 registers with ``vst``, so the store check covers the
+       final state
+   * - handshakes
+     - ``ld_req_valid`` and ``st_valid`` are held with their payload until ready. Outputs change
+       only on clk edges (or as rst_n falls), which also shows any path from a ready input to a
+       valid output, since the L1 model changes its inputs between edges.
+   * - register port
+     - ``mgmt_ack`` is high exactly in the cycle after a request is taken, ``mgmt_err`` follows
+       the register table, ``mgmt_rdata`` is zero outside a read's ack cycle, and
+       ``LANE_STATUS`` bits 31:5 are zero
+   * - resets
+     - ``op_ready``, ``cmp_valid``, ``ld_req_valid``, ``ld_ready`` and ``st_valid`` are low from
+       1 ps after rst_n falls and at every edge while it is low. ``mgmt_ack`` likewise for
+       ``mgmt_rst_n``. ``op_ready`` rises within the recovery of the reset table.
+   * - latencies
+     - acceptance to completion of an independent ``vfmadd``, and the completion spacing of
+       chains through a multiplicand and through the addend alone, equal the latency table
+   * - verdict
+     - ``BENCH PASS`` is the last line only when no check failed and at least the run's
+       minimum number of checks ran. Otherwise ``BENCH FAIL`` and ``$error``. A watchdog ends
+       the run after 300 us of simulated time.
+
+The latency figures (``LATENCY_FMA``, ``LATENCY_CHAIN_MULTIPLICAND``, ``LATENCY_CHAIN_ADDEND``)
+and the reset figures (``RESET_MIN_CYCLES``, ``RESET_RECOVERY_CYCLES``,
+``MGMT_RESET_MIN_CYCLES``, ``MGMT_RESET_RECOVERY_CYCLES``) are local parameters at the head of
+the testbench, set from the specification's tables.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 14
+
+   * - run
+     - stimulus and figures
+     - closes
+   * - ``workload``
+     - 1200 independent ``vfmadd`` with sources in distinct banks, ``op_valid`` held high. The
+       FMA rate over the middle 1000 completions is printed as ``FIGURE fma_peak_pct`` and
+       must be at least 95.
+     - R1 (rate)
+   * - ``ieee``
+     - the hand-derived cases of ``tests/cases/fp64_known.txt`` against the model, then through
+       the unit one element per operation. The stream of ``tests/cases/ieee_ops.hex``, checked
+       against ``tests/cases/ieee_expect.hex`` (completions, load requests, store beats, final
+       registers) as well as the model. Random operands of every class under codes 0 to 9, all
+       modes and random masks.
+     -
+   * - ``chains``
+     - the three latencies of the table. Dependents at every spacing from 0 to L+4 cycles after
+       the producer, through vs1, vs2, the addend (in place and to another register), ``vst``
+       and ``vshuf``. An FMA write and a load write in two banks, read by the next operation,
+       swept over L1 latencies 1 to 24 and four issue orders.
+     - R1, R2, R4, R5
+   * - ``shuffle``
+     - back-to-back shuffles, dependent shuffles, shuffle and FMA alternating at peak rate with
+       the FMA reading the shuffle, FMA then shuffle, ``vcmul.re`` then ``vcmul.im`` in place
+       and not, ``vbcast`` read at once, with full and random masks
+     - R3
+   * - ``conflicts``
+     - streams of 40 operations with each conflict kind (vs1 and vs2, vs1 and vs3, vs2 and vs3,
+       all three, ``vfmul``, ``vfadd`` and ``vfmadd.s`` conflicts, and unused fields that must
+       not conflict), each measured at one cycle more than the free stream, and a mixed stream
+     -
+   * - ``memory``
+     - forwarding from held stores with partial masks (youngest older store per element), a
+       younger store never seen by an older load, stores and loads at full rate against a
+       stalling L1, load and FMA writes meeting in one bank (``ld_ready`` low must be seen),
+       the six cases of the store-queue model check (M1 to M6: more loads than the load table
+       holds, a store draining while a load of its line is compared, store data that come
+       late, ``ld_req_ready`` held low under a younger store, queue entries reused while a
+       forwarding load waits in the L1, store beats to a line with a request outstanding), a
+       random mix on six lines
+     -
+   * - ``spare``
+     - each lane disabled in turn with a random mix and a measured rate of two-thirds of peak,
+       refused writes (two or more bits, ``LANE_STATUS``, addresses 2 to 15), mode changes in
+       mid-traffic
+     - S1
+   * - ``reset_core``
+     - rst_n alone at seven phases of clk with ``op_valid`` high, loads outstanding with the
+       L1 reset alongside, rst_n between the two beats of a load return and between the two
+       beats of a store, rst_n after odd and even
+       numbers of writes, an operation held on the port through the reset and taken on the
+       first edge with ``op_ready``
+     - R6, R8, R9, S3
+   * - ``reset_mgmt``
+     - mgmt_rst_n alone in mid-traffic with lane 2 disabled (rate stays two-thirds, the first
+       request after the recovery reads 0100). 0000 applied, 0001 written behind loads in
+       flight, mgmt_rst_n, then rst_n: lane 0 stays disabled. A request lost to mgmt_rst_n is
+       issued again.
+     - R7, S2
+   * - ``reset_both``
+     - both resets together at their minimum length from a random state; rst_n in each clk
+       cycle of a field transfer and of the fetch after an earlier rst_n; mgmt_rst_n in each
+       mgmt_clk cycle of a write and of the fetch; both resets released within one mgmt_clk
+       cycle of each other after varied handshake histories (40 trials, the counterexample of
+       the lane-field model)
+     - R6
+   * - ``random`` (seeds 1, 2)
+     - a random mix of every code, reserved ones included, with random masks, modes, register
+       pools of 16 and 128 (dependencies and conflicts), L1 behaviour and lane-disable writes
+     -
+
+The four-state check (``tests/xcheck/run.sh``, Icarus) releases both resets, offers a few
+operations and register requests, and fails if ``op_ready``, ``cmp_valid``, ``ld_req_valid``,
+``ld_ready``, ``st_valid``, ``mgmt_ack`` or ``mgmt_err`` is unknown at any edge from three cycles
+into the reset.
+
+Not checked
+~~~~~~~~~~~
+
+- Unknown values in the Verilator runs, which are two-state. Only the four-state check looks for
+  them, on the control outputs alone and with a short stimulus.
+- Pipeline events that do not reach the ports. The own-lane bypass is inferred from the
+  completion spacing of an addend chain (five edges shorter than a multiplicand chain), and the
+  coincidence of an FMA write and a load write on one edge is reached by a sweep, not observed.
+- Operations with a tag that is still in flight, which the interface leaves undefined.
+- An L1 that returns out of order or shows a store beat to a load request of the same edge.
+- The throughput of operations other than FMA-class ones, and the cost of reading one register
+  twice, which is printed but not judged.
+- Scan: ``scan_en`` and ``test_mode`` are held at 0. Chains are covered by the scan shift
+  simulation.
+- Delays and metastability: the runs are zero-delay, and the crossing is exercised only through
+  the phase of ``mgmt_clk``, which follows the seed.
+- Functional coverage is not collected. Line and branch coverage and mutants come from the
+  sign-off command.

@@ -1,0 +1,39 @@
+# bank macros
+# Two mirrored pairs (MY, R0) with their pin edges facing a 5 um channel,
+# side by side at the middle of the band-facing edge and set back from it by
+# a strip for the port registers.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+set names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    lappend names [$inst getName]
+  }
+}
+set names [lsort $names]
+if {[llength $names] != 4} {
+  utl::error FLW 902 "lane: four fakeregfile_64x64 banks expected, found [llength $names]"
+}
+
+set master [[ord::get_db] findMaster fakeregfile_64x64]
+set width [expr {[$master getWidth] / double($dbu)}]
+set channel 5.0
+set setback 5.4
+set pair [expr {2 * $width + $channel}]
+
+set core_left [expr {[$core xMin] / double($dbu)}]
+set centre [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set left [expr {$core_left + round(($centre - $pair - $core_left) / 0.054) * 0.054}]
+set bottom [expr {[$core yMin] / double($dbu) + $setback}]
+
+set places [list \
+  [list $left MY] \
+  [list [expr {$left + $width + $channel}] R0] \
+  [list [expr {$left + $pair}] MY] \
+  [list [expr {$left + $pair + $width + $channel}] R0]]
+foreach name $names place $places {
+  lassign $place x orient
+  place_macro -macro_name $name -location [list $x $bottom] -orientation $orient
+}

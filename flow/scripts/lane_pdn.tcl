@@ -1,0 +1,17 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and straps; the M5 straps are the lane's supply pins
+define_pdn_grid -name lane -voltage_domains CORE -pins M5
+add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_connect -grid lane -layers {M1 M2}
+add_pdn_connect -grid lane -layers {M2 M5}
+
+# banks: their M4 stripes run under the M5 straps
+set banks [lsort -unique [lmap inst [find_macros] {[$inst getMaster] getName}]]
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells $banks -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid banks -layers {M4 M5}

@@ -1,0 +1,164 @@
+# scan chains by location
+# Each chain runs from a scan input that drives nothing yet to a scan output
+# that the RTL ties low; at the top, the lanes' own chains already hold the
+# other ports. Scan flops are ordered along a serpentine over 10 um strips and
+# cut into chains of equal length. mgmt_clk flops head the first chain, behind
+# a lockup latch that holds their data through the high phase of mgmt_clk.
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# whether a net is held low by a tie cell, through buffers
+proc tied_low {net} {
+  for {set depth 0} {$depth < 4} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match TIELO* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 0
+}
+
+# clock port that a clock pin traces back to, through buffers and gates
+proc clock_source {iterm} {
+  for {set depth 0} {$depth < 12} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      set iterm [$inst findITerm A]
+    }
+    if {$iterm eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# free scan port pairs
+set pairs {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set in_net [$bterm getNet]
+  set out [$block findBTerm "scan_out\[$index\]"]
+  if {$in_net eq "NULL" || $out eq "NULL" || [llength [$in_net getITerms]] > 0} {
+    continue
+  }
+  if {![tied_low [$out getNet]]} {
+    continue
+  }
+  lappend pairs [list $index $bterm $out]
+}
+set pairs [lsort -integer -index 0 $pairs]
+if {[llength $pairs] == 0} {
+  utl::error FLW 910 "scan: no free scan_in/scan_out pair"
+}
+
+# flops by clock and place
+set mgmt {}
+set core {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set strip [expr {int($y / (10.0 * $dbu))}]
+  set key [expr {$strip % 2 ? -$x : $x}]
+  set entry [list $strip $key $inst]
+  if {[clock_source [$inst findITerm CLK]] eq "mgmt_clk"} {
+    lappend mgmt $entry
+  } else {
+    lappend core $entry
+  }
+}
+set order {}
+foreach entry [lsort -integer -index 0 [lsort -real -index 1 $mgmt]] {
+  lappend order [lindex $entry 2]
+}
+set mgmt_count [llength $order]
+foreach entry [lsort -integer -index 0 [lsort -real -index 1 $core]] {
+  lappend order [lindex $entry 2]
+}
+
+set chains [llength $pairs]
+set total [llength $order]
+set start 0
+set lengths {}
+foreach pair $pairs {
+  lassign $pair index scan_in scan_out
+  set length [expr {($total - $start) / ($chains - [llength $lengths])}]
+  set members [lrange $order $start [expr {$start + $length - 1}]]
+  incr start $length
+  lappend lengths $length
+
+  set previous [$scan_in getNet]
+  foreach inst $members {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [[$inst findITerm QN] getNet]
+
+    # lockup latch after the last mgmt_clk flop
+    if {$mgmt_count > 0 && $inst eq [lindex $order [expr {$mgmt_count - 1}]]} {
+      set latch [odb::dbInst_create $block [$db findMaster DLLx1_ASAP7_75t_L] scan_lockup]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$inst findITerm CLK] getNet]
+      set previous [odb::dbNet_create $block scan_lockup_q]
+      [$latch findITerm Q] connect $previous
+      lassign [$inst getLocation] x y
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+    }
+  }
+
+  # the last flop drives the port in place of the tie cell, whose unloaded
+  # buffers go too
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  while {[llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+    set dead [[driver_of $tied] getInst]
+    set input [$dead findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $dead
+    odb::dbNet_destroy $tied
+    if {$next eq "NULL"} {
+      break
+    }
+    set tied $next
+  }
+  utl::info FLW 911 "scan: chain $index, scan_in\[$index\] to scan_out\[$index\], $length flops"
+}
+
+set longest [tcl::mathfunc::max {*}$lengths]
+set shortest [tcl::mathfunc::min {*}$lengths]
+utl::info FLW 912 "scan: $total flops in $chains chains of $shortest to $longest, $mgmt_count mgmt_clk flops first"

@@ -1,0 +1,25 @@
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# band rails and straps under an M8 and M9 mesh across the die
+# pdngen's default via arrays break the cut spacing above M5, hence the pitches
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 0.4 -pitch 10.8 -offset 2.7
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# lanes: via stacks from the mesh onto their M5 straps
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells vpu_lane
+add_pdn_connect -grid lanes -layers {M5 M8} -cut_pitch {0.078 0.078}
+
+# store queue: M4 stripes under the band's M5 straps
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid banks -layers {M4 M5}

@@ -1,0 +1,34 @@
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export DESIGN_NAME = vpu_top
+include $(PROJECT)/flow/asap7.mk
+
+export SDC_FILE = $(PROJECT)/flow/sdc/vpu_top.sdc
+
+# the hardened lane: its RTL gives synthesis the ports, its views the rest
+export SYNTH_BLACKBOXES = vpu_lane
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/lane_blackbox.tcl
+export LANE_VIEWS ?= $(PROJECT)/build/lane/views
+export ADDITIONAL_LEFS += $(LANE_VIEWS)/vpu_lane.lef
+export SLOW_LIB_FILES += $(LANE_VIEWS)/vpu_lane_slow.lib
+export FAST_LIB_FILES += $(LANE_VIEWS)/vpu_lane_fast.lib
+
+# outline: four lanes, 10 um channels between the lanes of a pair and a 40 um band
+export LANE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(LANE_VIEWS)/vpu_lane.lef 2>/dev/null)
+export CHANNEL = 10.0
+export BAND = 40.0
+export MARGIN = 1.08
+export DIE_AREA := $(shell echo $(LANE_SIZE) | awk '{ print 0, 0, 2 * $$1 + $(CHANNEL) + 2 * $(MARGIN), 2 * $$2 + $(BAND) + 2 * $(MARGIN) }')
+export CORE_AREA := $(shell echo $(LANE_SIZE) | awk '{ print $(MARGIN), $(MARGIN), 2 * $$1 + $(CHANNEL) + $(MARGIN), 2 * $$2 + $(BAND) + $(MARGIN) }')
+
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export PRE_TAPCELL_TCL = $(FLOW_SCRIPTS)/top_channels.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_reserve.tcl
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PLACE_DENSITY = 0.45
