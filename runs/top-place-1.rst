@@ -25,7 +25,7 @@ From the placement report::
     wns max 0.00
 
 The six plain flops are the first stages of the synchronisers. The utilization counts the lanes as
-macros. The worst clk path has 78.5 ps of slack.
+macros. The worst setup path has 58.6 ps of slack.
 
 An earlier top placement reported a worst slack of -3,514 ps on a set_max_delay path from
 ``test_mode`` to ``mgmt_ack``, where the crossing bound of the register port caught the reset
@@ -44,7 +44,7 @@ this run.
      - 30,452
    * - setup WNS at SS
      - -3.515 ns (constraint fault)
-     - 0 (+78.5 ps worst path)
+     - 0 (+58.6 ps worst path)
 
 Not checked here: the H-tree and the band's tree, routing, flat timing across both levels, and
 hold at FF.

@@ -10,7 +10,7 @@ lane partitions (`vpu_lane`) around a top-level band (`vpu_top`). The specificat
 
 ![vpu_top placed (run top-place-1)](runs/top-place-1.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: the full-size RTL passes 10
+The design is **not signed off**. It is at the trial-netlist stage: the full-size RTL passes 9
 of its 12 testbench runs, and both levels are placed on the designed floorplan. Routing, the
 clock trees, GDS and the sign-off run have not been made yet.
 
@@ -28,7 +28,7 @@ views, so every timing figure here is an estimate.
 | register read to FMA operand | 5 cycles | 5 (design), port latency 22 edges asserted | testbench `chains` |
 | result to dependent operand | 6 cycles, own-lane bypass 1 | chain spacings 11 and 6 asserted (L = 5) | testbench `chains` |
 | lane placed setup WNS at SS | within 5% of the period (-55 ps) | 0 ps (worst path +90.7 ps) | lane-place-1 |
-| top placed setup WNS at SS | within 5% of the period (-55 ps) | 0 ps (worst path +78.5 ps) | top-place-1 |
+| top placed setup WNS at SS | within 5% of the period (-55 ps) | 0 ps (worst path +58.6 ps) | top-place-1 |
 | lane utilization | 56% | 56.2% | lane-place-1 |
 | lane outline | 3:2 | 114.21 x 76.14 um | lane-place-1 |
 | SLVT share of cells | at most 32% | lane 15.1%, top 8.9% | lane-place-1, top-place-1 |
@@ -42,11 +42,20 @@ views, so every timing figure here is an estimate.
 - The register port answers a request after `mgmt_rst_n` before its copy of the lane-disable
   field has reloaded, so testbench runs `reset_mgmt` and `reset_both` fail (listed in
   `signoff/pending`).
+- The reset recovery (core reset release to `op_ready`) is not yet derived in the specification.
+  Run `reset_core` measures 105 cycles where a field request was in flight at the reset, against
+  the testbench's provisional 100, and fails (listed).
 - Mutants, coverage, gate-level simulation, equivalence, crossings and every layout, timing and
   deck check of `signoff` have not been run on a routed design. The lane's mutant run caught 25 of
   30 with only two bench runs, and needs every run passing first.
 - The model of the store-queue pipeline has not yet finished within five minutes. The message
   model passes.
+- The band's four scan chains are about 2,000 flops long against 674 in each lane chain, so the
+  20 chains are not balanced within 10%.
+- The top's own logic is 30,452 cells against the planned 17,000, most of it lane-facing band
+  registers and the store queue's compare and selection.
+- The stock clock tree in the lane gave 141 to 323 ps of latency and clocked the banks last, with
+  3,231 hold buffers (5.7% of cell area); the scripted trees are still to come.
 - The RTL is not frozen.
 
 ## Building and testing
