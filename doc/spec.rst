@@ -872,3 +872,42 @@ Not checked
   the phase of ``mgmt_clk``, which follows the seed.
 - Functional coverage is not collected. Line and branch coverage and mutants come from the
   sign-off command.
+
+Resets
+------
+
+Each reset clears only its own side. No reset touches a handshake toggle, the data that a toggle
+qualifies, or the synchronisers of the toggles, because every design that cleared them left a
+race through a stale view of the other side in the model of the lane-disable crossing
+(``model/murphi/lane_field.m``). Instead each side clears its own flags: the core side applies
+an answer only to a request made after its reset, and the management side answers the first
+request after its reset as invalid and ignores its report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - derivation
+   * - minimum length of ``rst_n``
+     - 4 clk cycles
+     - two edges for the reset synchroniser and the pipelines' synchronous clear, with margin
+   * - minimum length of ``mgmt_rst_n``
+     - 3 mgmt_clk cycles
+     - one clean edge for the register port's flags plus the two synchroniser stages, which are
+       not reset and must flush
+   * - recovery, ``rst_n`` rising to ``op_ready``
+     - 125 clk cycles at most
+     - the field fetch takes at most 12 mgmt_clk and 11 clk cycles (132 ns, about 119 clk
+       cycles) after the internal reset rises, which is up to 3 clk edges after ``rst_n``, and
+       ``op_ready`` follows ``field_ready`` on the next edges
+   * - recovery, ``mgmt_rst_n`` rising to the first request taken
+     - 11 mgmt_clk cycles
+     - 3 + 2 + 3 + 1 + 1 edges of synchronisers, answer and reload, plus 2 where the release and
+       the request are sampled late
+
+These bounds assume that six clk cycles are shorter than one mgmt_clk cycle, which the model does
+not check. A write to ``LANE_DISABLE`` acknowledged less than 7 mgmt_clk plus 5 clk cycles
+(76 ns) before ``mgmt_rst_n`` falls may not yet have reached the core side, and is then lost with
+the management copy. This disagrees with the interface's rule that a management reset never
+drops a written field, and is an open item.

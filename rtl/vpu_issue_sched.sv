@@ -223,6 +223,10 @@ module vpu_issue_sched
   end
 
   // history
+  logic [7:0] head_mask;
+
+  assign head_mask = head.mask;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hist_write <= '0;
@@ -230,14 +234,14 @@ module vpu_issue_sched
     end else begin
       hist_write <= {hist_write[HISTORY-2:0], go && writes};
       hist_late <= {hist_late[HISTORY-2:0],
-                    go && head.fma && spare && (head.mask[{1'b0, disabled}] || head.mask[{1'b1, disabled}])};
+                    go && head.fma && spare && (head_mask[{1'b0, disabled}] || head_mask[{1'b1, disabled}])};
     end
   end
 
   always_ff @(posedge clk) begin
     hist_full <= {hist_full[HISTORY-2:0], &head.mask};
     hist_vd <= {hist_vd[HISTORY-2:0], head.vd};
-    hist_spare_mask <= {hist_spare_mask[HISTORY-2:0], {head.mask[{1'b1, disabled}], head.mask[{1'b0, disabled}]}};
+    hist_spare_mask <= {hist_spare_mask[HISTORY-2:0], {head_mask[{1'b1, disabled}], head_mask[{1'b0, disabled}]}};
   end
 
   // loads in flight by destination
@@ -296,13 +300,19 @@ module vpu_issue_sched
     rd_dest = '0;
     for (int r = 0; r < 3; r++) begin
       for (int i = 0; i < 6; i++) begin
-        logic [6:0] source;
-        logic       beat;
-        logic [1:0] bank;
-        logic [2:0] dest;
-        logic       active;
+        logic [20:0] stage_regs;
+        logic [5:0]  stage_used;
+        logic [11:0] stage_slot;
+        logic [6:0]  source;
+        logic        beat;
+        logic [1:0]  bank;
+        logic [2:0]  dest;
+        logic        active;
 
-        source = read_regs[r][7*(i/2) +: 7];
+        stage_regs = read_regs[r];
+        stage_used = read_used[r];
+        stage_slot = read_slot[r];
+        source = stage_regs[7*(i/2) +: 7];
         beat = i[0];
         bank = source[1:0] + {1'b0, beat};
         if (i == 4) begin
@@ -312,7 +322,7 @@ module vpu_issue_sched
         end else begin
           dest = 3'(i + 1);
         end
-        active = read_valid[r] && read_used[r][i] && read_slot[r][2*i +: 2] == 2'(r);
+        active = read_valid[r] && stage_used[i] && stage_slot[2*i +: 2] == 2'(r);
         for (int k = 0; k < 4; k++) begin
           if (active && bank == 2'(k)) begin
             rd_en[k] = 1'b1;
@@ -411,13 +421,17 @@ module vpu_issue_sched
 
   // execute register, cycle c drives the permute selects for D+7+c and the slot commands
   // for the operand registers on X+c
-  exec_t      ex;
-  logic       ex_valid;
-  logic [1:0] ex_cycle;
-  logic [1:0] ex_final;
-  logic       ex_clk;
+  exec_t       ex;
+  logic        ex_valid;
+  logic [1:0]  ex_cycle;
+  logic [1:0]  ex_final;
+  logic [7:0]  ex_mask;
+  logic [63:0] ex_operand;
+  logic        ex_clk;
 
   assign ex_final = (ex.fma && spare) ? 2'd2 : 2'd1;
+  assign ex_mask = ex.mask;
+  assign ex_operand = ex.operand;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -470,14 +484,14 @@ module vpu_issue_sched
       slot_fma[l] = ex_valid && ex.fma
                     && (third ? (helper_low || helper_high) : !(spare && disabled == 2'(l)));
       slot_side[l] = ex_valid && ex.side;
-      slot_enable[l] = ex.mask[element];
+      slot_enable[l] = ex_mask[element];
       addend_sel[l] = third ? ADDEND_WI : (ex.bypass ? ADDEND_BYPASS : ADDEND_PIPE);
       perm_valid[l] = slot_fma[l] || slot_side[l];
 
       unique case (ex.a_mode)
         A_EVEN:    a_element = element & 3'b110;
         A_ODD:     a_element = element | 3'b001;
-        A_SHUFFLE: a_element = ex.operand[3*element +: 3];
+        A_SHUFFLE: a_element = ex_operand[3*element +: 3];
         default:   a_element = element;
       endcase
       perm_sel_a[l] = ex.a_mode == A_SCALAR ? 9'h100 : 9'd1 << a_element;

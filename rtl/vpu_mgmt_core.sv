@@ -6,7 +6,6 @@ module vpu_mgmt_core (
   output logic       field_ready,
   output logic       field_pending,
 
-  input  logic       mgmt_rst_n,
   input  logic       answer_toggle,
   input  logic       answer_valid,
   input  logic [3:0] answer_field,
@@ -18,8 +17,6 @@ module vpu_mgmt_core (
 );
 
   logic       answer_seen;
-  logic       mgmt_live;
-  logic       mgmt_live_q;
   logic       answer_open;
   logic       answer_event;
   logic       request_armed;
@@ -36,10 +33,8 @@ module vpu_mgmt_core (
   logic       pending_next;
   logic       ready_next;
   logic [3:0] newest_next;
-  logic       clear;
 
-  // toggle and management reset from the mgmt_clk domain, not reset for the same reason
-  // as on the other side
+  // no reset here either, so that a core reset never changes what the mgmt side sees
   vpu_sync u_answer_sync (
     .clk     (clk),
     .rst_n   (1'b1),
@@ -47,15 +42,8 @@ module vpu_mgmt_core (
     .sync_out(answer_seen)
   );
 
-  vpu_sync u_mgmt_reset_sync (
-    .clk     (clk),
-    .rst_n   (1'b1),
-    .async_in(mgmt_rst_n),
-    .sync_out(mgmt_live)
-  );
-
   // answer seen
-  assign answer_open = mgmt_live_q && mgmt_live && (answer_seen == request_toggle) && !answer_event && !request_armed;
+  assign answer_open = (answer_seen == request_toggle) && !answer_event && !request_armed;
 
   always_ff @(posedge clk) begin
     if (answer_open) begin
@@ -78,7 +66,6 @@ module vpu_mgmt_core (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      mgmt_live_q   <= 1'b0;
       answer_event  <= 1'b0;
       request_armed <= 1'b0;
       fresh         <= 1'b0;
@@ -86,8 +73,12 @@ module vpu_mgmt_core (
       field_pending <= 1'b0;
       field_ready   <= 1'b0;
     end else begin
-      mgmt_live_q   <= mgmt_live;
-      answer_event  <= answer_open;
+      // a branch, so that unknown toggles in a four-state simulation leave the event low
+      if (answer_open) begin
+        answer_event <= 1'b1;
+      end else begin
+        answer_event <= 1'b0;
+      end
       request_armed <= answer_event;
       if (request_armed) begin
         fresh <= 1'b1;
@@ -104,15 +95,8 @@ module vpu_mgmt_core (
 
   // request
   // The report is the state after this answer, loaded one edge before the toggle flips.
-  assign clear = !rst_n && !mgmt_live;
-
   always_ff @(posedge clk) begin
-    if (clear) begin
-      report_ready   <= 1'b0;
-      report_newest  <= '0;
-      report_applied <= '0;
-      report_pending <= 1'b0;
-    end else if (answer_event) begin
+    if (answer_event) begin
       report_ready   <= ready_next;
       report_newest  <= newest_next;
       report_applied <= applied_next;
@@ -121,9 +105,7 @@ module vpu_mgmt_core (
   end
 
   always_ff @(posedge clk) begin
-    if (clear) begin
-      request_toggle <= 1'b0;
-    end else if (request_armed) begin
+    if (request_armed) begin
       request_toggle <= ~request_toggle;
     end
   end

@@ -12,7 +12,6 @@ module vpu_mgmt_port (
   output logic        mgmt_err,
   output logic [31:0] mgmt_rdata,
 
-  input  logic        rst_core_n,
   input  logic        request_toggle,
   input  logic        report_ready,
   input  logic [3:0]  report_newest,
@@ -24,11 +23,10 @@ module vpu_mgmt_port (
 );
 
   logic       request_seen;
-  logic       core_live;
-  logic       core_live_q;
   logic       request_open;
   logic       request_event;
   logic       answer_armed;
+  logic       primed;
   logic       report_ready_q;
   logic [3:0] report_newest_q;
   logic [3:0] report_applied_q;
@@ -37,7 +35,6 @@ module vpu_mgmt_port (
   logic       loaded;
   logic       reload;
   logic [3:0] reload_field;
-  logic       clear;
 
   logic       ack_q;
   logic       err_q;
@@ -49,8 +46,8 @@ module vpu_mgmt_port (
   logic       status_waiting;
   logic [4:0] read_data;
 
-  // toggle and core reset from the clk domain; neither synchroniser is reset, because a
-  // local reset must not change what this side sees of the other
+  // The toggles, the held data and this synchroniser have no reset. A reset of one side then
+  // never changes what the other side sees, and the flags below make any start value harmless.
   vpu_sync u_request_sync (
     .clk     (mgmt_clk),
     .rst_n   (1'b1),
@@ -58,34 +55,34 @@ module vpu_mgmt_port (
     .sync_out(request_seen)
   );
 
-  vpu_sync u_core_reset_sync (
-    .clk     (mgmt_clk),
-    .rst_n   (1'b1),
-    .async_in(rst_core_n),
-    .sync_out(core_live)
-  );
-
   // request seen
-  // A turn is taken only after rst_core_n has been seen high on two edges, so that the
-  // request toggle synchroniser has flushed any clear made during the core reset.
-  assign request_open = core_live_q && core_live && (request_seen != answer_toggle) && !request_event && !answer_armed;
+  assign request_open = (request_seen != answer_toggle) && !request_event && !answer_armed;
 
-  assign reload = request_event && !loaded;
+  // The first request after the reset may be left from before power-up, so its report is not
+  // used and it gets an invalid answer.
+  assign reload = request_event && primed && !loaded;
   assign reload_field = (reload && report_ready_q) ? report_newest_q : copy;
 
   always_ff @(posedge mgmt_clk) begin
     if (!rst_n) begin
-      core_live_q      <= 1'b0;
       request_event    <= 1'b0;
       answer_armed     <= 1'b0;
+      primed           <= 1'b0;
       report_ready_q   <= 1'b0;
       report_newest_q  <= '0;
       report_applied_q <= '0;
       report_pending_q <= 1'b0;
     end else begin
-      core_live_q   <= core_live;
-      request_event <= request_open;
-      answer_armed  <= request_event;
+      // a branch, so that unknown toggles in a four-state simulation leave the event low
+      if (request_open) begin
+        request_event <= 1'b1;
+      end else begin
+        request_event <= 1'b0;
+      end
+      answer_armed <= request_event;
+      if (request_event) begin
+        primed <= 1'b1;
+      end
       if (request_open) begin
         report_ready_q   <= report_ready;
         report_newest_q  <= report_newest;
@@ -96,25 +93,17 @@ module vpu_mgmt_port (
   end
 
   // answer
-  // The answer is loaded one edge before its toggle flips, and neither enable sees the
-  // reset, so an asynchronous reset assertion cannot flip the toggle with half-loaded data.
-  // Toggle and field are cleared only while both resets are seen low.
-  assign clear = !rst_n && !core_live;
-
+  // The answer is loaded one edge before its toggle flips, and neither enable sees the reset.
+  // A reset assertion that only some flops catch then never sends a half-loaded answer.
   always_ff @(posedge mgmt_clk) begin
-    if (clear) begin
-      answer_valid <= 1'b0;
-      answer_field <= '0;
-    end else if (request_event) begin
-      answer_valid <= 1'b1;
+    if (request_event) begin
+      answer_valid <= loaded || reload;
       answer_field <= reload_field;
     end
   end
 
   always_ff @(posedge mgmt_clk) begin
-    if (clear) begin
-      answer_toggle <= 1'b0;
-    end else if (answer_armed) begin
+    if (answer_armed) begin
       answer_toggle <= ~answer_toggle;
     end
   end
@@ -124,7 +113,8 @@ module vpu_mgmt_port (
   assign multiple = (mgmt_wdata[0] && mgmt_wdata[1]) || (mgmt_wdata[0] && mgmt_wdata[2])
                  || (mgmt_wdata[0] && mgmt_wdata[3]) || (mgmt_wdata[1] && mgmt_wdata[2])
                  || (mgmt_wdata[1] && mgmt_wdata[3]) || (mgmt_wdata[2] && mgmt_wdata[3]);
-  assign refuse = (mgmt_addr > 4'd1) || (mgmt_addr == 4'd1 && mgmt_we) || (mgmt_addr == 4'd0 && mgmt_we && multiple);
+  assign refuse = (mgmt_addr > 4'd1) || (mgmt_addr == 4'd1 && mgmt_we)
+               || (mgmt_addr == 4'd0 && mgmt_we && multiple);
   assign write_take = take && mgmt_we && (mgmt_addr == 4'd0) && !multiple;
 
   assign status_waiting = report_pending_q || (copy != report_applied_q);
@@ -150,7 +140,7 @@ module vpu_mgmt_port (
       end else begin
         copy <= reload_field;
       end
-      if (write_take || request_event) begin
+      if (write_take || reload) begin
         loaded <= 1'b1;
       end
       ack_q <= take;
@@ -163,9 +153,9 @@ module vpu_mgmt_port (
     end
   end
 
-  // ack falls with the asynchronous reset assertion, ahead of the next edge
+  // the outputs fall with the asynchronous reset assertion, ahead of the next edge
   assign mgmt_ack = ack_q && rst_n;
-  assign mgmt_err = err_q;
-  assign mgmt_rdata = {27'd0, rdata_q};
+  assign mgmt_err = err_q && rst_n;
+  assign mgmt_rdata = {27'd0, rdata_q & {5{rst_n}}};
 
 endmodule

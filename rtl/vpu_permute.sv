@@ -89,7 +89,12 @@ module vpu_permute
   // store data: element j of the beat from lane j's source a
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      stq_data[64*l +: 64] = store_beat1 ? beat1[l][63:0] : beat0[l][63:0];
+      logic [63:0] lane_beat0;
+      logic [63:0] lane_beat1;
+
+      lane_beat0 = 64'(beat0[l]);
+      lane_beat1 = 64'(beat1[l]);
+      stq_data[64*l +: 64] = store_beat1 ? lane_beat1 : lane_beat0;
     end
   end
 
@@ -134,10 +139,15 @@ module vpu_permute
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      source_a[l] = hold[l][63:0];
-      source_a[l+4] = beat1[l][63:0];
-      source_b[l] = hold[l][127:64];
-      source_b[l+4] = beat1[l][127:64];
+      logic [127:0] lane_hold;
+      logic [127:0] lane_beat1;
+
+      lane_hold = hold[l];
+      lane_beat1 = beat1[l];
+      source_a[l] = lane_hold[63:0];
+      source_a[l+4] = lane_beat1[63:0];
+      source_b[l] = lane_hold[127:64];
+      source_b[l+4] = lane_beat1[127:64];
     end
   end
 

@@ -179,7 +179,10 @@ module vpu_stq #(
 
     always_comb begin
       for (int e = 0; e < SQ_DEPTH; e++) begin
-        element_hit[e] = select_hit[e] & sq_mask[e][k];
+        logic entry_bit;
+
+        entry_bit = 1'(sq_mask[e] >> k);
+        element_hit[e] = select_hit[e] & entry_bit;
       end
     end
 
@@ -206,6 +209,7 @@ module vpu_stq #(
 
   // merge: the macro read port serves the load beat ahead of the drain
   logic [LQ_BITS-1:0] head_row;
+  logic [7:0]         head_sel_hit;
   logic               return_nonempty;
   logic [3:0]         head_forward;
   logic               head_forwards;
@@ -215,8 +219,9 @@ module vpu_stq #(
   logic               head_move;
 
   assign head_row = lq_head[LQ_BITS-1:0];
+  assign head_sel_hit = lq_sel_hit[head_row];
   assign return_nonempty = return_count != 2'd0;
-  assign head_forward = lq_head_beat ? lq_sel_hit[head_row][7:4] : lq_sel_hit[head_row][3:0];
+  assign head_forward = lq_head_beat ? head_sel_hit[7:4] : head_sel_hit[3:0];
   assign head_forwards = return_nonempty & (head_forward != 4'd0);
   assign out_forward_busy = out_valid & (out_forward != 4'd0);
   assign load_read = head_forwards & ~out_forward_busy;
@@ -259,13 +264,15 @@ module vpu_stq #(
   // port buffer, port register first
   logic [SQ_BITS-1:0] drain_entry;
   logic [41:0]        push_line;
+  logic [7:0]         drain_mask;
   logic [3:0]         push_strb;
   logic               port_load;
   logic               skid_load;
 
   assign drain_entry = drain_pointer[SQ_BITS-1:0];
   assign push_line = sq_line[drain_entry];
-  assign push_strb = drain_beat ? sq_mask[drain_entry][7:4] : sq_mask[drain_entry][3:0];
+  assign drain_mask = sq_mask[drain_entry];
+  assign push_strb = drain_beat ? drain_mask[7:4] : drain_mask[3:0];
   assign port_load = st_depart | ~port_valid;
   assign skid_load = st_depart ? skid_valid : (port_valid & macro_to_port);
 
@@ -279,22 +286,27 @@ module vpu_stq #(
   always_comb begin
     head_referenced = select_hit[head_entry];
     for (int r = 0; r < LQ_DEPTH; r++) begin
-      head_referenced = head_referenced | lq_ref[r][head_entry];
+      logic [SQ_DEPTH-1:0] row_ref;
+
+      row_ref = lq_ref[r];
+      head_referenced = head_referenced | row_ref[head_entry];
     end
   end
 
   assign release_entry = (sq_head != sq_done) & ~head_referenced;
 
   // macro ports
-  logic [SQ_BITS-1:0] fill_entry;
+  logic [SQ_BITS-1:0]       fill_entry;
+  logic [7:0][SQ_BITS-1:0]  head_sel_entry;
 
   assign fill_entry = sq_fill[SQ_BITS-1:0];
+  assign head_sel_entry = lq_sel_entry[head_row];
   assign macro_write_addr = {5'(fill_entry), stq_data_beat};
 
   for (genvar k = 0; k < 4; k++) begin : g_bank
     logic [SQ_BITS-1:0] forward_entry;
 
-    assign forward_entry = lq_head_beat ? lq_sel_entry[head_row][k+4] : lq_sel_entry[head_row][k];
+    assign forward_entry = lq_head_beat ? head_sel_entry[k+4] : head_sel_entry[k];
     assign macro_read_enable[k] = load_read | read_current | read_next;
 
     always_comb begin
@@ -644,6 +656,10 @@ module vpu_stq #(
   end
 
   // output stage to the register file
+  logic [7:0] head_mask;
+
+  assign head_mask = lq_mask[head_row];
+
   always_ff @(posedge clk) begin
     if (!rst_core_n) begin
       out_valid <= 1'b0;
@@ -657,7 +673,7 @@ module vpu_stq #(
       out_forward <= head_forward;
       out_beat <= lq_head_beat;
       out_vd <= lq_vd[head_row];
-      out_mask <= lq_head_beat ? lq_mask[head_row][7:4] : lq_mask[head_row][3:0];
+      out_mask <= lq_head_beat ? head_mask[7:4] : head_mask[3:0];
       out_tag <= lq_tag[head_row];
     end else if (ldb_take) begin
       out_valid <= 1'b0;

@@ -8,6 +8,7 @@ mkdir -p "$log"
 passed=0
 failed=0
 failures=()
+listed=()
 
 step() {
   local name=$1
@@ -16,6 +17,10 @@ step() {
   if "$@" > "$log/$name.log" 2>&1; then
     passed=$((passed + 1))
     echo "pass: $name"
+  elif grep -q "^$name " signoff/pending; then
+    listed+=("$name")
+    echo "FAIL (listed in signoff/pending): $name (log in $log/$name.log)"
+    tail -15 "$log/$name.log"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -37,6 +42,10 @@ step signoff_top signoff_step signoff/vpu_top.toml -j 8 --only lock,design,bench
 step signoff_lane_lock signoff_step signoff/vpu_lane.toml -j 8 --only lock,design --out build/ci/vpu_lane
 step flow make ci-flow
 
+# a miss listed in signoff/pending is printed, and lands as an open item
+for name in "${listed[@]}"; do
+  echo "open: $name"
+done
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done

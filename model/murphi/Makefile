@@ -40,9 +40,12 @@ $(OUT)/messages_%.m: stq_messages.m | $(OUT)
 	sed -e 's/^  $* *: 1;/  $* : 0;/' $< > $@
 	grep -q '^  $* : 0;' $@
 
+# two entries and two rows: prompt issue control and L1 return, data kept for element 1 only
 $(OUT)/pipeline_e2_r2.m: stq_pipeline.m | $(OUT)
-	sed -e 's/^  PROMPT_ISSUE  : 0;/  PROMPT_ISSUE  : 1;/' -e 's/^  PROMPT_RETURN : 0;/  PROMPT_RETURN : 1;/' $< > $@
+	sed -e 's/^  PROMPT_ISSUE  : 0;/  PROMPT_ISSUE  : 1;/' -e 's/^  PROMPT_RETURN : 0;/  PROMPT_RETURN : 1;/' \
+	    -e 's/^ruleset k : elem_t do$$/ruleset k : 1..1 do/' $< > $@
 	grep -q '^  PROMPT_RETURN : 1;' $@
+	grep -q '^ruleset k : 1..1 do' $@
 
 # the read port priority only shows at two entries and two rows
 $(OUT)/pipeline_LOAD_READ_PRIORITY.m: $(OUT)/pipeline_e2_r2.m

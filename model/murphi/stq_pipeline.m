@@ -8,8 +8,15 @@
 -- undefined value. Inputs from the issue control and the L1 are chosen freely
 -- every cycle within their handshakes.
 --
--- Two entries with two rows do not finish in five minutes, so the Makefile runs
--- this file twice: two entries with one row, and one entry with two rows.
+-- Two entries with two rows and every input free do not finish in five
+-- minutes, so the Makefile runs three cut configurations: two entries with one
+-- row, one entry with two rows, and two entries with two rows where the issue
+-- control takes every load beat and sends store data at once, the L1 returns
+-- a beat as soon as it can, and data are kept for element 1 only.
+--
+-- Deadlock is checked by a switch to stop mode, after which the issue control
+-- and the L1 cooperate within a chosen L1 coupling. The states before the
+-- switch are those of a free L1, which cover every coupled L1.
 
 const
   NLINE : 1;

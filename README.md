@@ -10,7 +10,7 @@ lane partitions (`vpu_lane`) around a top-level band (`vpu_top`). The specificat
 
 ![vpu_top placed (run top-place-1)](runs/top-place-1.png)
 
-The design is **not signed off**. It is at the trial-netlist stage: the full-size RTL passes 9
+The design is **not signed off**. It is at the trial-netlist stage: the full-size RTL passes 11
 of its 12 testbench runs, and both levels are placed on the designed floorplan. Routing, the
 clock trees, GDS and the sign-off run have not been made yet.
 
@@ -39,17 +39,14 @@ views, so every timing figure here is an estimate.
 
 ## Open items
 
-- The register port answers a request after `mgmt_rst_n` before its copy of the lane-disable
-  field has reloaded, so testbench runs `reset_mgmt` and `reset_both` fail (listed in
-  `signoff/pending`).
-- The reset recovery (core reset release to `op_ready`) is not yet derived in the specification.
-  Run `reset_core` measures 105 cycles where a field request was in flight at the reset, against
-  the testbench's provisional 100, and fails (listed).
+- A `LANE_DISABLE` write acknowledged less than 76 ns before `mgmt_rst_n` falls can be lost with
+  the management copy, against the interface's rule, so testbench run `reset_both` fails (listed
+  in `signoff/pending`). The specification must settle the rule.
 - Mutants, coverage, gate-level simulation, equivalence, crossings and every layout, timing and
   deck check of `signoff` have not been run on a routed design. The lane's mutant run caught 25 of
   30 with only two bench runs, and needs every run passing first.
 - The model of the store-queue pipeline has not yet finished within five minutes. The message
-  model passes.
+  model and the lane-disable crossing model pass.
 - The band's four scan chains are about 2,000 flops long against 674 in each lane chain, so the
   20 chains are not balanced within 10%.
 - The top's own logic is 30,452 cells against the planned 17,000, most of it lane-facing band
