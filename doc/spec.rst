@@ -634,8 +634,13 @@ leave in order through an output register and one spare register, as two beats t
 their address and strobes.
 
 The model of the store-queue pipeline (``model/murphi/stq_pipeline.m``), cycle by cycle with
-all its tables, was being cut down to run within five minutes when this revision was written,
-and its result is not yet recorded.
+all its tables, passes in three cut-down runs of under five minutes each (two entries and one
+load row, one entry and two load rows, and two of each with a prompt issue control and L1 and
+one element). It has one line, tracks data at one location per run, and checks deadlock by a
+stop mode with a watchdog. No run covers two entries and two load rows with free stalls, more
+than two entries or rows, an address mismatch, or four elements per beat. Every rule of the
+table above also fails the pipeline model when it is removed (``make -C model/murphi
+model-negative``).
 
 Sizes
 -----

@@ -26,8 +26,6 @@ const
   NSEQ  : 2;
   NRF   : 2;
 
-  STOP_MODE : 1;
-
   -- restrictions for the run with two entries and two rows
   PROMPT_ISSUE  : 0;
   PROMPT_RETURN : 0;
@@ -391,7 +389,7 @@ end;
 -- L1, a superset of what a coupled L1 reaches.
 ruleset mode : 0..2 do
 rule "stop issuing"
-  !stopping & STOP_MODE = 1
+  !stopping
 ==>
   stopping := true;
   l1_mode := mode;

@@ -45,8 +45,8 @@ views, so every timing figure here is an estimate.
 - Mutants, coverage, gate-level simulation, equivalence, crossings and every layout, timing and
   deck check of `signoff` have not been run on a routed design. The lane's mutant run caught 25 of
   30 with only two bench runs, and needs every run passing first.
-- The model of the store-queue pipeline has not yet finished within five minutes. The message
-  model and the lane-disable crossing model pass.
+- The store-queue pipeline model passes only in cut-down runs (one line, at most two entries and
+  two load rows); the message model and the lane-disable crossing model pass.
 - The band's four scan chains are about 2,000 flops long against 674 in each lane chain, so the
   20 chains are not balanced within 10%.
 - The top's own logic is 30,452 cells against the planned 17,000, most of it lane-facing band
