@@ -48,7 +48,7 @@ $(LANE_WORK)/floorplan.key: $(LANE_WORK)/synth.key FORCE
 $(LANE_WORK)/place.key: $(LANE_WORK)/floorplan.key FORCE
 	$(call key,flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl flow/scripts/lane_pins.tcl flow/scripts/place_repair.tcl $(LANE_CONFIG),$<)
 $(LANE_WORK)/cts.key: $(LANE_WORK)/place.key FORCE
-	$(call key,flow/lane/clock.mk flow/scripts/lane_clock.tcl flow/scripts/lane_post_cts.tcl flow/scripts/post_cts.tcl $(LANE_CONFIG),$<)
+	$(call key,flow/lane/clock.mk flow/scripts/scan_order.tcl flow/scripts/lane_clock.tcl flow/scripts/lane_post_cts.tcl flow/scripts/post_cts.tcl $(LANE_CONFIG),$<)
 
 $(LANE_WORK)/synth.done: $(LANE_WORK)/synth.key
 	$(orfs_lane) do-yosys-canonicalize do-yosys do-1_synth
@@ -70,7 +70,7 @@ $(LANE_WORK)/cts.done: $(LANE_WORK)/cts.key $(LANE_WORK)/place.done
 	touch $@
 
 $(LANE_WORK)/grt.key: $(LANE_WORK)/cts.key FORCE
-	$(call key,flow/lane/route.mk $(LANE_CONFIG),$<)
+	$(call key,flow/lane/route.mk flow/scripts/lane_global_route.tcl flow/scripts/lane_route_repair.tcl $(LANE_CONFIG),$<)
 $(LANE_WORK)/final.key: $(LANE_WORK)/eco.key FORCE
 	$(call key,$(LANE_CONFIG),$<)
 
@@ -101,10 +101,10 @@ route-lane: $(LANE_WORK)/route.done
 eco-lane: $(LANE_WORK)/eco.done
 final-lane: $(LANE_WORK)/final.done
 
-# lane views for the top: from the lane with its clock tree (4_cts) until it is
-# routed, then from 6_final; a view without the tree models the clock pin as
-# an unbuffered net
-LANE_VIEW_SOURCE ?= 4_cts
+# lane views for the top, from the routed lane; LANE_VIEW_SOURCE=4_cts gives
+# early views from the clock tree stage, and a view without the tree models
+# the clock pin as an unbuffered net
+LANE_VIEW_SOURCE ?= 6_final
 LANE_VIEW_STAGE = $(word $(firstword $(subst _, ,$(LANE_VIEW_SOURCE))),x x place cts x final)
 LANE_VIEWS = $(LANE_WORK)/views
 
@@ -128,14 +128,16 @@ orfs_top = $(call orfs,top,$(TOP_JSON),$(TOP_WORK)) LANE_VIEWS=$(abspath $(LANE_
 
 $(TOP_WORK)/synth.key: FORCE
 	$(call key,$(TOP_JSON) $(call rtl_of,$(TOP_JSON)) flow/sdc/vpu_top.sdc flow/scripts/lane_blackbox.tcl $(TOP_CONFIG),)
-$(TOP_WORK)/floorplan.key: $(TOP_WORK)/synth.key $(LANE_WORK)/views.done FORCE
+# views copied elsewhere (LANE_VIEWS on the command line) are taken as they are
+top_lane_views_done = $(if $(filter $(LANE_WORK)/views,$(LANE_VIEWS)),$(LANE_WORK)/views.done)
+$(TOP_WORK)/floorplan.key: $(TOP_WORK)/synth.key $(top_lane_views_done) FORCE
 	$(call key,$(wildcard $(LANE_VIEWS)/*) flow/scripts/scan_swap.tcl flow/scripts/top_macros.tcl flow/scripts/top_channels.tcl flow/scripts/top_pdn.tcl flow/scripts/top_reserve.tcl $(TOP_CONFIG),$<)
 $(TOP_WORK)/place.key: $(TOP_WORK)/floorplan.key FORCE
 	$(call key,flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl flow/scripts/top_pins.tcl flow/scripts/place_repair.tcl $(TOP_CONFIG),$<)
 $(TOP_WORK)/cts.key: $(TOP_WORK)/place.key FORCE
-	$(call key,flow/scripts/top_htree.tcl flow/scripts/top_clock.tcl flow/scripts/top_post_cts.tcl $(TOP_CONFIG),$<)
+	$(call key,flow/scripts/top_pre_cts.tcl flow/scripts/scan_order.tcl flow/scripts/top_htree.tcl flow/scripts/top_clock.tcl flow/scripts/top_post_cts.tcl $(TOP_CONFIG),$<)
 $(TOP_WORK)/route.key: $(TOP_WORK)/cts.key FORCE
-	$(call key,flow/scripts/top_clock.tcl flow/scripts/top_route.tcl $(TOP_CONFIG),$<)
+	$(call key,flow/scripts/top_route.tcl $(TOP_CONFIG),$<)
 $(TOP_WORK)/final.key: $(TOP_WORK)/route.key FORCE
 	$(call key,flow/scripts/top_final.tcl $(wildcard $(LANE_GDS)) $(TOP_CONFIG),$<)
 
@@ -430,3 +432,4 @@ targets-selftest: $(SCAN_CELLS)
 	! LANE_SPEF=$(SELFTEST)/lane_heavy.spef $(call flat_timing,slow,func) > $(SELFTEST)/flat.log 2>&1
 	grep -q "flat_timing FAIL; pending row" $(SELFTEST)/flat.log
 	@echo "every target script fails on its damaged input, as it must"
+include flow/handoff.mk

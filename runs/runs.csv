@@ -5,3 +5,5 @@ lane-route-1,vpu_lane,5_1_grt (stopped),0.000,0.000,0.010,5051 edges (short rout
 lane-route-2,vpu_lane,6_final (GDS; sign-off FAIL),-0.137,-0.184,-0.035,0,0,4048.0,30091,60.8,commit 19398a6 flow; RTL 684bad6; slew 151 pins over; IR 1.17%; clock slew 165 ps
 lane-eco-1,vpu_lane,6_final (repair and full reroute),-0.142,-1.011,-0.006,0,0,,,,repair on routed lane-route-2; incremental route stopped at 418693 violations; full reroute undid the setup repair
 lane-size-1,vpu_lane,5_1_grt (failed),,,-0.071,22 edges,not routed,,,,outline 118.67 x 79.11 um from the routed cell area; GRT-0232 after hold repair added 1528 cells
+top-cts-1,vpu_top,4_cts,0.000,0.000,,not routed,not routed,5686.2,35595,,lanes as lane-route-2 views; taps spread 1.0 ps; skew across both levels 138.9 ps at SS; 2263 hold buffers after the scan order by clock net
+lane-route-3a,vpu_lane,6_final (sign-off FAIL),0.042,0.000,0.003,0,12454 at sign-off (router 0),4013.9,29280,56.6,outline 117.855 x 78.57 um; scan order changed function (89 registers); banks cut off from the grid; repair stage lost the router's patches

@@ -2,10 +2,17 @@ include = ["signoff/vpu_top.limits.toml", "signoff/vpu_top_bumps.toml"]
 design = "designs/vpu_top.json"
 patience = 3
 
+# the build folders; another run of the flow can be judged with -D work=... and the lane's
+# views and GDS with -D lane_views=... -D lane_gds=...
+[vars]
+work = "build/top"
+lane_views = "build/lane/views"
+lane_gds = "build/lane/results/asap7/vpu_lane/base/6_final.gds"
+
 [files]
-synth = "build/top/results/asap7/vpu_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/vpu_top/base/6_final.odb"
-gds = "build/top/results/asap7/vpu_top/base/6_final.gds"
+synth = "$work/results/asap7/vpu_top/base/1_2_yosys.v"
+odb = "$work/results/asap7/vpu_top/base/6_final.odb"
+gds = "$work/results/asap7/vpu_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -21,9 +28,9 @@ model = ["macros/fakeregfile_64x64.sv"]
 
 [[macro]]
 name = "vpu_lane"
-lef = "build/lane/views/vpu_lane.lef"
-gds = "build/lane/results/asap7/vpu_lane/base/6_final.gds"
-lib = { slow = "build/lane/views/vpu_lane_slow.lib", typical = "build/lane/views/vpu_lane_typical.lib", fast = "build/lane/views/vpu_lane_fast.lib" }
+lef = "$lane_views/vpu_lane.lef"
+gds = "$lane_gds"
+lib = { slow = "$lane_views/vpu_lane_slow.lib", typical = "$lane_views/vpu_lane_typical.lib", fast = "$lane_views/vpu_lane_fast.lib" }
 
 # scan ports in func, where scan_en is low
 [[timing.port]]

@@ -7,9 +7,10 @@ export SDC_FILE = $(PROJECT)/flow/sdc/vpu_lane.sdc
 
 # outline
 # The die is 3:2, and the core 1.08 um inside it holds the four banks and
-# the cell area of the placed lane (scan flops, repair buffers and taps) at
-# 56%. LANE_CELL_AREA is measured on the placed lane and frozen with the RTL.
-export LANE_CELL_AREA = 3720
+# the cell area of the routed lane (scan flops, tree, repair and hold
+# buffers, taps) at 56%. LANE_CELL_AREA is measured on the routed lane and
+# frozen with the RTL.
+export LANE_CELL_AREA = 4000
 export LANE_UTILIZATION = 0.56
 BANK_AREA := $(shell awk '$$1 == "SIZE" { print 4 * $$2 * $$4; exit }' $(BANK_LEF))
 LANE_HEIGHT := $(shell awk 'BEGIN { core = ($(LANE_CELL_AREA) + $(BANK_AREA)) / $(LANE_UTILIZATION); \

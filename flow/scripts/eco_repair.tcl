@@ -1,8 +1,10 @@
 # timing repair on the routed database, with extracted parasitics
 # Reads 5_2_route.odb and writes 5_route.odb, which the final report reads
-# in place of the stock fill stage's copy. The router's incremental mode
-# left 418,693 violations on this block after a repair of 704 cells, so the
-# signal wires are all routed again from a new global route.
+# in place of the stock fill stage's copy. Only the repaired nets are routed
+# again. Routing every wire again moved the detours past the banks and undid
+# the repair, and legalising around new cells without holding the others
+# moved hundreds of routed cells, so the cells that repair leaves alone are
+# locked while the new and resized ones are placed.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -12,7 +14,9 @@ proc extract {name} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
+  }
   report_tns
   report_wns
   report_worst_slack -min
@@ -20,35 +24,110 @@ proc extract {name} {
 }
 extract 5_4_eco_before
 
+# cells and net pins before repair
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins [$net getName] [net_pins $net]
+  }
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design -verbose
+global_route -start_incremental
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# new and resized cells are placed among the locked rest
+set locked {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed_cells
+  }
+}
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# signal wires, all of them
+# wires of the nets whose pins changed or moved
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    dict set moved $name 1
+  }
+}
+# The router's own callbacks may have removed some of them already.
+set rerouted 0
 set torn 0
 foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+  if {[$net isSpecial]} {
     continue
   }
-  odb::dbWire_destroy [$net getWire]
-  incr torn
+  set name [$net getName]
+  set changed [expr {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    continue
+  }
+  incr rerouted
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr torn
+  }
 }
-puts "eco: wires of $torn nets removed"
+puts "eco: $changed_cells new or resized cells, [dict size $moved] cells moved, $rerouted nets to route again, $torn of them with wires removed here"
 global_connect
-source $::env(FASTROUTE_TCL)
-pin_access
-global_route -congestion_iterations 30 -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# Rerouted long nets can break the antenna rules again.
+if {[dict size $moved] > 0} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
+  detailed_route {*}$route_args
+  set rounds 0
+  while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+}
 
+# Extraction drops the router's patches from the database in memory, so a
+# lane that needed no repair keeps the route stage's own 5_route.odb, and a
+# repaired one is written before it is extracted again.
+if {[dict size $moved] == 0} {
+  exit
+}
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-extract 5_4_eco_after
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+extract 5_4_eco_after

@@ -1,3 +1,11 @@
+# channels open and placed cells free again
+foreach blockage $::channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
+foreach inst $::held_cells {
+  $inst setPlacementStatus PLACED
+}
+
 # bank clock pins back on the register tree
 # The banks join the ungated tree net whose driver switches closest to
 # BANK_CLOCK_LEAD ahead of the mean flop clock arrival.

@@ -1,5 +1,4 @@
-# procedures shared by the tree stage and global routing: the band tree's
-# branches, their balance to the lanes, and the bank clocks
+# band tree procedures of the tree stage and the clock report
 
 # late clock arrival at a pin, at the slow corner
 proc late_arrival {pin} {
@@ -300,89 +299,4 @@ proc hang_banks {target lead} {
   set arrivals [lmap name $names {late_arrival $name}]
   utl::info FLW 933 [format "clock: bank clock pins at %.1f to %.1f ps after %d pads, %.1f ps ahead of the band registers' target" \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $count [expr {$target - [mean $arrivals]}]]
-}
-
-# the pad right ahead of a pin goes, its loads moving to its input's net
-proc unpad_pin {pin} {
-  set block [ord::get_db_block]
-  set net [[$block findITerm $pin] getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match clock_pad* [$driver getName]]} {
-    return 0
-  }
-  set input [[$driver findITerm A] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      $iterm connect $input
-    }
-  }
-  odb::dbInst_destroy $driver
-  odb::dbNet_destroy $net
-  return 1
-}
-
-# The same balance on globally routed wires: each branch, and the banks at
-# their lead, gains or loses pads by the routed arrival of its clock pins, in
-# rounds of incremental routing.
-proc rebalance_band_tree {offset lead} {
-  estimate_parasitics -global_routing
-  set target [expr {[lane_target] + $offset}]
-  set groups {}
-  foreach branch [band_branches] {
-    lassign $branch pin registers
-    lappend groups [list $pin $registers $target]
-  }
-  set bank_pins {}
-  foreach iterm [[ord::get_db_block] getITerms] {
-    if {[string match clock_bank_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "Y"} {
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          lappend bank_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"
-        }
-      }
-    }
-  }
-  lappend groups [list clock_banks/A $bank_pins [expr {$target - $lead}]]
-
-  set before [lmap group $groups {branch_mean [lindex $group 1]}]
-  set added 0
-  set removed 0
-  for {set round 0} {$round < 3} {incr round} {
-    global_route -start_incremental
-    set changed 0
-    foreach group $groups {
-      lassign $group pin sinks goal
-      set error [expr {[branch_mean $sinks] - $goal}]
-      set count [expr {int(floor(abs($error) / 18.0 + 0.5))}]
-      for {set i 0} {$i < $count} {incr i} {
-        if {$error < 0} {
-          pad_pins [list $pin]
-          incr added
-          incr changed
-        } elseif {[unpad_pin $pin]} {
-          incr removed
-          incr changed
-        }
-      }
-    }
-    detailed_placement
-    global_route -end_incremental
-    estimate_parasitics -global_routing
-    if {$changed == 0} {
-      break
-    }
-  }
-  set after [lmap group $groups {branch_mean [lindex $group 1]}]
-  set branch_after [lrange $after 0 end-1]
-  set branch_before [lrange $before 0 end-1]
-  utl::info FLW 934 [format "clock: on routed wires, %d pads added and %d removed; branch means %.1f to %.1f ps (mean %.1f), before %.1f to %.1f ps (mean %.1f), target %.1f ps; banks %.1f ps ahead, before %.1f" \
-    $added $removed [tcl::mathfunc::min {*}$branch_after] [tcl::mathfunc::max {*}$branch_after] [mean $branch_after] \
-    [tcl::mathfunc::min {*}$branch_before] [tcl::mathfunc::max {*}$branch_before] [mean $branch_before] $target \
-    [expr {$target - [lindex $after end]}] [expr {$target - [lindex $before end]}]]
 }

@@ -1,6 +1,5 @@
-# clock figures of a placed or routed top at one corner (CORNERS): the taps,
-# the band's registers and banks against the lanes', and the insertion and
-# skew across both levels, the lanes' registers taken from their timing view
+# clock figures at one corner (CORNERS); the lanes' registers are taken from
+# their timing view
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(STAGE)
 load_design $stage.odb $stage.sdc
@@ -13,7 +12,7 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   estimate_parasitics -global_routing
 } else {
   # as the tree stage estimated them (top_htree.tcl)
-  set_wire_rc -clock -layers {M6 M7}
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }
 source $::env(FLOW_SCRIPTS)/top_clock.tcl

@@ -167,6 +167,8 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
   $net setSigType CLOCK
 }
+# supplies first: global_connect skips a cell that is marked dont_touch
+global_connect
 set_dont_touch [get_cells {clock_root clock_branch_* clock_tap_*}]
 
 # band tree

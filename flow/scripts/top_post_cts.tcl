@@ -7,10 +7,10 @@
 # ungated tree about 40 ps ahead of the registers.
 source $::env(FLOW_SCRIPTS)/top_clock.tcl
 estimate_parasitics -placement
-# The padded band speeds up more from SS to FF than the lanes do (balanced at
-# SS, the band came 13 ps early at FF), and repair and legalisation later add
-# about 5 ps at SS. A target 4 ps late at SS keeps both corners within the
-# 10 ps budget.
+# The padded band speeds up more from SS to FF than the lanes do, so against
+# the lanes it comes about 30 ps earlier at FF than at SS, more than the
+# 10 ps budget spans. A target 4 ps late at SS left the band 11 ps late at
+# SS and 20 ps early at FF on estimated wires.
 set target [balance_band_tree 4.0]
 hang_banks $target 40.0
 

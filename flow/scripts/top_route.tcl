@@ -7,11 +7,9 @@
 set_global_routing_layer_adjustment M4 0.10
 set_global_routing_layer_adjustment M6-M7 0.0
 
-# clock balance on routed wires
-# The tree stage balances the band to the lanes on estimated wires. Here the
-# design is routed once, and each branch of the band tree gains or loses pads
-# until its registers again meet the lanes' target on the routed wires; the
-# flow's own global routing and repair follow.
-source $::env(FLOW_SCRIPTS)/top_clock.tcl
-global_route {*}$::env(GLOBAL_ROUTE_ARGS)
-rebalance_band_tree 4.0 40.0
+# clock layers
+# The rounds that remove overflow move clock nets off their shortest routes,
+# which made band branches up to 200 ps later than the tree stage estimated.
+# The band tree therefore routes on M6 and M7 like the H-tree, which halved
+# the worst hold miss at global routing but did not keep the nets in place.
+set_routing_layers -clock M6-M7

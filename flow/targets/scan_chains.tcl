@@ -172,6 +172,14 @@ foreach inst [$block getInsts] {
     dict set physical [$master getName] 1
   }
 }
+
+# Verilator rejects an instance that shares its name with a net, as the
+# clock scripts' buffers and their output nets do
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_cell
+  }
+}
 write_verilog -remove_cells [dict keys $physical] $::env(NETLIST)
 
 if {$broken > 0 || $own != $scan_flops || [llength $rows] == 0 ||

@@ -34,9 +34,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.45
 
-# clock tree: the scripted H-tree to the lanes, then the band's tree and its
-# balance to the lanes
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_htree.tcl
+# clock tree: the scan order by clock net and the scripted H-tree to the
+# lanes, then the band's tree and its balance to the lanes
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 
 # routing: clock layers, and the final report's resistance of the mesh
