@@ -7,3 +7,4 @@ lane-eco-1,vpu_lane,6_final (repair and full reroute),-0.142,-1.011,-0.006,0,0,,
 lane-size-1,vpu_lane,5_1_grt (failed),,,-0.071,22 edges,not routed,,,,outline 118.67 x 79.11 um from the routed cell area; GRT-0232 after hold repair added 1528 cells
 top-cts-1,vpu_top,4_cts,0.000,0.000,,not routed,not routed,5686.2,35595,,lanes as lane-route-2 views; taps spread 1.0 ps; skew across both levels 138.9 ps at SS; 2263 hold buffers after the scan order by clock net
 lane-route-3a,vpu_lane,6_final (sign-off FAIL),0.042,0.000,0.003,0,12454 at sign-off (router 0),4013.9,29280,56.6,outline 117.855 x 78.57 um; scan order changed function (89 registers); banks cut off from the grid; repair stage lost the router's patches
+top-route-1,vpu_top,5_1_grt (failed DPL-0036),-0.001,-0.001,-0.052,0,not routed,,41094,,tree stage of top-cts-1; band clock nets on M6 and M7; 1967 hold endpoints at global route; 764 cells not legalised at the band east end
