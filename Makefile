@@ -81,8 +81,9 @@ $(LANE_WORK)/route.done: $(LANE_WORK)/grt.done
 	$(orfs_lane) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 $(LANE_WORK)/eco.key: $(LANE_WORK)/grt.key FORCE
-	$(call key,flow/lane/eco.mk flow/scripts/eco_repair.tcl $(LANE_CONFIG),$<)
+	$(call key,flow/lane/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl $(LANE_CONFIG),$<)
 $(LANE_WORK)/eco.done: $(LANE_WORK)/eco.key $(LANE_WORK)/route.done
+	$(orfs_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(orfs_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
 		$(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/lane/eco.mk)
 	touch $@

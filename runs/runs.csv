@@ -8,3 +8,6 @@ lane-size-1,vpu_lane,5_1_grt (failed),,,-0.071,22 edges,not routed,,,,outline 11
 top-cts-1,vpu_top,4_cts,0.000,0.000,,not routed,not routed,5686.2,35595,,lanes as lane-route-2 views; taps spread 1.0 ps; skew across both levels 138.9 ps at SS; 2263 hold buffers after the scan order by clock net
 lane-route-3a,vpu_lane,6_final (sign-off FAIL),0.042,0.000,0.003,0,12454 at sign-off (router 0),4013.9,29280,56.6,outline 117.855 x 78.57 um; scan order changed function (89 registers); banks cut off from the grid; repair stage lost the router's patches
 top-route-1,vpu_top,5_1_grt (failed DPL-0036),-0.001,-0.001,-0.052,0,not routed,,41094,,tree stage of top-cts-1; band clock nets on M6 and M7; 1967 hold endpoints at global route; 764 cells not legalised at the band east end
+lane-route-3,vpu_lane,5_4_eco (crashed),-0.008,-0.009,-0.018,0,0 (router),,,,flow of ba86be7 with its three fixes; the repair stage's incremental route reported 1281944 violations and crashed after extraction in the same session
+lane-eco-3,vpu_lane,6_final (not judged),0.000,0.000,-0.000,0,266 (router),,,,repair on lane-route-3 with extraction in a session of its own; DRT-1231 once; the incremental route ended its 64 passes at 266 violations
+lane-route-3b,vpu_lane,6_final (sign-off FAIL),-0.008,-0.009,-0.018,0,0,4034.8,29483,56.9,lane-route-3 with the repair stage off; equivalence LVS routing DRC and grid pass; 74 slew pins over (760 ps); port skew 80.8 ps; clock slew 160 ps; IR 0.59%

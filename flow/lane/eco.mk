@@ -9,3 +9,10 @@
 export ECO_SETUP_MARGIN = 20
 export ECO_HOLD_MARGIN = 0
 export ECO_SLEW_MARGIN = 10
+# ECO_REPAIR 0 leaves the routed lane as it is and only reports it. With
+# extraction in a session of its own and DRT-1231 handled, the repair of run
+# lane-eco-3 met setup and left hold at -0.13 ps, but the router's
+# incremental pass ended its 64 passes at 266 violations (130 shorts) on a
+# lane that had routed clean, so the repair is off until that is solved.
+export ECO_REPAIR = 0
+export ECO_ROUTE_TRIES = 12

@@ -10,19 +10,27 @@ load_design 5_2_route.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-proc extract {name} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/$name.spef
-  }
+proc report_eco {} {
   report_tns
   report_wns
   report_worst_slack -min
   report_check_types -max_slew -max_capacitance -violators
 }
-extract 5_4_eco_before
+
+# Extraction changes the wires in memory (it drops the router's patches),
+# and a detailed route over those wires reported 1,281,944 violations in its
+# first pass and crashed (run lane-route-3). So the routed lane is extracted
+# in a session of its own (eco_extract.tcl), and this one only reads it.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+report_eco
+
+# ECO_REPAIR 0 reports the routed lane and changes nothing (see eco.mk)
+if {!$::env(ECO_REPAIR)} {
+  puts "eco: repair is off; the route stage's 5_route.odb stands"
+  exit
+}
 
 # cells and net pins before repair
 proc net_pins {net} {
@@ -107,14 +115,48 @@ puts "eco: $changed_cells new or resized cells, [dict size $moved] cells moved, 
 global_connect
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
 
+# The router can stop on a pin of an untouched net that a new neighbour
+# left without an access point (DRT-1231, on a scan enable pin in its first
+# pass). That net's wires are removed too, and the route starts again.
+proc route_eco {route_args} {
+  global block
+  for {set try 1} {$try <= $::env(ECO_ROUTE_TRIES)} {incr try} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set output [utl::redirectStringEnd]
+    puts -nonewline $output
+    if {!$failed} {
+      return
+    }
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+      error "eco: detailed routing failed: $message"
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm NULL
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco: no net on $pin, which has no access point"
+    }
+    set net [$iterm getNet]
+    puts "eco: try $try stopped at $pin; wires of [$net getName] removed"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  error "eco: detailed routing still stopped after $::env(ECO_ROUTE_TRIES) tries"
+}
+
 # Rerouted long nets can break the antenna rules again.
 if {[dict size $moved] > 0} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1]
-  detailed_route {*}$route_args
+  route_eco $route_args
   set rounds 0
   while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
-    detailed_route {*}$route_args
+    route_eco $route_args
     incr rounds
   }
 }
@@ -130,4 +172,12 @@ check_placement
 global_connect
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-extract 5_4_eco_after
+
+# figures after repair, on wires extracted once the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+}
+report_eco

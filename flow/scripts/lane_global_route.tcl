@@ -2,6 +2,7 @@
 set ::env(SETUP_SLACK_MARGIN) $::env(LANE_GRT_SETUP_MARGIN)
 set ::env(SLEW_MARGIN) $::env(LANE_GRT_SLEW_MARGIN)
 set ::env(CAP_MARGIN) $::env(LANE_GRT_CAP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(LANE_GRT_HOLD_MARGIN)
 
 # clock nets on the default rule
 # The router's incremental maze stopped with a heap underflow (GRT-0183)

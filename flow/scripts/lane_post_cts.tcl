@@ -6,6 +6,24 @@ foreach inst $::held_cells {
   $inst setPlacementStatus PLACED
 }
 
+# clock gates upsized
+# The builder keeps the synthesised ICGx2 gates, which drove their gated
+# trees' root nets (up to 29 fF) with 192 ps of slew at SS. The buffer behind
+# took 102 ps, the gated registers came 95 ps after the ungated ones (port
+# skew 80.8 ps against 55.6), and 13 registers driven by a gate directly saw
+# 160 ps of clock slew at TT against 60 (run lane-route-3). ICGx8DC drives
+# 23 fF with 37 ps of slew where ICGx2 gives 136; detailed placement in
+# post_cts.tcl legalises the larger cells.
+set gate_master [[ord::get_db] findMaster $::env(LANE_CLOCK_GATE)]
+set upsized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICGx2_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr upsized
+  }
+}
+puts "clock gates upsized to $::env(LANE_CLOCK_GATE): $upsized"
+
 # bank clock pins back on the register tree
 # The banks join the ungated tree net whose driver switches closest to
 # BANK_CLOCK_LEAD ahead of the mean flop clock arrival.

@@ -40,7 +40,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 
 # boundary
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# A timing view has no driving cell, since write_timing_model would add its
+# delay to every arc.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # derates
 set_timing_derate -early 0.95 -cell_delay

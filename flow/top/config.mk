@@ -43,3 +43,16 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route.tcl
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final.tcl
 export ADDITIONAL_GDS += $(LANE_GDS)
+
+# routing passes of the first full pass (run top-route-2)
+# Hold repair at global routing added about 4,970 buffers against clock nets
+# that the overflow rounds had moved, and legalisation then failed (DPL-0036,
+# 764 cells at the band's east end, run top-route-1). The top therefore routes
+# without the stage's repair until the band's clock nets keep their routes;
+# its setup and hold misses are reported by sign-off and listed as pending.
+export SKIP_INCREMENTAL_REPAIR = 1
+# The detailed router fell from 32,510 violations to 235 in its first 11
+# passes (about 75 minutes at 8 threads) and then spent 8 to 15 minutes a
+# pass on one thread at the band for the last hundred. It stops after 12
+# passes, and sign-off lists what is left.
+export DETAILED_ROUTE_END_ITERATION = 12
