@@ -14,10 +14,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export LANE_GRT_SETUP_MARGIN = 60
 export LANE_GRT_SLEW_MARGIN = 25
 export LANE_GRT_CAP_MARGIN = 25
-# The detailed routes took up to 28 ps of hold from the global route's
-# estimate (106 endpoints under 0 at FF after a 10 ps margin, run
-# lane-route-3), so hold is repaired there with 30 ps.
-export LANE_GRT_HOLD_MARGIN = 30
+# Hold margin at global routing, in ps. The detailed routes took up to 28 ps
+# of hold from the global route's estimate (106 endpoints under 0 at FF after
+# 10 ps, run lane-route-3), but 30 ps put 3,510 endpoints under the margin
+# and hold repair added 7.9% of the lane's area, which the 56% utilization
+# can't take (first attempt of run lane-route-4). The routed misses are left
+# to the repair on the routed lane.
+export LANE_GRT_HOLD_MARGIN = 10
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/lane_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/lane_route_repair.tcl
