@@ -688,6 +688,12 @@ four macros.
      - 4,014 um2
      - 117.855 x 78.57 um
      - 56.63%
+   * - ``vpu_lane`` routed (run lane-route-3b)
+     - 26,661
+     - 29,483
+     - 4,035 um2
+     - 117.855 x 78.57 um
+     - 56.86%
    * - ``vpu_top`` own logic, ``SQ_DEPTH`` 32
      - 35,978
      -
@@ -708,7 +714,7 @@ selection. It stays under the top's sign-off ceiling of 34,000 cells.
 
 The RTL is frozen at commit ``b0cd4a7``. The lane outline is 117.855 x 78.57 um, sized for a
 routed cell area of 4,000 um2 and the four banks at 56% of the core (56.63% on run
-lane-route-3a). The die outline follows from it, with 10 um between the lanes of a pair, a 40 um
+lane-route-3a, 56.86% on run lane-route-3b). The die outline follows from it, with 10 um between the lanes of a pair, a 40 um
 band and a 1.08 um margin, and is 247.87 x 199.30 um. Later RTL changes need a reason from a
 report, a review finding or a failing test.
 

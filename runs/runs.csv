@@ -11,3 +11,4 @@ top-route-1,vpu_top,5_1_grt (failed DPL-0036),-0.001,-0.001,-0.052,0,not routed,
 lane-route-3,vpu_lane,5_4_eco (crashed),-0.008,-0.009,-0.018,0,0 (router),,,,flow of ba86be7 with its three fixes; the repair stage's incremental route reported 1281944 violations and crashed after extraction in the same session
 lane-eco-3,vpu_lane,6_final (not judged),0.000,0.000,-0.000,0,266 (router),,,,repair on lane-route-3 with extraction in a session of its own; DRT-1231 once; the incremental route ended its 64 passes at 266 violations
 lane-route-3b,vpu_lane,6_final (sign-off FAIL),-0.008,-0.009,-0.018,0,0,4034.8,29483,56.9,lane-route-3 with the repair stage off; equivalence LVS routing DRC and grid pass; 74 slew pins over (760 ps); port skew 80.8 ps; clock slew 160 ps; IR 0.59%
+lane-route-4,vpu_lane,6_final (sign-off FAIL),-0.028,-0.035,0.006,0,1,4041.2,29422,56.9,ICGx8DC clock gates from the tree stage; port skew 69.4 ps on 20 registers; clock slew 118 ps on 6 pins; one router short at bank 0
