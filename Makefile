@@ -400,8 +400,10 @@ flat-timing:
 # each script must fail on a damaged copy of its input or a bad input
 SELFTEST = $(TARGETS_WORK)/selftest
 # damage FAULT RESULTS: a damaged copy under the stage's own name
+# (the routed stage's parasitics go with the copy, since the scripts read them)
 damage = mkdir -p $(SELFTEST)/$(1) && FLOW_HOME=$(FLOW_HOME) ODB=$(2)/$(TARGETS_STAGE).odb DAMAGE=$(1) \
-	DAMAGED_ODB=$(SELFTEST)/$(1)/$(TARGETS_STAGE).odb openroad -exit -no_init -no_splash tests/cases/targets_damage.tcl
+	DAMAGED_ODB=$(SELFTEST)/$(1)/$(TARGETS_STAGE).odb openroad -exit -no_init -no_splash tests/cases/targets_damage.tcl \
+	$(if $(filter 6_final,$(TARGETS_STAGE)),&& cp $(2)/6_final.spef $(SELFTEST)/$(1)/)
 damaged = $(call target_script,$(1),$(SELFTEST)/$(2))
 
 .PHONY: targets-selftest

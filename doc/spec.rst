@@ -706,6 +706,12 @@ four macros.
      - 5,118 um2
      - see the top floorplan
      -
+   * - ``vpu_top`` own logic routed (run top-route-2)
+     - 30,532
+     - 35,475
+     - 5,683 um2
+     - die 247.87 x 199.30 um
+     - 90.2% of the band
 
 The top's own logic is larger than the planned 17,000 cells. Most of it is the lane-facing
 registers that the plan requires on the band side (about 5,000 flip-flops of band input, hold,

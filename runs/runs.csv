@@ -12,3 +12,4 @@ lane-route-3,vpu_lane,5_4_eco (crashed),-0.008,-0.009,-0.018,0,0 (router),,,,flo
 lane-eco-3,vpu_lane,6_final (not judged),0.000,0.000,-0.000,0,266 (router),,,,repair on lane-route-3 with extraction in a session of its own; DRT-1231 once; the incremental route ended its 64 passes at 266 violations
 lane-route-3b,vpu_lane,6_final (sign-off FAIL),-0.008,-0.009,-0.018,0,0,4034.8,29483,56.9,lane-route-3 with the repair stage off; equivalence LVS routing DRC and grid pass; 74 slew pins over (760 ps); port skew 80.8 ps; clock slew 160 ps; IR 0.59%
 lane-route-4,vpu_lane,6_final (sign-off FAIL),-0.028,-0.035,0.006,0,1,4041.2,29422,56.9,ICGx8DC clock gates from the tree stage; port skew 69.4 ps on 20 registers; clock slew 118 ps on 6 pins; one router short at bank 0
+top-route-2,vpu_top,6_final (GDS; sign-off FAIL),-0.176,-2.993,-0.088,0,162 (router); 572 at sign-off,5682.5,35475,90.2,die 247.87 x 199.30 um on lane-route-3b views; no repair at global route; 13 detailed-route passes; skew across both levels 261.2 ps at SS; IR 8.89%

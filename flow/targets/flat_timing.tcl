@@ -31,13 +31,46 @@ source $::env(SDC)
 # the SDC's set_load is timed only once the parasitics are read again
 read_parasitics
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-puts -nonewline $annotation
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> reported]} {
   puts "flat_timing FAIL: the parasitic annotation report can't be read"
   exit 1
 }
+# A driver that loads nothing has no wire to annotate: the tree's dummy
+# loads (clkload*) and input ports that nothing reads. Only drivers with
+# loads count.
+set unannotated 0
+set loadless 0
+foreach line [split $annotation "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] > 0} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]] > 0} {
+    set net [get_nets -quiet $name]
+  } else {
+    puts "flat_timing FAIL: unannotated driver $name can't be found"
+    exit 1
+  }
+  set loads 0
+  if {[llength $net] > 0} {
+    set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+    incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  }
+  if {$loads == 0} {
+    incr loadless
+  } else {
+    incr unannotated
+    if {$unannotated <= 10} {
+      puts "unannotated driver with loads: $name"
+    }
+  }
+}
+puts "unannotated drivers: $reported reported, $loadless of them load nothing, $unannotated with loads"
 
 set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]

@@ -85,6 +85,8 @@ if {$damage eq "hold"} {
     }
   }
   puts "[$driver getName] ([[$driver getMaster] getName]) becomes an HB4xp67"
+  # the H-tree's buffers are dont_touch on the routed top
+  $driver setDoNotTouch 0
   $driver swapMaster [$db findMaster HB4xp67_ASAP7_75t_L]
 } else {
   error "unknown damage $damage"
