@@ -13,13 +13,14 @@ lane partitions (`vpu_lane`) around a top-level band (`vpu_top`). The specificat
 The design is **not signed off**. Both levels now reach GDS and have had whole `signoff` runs:
 the lane (run lane-route-3b) ends SIGNOFF OPEN with three pending items, and the top (run
 top-route-2) ends SIGNOFF FAIL on ten checks. The full-size RTL passes all testbench runs on
-both levels, with mutants and coverage in CI (7 passed, 0 failed on commit `cef253d`). The RTL is
+both levels, with mutants and coverage in CI (7 passed, 0 failed on commit `569bea9`, 20 minutes). The RTL is
 frozen at commit `b0cd4a7`, with a lane outline of 117.855 x 78.57 um (56.86% utilization on the
 routed lane) and a die outline of 247.87 x 199.30 um.
 
 What is closed: the lane passes equivalence, LVS, routing, DRC, the grid, IR drop (0.59%),
 crossings, power, gate-level simulation and its own target scripts (hold-buffer share,
-SLVT share, utilization, scan shift). What is open in the lane: setup -8.0 ps and hold -18.2 ps
+SLVT share, utilization, scan shift). Not run this session: `make views` and `make signoff` from a
+clean checkout; the runs above were made stage by stage. What is open in the lane: setup -8.0 ps and hold -18.2 ps
 after detailed routing, 74 pins over the slew limit, port skew 80.8 ps and clock slew 160 ps
 behind the clock gates. The top reached GDS without repair after its clock tree and with 162
 router violations left, so it misses slack, slew, clock skew, IR drop (8.89%), routing, DRC and
@@ -28,7 +29,7 @@ LVS, and its sign-off configuration lacks allowances and the routed netlist's cr
 ## Targets and results
 
 Testbench, mutant and coverage figures are from `signoff` runs on commit `6628806` and CI on
-`cef253d`, and the top's mutant and coverage figures also from its sign-off run in top-route-2.
+`569bea9`, and the top's mutant and coverage figures also from its sign-off run in top-route-2.
 The lane's layout figures are from run lane-route-3b (the flow of `31156ba` without the clock-gate
 swap of lane-route-4, which `make` now builds) and its sign-off run, recorded in
 `runs/signoff.csv`; the top's from run top-route-2 (flow of `31156ba`, final stage of `cef253d`)
