@@ -81,12 +81,14 @@ $(LANE_WORK)/route.done: $(LANE_WORK)/grt.done
 	$(orfs_lane) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 $(LANE_WORK)/eco.key: $(LANE_WORK)/grt.key FORCE
-	$(call key,flow/lane/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_repair.tcl $(LANE_CONFIG),$<)
+	$(call key,flow/lane/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_finish.tcl $(LANE_CONFIG),$<)
 $(LANE_WORK)/eco.done: $(LANE_WORK)/eco.key $(LANE_WORK)/route.done
 	$(orfs_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(orfs_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock \
 		$(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/lane/eco.mk)
 	$(orfs_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		$(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/lane/eco.mk)
+	$(orfs_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish \
 		$(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/lane/eco.mk)
 	touch $@
 $(LANE_WORK)/final.done: $(LANE_WORK)/final.key $(LANE_WORK)/eco.done

@@ -26,3 +26,17 @@ export ECO_CLOCK_SLEW = 60
 # A net whose pin stops the router (DRT-1231) is named in ECO_REROUTE_NETS
 # here; its wires are removed before the route.
 export ECO_ROUTE_PASSES = 24
+
+# second round (eco_finish.tcl)
+# Repeaters break routed wires over the slew limit into steps of at most
+# ECO_REPEATER_SPACING um. The slowest such wire in lane-eco-4 ran 201 um
+# for 449 ps, most of it the wire's own RC, so a 100 um step leaves about a
+# quarter of that.
+export ECO_REPEATER_SPACING = 100
+export ECO_REPEATER_CELL = BUFx4f_ASAP7_75t_L
+# Hold buffers with hold to spare are removed until this much cell area in
+# um2 is taken back, which brings the lane back under 57% (lane-eco-4 read
+# 57.09%, 8 um2 over).
+export ECO_RECOVER_AREA = 20
+# nets whose pin stops the router in the second round (DRT-1231)
+export ECO_FINISH_REROUTE_NETS =

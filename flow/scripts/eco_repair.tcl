@@ -1,13 +1,22 @@
 # timing repair on the routed database, with extracted parasitics
 # Reads the clock repair's 5_4_eco_clock.odb (5_2_route.odb when the repair
-# is off) and writes 5_route.odb, which the final report reads in place of
-# the stock fill stage's copy. Only the repaired nets are routed again.
+# is off) and writes 5_4_eco_repair.odb, which the second round
+# (eco_finish.tcl) reads. Only the repaired nets are routed again.
 # Routing every wire again moved the detours past the banks and undid the
 # repair, and legalising around new cells without holding the others moved
 # hundreds of routed cells, so the cells that repair leaves alone are locked
 # while the new and resized ones are placed.
 source $::env(SCRIPTS_DIR)/load.tcl
 set source [expr {$::env(ECO_REPAIR) ? "5_4_eco_clock" : "5_2_route"}]
+set parasitics [expr {$::env(ECO_REPAIR) ? "5_4_eco_clock" : "5_4_eco_before"}]
+set output 5_4_eco_repair
+# The top has no clock step: it repairs the routed database that
+# eco_extract.tcl extracted and writes the final stage's input itself.
+if {[env_var_exists_and_non_empty ECO_SOURCE]} {
+  set source $::env(ECO_SOURCE)
+  set parasitics 5_4_eco_before
+  set output $::env(ECO_OUTPUT)
+}
 load_design $source.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -24,7 +33,6 @@ proc report_eco {} {
 # first pass and crashed (run lane-route-3). So the routed lane is extracted
 # in a session of its own (eco_extract.tcl, and eco_clock.tcl after its
 # database is written), and this one only reads it.
-set parasitics [expr {$::env(ECO_REPAIR) ? "5_4_eco_clock" : "5_4_eco_before"}]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/$parasitics.spef
 }
@@ -154,8 +162,8 @@ if {$rerouted > 0} {
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/$output.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$output.sdc
 
 # figures after repair, on wires extracted once the database is written
 define_process_corner -ext_model_index 0 X

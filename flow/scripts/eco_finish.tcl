@@ -1,0 +1,367 @@
+# second repair round on the routed lane
+# Reads the first round's 5_4_eco_repair.odb with its after-route
+# parasitics and writes 5_route.odb, which the final report reads. The
+# clock nets are left as they are, so the lane's clock latency and its port
+# registers' clocks stay those of the first round.
+if {!$::env(ECO_REPAIR)} {
+  puts "eco: repair is off; the route stage's 5_route.odb stands"
+  exit
+}
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_repair.odb 5_4_eco_repair.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+}
+
+proc cell_area {} {
+  global block dbu
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] && ![$master isFiller]} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  return $area
+}
+
+proc report_eco {title} {
+  report_tns
+  report_wns
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+  puts [format "eco: %s: setup %.1f ps, hold %.1f ps, cell area %.1f um2" $title \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] [cell_area]]
+}
+report_eco "before"
+
+# cells and net pins before the edits
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+remove_fillers
+set cells {}
+foreach inst [$block getInsts] {
+  dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins [$net getName] [net_pins $net]
+  }
+}
+
+set_dont_use $::env(DONT_USE_CELLS)
+global_route -start_incremental
+
+# repeaters on slow wires
+# The first round's slew misses are nets from the logic east of the banks to
+# the xo multiplexers at the west end, both in the strip between the banks
+# and the pin edge. The banks block M2 to M4 and that strip is full, so the
+# router takes these nets north around the banks, on 160 to 200 um of wire
+# for 45 um of distance. The wire's own RC sets the slew there, so a
+# stronger driver or a buffer at the loads can't mend it: repeaters go at
+# even steps along the routed wire, at most ECO_REPEATER_SPACING apart.
+proc wire_graph {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set graph {}
+  set previous ""
+  while {1} {
+    set opcode [$decoder next]
+    if {$opcode == $odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$opcode == $odb::dbWireDecoder_PATH || $opcode == $odb::dbWireDecoder_JUNCTION
+        || $opcode == $odb::dbWireDecoder_SHORT} {
+      set previous ""
+    } elseif {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint] 0 1]
+      if {$previous ne "" && $point ne $previous} {
+        set length [expr {abs([lindex $point 0] - [lindex $previous 0]) + abs([lindex $point 1] - [lindex $previous 1])}]
+        dict lappend graph $point [list $previous $length]
+        dict lappend graph $previous [list $point $length]
+      }
+      set previous $point
+    }
+  }
+  return $graph
+}
+
+proc nearest_point {graph x y} {
+  set best ""
+  set best_distance 0
+  foreach point [dict keys $graph] {
+    set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $point
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+proc iterm_center {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# points along the wire from the driver to its farthest load
+proc wire_path {net} {
+  set graph [wire_graph [$net getWire]]
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [nearest_point $graph {*}[iterm_center $iterm]]
+    } else {
+      lappend loads [nearest_point $graph {*}[iterm_center $iterm]]
+    }
+  }
+  set distance [dict create $driver 0]
+  set before [dict create $driver ""]
+  set queue [list $driver]
+  while {$queue ne ""} {
+    set point [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach edge [dict get $graph $point] {
+      lassign $edge next length
+      set total [expr {[dict get $distance $point] + $length}]
+      if {![dict exists $distance $next] || $total < [dict get $distance $next]} {
+        dict set distance $next $total
+        dict set before $next $point
+        lappend queue $next
+      }
+    }
+  }
+  set farthest $driver
+  foreach load $loads {
+    if {[dict exists $distance $load] && [dict get $distance $load] > [dict get $distance $farthest]} {
+      set farthest $load
+    }
+  }
+  set path {}
+  for {set point $farthest} {$point ne ""} {set point [dict get $before $point]} {
+    set path [linsert $path 0 [list {*}$point [dict get $distance $point]]]
+  }
+  return $path
+}
+
+proc point_at {path target} {
+  for {set i 1} {$i < [llength $path]} {incr i} {
+    lassign [lindex $path [expr {$i - 1}]] x0 y0 d0
+    lassign [lindex $path $i] x1 y1 d1
+    if {$d1 >= $target} {
+      set fraction [expr {$d1 > $d0 ? double($target - $d0) / ($d1 - $d0) : 0.0}]
+      return [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]]
+    }
+  }
+  return [lrange [lindex $path end] 0 1]
+}
+
+set slew_limit [sta::max_slew_check_limit]
+set slow_nets {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $slew_limit} {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+      dict set slow_nets [$net getName] $net
+    }
+  }
+}
+set repeaters {}
+dict for {name net} $slow_nets {
+  set path [wire_path $net]
+  set length [expr {double([lindex $path end 2]) / $dbu}]
+  set steps [expr {int(ceil($length / $::env(ECO_REPEATER_SPACING)))}]
+  for {set step 1} {$step < $steps} {incr step} {
+    lassign [point_at $path [expr {[lindex $path end 2] * $step / $steps}]] x y
+    set repeater eco_repeater_[llength $repeaters]
+    set repeater [get_full_name [insert_buffer -buffer_cell $::env(ECO_REPEATER_CELL) -net $name \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $repeater -net_name ${repeater}_net]]
+    lappend repeaters $repeater
+    puts [format "eco: %s on %s at %.1f %.1f um, step %d of %d along %.1f um of wire" \
+      $repeater $name [expr {$x / $dbu}] [expr {$y / $dbu}] $step $steps $length]
+  }
+}
+
+# hold buffers with hold to spare
+# Hold buffers go first where the most hold is left without them, until
+# ECO_RECOVER_AREA is taken back. Each must leave ECO_HOLD_MARGIN at the
+# fast corner and ECO_SETUP_MARGIN at the slow one. A merged net has no
+# parasitics in this session, which makes its hold read early, so the
+# estimate errs on the safe side.
+proc master_area {inst} {
+  global dbu
+  set master [$inst getMaster]
+  return [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# The buffer's loads move to its input net by odb. The resizer's
+# remove_buffers would merge the two nets' global routes, which fails on
+# these routed nets (GRT-0703). The emptied nets are destroyed only after
+# the global route, which crashed on them before.
+set empty_nets {}
+proc remove_buffer {inst} {
+  global empty_nets
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  lappend empty_nets $output_net
+}
+
+set candidates {}
+foreach inst [get_cells hold*] {
+  set name [get_full_name $inst]
+  set db_inst [$block findInst $name]
+  if {[string match BUF* [get_property $inst ref_name]]
+      && [llength [[[$db_inst findITerm Y] getNet] getBTerms]] == 0} {
+    lappend candidates [list $name [get_property [get_pins $name/Y] slack_min]]
+  }
+}
+set candidates [lsort -real -decreasing -index 1 $candidates]
+set recovered 0.0
+set removed 0
+foreach candidate $candidates {
+  if {$recovered >= $::env(ECO_RECOVER_AREA)} {
+    break
+  }
+  set name [lindex $candidate 0]
+  set input [get_pins $name/A]
+  set output [get_pins $name/Y]
+  set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                       [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+  if {[get_property $output slack_min] - $delay >= $::env(ECO_HOLD_MARGIN)
+      && [get_property $output slack_max] >= $::env(ECO_SETUP_MARGIN)} {
+    set inst [$block findInst $name]
+    set recovered [expr {$recovered + [master_area $inst]}]
+    remove_buffer $inst
+    incr removed
+  }
+}
+puts [format "eco: %d hold buffers removed, %.1f um2" $removed $recovered]
+
+# The few endpoints still short of the margin get hold buffers.
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_eco "edits, before routing"
+
+# new cells are placed among the locked rest
+set locked {}
+set changed_cells 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } else {
+    incr changed_cells
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+foreach name $repeaters {
+  lassign [[$block findInst $name] getLocation] x y
+  puts [format "eco: %s placed at %.2f %.2f um" $name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# wires to route again
+# These are the nets whose pins changed or moved, the nets of the first
+# round's router markers (its 5_4_eco_drc.rpt), and any net named in
+# ECO_FINISH_REROUTE_NETS, whose pin stopped the router with DRT-1231.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name] || [dict get $cells $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    dict set moved $name 1
+  }
+}
+set reroute {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[$net getITerms] eq "" && [$net getBTerms] eq ""} {
+    continue
+  }
+  if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+    dict set reroute $name 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      dict set reroute $name 1
+    }
+  }
+}
+set markers [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+foreach {- name} [regexp -all -inline {net:(\S+)} [read $markers]] {
+  dict set reroute $name 1
+}
+close $markers
+foreach name [env_var_or_empty ECO_FINISH_REROUTE_NETS] {
+  dict set reroute $name 1
+}
+set torn 0
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} {
+    dict unset reroute $name
+  } elseif {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr torn
+  }
+}
+puts "eco: $changed_cells new or resized cells, [dict size $moved] cells moved, [dict size $reroute] nets to route again, $torn of them with wires removed here"
+global_connect
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_finish_congestion.rpt
+foreach net $empty_nets {
+  odb::dbNet_destroy $net
+}
+
+# one call of the router in this session, as in the first round
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_finish_drc.rpt -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+if {[drt::detailed_route_num_drvs] > 0} {
+  utl::warn FLW 923 "eco: [drt::detailed_route_num_drvs] router violations remain after the second round"
+}
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# figures after the round, on wires extracted once the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_finish.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_finish.spef
+}
+report_eco "after"
