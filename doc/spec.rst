@@ -192,6 +192,17 @@ L1 are clocked from the same chip tree. Minimum input and output delays are 0 ns
 register needs only its own hold time and the 8 ps uncertainty. Inputs are driven by
 ``BUFx4_ASAP7_75t_L`` and outputs see 10 fF.
 
+Lane timing views. The top and its sign-off time each lane through the lane's Liberty view, one
+file a corner, written from the routed lane in a session of its own for that corner. The view is
+written from the lane constraints without driving cells, since ``write_timing_model`` would count
+a driving cell's delay into every arc, the clock pin's too. The tool also leaves out the 5% derates
+and times each input with an ideal transition. Each input's setup and hold arcs are therefore moved
+by the slack that the derates and a slower input take from the paths behind it, as tables over the
+input transition (5 to 320 ps), and hold keeps its ideal-transition value where a slower input
+would ease it. Without this, the top read the reset into lane 0 at +42.9 ps while flat timing read
+-30.2 ps (run top-route-5). With it, that path reads -45.1 ps on the same database and every other
+lane input at least +27.3 ps.
+
 Hold between lanes and band. Even with perfect balance, 5% derates on about 200 ps of unshared
 clock path at FF leave a crossing bit a few picoseconds short, so the hold budget allows about
 two BUFx2 on each of the roughly 2,100 crossing bits (about 300 um2) plus the macro inputs.
