@@ -941,17 +941,21 @@ Runs
        check (M1 to M6: more loads than the load table holds, a store draining while a load of its
        line is compared, store data that come late, ``ld_req_ready`` held low under a younger
        store, queue entries reused while a forwarding load waits in the L1, store beats to a line
-       with a request outstanding, which must be seen), a random mix on six lines
+       with a request outstanding, which must be seen), M5 again in 64 trials so that every queue
+       entry is the forwarding one in every row of the load table, a random mix on six lines
      -
    * - ``spare``
      - each lane disabled in turn with a random mix and a measured rate of 63.3% to 67.2% of peak
        (printed as ``FIGURE spare_fma_pct``), and at least 95% with no lane disabled, before and
-       after. Refused writes (two or more bits, ``LANE_STATUS``, addresses 2 to 15). A changed
-       field that waits behind a load held for at least 150 cycles, with an FMA offered after the
-       write's answer that must be taken only after the load completes. Eight requests back to
-       back (writes, reads and refused writes), the last seven each taken on the edge after the
-       previous ack cycle, the reads returning the fields written. Six mode changes in
-       mid-traffic, then the rate with lane 1 disabled.
+       after. With each lane disabled, groups of four FMAs at the sparing rate, two writing one
+       register and the fourth another register of the same bank, so that the disabled lane's
+       late writes fall between the writes of later operations. Refused writes (two or more
+       bits, ``LANE_STATUS``, addresses 2 to 15). A changed field that waits behind a load held
+       for at least 150 cycles, with an FMA offered after the write's answer that must be taken
+       only after the load completes. Eight requests back to back (writes, reads and refused
+       writes), the last seven each taken on the edge after the previous ack cycle, the reads
+       returning the fields written. Six mode changes in mid-traffic, then the rate with lane 1
+       disabled.
      - S1
    * - ``reset_core``
      - rst_n alone at seven phases of clk in a random mix, loads outstanding with the L1 reset
@@ -1031,8 +1035,8 @@ both levels, with the RTL and testbench of commit ``684bad6``. All 12 runs pass 
      - 100%
 
 The branch that is not covered at the top is the ``test_mode`` arm of ``vpu_reset_sync``,
-because every run holds ``test_mode`` at 0. The seven surviving mutants are listed with the
-reason for each in ``signoff/pending``.
+because every run holds ``test_mode`` at 0. The mutants that survive are listed with
+the reason for each in ``signoff/pending``.
 
 Not checked
 ~~~~~~~~~~~
