@@ -143,7 +143,9 @@ $(TOP_WORK)/cts.key: $(TOP_WORK)/place.key FORCE
 	$(call key,flow/scripts/top_pre_cts.tcl flow/scripts/scan_order.tcl flow/scripts/top_htree.tcl flow/scripts/top_clock.tcl flow/scripts/top_post_cts.tcl $(TOP_CONFIG),$<)
 $(TOP_WORK)/route.key: $(TOP_WORK)/cts.key FORCE
 	$(call key,flow/scripts/top_route.tcl flow/scripts/lane_route_repair.tcl $(TOP_CONFIG),$<)
-$(TOP_WORK)/final.key: $(TOP_WORK)/route.key FORCE
+$(TOP_WORK)/eco.key: $(TOP_WORK)/route.key FORCE
+	$(call key,flow/top/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl $(TOP_CONFIG),$<)
+$(TOP_WORK)/final.key: $(TOP_WORK)/eco.key FORCE
 	$(call key,flow/scripts/top_final.tcl $(wildcard $(LANE_GDS)) $(TOP_CONFIG),$<)
 
 # synthesis needs only the lane's ports, so the top's cell count comes early
@@ -174,20 +176,27 @@ $(TOP_WORK)/cts.done: $(TOP_WORK)/cts.key $(TOP_WORK)/place.done
 $(TOP_WORK)/route.done: $(TOP_WORK)/route.key $(TOP_WORK)/cts.done
 	$(orfs_top) do-route
 	touch $@
+# repair on the routed top with extracted parasitics (5_route.odb again)
+$(TOP_WORK)/eco.done: $(TOP_WORK)/eco.key $(TOP_WORK)/route.done
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		$(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/top/eco.mk)
+	touch $@
 # metal fill, the final report on extracted parasitics and the GDS with the
 # lanes' own (6_1_fill.odb, 6_final.odb, 6_final.gds)
-$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/route.done
+$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/eco.done
 	$(orfs_top) do-finish
 	$(orfs_top) do-gds
 	touch $@
 
-.PHONY: synth-top floorplan-top globalplace-top place-top cts-top route-top final-top
+.PHONY: synth-top floorplan-top globalplace-top place-top cts-top route-top eco-top final-top
 synth-top: $(TOP_WORK)/synth.done
 floorplan-top: $(TOP_WORK)/floorplan.done
 globalplace-top: $(TOP_WORK)/globalplace.done
 place-top: $(TOP_WORK)/place.done
 cts-top: $(TOP_WORK)/cts.done
 route-top: $(TOP_WORK)/route.done
+eco-top: $(TOP_WORK)/eco.done
 final-top: $(TOP_WORK)/final.done
 
 # floorplan and scan targets; CHECK_STAGE 3_place holds the legalised

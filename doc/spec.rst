@@ -101,7 +101,9 @@ band's south side, and is asynchronous to ``clk``.
 
 H-tree. A root buffer at the band's centre drives an M6 trunk west and east to the two pairs'
 vertical midlines, and M7 branches north and south from there to the four lane clock pins, with
-buffers placed symmetrically and a non-default rule of double width and spacing. The four branches
+buffers placed symmetrically and a non-default rule of double spacing. The trunk is three minimum
+widths wide on M6 and M7, because the deck bars widths that are even multiples of the minimum
+(M6.W.3 and M7.W.3), and the ``clk`` pin on M7 has the trunk's width. The four branches
 are equal in length by construction (about 59 um on M6 and 20 um on M7 from the root for the first
 die), so the taps are matched by symmetry rather than by tuning. The band's own registers and
 macros get a conventional tree from the same root, built with the H-tree nets listed so that they
@@ -139,12 +141,43 @@ Power
 
 The supplies are VDD and VSS. The lane grid is M1 followpins and M2, with M5 straps that form the
 lane's supply pins. The top has an M8 and M9 mesh with via stacks through M6 and M7 onto the lane
-straps. The band has M5 straps at the lane's 2.7 um pitch, and the mesh has M8 straps at 10.8 um
-and M9 straps at 5.4 um for each rail, 1.6 um wide. The static drop limit of 3% of the supply is shared as
-1% inside a lane and 2% at the top, because the drops of the two levels add. Each register-file
-macro is taken at 4 mW. In the top's drop analysis each lane's power, taken from the workload
-run with its four macros at 4 mW each, is applied at the lane's supply pins, and the analysis
-fails if a lane has no power.
+straps. For each rail the mesh has M9 straps at 5.4 um and, over the band and the channels, M8
+straps at 10.8 um, both 1.6 um wide. The band has M5 straps at 5.4 um for each rail. The static
+drop limit of 3% of the supply is shared as 1% inside a lane and 2% at the top, because the drops
+of the two levels add.
+
+Over each lane the M8 straps are the lane's own, 1.0 um wide at 4.0 um for each rail, so that a
+stack of each rail stands 1.0 um either side of the lane's horizontal centre line. The top's drop
+analysis draws a lane's current from each of its straps at that line, and the lane straps are
+0.12 um wide (3.9 ohm/um), so the distance from the centre line to the nearest stack sets most
+of the lanes' drop. Over each store-queue bank three pairs of M5 straps, 0.408 um wide at 2.6 um,
+cross the bank's M4 stripes and carry stacks of five cut columns and six cut rows. The stacks
+take at most six cut rows because a taller stack lands on M6 wider than its 0.64 um maximum.
+
+Each register-file macro is taken at 4 mW. In the top's drop analysis each lane's power, taken
+from the workload run with its four macros at 4 mW each, is applied at the lane's supply pins, and
+the analysis fails if a lane has no power.
+
+.. list-table:: Static drop at the top, 249 mW (estimates)
+   :header-rows: 1
+
+   * - rail
+     - grid of run top-route-5
+     - this grid
+   * - VDD
+     - 2.54% (17.8 mV) at store-queue bank 1
+     - 1.66% (11.6 mV) at ``u_lane3``
+   * - VSS
+     - 2.72% (19.1 mV) at ``u_lane0``
+     - 1.59% (11.1 mV) at ``u_lane1``
+
+The first column is the sign-off of run top-route-5, the second an ir check on the top-route-5
+database with this grid. Both are estimates, because the banks have typical-only views.
+
+The band keeps five M8 rows of each rail, so the grid blocks as many M6 tracks there as before.
+Its via stacks block 463 vertical M7 tracks of the band, against 602 in run top-route-5, which had
+0.12 um band straps at 2.7 um. Of these, 218 lie over the banks, against 118. Over the lanes the
+stacks stand in 38 rows instead of 14, where the top routes little.
 
 The top is fed from bumps of 16 um. VDD and VSS bumps alternate on a 27 um grid, so that each
 rail's bumps are 38.2 um apart on the diagonals. The grid stands within half a strap pitch of the
@@ -207,6 +240,44 @@ Hold between lanes and band. Even with perfect balance, 5% derates on about 200 
 clock path at FF leave a crossing bit a few picoseconds short, so the hold budget allows about
 two BUFx2 on each of the roughly 2,100 crossing bits (about 300 um2) plus the macro inputs.
 Hold buffers must stay under 10% of cell area.
+
+Scan
+----
+
+Every flop is a scan flop except the first stage of each synchroniser. The flops are stitched
+after the first global placement along a serpentine over 10 um strips, and each chain is
+reordered by clock net before the clock tree is built. Each lane has four chains of 673 or 674
+flops, from the lane's ``scan_in[3:0]`` to its ``scan_out[3:0]``.
+
+The top has 20 chains, which must be balanced to within 10%. Chain i, for i from 0 to 15,
+runs from ``scan_in[i]`` through a segment of band flops into chain i mod 4 of lane i / 4
+(rounded down), and leaves that lane at ``scan_out[i]``. The segment holds the band flops
+nearest to that lane's scan input pin. The rest of the band's flops form chains 16 to 19. The
+``mgmt_clk`` flops head chain 16, followed by the lockup latch ``scan_lockup``, which holds
+their data through the high phase of ``mgmt_clk``. With B band flops and lane chains of L
+flops, each segment holds round((B + 16 L) / 20 - L) flops, so that a segment and its lane
+chain are as long as a band chain. The lane's views carry no chain lengths, so the stitch
+script takes L as 674, and the floorplan check measures every chain through the lane's own
+chain report.
+
+.. list-table:: Scan chains at the top (8,250 band flops, 34 of them on ``mgmt_clk``)
+   :header-rows: 1
+
+   * - chains
+     - band flops
+     - lane flops
+     - length
+   * - 0 to 15
+     - 278
+     - 673 or 674
+     - 951 or 952
+   * - 16 to 19
+     - 950 or 951
+     -
+     - 950 or 951
+
+The last flop of a segment drives the lane's scan input, so that link is a band-to-lane path
+like the functional crossings.
 
 FMA
 ---

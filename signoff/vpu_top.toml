@@ -40,10 +40,10 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops on the floorplan, and chains are stitched after placement"
+reason = "scan flops replace the plain flops on the floorplan, and chains are stitched after placement. Stitching drives each lane's scan inputs from the last band flop of a segment instead of from the scan input ports, and in functional mode a lane's scan inputs reach only the scan input of its chains' first flops, which scan_en = 0 deselects, so they are held at 0 in both designs."
 
 # clock-domain crossings of the register port, by the routed netlist's register names
 [[crossing]]

@@ -7,7 +7,8 @@
 # clock net (a clock gate's, or the ungated one) follow each other: nets in
 # the order of their flops' mean x, and each net's flops along a serpentine
 # over 10 um strips. Flops ahead of a lockup latch are on another clock and
-# stay as stitched. Runs ahead of the tree builder, and rewrites the chain
+# stay as stitched. At the top, a chain that runs on into a lane ends at the
+# lane's scan input. Runs ahead of the tree builder, and rewrites the chain
 # report in the stitch script's format.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -34,6 +35,25 @@ proc next_link {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
       set found [next_link [[[$iterm getInst] findITerm Y] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    }
+  }
+  return ""
+}
+
+# the scan input of a hardened block that a net reaches, through buffers
+proc block_scan_input {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] && [string match scan_in* [[$iterm getMTerm] getName]]} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set found [block_scan_input [[[$iterm getInst] findITerm Y] getNet]]
       if {$found ne ""} {
         return $found
       }
@@ -75,12 +95,17 @@ foreach name $ports {
     set link [next_link [[$inst findITerm $output] getNet]]
   }
 
-  # the port end of the chain, back through buffers that feed nothing else
+  # the port or lane end of the chain, back through buffers that feed
+  # nothing else
   # A buffer that also drives logic stays on the last flop's output, since
   # moving its input would change the function.
   set out [$block findBTerm "scan_out\[$index\]"]
   set tail $out
-  set net [$out getNet]
+  set lane_input [block_scan_input [[$inst findITerm $output] getNet]]
+  if {$lane_input ne ""} {
+    set tail $lane_input
+  }
+  set net [$tail getNet]
   while {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] == 2} {
     set driver [net_driver $net]
     if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {

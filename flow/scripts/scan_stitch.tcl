@@ -1,9 +1,11 @@
 # scan chains by location
 # Each chain runs from a scan input that drives nothing yet to a scan output
-# that the RTL ties low; at the top, the lanes' own chains already hold the
-# other ports. Scan flops are ordered along a serpentine over 10 um strips and
-# cut into chains of equal length. mgmt_clk flops head the first chain, behind
-# a lockup latch that holds their data through the high phase of mgmt_clk.
+# that the RTL ties low. At the top, the other scan inputs drive the lanes'
+# chains, and each of those chains gets a segment of band flops ahead of it,
+# the flops nearest its lane pin, so that all chains are of about one length.
+# Scan flops are ordered along a serpentine over 10 um strips and cut into
+# chains of equal length. mgmt_clk flops head the first chain, behind a lockup
+# latch that holds their data through the high phase of mgmt_clk.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -83,6 +85,31 @@ if {[llength $pairs] == 0} {
   utl::error FLW 910 "scan: no free scan_in/scan_out pair"
 }
 
+# lane chains: a scan input that feeds one scan input of a hardened block,
+# whose matching scan output drives the scan output of the same index
+set lane_pairs {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
+    continue
+  }
+  set in_net [$bterm getNet]
+  set out [$block findBTerm "scan_out\[$index\]"]
+  if {$in_net eq "NULL" || $out eq "NULL" || [llength [$in_net getITerms]] != 1} {
+    continue
+  }
+  set pin [lindex [$in_net getITerms] 0]
+  set inst [$pin getInst]
+  if {![[$inst getMaster] isBlock] || ![regexp {^scan_in\[([0-9]+)\]$} [[$pin getMTerm] getName] -> lane_index]} {
+    continue
+  }
+  set driver [driver_of [$out getNet]]
+  if {$driver eq "" || [$driver getInst] ne $inst || [[$driver getMTerm] getName] ne "scan_out\[$lane_index\]"} {
+    continue
+  }
+  lappend lane_pairs [list $index $bterm $out $pin]
+}
+set lane_pairs [lsort -integer -index 0 $lane_pairs]
+
 # flops by clock and place
 set mgmt {}
 set core {}
@@ -100,6 +127,86 @@ foreach inst [$block getInsts] {
     lappend core $entry
   }
 }
+
+set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
+
+# segments ahead of the lane chains
+# The lane's views carry no chain lengths, so the lane's longest chain is
+# given here. The floorplan check measures every chain through the lane's
+# own chain report.
+if {[llength $lane_pairs] > 0} {
+  set lane_chain 674
+  set band [expr {[llength $mgmt] + [llength $core]}]
+  set target [expr {($band + [llength $lane_pairs] * $lane_chain) / double([llength $pairs] + [llength $lane_pairs])}]
+  set segment [expr {max(0, round($target - $lane_chain))}]
+
+  # nearest flops first, each to the closest pin whose segment has room
+  set candidates {}
+  foreach pair $lane_pairs {
+    lassign $pair index scan_in scan_out pin
+    lassign [$pin getAvgXY] found pin_x pin_y
+    foreach entry $core {
+      lassign [[lindex $entry 2] getLocation] x y
+      lappend candidates [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $index [lindex $entry 2]]
+    }
+  }
+  set taken {}
+  set filled {}
+  foreach pair $lane_pairs {
+    dict set filled [lindex $pair 0] 0
+  }
+  set wanted [expr {$segment * [llength $lane_pairs]}]
+  foreach candidate [lsort -real -index 0 $candidates] {
+    if {[dict size $taken] >= $wanted} {
+      break
+    }
+    lassign $candidate distance index inst
+    if {[dict exists $taken $inst] || [dict get $filled $index] >= $segment} {
+      continue
+    }
+    dict set taken $inst $index
+    dict incr filled $index
+  }
+
+  set remaining {}
+  set segments {}
+  foreach entry $core {
+    set inst [lindex $entry 2]
+    if {[dict exists $taken $inst]} {
+      dict lappend segments [dict get $taken $inst] $entry
+    } else {
+      lappend remaining $entry
+    }
+  }
+  set core $remaining
+
+  foreach pair $lane_pairs {
+    lassign $pair index scan_in scan_out pin
+    set members {}
+    if {[dict exists $segments $index]} {
+      foreach entry [lsort -integer -index 0 [lsort -real -index 1 [dict get $segments $index]]] {
+        lappend members [lindex $entry 2]
+      }
+    }
+    puts $report "chain $index [$scan_in getName] [$scan_out getName] [llength $members]"
+    foreach inst $members {
+      puts $report "  [$inst getName]"
+    }
+
+    set previous [$scan_in getNet]
+    foreach inst $members {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    $pin disconnect
+    $pin connect $previous
+    set lane_name "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    utl::info FLW 913 "scan: chain $index, scan_in\[$index\] to scan_out\[$index\], [llength $members] flops ahead of $lane_name"
+  }
+}
+
 set order {}
 foreach entry [lsort -integer -index 0 [lsort -real -index 1 $mgmt]] {
   lappend order [lindex $entry 2]
@@ -113,7 +220,6 @@ set chains [llength $pairs]
 set total [llength $order]
 set start 0
 set lengths {}
-set report [open $::env(REPORTS_DIR)/scan_chains.rpt w]
 foreach pair $pairs {
   lassign $pair index scan_in scan_out
   set length [expr {($total - $start) / ($chains - [llength $lengths])}]

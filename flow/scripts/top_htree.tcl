@@ -140,12 +140,15 @@ foreach {side x lanes mirror} [list west $west {u_lane0 u_lane2} 1 east $east {u
   }
 }
 
-# trunk wires at double width and spacing on M6 and M7
+# trunk wires at triple width and double spacing on M6 and M7
 # Global routing gives all clock nets above the leaves one layer range
 # (M4 to M7), and a rule that only widened M6 and M7 made M4 and M5 the
 # cheaper layers for the trunks, which then took them. M4 and M5 are
 # therefore given a width and spacing of 0.12 um (five tracks), so that the
 # trunks take M6 and M7 and keep M4 and M5 for their via stacks.
+# The deck bars M6 and M7 widths that are even multiples of the minimum
+# (M6.W.3, M7.W.3): double width left 23 markers at the trunks' ends and
+# bends (run top-route-5), so the trunks are three minimum widths wide.
 set widths {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
@@ -154,7 +157,7 @@ foreach name {M4 M5 M6 M7} {
     lappend widths $name 0.12
     lappend spacings $name 0.12
   } else {
-    lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
+    lappend widths $name [expr {3.0 * [$layer getWidth] / $dbu}]
     lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
   }
 }

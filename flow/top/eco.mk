@@ -1,0 +1,16 @@
+# repair on the routed top (eco_extract.tcl, then eco_repair.tcl)
+# Repair at global routing kept 20% of the slew limit, and the routed wires
+# still took 39 pins over it, most of them single inverters that drive a
+# lane's input 76 um away (run top-route-5). The routed top is therefore
+# extracted and repaired once more, like the lane, with the lane's margins:
+# setup in ps, slew and capacitance in percent of their limits, hold in ps.
+export ECO_REPAIR = 1
+export ECO_SOURCE = 5_2_route
+export ECO_OUTPUT = 5_route
+export ECO_SETUP_MARGIN = 20
+export ECO_SLEW_MARGIN = 30
+export ECO_HOLD_MARGIN = 10
+export ECO_ROUTE_PASSES = 20
+# A net whose pin stops the router (DRT-1231) is named here; its wires are
+# removed before the route.
+export ECO_REROUTE_NETS =
