@@ -1,18 +1,18 @@
 name,figure,value
 vpu_lane,bench_fma_peak_pct,100
 vpu_lane,bench_spare_fma_pct,66.7
-vpu_lane,cell_area_um2,4054.89
+vpu_lane,cell_area_um2,4036.18
 vpu_lane,core_area_um2,8838.19
 vpu_lane,die_area_um2,9259.87
 vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,1
-vpu_lane,hold_slack_ns,0.000162
+vpu_lane,hold_slack_ns,0.008215
 vpu_lane,period_ns,1.111
-vpu_lane,power_mw,49.352
-vpu_lane,setup_slack_ns,0.038537
+vpu_lane,power_mw,49.3174
+vpu_lane,setup_slack_ns,0.042365
 vpu_lane,synth_cells,26661
 vpu_lane,timed_endpoints,11862
-vpu_lane,wire_length_um,216259
+vpu_lane,wire_length_um,215558
 vpu_top,bench_fma_peak_pct,100
 vpu_top,bench_spare_fma_pct,66.7
 vpu_top,cell_area_um2,5793.2
