@@ -18,3 +18,4 @@ top-route-4,vpu_top,6_final (GDS; sign-off FAIL),0.012,0.000,0.004,0,52 (router)
 lane-eco-4,vpu_lane,6_final (sign-off OPEN),0.039,0.000,0.000,0,2,4054.9,29534,57.1,repair stage on lane-route-4: 3 copied clock buffers then timing repair and one incremental route of 288 nets for 24 passes; port skew 51.7 ps; clock slew 49.7 ps; 24 slew pins over (449 ps); 2 router violations at the pin edge
 top-route-5,vpu_top,6_final (GDS; sign-off FAIL on a stale pending row),0.019,0.000,0.007,0,3 (router); 23 at sign-off,5793.2,35912,85.3,grid fix of adff478 on lane-eco-4 views; slack clocks rtl lvs pass; 39 slew pins; IR 2.54% VDD 2.72% VSS; skew across both levels 110.7 ps at SS
 lane-eco-5,vpu_lane,6_final (SIGNOFF PASS),0.042,0.000,0.008,0,0,4036.2,29275,56.9,second repair round on lane-eco-4: 4 repeaters at the midpoints of detoured wires then 275 hold buffers removed and 12 added and one incremental route of 180 nets in 7 passes; slew worst 313 ps; port skew 51.6 ps; 0 router violations
+top-eco-5,vpu_top,6_final (sign-off of routing drc electrical only),0.046,0.000,0.007,0,0 (router); 0 at sign-off,5870.0,37961,85.4,repair stage and triple-width trunk tried on top-route-5: 144 buffers and 59 hold buffers; 664 nets routed to 0 violations in 6 passes; routing drc electrical pass
