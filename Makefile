@@ -144,7 +144,7 @@ $(TOP_WORK)/cts.key: $(TOP_WORK)/place.key FORCE
 $(TOP_WORK)/route.key: $(TOP_WORK)/cts.key FORCE
 	$(call key,flow/scripts/top_route.tcl flow/scripts/lane_route_repair.tcl $(TOP_CONFIG),$<)
 $(TOP_WORK)/eco.key: $(TOP_WORK)/route.key FORCE
-	$(call key,flow/top/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl $(TOP_CONFIG),$<)
+	$(call key,flow/top/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_finish.tcl $(TOP_CONFIG),$<)
 $(TOP_WORK)/final.key: $(TOP_WORK)/eco.key FORCE
 	$(call key,flow/scripts/top_final.tcl $(wildcard $(LANE_GDS)) $(TOP_CONFIG),$<)
 
@@ -176,10 +176,12 @@ $(TOP_WORK)/cts.done: $(TOP_WORK)/cts.key $(TOP_WORK)/place.done
 $(TOP_WORK)/route.done: $(TOP_WORK)/route.key $(TOP_WORK)/cts.done
 	$(orfs_top) do-route
 	touch $@
-# repair on the routed top with extracted parasitics (5_route.odb again)
+# repair on the routed top with extracted parasitics, in two rounds (5_route.odb again)
 $(TOP_WORK)/eco.done: $(TOP_WORK)/eco.key $(TOP_WORK)/route.done
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
+		$(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/top/eco.mk)
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish \
 		$(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/top/eco.mk)
 	touch $@
 # metal fill, the final report on extracted parasitics and the GDS with the

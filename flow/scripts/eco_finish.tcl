@@ -254,6 +254,11 @@ foreach candidate $candidates {
 }
 puts [format "eco: %d hold buffers removed, %.1f um2" $removed $recovered]
 
+# The first round timed the nets that it made without wires, and at the
+# top a weak repeater that it put on the reset net cost 57 ps of setup once
+# routed (run top-route-6), so setup is repaired again on the routed wires.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
 # The few endpoints still short of the margin get hold buffers.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_eco "edits, before routing"

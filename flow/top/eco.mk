@@ -6,7 +6,7 @@
 # setup in ps, slew and capacitance in percent of their limits, hold in ps.
 export ECO_REPAIR = 1
 export ECO_SOURCE = 5_2_route
-export ECO_OUTPUT = 5_route
+export ECO_OUTPUT = 5_4_eco_repair
 export ECO_SETUP_MARGIN = 20
 export ECO_SLEW_MARGIN = 30
 export ECO_HOLD_MARGIN = 10
@@ -14,3 +14,14 @@ export ECO_ROUTE_PASSES = 20
 # A net whose pin stops the router (DRT-1231) is named here; its wires are
 # removed before the route.
 export ECO_REROUTE_NETS =
+
+# second round (eco_finish.tcl), as in the lane
+# The first round's route held 5 violations from its tenth pass to its
+# twentieth (run top-route-6), so the second round removes the wires of those
+# markers' nets and routes them again. It puts repeaters on any wire still
+# over the slew limit, and takes back no hold buffers, since the top's share
+# is far under its limit.
+export ECO_REPEATER_SPACING = 100
+export ECO_REPEATER_CELL = BUFx4f_ASAP7_75t_L
+export ECO_RECOVER_AREA = 0
+export ECO_FINISH_REROUTE_NETS =
