@@ -15,16 +15,16 @@ vpu_lane,timed_endpoints,11862
 vpu_lane,wire_length_um,215558
 vpu_top,bench_fma_peak_pct,100
 vpu_top,bench_spare_fma_pct,66.7
-vpu_top,cell_area_um2,5793.2
+vpu_top,cell_area_um2,5809.74
 vpu_top,core_area_um2,51346.4
 vpu_top,die_area_um2,52374.9
 vpu_top,excepted_endpoints,2032
 vpu_top,exceptions,9
-vpu_top,hold_slack_ns,0.006793
+vpu_top,hold_slack_ns,0.007743
 vpu_top,max_delays_ns,11.111
 vpu_top,period_ns,1.111
-vpu_top,power_mw,249.173
-vpu_top,setup_slack_ns,0.019341
+vpu_top,power_mw,248.877
+vpu_top,setup_slack_ns,0.036427
 vpu_top,synth_cells,30902
 vpu_top,timed_endpoints,37268
-vpu_top,wire_length_um,479508
+vpu_top,wire_length_um,479294

@@ -149,6 +149,9 @@ foreach {side x lanes mirror} [list west $west {u_lane0 u_lane2} 1 east $east {u
 # The deck bars M6 and M7 widths that are even multiples of the minimum
 # (M6.W.3, M7.W.3): double width left 23 markers at the trunks' ends and
 # bends (run top-route-5), so the trunks are three minimum widths wide.
+# A wire that wide needs the spacing table's 0.072 um, more than twice the
+# minimum spacing, or sign-off finds it too near its neighbours (two markers
+# at the taps, run top-route-6).
 set widths {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
@@ -157,8 +160,9 @@ foreach name {M4 M5 M6 M7} {
     lappend widths $name 0.12
     lappend spacings $name 0.12
   } else {
-    lappend widths $name [expr {3.0 * [$layer getWidth] / $dbu}]
-    lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
+    set width [expr {3 * [$layer getWidth]}]
+    lappend widths $name [expr {double($width) / $dbu}]
+    lappend spacings $name [expr {max(2 * [$layer getSpacing], [$layer getSpacing $width 0]) / double($dbu)}]
   }
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
