@@ -101,9 +101,10 @@ band's south side, and is asynchronous to ``clk``.
 
 H-tree. A root buffer at the band's centre drives an M6 trunk west and east to the two pairs'
 vertical midlines, and M7 branches north and south from there to the four lane clock pins, with
-buffers placed symmetrically and a non-default rule of double spacing. The trunk is three minimum
-widths wide on M6 and M7, because the deck bars widths that are even multiples of the minimum
-(M6.W.3 and M7.W.3), and the ``clk`` pin on M7 has the trunk's width. The four branches
+buffers placed symmetrically and a non-default rule. The trunk is three minimum widths wide on M6
+and M7, because the deck bars widths that are even multiples of the minimum (M6.W.3 and M7.W.3),
+and the ``clk`` pin on M7 has the trunk's width. Its spacing is the larger of twice the minimum
+and the spacing table's value for its width (0.072 um). The four branches
 are equal in length by construction (about 59 um on M6 and 20 um on M7 from the root for the first
 die), so the taps are matched by symmetry rather than by tuning. The band's own registers and
 macros get a conventional tree from the same root, built with the H-tree nets listed so that they
@@ -172,7 +173,9 @@ the analysis fails if a lane has no power.
      - 1.59% (11.1 mV) at ``u_lane1``
 
 The first column is the sign-off of run top-route-5, the second an ir check on the top-route-5
-database with this grid. Both are estimates, because the banks have typical-only views.
+database with this grid. Both are estimates, because the banks have typical-only views. The
+sign-off of run top-route-6, routed with this grid, reads the same: 1.66% (11.6 mV) on VDD at
+``u_lane3`` and 1.59% (11.1 mV) on VSS at ``u_lane1``.
 
 The band keeps five M8 rows of each rail, so the grid blocks as many M6 tracks there as before.
 Its via stacks block 463 vertical M7 tracks of the band, against 602 in run top-route-5, which had
@@ -795,6 +798,12 @@ four macros.
      - 4,055 um2
      - 117.855 x 78.57 um
      - 57.09%
+   * - ``vpu_lane`` repaired in two rounds (run lane-eco-5)
+     - 26,661
+     - 29,275
+     - 4,036 um2
+     - 117.855 x 78.57 um
+     - 56.88%
    * - ``vpu_top`` own logic, ``SQ_DEPTH`` 32
      - 35,978
      -
@@ -825,6 +834,12 @@ four macros.
      - 5,793 um2
      - die 247.87 x 211.30 um
      - 85.3% (sign-off's figure)
+   * - ``vpu_top`` own logic routed and repaired on lane-eco-5's views (run top-route-6)
+     - 30,902
+     - 36,047
+     - 5,810 um2
+     - die 247.87 x 211.30 um
+     - 85.4% (sign-off's figure)
 
 The top's own logic is larger than the planned 17,000 cells. Most of it is the lane-facing
 registers that the plan requires on the band side (about 5,000 flip-flops of band input, hold,
