@@ -17,7 +17,7 @@ four checks (ir, drc, electrical, levels) passed under pending rows that had not
 them, and those rows are now removed. The trunk rule that caused the two markers is fixed in the
 flow (commit `618dac2`) and needs the top's tree stage again, which has not been run to sign-off.
 The full-size RTL passes all testbench runs on both levels, with mutants and coverage in CI (7
-passed, 0 failed on commit `adff478`, 25 minutes). The RTL is frozen at commit `b0cd4a7`, with a
+passed, 0 failed on commit `618dac2`, 16 minutes). The RTL is frozen at commit `b0cd4a7`, with a
 lane outline of 117.855 x 78.57 um and a die outline of 247.87 x 211.30 um (a 52 um band, see the
 specification's floorplan section).
 
@@ -37,7 +37,7 @@ The layout figures are from runs lane-eco-5 and top-route-6 and their sign-off r
 `runs/signoff.csv`. The lane was built by the flow of commit `f1127c0` from lane-eco-4's repaired
 database (only the second repair round, the final stage and the views ran), and the top by the
 flow of `09c9276` from the floorplan on lane-eco-5's views (see the run records). Testbench,
-mutant and coverage figures are from those sign-off runs and CI on `adff478`. Every timing
+mutant and coverage figures are from those sign-off runs and CI on `618dac2`. Every timing
 figure uses the register-file macros' abstract, typical-only views, so it is an estimate.
 
 | target | limit | measured | run |
