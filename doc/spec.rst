@@ -840,6 +840,12 @@ four macros.
      - 5,810 um2
      - die 247.87 x 211.30 um
      - 85.4% (sign-off's figure)
+   * - ``vpu_top`` own logic, the trunk at the spacing table's spacing (run top-route-7)
+     - 30,902
+     - 36,049
+     - 5,807 um2
+     - die 247.87 x 211.30 um
+     - 85.4% (sign-off's figure)
 
 The top's own logic is larger than the planned 17,000 cells. Most of it is the lane-facing
 registers that the plan requires on the band side (about 5,000 flip-flops of band input, hold,
