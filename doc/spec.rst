@@ -101,10 +101,11 @@ band's south side, and is asynchronous to ``clk``.
 
 H-tree. A root buffer at the band's centre drives an M6 trunk west and east to the two pairs'
 vertical midlines, and M7 branches north and south from there to the four lane clock pins, with
-buffers placed symmetrically and a non-default rule. The trunk is three minimum widths wide on M6
-and M7, because the deck bars widths that are even multiples of the minimum (M6.W.3 and M7.W.3),
-and the ``clk`` pin on M7 has the trunk's width. Its spacing is the larger of twice the minimum
-and the spacing table's value for its width (0.072 um). The four branches
+buffers placed symmetrically and a non-default rule of double spacing at the minimum width on M6
+and M7. The plan's double width breaks the deck's ban on widths that are even multiples of the
+minimum (M6.W.3 and M7.W.3), and a trunk of three widths falls under the spacing table's 0.072 um
+for wide wires, which the router did not keep from signal wires. The ``clk`` pin on M7 has the
+trunk's width. The four branches
 are equal in length by construction (about 59 um on M6 and 20 um on M7 from the root for the first
 die), so the taps are matched by symmetry rather than by tuning. The band's own registers and
 macros get a conventional tree from the same root, built with the H-tree nets listed so that they

@@ -21,3 +21,4 @@ lane-eco-5,vpu_lane,6_final (SIGNOFF PASS),0.042,0.000,0.008,0,0,4036.2,29275,56
 top-eco-5,vpu_top,6_final (sign-off of routing drc electrical only),0.046,0.000,0.007,0,0 (router); 0 at sign-off,5870.0,37961,85.4,repair stage and triple-width trunk tried on top-route-5: 144 buffers and 59 hold buffers; 664 nets routed to 0 violations in 6 passes; routing drc electrical pass
 top-route-6,vpu_top,6_final (GDS; sign-off FAIL on four stale pending rows; routing open),0.036,0.000,0.008,0,0 (router); 2 at sign-off,5809.7,36047,85.4,lane-eco-5 views with derates; own lane M8 and bank M5 straps; 20 scan chains of 950 to 952; triple-width trunk; two repair rounds on the routed top; IR 1.66% VDD 1.59% VSS; DRC 0; 2 M6 spacing markers at the taps; skew across both levels 116.0 ps at SS
 top-route-7,vpu_top,6_final (GDS; SIGNOFF OPEN on routing),0.029,0.000,0.009,0,0 (router); 23 at sign-off,5807.3,36049,85.4,trunk rule spacing 0.072 um from the tree stage on top-route-6 placement; 28 checks pass; 23 M6 spacing markers at the trunk; tap spread 2.8 ps; skew across both levels 110.8 ps at SS
+top-eco-7,vpu_top,6_final (trial; sign-off FAIL only on the routing pending row),0.028,0.000,0.010,0,0 (router); 0 at sign-off,5807.3,36049,85.4,minimum-width trunk with double spacing tried on top-route-7 by a scratch step: trunk and 44 nets rerouted to 0 violations; 29 checks pass and every routing item passes

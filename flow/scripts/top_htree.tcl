@@ -140,18 +140,18 @@ foreach {side x lanes mirror} [list west $west {u_lane0 u_lane2} 1 east $east {u
   }
 }
 
-# trunk wires at triple width and double spacing on M6 and M7
+# trunk wires at minimum width and double spacing on M6 and M7
 # Global routing gives all clock nets above the leaves one layer range
-# (M4 to M7), and a rule that only widened M6 and M7 made M4 and M5 the
+# (M4 to M7), and a rule that only changed M6 and M7 made M4 and M5 the
 # cheaper layers for the trunks, which then took them. M4 and M5 are
 # therefore given a width and spacing of 0.12 um (five tracks), so that the
 # trunks take M6 and M7 and keep M4 and M5 for their via stacks.
-# The deck bars M6 and M7 widths that are even multiples of the minimum
-# (M6.W.3, M7.W.3): double width left 23 markers at the trunks' ends and
-# bends (run top-route-5), so the trunks are three minimum widths wide.
-# A wire that wide needs the spacing table's 0.072 um, more than twice the
-# minimum spacing, or sign-off finds it too near its neighbours (two markers
-# at the taps, run top-route-6).
+# Wider trunks failed sign-off. At double width the deck barred widths that
+# are even multiples of the minimum (M6.W.3, M7.W.3, 23 markers, run
+# top-route-5). At three widths the spacing table wants 0.072 um from them,
+# and the router kept signal wires 0.064 um away with either rule spacing
+# (2 and 23 markers, runs top-route-6 and top-route-7). At the minimum width
+# the trunk routed clean (run top-eco-7).
 set widths {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
@@ -160,9 +160,8 @@ foreach name {M4 M5 M6 M7} {
     lappend widths $name 0.12
     lappend spacings $name 0.12
   } else {
-    set width [expr {3 * [$layer getWidth]}]
-    lappend widths $name [expr {double($width) / $dbu}]
-    lappend spacings $name [expr {max(2 * [$layer getSpacing], [$layer getSpacing $width 0]) / double($dbu)}]
+    lappend widths $name [expr {double([$layer getWidth]) / $dbu}]
+    lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
   }
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings

@@ -16,10 +16,10 @@ set channel_right [expr {[$south_east xMin] / double($dbu)}]
 set centre [expr {([$north_west xMax] + [$north_east xMin]) / 2.0 / $dbu}]
 set height [expr {[$die yMax] / double($dbu)}]
 
-# The clk pin is as wide as the clock trunk's M7 (three minimum widths), so
-# that the trunk's end and the pin form one rectangle. A minimum-width pin
-# under the wider trunk left three Rect Only markers (run top-route-5).
-place_pin -pin_name clk -layer M7 -location [list $centre $height] -pin_size {0.096 0.3} -force_to_die_boundary
+# The clk pin is as wide as the clock trunk's M7, so that the trunk's end and
+# the pin form one rectangle. A minimum-width pin under a double-width trunk
+# left three Rect Only markers (run top-route-5).
+place_pin -pin_name clk -layer M7 -location [list $centre $height] -pin_size {0.032 0.3} -force_to_die_boundary
 
 set west {}
 set east {}

@@ -15,8 +15,10 @@ The lane is **signed off**: run lane-eco-5 ends SIGNOFF PASS with 27 checks pass
 flow from the tree stage, ends SIGNOFF OPEN with 28 checks passed and routing open on 23 M6
 spacing markers between the three-width H-tree trunk and signal wires. The router keeps signal
 wires 0.064 um from the trunk where the spacing table wants 0.072 um, with either rule spacing
-tried (2 markers in run top-route-6, 23 in top-route-7). A trunk of the minimum width, which the
-wide-wire spacing does not reach, is the next change and has not been run. The full-size RTL
+tried (2 markers in run top-route-6, 23 in top-route-7). The flow now builds the trunk at the
+minimum width with double spacing (the commit after `7b11859`). Tried on top-route-7's database by a
+scratch step (run top-eco-7), that trunk routed clean and every routing item passed, but a top
+built by the flow with it has not been run. The full-size RTL
 passes all testbench runs on both levels, with mutants and coverage in CI (7 passed, 0 failed on
 commit `618dac2`, 16 minutes). The RTL is frozen at commit `b0cd4a7`, with a lane outline of
 117.855 x 78.57 um and a die outline of 247.87 x 211.30 um (a 52 um band, see the
@@ -80,7 +82,9 @@ Every miss stands in `signoff/pending` with its figure. In short:
 - Top routing: 23 M6 spacing markers between the three-width trunk and signal wires (run
   top-route-7). The router keeps signal wires 0.064 um from the trunk where the spacing table
   wants 0.072 um for wires over 0.033 um, whether the rule's spacing is 0.064 um (2 markers in
-  top-route-6) or 0.072 um. A minimum-width trunk with wider spacing is the change to try next.
+  top-route-6) or 0.072 um. The flow now builds a minimum-width trunk with double spacing, which
+  passed routing when tried on top-route-7's database (run top-eco-7); the top must be rebuilt
+  from the place stage with it and signed off.
 - Skew across both levels at SS is 110.8 ps against 100 ps. The lane alone spreads its sinks over
   108 ps after its clock pin, with its banks clocked early by design and its port registers on
   delayed branches, so the top can't bring it under 100 ps.
