@@ -16,7 +16,7 @@ flow from the tree stage, ends SIGNOFF OPEN with 28 checks passed and routing op
 spacing markers between the three-width H-tree trunk and signal wires. The router keeps signal
 wires 0.064 um from the trunk where the spacing table wants 0.072 um, with either rule spacing
 tried (2 markers in run top-route-6, 23 in top-route-7). The flow now builds the trunk at the
-minimum width with double spacing (the commit after `7b11859`). Tried on top-route-7's database by a
+minimum width with double spacing (commit `131a361`). Tried on top-route-7's database by a
 scratch step (run top-eco-7), that trunk routed clean and every routing item passed, but a top
 built by the flow with it has not been run. The full-size RTL
 passes all testbench runs on both levels, with mutants and coverage in CI (7 passed, 0 failed on
