@@ -89,8 +89,9 @@ Every miss stands in `signoff/pending` with its figure. In short:
   108 ps after its clock pin, with its banks clocked early by design and its port registers on
   delayed branches, so the top can't bring it under 100 ps.
 - Five surviving mutants change nothing at the ports and are listed with their reasons.
-- The lane's two repair rounds repeat their placement and reroute steps in two scripts
-  (`eco_repair.tcl`, `eco_finish.tcl`), which have not been folded into shared procedures.
+- Repeated code not yet folded into shared procedures: the placement and reroute steps of the
+  two repair rounds (`eco_repair.tcl`, `eco_finish.tcl`), and the segment and chain stitching
+  loops of `scan_stitch.tcl`.
 
 ## Building and testing
 
