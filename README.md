@@ -20,7 +20,7 @@ minimum width with double spacing (commit `131a361`). Tried on top-route-7's dat
 scratch step (run top-eco-7), that trunk routed clean and every routing item passed, but a top
 built by the flow with it has not been run. The full-size RTL
 passes all testbench runs on both levels, with mutants and coverage in CI (7 passed, 0 failed on
-commit `618dac2`, 16 minutes). The RTL is frozen at commit `b0cd4a7`, with a lane outline of
+commit `f7c0179`, 14 minutes). The RTL is frozen at commit `b0cd4a7`, with a lane outline of
 117.855 x 78.57 um and a die outline of 247.87 x 211.30 um (a 52 um band, see the
 specification's floorplan section).
 
@@ -41,7 +41,7 @@ The layout figures are from runs lane-eco-5 and top-route-7 and their sign-off r
 database (only the second repair round, the final stage and the views ran), and the top by the
 flow of `618dac2` from the tree stage, on top-route-6's placement and lane-eco-5's views (see the
 run records). Testbench,
-mutant and coverage figures are from those sign-off runs and CI on `618dac2`. Every timing
+mutant and coverage figures are from those sign-off runs and CI on `f7c0179`. Every timing
 figure uses the register-file macros' abstract, typical-only views, so it is an estimate.
 
 | target | limit | measured | run |
