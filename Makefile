@@ -375,7 +375,7 @@ target-top-clock:
 		CORNER=$$corner $(LANE_CLOCK) FIGURES=$(TARGETS_WORK)/top/lane_latency_$$corner.txt \
 			$(call target_script,clock_latency,$(LANE_RESULTS)) && \
 		CORNER=$$corner $(TOP_CLOCK) LANE_LATENCY=$(TARGETS_WORK)/top/lane_latency_$$corner.txt \
-			$(call target_script,hierarchy_clock,$(TOP_RESULTS)) $(call or_mark,clock_insertion at $$corner); \
+			$(call target_script,hierarchy_clock,$(TOP_RESULTS)) $(call or_mark,hierarchy_clock at $$corner); \
 	done; exit $$status
 target-top-hold:
 	$(call target_script,hold_share,$(TOP_RESULTS)) $(call or_fail,top_hold_share)
@@ -445,6 +445,8 @@ targets-selftest: $(SCAN_CELLS)
 	! CORNER=slow $(TOP_CLOCK) LANE_LATENCY=tests/cases/lane_latency_late.txt \
 		$(call target_script,hierarchy_clock,$(TOP_RESULTS)) > $(SELFTEST)/clock.log 2>&1
 	grep -q "clock_insertion FAIL; pending row" $(SELFTEST)/clock.log
+	grep -q "clock_lane_latency FAIL; pending row" $(SELFTEST)/clock.log
+	grep -q "clock_leaf_offset FAIL; pending row" $(SELFTEST)/clock.log
 	awk '/^\*CAP/ { cap = 1; print; next } /^\*(RES|END)/ { cap = 0 } cap && NF >= 3 { $$NF = $$NF * 30 } { print }' \
 		$(FLAT_LANE).spef > $(SELFTEST)/lane_heavy.spef
 	! LANE_SPEF=$(SELFTEST)/lane_heavy.spef $(call flat_timing,slow,func) > $(SELFTEST)/flat.log 2>&1

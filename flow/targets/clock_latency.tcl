@@ -12,9 +12,15 @@ if {[llength $sinks] == 0} {
 set times [lmap pin $sinks {arrival $pin}]
 set latest [tcl::mathfunc::max {*}$times]
 set earliest [tcl::mathfunc::min {*}$times]
-puts [format "lane clock pin to %d sinks at %s: %.1f to %.1f ps, parasitics %s" \
-  [llength $sinks] $corner $earliest $latest $parasitics]
+set registers [lmap pin $sinks {
+  if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+  arrival $pin
+}]
+set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+puts [format "lane clock pin to %d sinks at %s: %.1f to %.1f ps, %d registers at %.1f ps on average, parasitics %s" \
+  [llength $sinks] $corner $earliest $latest [llength $registers] $register_mean $parasitics]
 
 set file [open $::env(FIGURES) w]
-puts $file [list corner $corner sinks [llength $sinks] latest $latest earliest $earliest parasitics $parasitics]
+puts $file [list corner $corner sinks [llength $sinks] latest $latest earliest $earliest \
+  register_mean $register_mean parasitics $parasitics]
 close $file
