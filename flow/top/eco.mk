@@ -12,8 +12,10 @@ export ECO_SLEW_MARGIN = 30
 export ECO_HOLD_MARGIN = 10
 export ECO_ROUTE_PASSES = 20
 # A net whose pin stops the router (DRT-1231) is named here; its wires are
-# removed before the route.
-export ECO_REROUTE_NETS =
+# removed before the route. net5891 is the scan enable of 40 store-queue
+# flops, whose SE pin u_stq.g_entry[0].mask_q[2] stopped the router 20% into
+# its first pass in the clean-checkout build of commit 8166c08.
+export ECO_REROUTE_NETS = net5891
 
 # second round (eco_finish.tcl), as in the lane
 # The first round's route held 5 violations from its tenth pass to its
