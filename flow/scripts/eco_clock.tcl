@@ -153,6 +153,164 @@ proc split_clock_net {net loads} {
   puts "eco: [$copy getName] copies [$driver getName] on [$input_net getName] and takes [llength $loads] loads of [$net getName]"
 }
 
+# late clock gates
+# A gate whose routed output wire detours over the banks clocks its
+# registers up to 50 ps after the mean, which the tree stage could not see
+# on placement estimates (lane-eco-5: the xo, stage4 and hold gates). A gate
+# whose registers' mean lies more than ECO_GATE_SKEW after the mean of all
+# registers moves one buffer nearer the root: off a buffer that drives it
+# alone, which is removed, or else onto a copy of the buffer above its
+# driver, shared by the gates that move there. A move whose new wires would
+# cross a bank, or that would hang on the clock port's net, is left out.
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } else {
+        lappend registers [$inst getName]
+      }
+    }
+  }
+  return $registers
+}
+
+proc location_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc crosses_bank {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {min($ax, $bx) < [$box xMax] && max($ax, $bx) > [$box xMin] &&
+        min($ay, $by) < [$box yMax] && max($ay, $by) > [$box yMin]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set register_arrivals {}
+foreach pin [register_pins] {
+  set arrival [clock_arrival $pin]
+  if {$arrival ne ""} {
+    dict set register_arrivals [[sta::sta_to_db_inst [$pin instance]] getName] $arrival
+  }
+}
+set moved_gates {}
+set gate_groups {}
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set registers [lmap register [gated_registers $gate] {
+    if {![dict exists $register_arrivals $register]} continue
+    dict get $register_arrivals $register
+  }]
+  if {$registers eq ""} {
+    continue
+  }
+  set late [expr {[tcl::mathop::+ {*}$registers] / [llength $registers] - $mean}]
+  if {$late <= $::env(ECO_GATE_SKEW) * 1e-12} {
+    continue
+  }
+  set clock [$gate findITerm CLK]
+  set net [$clock getNet]
+  set name [$gate getName]
+  if {[driver_of $net] eq "" || ![string match BUF* [[[[driver_of $net] getInst] getMaster] getName]]} {
+    puts [format "eco: gate %s, %.1f ps late, left: no buffer drives it" $name [expr {$late * 1e12}]]
+    continue
+  }
+  set driver [[driver_of $net] getInst]
+  set above [[$driver findITerm A] getNet]
+  set loads [llength [lsearch -all -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
+  if {$loads == 1 && [$above getBTerms] eq ""} {
+    if {[crosses_bank [location_of $driver] [location_of $gate]]} {
+      puts [format "eco: gate %s, %.1f ps late, left: its new wire would cross a bank" $name [expr {$late * 1e12}]]
+      continue
+    }
+    $clock disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $clock connect $above
+    lappend changed_nets $above
+    lappend moved_gates $gate
+    puts [format "eco: gate %s, %.1f ps late, moves onto %s in place of its buffer" $name [expr {$late * 1e12}] [$above getName]]
+    continue
+  }
+  if {[driver_of $above] eq ""} {
+    puts [format "eco: gate %s, %.1f ps late, left: its driver hangs on the clock port's net" $name [expr {$late * 1e12}]]
+    continue
+  }
+  set upper [[driver_of $above] getInst]
+  if {![string match BUF* [[$upper getMaster] getName]] || [[[$upper findITerm A] getNet] getBTerms] ne ""} {
+    puts [format "eco: gate %s, %.1f ps late, left: no buffer above its driver off the port net" $name [expr {$late * 1e12}]]
+    continue
+  }
+  dict lappend gate_groups [$above getName] [list $gate $net $late]
+}
+dict for {above_name members} $gate_groups {
+  set above [$block findNet $above_name]
+  set upper [[driver_of $above] getInst]
+  set source [location_of [[driver_of [[$upper findITerm A] getNet]] getInst]]
+  set x 0
+  set y 0
+  foreach member $members {
+    lassign [location_of [lindex $member 0]] gate_x gate_y
+    set x [expr {$x + $gate_x / [llength $members]}]
+    set y [expr {$y + $gate_y / [llength $members]}]
+  }
+  set site [list [expr {($x + [lindex $source 0]) / 2}] [expr {($y + [lindex $source 1]) / 2}]]
+  set crossing [crosses_bank $source $site]
+  foreach member $members {
+    if {[crosses_bank $site [location_of [lindex $member 0]]]} {
+      set crossing 1
+    }
+  }
+  set names [lmap member $members {[lindex $member 0] getName}]
+  if {$crossing} {
+    puts "eco: gates $names left: the new wires of a copy of [$upper getName] would cross a bank"
+    continue
+  }
+  split_clock_net $above [lmap member $members {[lindex $member 0] findITerm CLK}]
+  foreach member $members {
+    lassign $member gate net late
+    lappend changed_nets $net
+    lappend moved_gates $gate
+    puts [format "eco: gate %s, %.1f ps late, moves onto a copy of %s" [$gate getName] [expr {$late * 1e12}] [$upper getName]]
+    if {[llength [lsearch -all -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]] == 0} {
+      set driver [[driver_of $net] getInst]
+      puts "eco: [$driver getName] drives nothing now and is removed"
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      set changed_nets [lsearch -all -inline -not -exact $changed_nets $net]
+    }
+  }
+}
+set moved_registers {}
+foreach gate $moved_gates {
+  foreach register [gated_registers $gate] {
+    dict set moved_registers $register 1
+  }
+}
+
 # late port registers
 # Port budgets count from the mean clock arrival, and a port register may
 # lie at most 5% of the period from it. The registers past ECO_PORT_SKEW
@@ -163,6 +321,9 @@ proc split_clock_net {net loads} {
 set late_leaves {}
 foreach pin [register_pins] {
   set register [get_full_name [$pin instance]]
+  if {[dict exists $moved_registers [[sta::sta_to_db_inst [$pin instance]] getName]]} {
+    continue
+  }
   if {$register in $port_registers && abs([dict get $arrivals $register] - $mean) > $::env(ECO_PORT_SKEW) * 1e-12} {
     set leaf [[sta::sta_to_db_pin $pin] getNet]
     set leaf_driver [driver_of $leaf]
