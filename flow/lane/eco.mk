@@ -12,16 +12,11 @@ export ECO_SLEW_MARGIN = 30
 export ECO_REPAIR = 1
 
 # clock repair (eco_clock.tcl)
-# A clock gate whose registers' mean clock arrival lies more than
-# ECO_GATE_SKEW after the mean of all registers moves one buffer nearer the
-# root. In lane-eco-5 five gates whose routed output wires detour over the
-# banks, and one behind three delay buffers, clocked their registers 23 to
-# 49 ps after the mean and spread the lane's sinks over 108 ps at SS.
 # Port registers may lie 55.6 ps (5% of the period) from the mean clock
-# arrival. Those past 50 ps move to an earlier branch.
+# arrival. Those past 50 ps move to an earlier branch; the xo registers,
+# 47 ps late, keep their clock, which the bank read path into them needs.
 # Register clock pins over 60 ps of slew at SS are split off their leaf
 # net; the limit is 60 ps at TT, where the same pins read 4 to 18% faster.
-export ECO_GATE_SKEW = 20
 export ECO_PORT_SKEW = 50
 export ECO_CLOCK_SLEW = 60
 
