@@ -15,16 +15,16 @@ vpu_lane,timed_endpoints,11862
 vpu_lane,wire_length_um,215558
 vpu_top,bench_fma_peak_pct,100
 vpu_top,bench_spare_fma_pct,66.7
-vpu_top,cell_area_um2,5807.27
+vpu_top,cell_area_um2,5825.7
 vpu_top,core_area_um2,51346.4
 vpu_top,die_area_um2,52374.9
 vpu_top,excepted_endpoints,2032
 vpu_top,exceptions,9
-vpu_top,hold_slack_ns,0.009244
+vpu_top,hold_slack_ns,0.007076
 vpu_top,max_delays_ns,11.111
 vpu_top,period_ns,1.111
-vpu_top,power_mw,248.876
-vpu_top,setup_slack_ns,0.02871
+vpu_top,power_mw,248.942
+vpu_top,setup_slack_ns,0.031842
 vpu_top,synth_cells,30902
 vpu_top,timed_endpoints,37268
-vpu_top,wire_length_um,479197
+vpu_top,wire_length_um,480311
