@@ -138,6 +138,10 @@ the FMA stages, the permute registers and the store-queue entries on their valid
 tree stage swaps its gates for ``ICGx8DC_ASAP7_75t_L``, which drive their gated trees with less
 slew (run lane-route-4).
 
+The clock report of the top (``make targets-top``) reads the insertion delay and skew across both
+levels, the latency from the lane clock pin to its latest sink, and the band's mean register
+arrival against the lanes', each against the budgets above at SS and at FF.
+
 Power
 -----
 

@@ -22,3 +22,6 @@ top-eco-5,vpu_top,6_final (sign-off of routing drc electrical only),0.046,0.000,
 top-route-6,vpu_top,6_final (GDS; sign-off FAIL on four stale pending rows; routing open),0.036,0.000,0.008,0,0 (router); 2 at sign-off,5809.7,36047,85.4,lane-eco-5 views with derates; own lane M8 and bank M5 straps; 20 scan chains of 950 to 952; triple-width trunk; two repair rounds on the routed top; IR 1.66% VDD 1.59% VSS; DRC 0; 2 M6 spacing markers at the taps; skew across both levels 116.0 ps at SS
 top-route-7,vpu_top,6_final (GDS; SIGNOFF OPEN on routing),0.029,0.000,0.009,0,0 (router); 23 at sign-off,5807.3,36049,85.4,trunk rule spacing 0.072 um from the tree stage on top-route-6 placement; 28 checks pass; 23 M6 spacing markers at the trunk; tap spread 2.8 ps; skew across both levels 110.8 ps at SS
 top-eco-7,vpu_top,6_final (trial; sign-off FAIL only on the routing pending row),0.028,0.000,0.010,0,0 (router); 0 at sign-off,5807.3,36049,85.4,minimum-width trunk with double spacing tried on top-route-7 by a scratch step: trunk and 44 nets rerouted to 0 violations; 29 checks pass and every routing item passes
+lane-eco-6,vpu_lane,6_final (trial; sign-off FAIL on slew),0.041,0.000,0.007,0,0,4041.0,29339,56.9,late-gate rule in the clock repair of 75698ca: 3 gates moved; sinks 191.6 to 283.0 ps at SS (91.4 ps spread); 92 hold buffers in the first round; 16 slew pins over (worst 346 ps) on two wires that the second round measured too short; rule taken out in 3323477
+clean-1,vpu_lane,6_final (SIGNOFF PASS),0.042,0.000,0.008,0,0,4090.7,29275,56.9,make signoff from a clean checkout of 13829d7; netlist and views equal to lane-eco-5's
+clean-1,vpu_top,6_final (SIGNOFF PASS recorded),0.032,0.000,0.007,0,0 (router); 0 at sign-off,5825.7,36241,85.4,make signoff from a clean checkout of 13829d7; minimum-width trunk routes clean; DRT-1231 on a scan enable pin in the first repair round mended by naming net5891; skew across both levels 110.9 ps at SS; band leaf offset -10.8 ps at FF

@@ -8,41 +8,34 @@ lane partitions (`vpu_lane`) around a top-level band (`vpu_top`). The specificat
 `doc/spec.rst`, the port and register behaviour in `doc/interface.rst`, and the review table in
 `doc/design_review.rst`.
 
-![vpu_top routed, M3 to M7 with the four lanes (run top-route-7)](runs/top-route-7.png)
+![vpu_top routed, M3 to M7 with the four lanes (run clean-1)](runs/clean-1-top.png)
 
-The lane is **signed off**: run lane-eco-5 ends SIGNOFF PASS with 27 checks passed. The top is
-**not signed off**: run top-route-7, on lane-eco-5's views and GDS and built by the committed
-flow from the tree stage, ends SIGNOFF OPEN with 28 checks passed and routing open on 23 M6
-spacing markers between the three-width H-tree trunk and signal wires. The router keeps signal
-wires 0.064 um from the trunk where the spacing table wants 0.072 um, with either rule spacing
-tried (2 markers in run top-route-6, 23 in top-route-7). The flow now builds the trunk at the
-minimum width with double spacing (commit `131a361`). Tried on top-route-7's database by a
-scratch step (run top-eco-7), that trunk routed clean and every routing item passed, but a top
-built by the flow with it has not been run. The full-size RTL
-passes all testbench runs on both levels, with mutants and coverage in CI (7 passed, 0 failed on
-commit `f7c0179`, 14 minutes). The RTL is frozen at commit `b0cd4a7`, with a lane outline of
-117.855 x 78.57 um and a die outline of 247.87 x 211.30 um (a 52 um band, see the
-specification's floorplan section).
+Both levels are **signed off**. Run clean-1 is `make signoff` from a clean checkout of commit
+`13829d7`, whose flow files are those of this commit: it built both levels to GDS, wrote the
+hand-off views, and ended SIGNOFF PASS on `vpu_lane` (28 checks passed). On `vpu_top` it passed 29
+checks and failed only on a stale pending row, since the top built with the minimum-width H-tree
+trunk routes clean. With the row removed, the recorded run of the top ends SIGNOFF PASS (29 checks
+passed). The lane came out byte for byte equal to run lane-eco-5's netlist and views. The run
+was stopped and started again on the way, and the top's first repair round stopped once on a pin
+without an access point (DRT-1231), whose net `13829d7` names (see the run record). The full-size
+RTL passes all testbench runs on both levels, with mutants and coverage in CI. The RTL is frozen
+at commit `b0cd4a7`, with a lane outline of 117.855 x 78.57 um and a die outline of 247.87 x
+211.30 um (a 52 um band, see the specification's floorplan section).
 
-What is closed: the lane passes every sign-off check and every own target (utilization, hold
-share, SLVT share, scan shift). The top passes slack at SS, TT and FF in both modes, clocks,
-slew and capacitance, DRC on the deck's 110 sampled windows, LVS, IR drop on both rails, levels,
-rtl, structure, crossings, equivalence, grid, power, bench, gate-level simulation, mutants and
-coverage. Its tap spread, hold-buffer and SLVT shares, the 20-chain scan shift and flat timing in
-both modes at SS and FF pass, and so does skew across both levels at FF. Open: the top's routing
-markers, and skew across both levels at SS (110.8 ps against 100), which the lane's own sink
-spread of 108 ps sets. Not run: `make views` and `make signoff` from a clean checkout. The runs
-were made stage by stage.
+What is closed: every sign-off check on both levels in both modes at SS, TT and FF, and every own
+target of the lane (utilization, hold share, SLVT share, scan shift). At the top the tap spread,
+hold-buffer and SLVT shares, the 20-chain scan shift, insertion delay, skew at FF and flat timing
+in both modes at SS and FF pass. Open: skew across both levels at SS (110.9 ps against 100), which
+the lane's own sink spread of 108 ps sets, and two of the specification's clock budgets, the lane's
+internal latency (296.3 ps against 250 at SS) and the band's leaf offset (10.8 ps against 10 at
+FF). A lane whose late clock gates moved nearer the root (trial run lane-eco-6) brought the lane's
+spread to 91.4 ps but failed sign-off on slew, and that rule is not in the flow.
 
 ## Targets and results
 
-The layout figures are from runs lane-eco-5 and top-route-7 and their sign-off runs, recorded in
-`runs/signoff.csv`. The lane was built by the flow of commit `f1127c0` from lane-eco-4's repaired
-database (only the second repair round, the final stage and the views ran), and the top by the
-flow of `618dac2` from the tree stage, on top-route-6's placement and lane-eco-5's views (see the
-run records). Testbench,
-mutant and coverage figures are from those sign-off runs and CI on `f7c0179`. Every timing
-figure uses the register-file macros' abstract, typical-only views, so it is an estimate.
+The figures are from run clean-1 (commit `13829d7`) and its sign-off runs, recorded in
+`runs/signoff.csv`, with CI on the commit that the CI line below names. Every timing figure uses
+the register-file macros' abstract, typical-only views, so it is an estimate.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -50,45 +43,60 @@ figure uses the register-file macros' abstract, typical-only views, so it is an 
 | rate with one lane disabled | two-thirds of peak | 66.7% | testbench `spare` |
 | register read to FMA operand | 5 cycles | 5 (design), port latency 22 edges asserted | testbench `chains` |
 | result to dependent operand | 6 cycles, own-lane bypass 1 | chain spacings 11 and 6 asserted (L = 5) | testbench `chains` |
-| mutants caught | 85% of 30, 70% of 20 control | top 28/30, 19/20; lane 29/30, 19/20 | top-route-7, lane-eco-5 |
-| line and branch coverage | 90% | top 100% and 99.7%; lane 100% and 100% | top-route-7, lane-eco-5 |
-| lane setup at SS, hold at FF | 0 | +42.4 ps, +8.2 ps | lane-eco-5 |
-| lane slew | 320 ps | none over, worst 312.7 ps | lane-eco-5 |
-| lane port skew, clock slew | 55.6 ps, 60 ps | 51.6 ps, 49.7 ps | lane-eco-5 |
-| lane routing, LVS, DRC, equivalence | pass | pass | lane-eco-5 |
-| lane static IR drop | 1% (lane share of 3%) | 0.59% | lane-eco-5 |
-| lane utilization | 56% within one point | 56.88% | lane-eco-5, `make targets-lane` |
-| lane outline | 3:2 | 117.855 x 78.57 um | lane-eco-5 |
-| lane hold-buffer share | under 10% of cell area | 3.53% | lane-eco-5, `make targets-lane` |
-| SLVT share of cells | at most 32% | lane 14.1%, top 8.2%, die 12.8% | lane-eco-5, top-route-7 |
-| lane scan chains | shift through every chain | 4 chains of 673 and 674 flops pass | lane-eco-5, `make targets-lane` |
-| chain balance at the top | within 10% | 20 chains of 950 to 952 flops | top-route-7, `make targets-top` |
-| lane cells | about 28,000 | 26,661 synthesised, 29,275 routed | lane-eco-5 |
-| top own cells | about 17,000 (sign-off ceiling 34,000) | 30,902 synthesised, 36,049 routed; 125,608 on all levels | top-route-7 |
-| top setup at SS, hold at FF | 0 | +28.7 ps, +9.2 ps | top-route-7 |
-| top slew, clock slew, port skew | 320 ps, 60 ps, 55.6 ps | none over (worst 260 ps); 44.6 ps; 20.2 ps | top-route-7 |
-| top routing, DRC, LVS | pass | 23 M6 spacing markers at the trunk; DRC and LVS pass | top-route-7 |
-| top static IR drop | 2% | 1.66% VDD, 1.59% VSS | top-route-7 |
-| tap spread at SS and FF | 15 ps | 2.8 ps and 2.2 ps | top-route-7, `make targets-top` |
-| insertion and skew across the hierarchy | 600 ps, 100 ps | 444.8 ps and 110.8 ps at SS, 297.9 ps and 88.3 ps at FF | top-route-7, `make targets-top` |
-| top hold-buffer share | under 10% | 2.62% | top-route-7, `make targets-top` |
-| top scan shift | every chain | 20 chains shift through, longest 952 flops | top-route-7, `make targets-top` |
-| flat timing across both levels | every target | func at SS: setup +33.2 ps, hold +18.2 ps; func at FF, shift at SS and FF pass | top-route-7 on lane-eco-5, `make flat-timing` |
+| mutants caught | 85% of 30, 70% of 20 control | top 28/30, 19/20; lane 29/30, 19/20 | clean-1 |
+| line and branch coverage | 90% | top 100% and 99.7%; lane 100% and 100% | clean-1 |
+| lane setup at SS, hold at FF | 0 | +42.4 ps, +8.2 ps | clean-1 (as lane-eco-5) |
+| lane slew | 320 ps | none over, worst 312.7 ps | clean-1 (as lane-eco-5) |
+| lane port skew, clock slew | 55.6 ps, 60 ps | 51.6 ps, 49.7 ps | clean-1 (as lane-eco-5) |
+| lane routing, LVS, DRC, equivalence | pass | pass | clean-1 |
+| lane static IR drop | 1% (lane share of 3%) | 0.59% | clean-1 (as lane-eco-5) |
+| lane utilization | 56% within one point | 56.88% | clean-1, `make targets-lane` |
+| lane outline | 3:2 | 117.855 x 78.57 um | clean-1 |
+| lane hold-buffer share | under 10% of cell area | 3.53% | clean-1, `make targets-lane` |
+| SLVT share of cells | at most 32% | lane 14.1%, top 8.2%, die 12.7% | clean-1, `make targets-lane targets-top` |
+| lane scan chains | shift through every chain | 4 chains of 673 and 674 flops pass | clean-1, `make targets-lane` |
+| chain balance at the top | within 10% | 20 chains of 950 to 952 flops | clean-1, `make targets-top` |
+| lane cells | about 28,000 | 26,665 synthesised, 29,275 routed | clean-1 |
+| top own cells | about 17,000 (sign-off ceiling 34,000) | 30,910 synthesised, 36,241 routed; 125,608 on all levels | clean-1 |
+| top setup at SS, hold at FF | 0 | +31.8 ps, +7.1 ps | clean-1 |
+| top slew, clock slew, port skew | 320 ps, 60 ps, 55.6 ps | none over (worst 281 ps); 44.2 ps; 18.7 ps | clean-1 |
+| top routing, DRC, LVS | pass | 0 violations; DRC (110 of 550 windows) and LVS pass | clean-1 |
+| top static IR drop | 2% | 1.66% VDD, 1.59% VSS | clean-1 |
+| tap spread at SS and FF | 15 ps | 2.8 ps and 2.1 ps | clean-1, `make targets-top` |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | 434.7 ps and 110.9 ps at SS (skew fails), 283.7 ps and 87.6 ps at FF | clean-1, `make targets-top` |
+| lane clock pin to any lane sink | 250 ps | 296.3 ps at SS (fails), 198.6 ps at FF | clean-1, `make targets-top` |
+| band against lane register latency | 10 ps | +4.9 ps at SS, -10.8 ps at FF (fails) | clean-1, `make targets-top` |
+| top hold-buffer share | under 10% | 2.81% | clean-1, `make targets-top` |
+| top scan shift | every chain | 20 chains shift through, longest 952 flops | clean-1, `make targets-top` |
+| flat timing across both levels | every target | func at SS: setup +45.4 ps, hold +17.3 ps; func at FF (hold +7.1 ps), shift at SS and FF pass | clean-1, `make flat-timing` |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure. In short:
 
-- Top routing: 23 M6 spacing markers between the three-width trunk and signal wires (run
-  top-route-7). The router keeps signal wires 0.064 um from the trunk where the spacing table
-  wants 0.072 um for wires over 0.033 um, whether the rule's spacing is 0.064 um (2 markers in
-  top-route-6) or 0.072 um. The flow now builds a minimum-width trunk with double spacing, which
-  passed routing when tried on top-route-7's database (run top-eco-7); the top must be rebuilt
-  from the place stage with it and signed off.
-- Skew across both levels at SS is 110.8 ps against 100 ps. The lane alone spreads its sinks over
-  108 ps after its clock pin, with its banks clocked early by design and its port registers on
-  delayed branches, so the top can't bring it under 100 ps.
+- Skew across both levels at SS is 110.9 ps against 100 ps. The lane alone spreads its sinks over
+  108 ps after its clock pin. Its banks are clocked early by design, and five clock gates whose
+  routed output wires detour over the banks clock their registers up to 49 ps after the mean.
+  Moving three of those gates nearer the root on the routed lane (trial run lane-eco-6) brought
+  the spread to 91.4 ps at SS, but added 60 hold buffers and failed sign-off on 16 slew pins.
+- The lane's latest sink is 296.3 ps after its clock pin at SS, against the specification's
+  budget of 250 ps. Its registers average 242.2 ps, so a faster lane tree is needed besides a
+  tighter spread.
+- The band's registers are clocked 10.8 ps ahead of the lanes' at FF, against 10 ps. The band
+  tree's target is set at SS, and the band gains 15.7 ps on the lanes from SS to FF.
 - Five surviving mutants change nothing at the ports and are listed with their reasons.
+
+Weaknesses found and not yet mended:
+
+- The second repair round (`eco_finish.tcl`) measures a routed wire from its driver through
+  pieces that meet end to end, and misses pieces that branch from the middle of another. In
+  lane-eco-6 it read 3.2 um and 0 um for two wires of 113 um and 194 um, placed no repeater on
+  them, and their 16 pins stayed over the slew limit. lane-eco-5 and clean-1 are not affected.
+- The H-tree and band balance name each buffer after the net that it drives, and the final stage
+  renames them. Until then the extracted parasitics that the top's two repair rounds read hold
+  instance and net names alike. OpenSTA then drops the nodes of those clock nets' wires
+  (STA-1652, past its limit of 1,000 messages), so those rounds time the band's clock nets
+  without part of their parasitics. Sign-off and the final report read the renamed database.
 - Repeated code not yet folded into shared procedures: the placement and reroute steps of the
   two repair rounds (`eco_repair.tcl`, `eco_finish.tcl`), and the segment and chain stitching
   loops of `scan_stitch.tcl`.
