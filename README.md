@@ -18,7 +18,8 @@ trunk routes clean. With the row removed, the recorded run of the top ends SIGNO
 passed). The lane came out byte for byte equal to run lane-eco-5's netlist and views. The run
 was stopped and started again on the way, and the top's first repair round stopped once on a pin
 without an access point (DRT-1231), whose net `13829d7` names (see the run record). The full-size
-RTL passes all testbench runs on both levels, with mutants and coverage in CI. The RTL is frozen
+RTL passes all testbench runs on both levels, with mutants and coverage in CI. CI passed on commit
+`a7fe047` (7 passed, 0 failed, 17 minutes); later commits change only documents and run records. The RTL is frozen
 at commit `b0cd4a7`, with a lane outline of 117.855 x 78.57 um and a die outline of 247.87 x
 211.30 um (a 52 um band, see the specification's floorplan section).
 
