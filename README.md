@@ -11,7 +11,7 @@ lane partitions (`vpu_lane`) around a top-level band (`vpu_top`). The specificat
 ![vpu_top routed, M3 to M7 with the four lanes (run clean-1)](runs/clean-1-top.png)
 
 Both levels are **signed off**. Run clean-1 is `make signoff` from a clean checkout of commit
-`13829d7`, whose flow files are those of this commit: it built both levels to GDS, wrote the
+`13829d7`, whose flow files are the same as in the commits after it: it built both levels to GDS, wrote the
 hand-off views, and ended SIGNOFF PASS on `vpu_lane` (28 checks passed). On `vpu_top` it passed 29
 checks and failed only on a stale pending row, since the top built with the minimum-width H-tree
 trunk routes clean. With the row removed, the recorded run of the top ends SIGNOFF PASS (29 checks
@@ -19,9 +19,9 @@ passed). The lane came out byte for byte equal to run lane-eco-5's netlist and v
 was stopped and started again on the way, and the top's first repair round stopped once on a pin
 without an access point (DRT-1231), whose net `13829d7` names (see the run record). The full-size
 RTL passes all testbench runs on both levels, with mutants and coverage in CI. CI passed on commit
-`a7fe047` (7 passed, 0 failed, 17 minutes); later commits change only documents and run records. The RTL is frozen
-at commit `b0cd4a7`, with a lane outline of 117.855 x 78.57 um and a die outline of 247.87 x
-211.30 um (a 52 um band, see the specification's floorplan section).
+`a7fe047` (7 passed, 0 failed, 17 minutes); later commits change only documents and run records.
+The RTL is frozen at commit `b0cd4a7`, with a lane outline of 117.855 x 78.57 um and a die outline
+of 247.87 x 211.30 um (a 52 um band, see the specification's floorplan section).
 
 What is closed: every sign-off check on both levels in both modes at SS, TT and FF, and every own
 target of the lane (utilization, hold share, SLVT share, scan shift). At the top the tap spread,
@@ -35,7 +35,7 @@ spread to 91.4 ps but failed sign-off on slew, and that rule is not in the flow.
 ## Targets and results
 
 The figures are from run clean-1 (commit `13829d7`) and its sign-off runs, recorded in
-`runs/signoff.csv`, with CI on the commit that the CI line below names. Every timing figure uses
+`runs/signoff.csv`, with CI on commit `a7fe047`. Every timing figure uses
 the register-file macros' abstract, typical-only views, so it is an estimate.
 
 | target | limit | measured | run |
@@ -76,8 +76,9 @@ the register-file macros' abstract, typical-only views, so it is an estimate.
 Every miss stands in `signoff/pending` with its figure. In short:
 
 - Skew across both levels at SS is 110.9 ps against 100 ps. The lane alone spreads its sinks over
-  108 ps after its clock pin. Its banks are clocked early by design, and five clock gates whose
-  routed output wires detour over the banks clock their registers up to 49 ps after the mean.
+  108 ps after its clock pin. Its banks are clocked early by design, and four clock gates whose
+  routed output wires detour over the banks, and one behind three delay buffers, clock their
+  registers up to 49 ps after the mean.
   Moving three of those gates nearer the root on the routed lane (trial run lane-eco-6) brought
   the spread to 91.4 ps at SS, but added 60 hold buffers and failed sign-off on 16 slew pins.
 - The lane's latest sink is 296.3 ps after its clock pin at SS, against the specification's
@@ -92,7 +93,7 @@ Weaknesses found and not yet mended:
 - The second repair round (`eco_finish.tcl`) measures a routed wire from its driver through
   pieces that meet end to end, and misses pieces that branch from the middle of another. In
   lane-eco-6 it read 3.2 um and 0 um for two wires of 113 um and 194 um, placed no repeater on
-  them, and their 16 pins stayed over the slew limit. lane-eco-5 and clean-1 are not affected.
+  them, and their 16 pins stayed over the slew limit. In lane-eco-5 and clean-1 no pin is over it.
 - The H-tree and band balance name each buffer after the net that it drives, and the final stage
   renames them. Until then the extracted parasitics that the top's two repair rounds read hold
   instance and net names alike. OpenSTA then drops the nodes of those clock nets' wires
