@@ -6,7 +6,8 @@ Run lane-eco-6 built ``vpu_lane`` with the flow of commit ``75698ca``, whose clo
 more than 20 ps (``ECO_GATE_SKEW``) after the mean of all registers one buffer nearer the root. It
 started from a copy of the clean-checkout lane of run clean-1, whose stages up to detailed route
 are the same, and ran ``make views-lane`` with 7 threads: the repair stage, the final stage and the
-three timing views. Sign-off ran with ``-j 4 --record``. The rule was taken out of the flow again
+three timing views. Sign-off ran with ``-j 4 --record``; since the lane went back to lane-eco-5's
+flow, its figures were not kept in ``runs/signoff.csv``. The rule was taken out of the flow again
 in ``3323477``.
 
 .. image:: lane-eco-6.png
