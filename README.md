@@ -19,7 +19,7 @@ passed). The lane came out byte for byte equal to run lane-eco-5's netlist and v
 was stopped and started again on the way, and the top's first repair round stopped once on a pin
 without an access point (DRT-1231), whose net `13829d7` names (see the run record). The full-size
 RTL passes all testbench runs on both levels, with mutants and coverage in CI. CI passed on commit
-`a7fe047` (7 passed, 0 failed, 17 minutes); later commits change only documents and run records.
+`6020ad2` (7 passed, 0 failed, 16 minutes); later commits change only documents and run records.
 The RTL is frozen at commit `b0cd4a7`, with a lane outline of 117.855 x 78.57 um and a die outline
 of 247.87 x 211.30 um (a 52 um band, see the specification's floorplan section).
 
@@ -35,7 +35,7 @@ spread to 91.4 ps but failed sign-off on slew, and that rule is not in the flow.
 ## Targets and results
 
 The figures are from run clean-1 (commit `13829d7`) and its sign-off runs, recorded in
-`runs/signoff.csv`, with CI on commit `a7fe047`. Every timing figure uses
+`runs/signoff.csv`, with CI on commit `6020ad2`. Every timing figure uses
 the register-file macros' abstract, typical-only views, so it is an estimate.
 
 | target | limit | measured | run |
