@@ -90,3 +90,23 @@ repeater. Running the round once more on its own output (a scratch trial) placed
 left the same 16 pins. The top was not rebuilt on this lane. The rule left the flow until a
 repair that also closes slew after the second round's route goes with it, and skew across both
 levels at SS stays open.
+
+Scratch trials on lane-eco-6's database
+---------------------------------------
+
+Two trials ran the second round again on copies of lane-eco-6, with scratch scripts outside the
+flow, and judged them with ``signoff run --only electrical,slack,routing,drc`` (no record).
+
+- lane-eco-7 ran the round as it is on its own output. It placed no repeater, and the same 16
+  pins stayed over (worst 346 ps).
+- lane-eco-8 ran the round on lane-eco-6's first-round output with a copy of ``eco_finish.tcl``
+  whose wire graph splits each piece at every end point that lies on it, and whose repeaters take
+  only the loads whose branch leaves the path past the repeater (``insert_buffer -load_pins``).
+  It measured ``net3058`` at 112.7 um and ``net4991`` at 194.0 um and placed five repeaters
+  (``net3058`` kept 14 of its 30 loads on the driver). The route ended with 0 violations after 9
+  passes, and electrical, slack, routing and DRC passed: no slew pin over (worst 315.6 ps at SS,
+  on a net that the round did not touch), setup +40.2 ps at SS, hold +7.4 ps at FF. Hold is under
+  the round's own 8 ps margin, and the other checks and flat timing were not run.
+
+The fix is not in the flow yet: with it, the round measures other wires differently too (net2707
+at 199.1 um, was 196.8), so the lane of run clean-1 would no longer be what the flow builds.

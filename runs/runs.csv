@@ -25,3 +25,4 @@ top-eco-7,vpu_top,6_final (trial; sign-off FAIL only on the routing pending row)
 lane-eco-6,vpu_lane,6_final (trial; sign-off FAIL on slew),0.041,0.000,0.007,0,0,4041.0,29339,56.9,late-gate rule in the clock repair of 75698ca: 3 gates moved; sinks 191.6 to 283.0 ps at SS (91.4 ps spread); 92 hold buffers in the first round; 16 slew pins over (worst 346 ps) on two wires that the second round measured too short; rule taken out in 3323477
 clean-1,vpu_lane,6_final (SIGNOFF PASS),0.042,0.000,0.008,0,0,4090.7,29275,56.9,make signoff from a clean checkout of 13829d7; netlist and views equal to lane-eco-5's
 clean-1,vpu_top,6_final (SIGNOFF PASS recorded),0.032,0.000,0.007,0,0 (router); 0 at sign-off,5825.7,36241,85.4,make signoff from a clean checkout of 13829d7; minimum-width trunk routes clean; DRT-1231 on a scan enable pin in the first repair round mended by naming net5891; skew across both levels 110.9 ps at SS; band leaf offset -10.8 ps at FF
+lane-eco-8,vpu_lane,6_final (scratch trial; electrical slack routing drc pass),0.040,0.000,0.007,0,0,,,56.9,second round rerun on lane-eco-6's first-round output with a wire graph split at T-junctions and repeaters on the far loads only: 5 repeaters; 0 router violations after 9 passes; no slew pin over (worst 315.6 ps); other checks not run

@@ -94,6 +94,9 @@ Weaknesses found and not yet mended:
   pieces that meet end to end, and misses pieces that branch from the middle of another. In
   lane-eco-6 it read 3.2 um and 0 um for two wires of 113 um and 194 um, placed no repeater on
   them, and their 16 pins stayed over the slew limit. In lane-eco-5 and clean-1 no pin is over it.
+  A scratch copy of the round that splits the pieces at T-junctions placed repeaters on both and
+  passed the slew, slack, routing and DRC checks on lane-eco-6's database (trial lane-eco-8 in
+  that run's record); it is not in the flow yet.
 - The H-tree and band balance name each buffer after the net that it drives, and the final stage
   renames them. Until then the extracted parasitics that the top's two repair rounds read hold
   instance and net names alike. OpenSTA then drops the nodes of those clock nets' wires
