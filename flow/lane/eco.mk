@@ -36,6 +36,10 @@ export ECO_ROUTE_PASSES = 24
 # quarter of that.
 export ECO_REPEATER_SPACING = 100
 export ECO_REPEATER_CELL = BUFx4f_ASAP7_75t_L
+# Wires within this many percent of the slew limit get repeaters as well,
+# since the round's routing slowed an untouched net from under the limit to
+# 324 ps against 320 (lane-clock-2); on that lane 2 nets read over 288 ps.
+export ECO_FINISH_SLEW_MARGIN = 10
 # Hold buffers with hold to spare are removed until this much cell area in
 # um2 is taken back, which brings the lane back under 57% (lane-eco-4 read
 # 57.09%, 8 um2 over).

@@ -188,19 +188,34 @@ proc point_at {path target} {
   return [lrange [lindex $path end] 0 1]
 }
 
-set slew_limit [sta::max_slew_check_limit]
+# Routing the round's own changes slows nets that it doesn't touch: in run
+# lane-clock-2 a net that read under the limit after the edits read 324 ps
+# against 320 once routed. Wires within ECO_FINISH_SLEW_MARGIN percent of the
+# limit therefore get repeaters too.
+set slew_limit [expr {[sta::max_slew_check_limit] * (1.0 - $::env(ECO_FINISH_SLEW_MARGIN) / 100.0)}]
 set slow_nets {}
 foreach pin [get_pins -hierarchical *] {
   if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $slew_limit} {
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
-      dict set slow_nets [$net getName] $net
+      dict set slow_nets [$net getName] [list $net $pin]
     }
   }
 }
 set repeaters {}
-dict for {name net} $slow_nets {
+dict for {name record} $slow_nets {
+  lassign $record net slow_pin
   lassign [wire_path $net] path branches
+  # The database's pin names hold escaped brackets, which get_pins reads as
+  # a pattern (a load named g_bank\[0\]...$_DFF_P_/D matched no pin), so
+  # the loads are found among the timing graph's pins of the net.
+  set sta_pins {}
+  foreach sta_pin [get_pins -of_objects [get_nets -of_objects $slow_pin]] {
+    set iterm [sta::sta_to_db_pin $sta_pin]
+    if {$iterm ne "NULL"} {
+      dict set sta_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $sta_pin
+    }
+  }
   set length [expr {double([lindex $path end 2]) / $dbu}]
   set steps [expr {int(ceil($length / $::env(ECO_REPEATER_SPACING)))}]
   for {set step 1} {$step < $steps} {incr step} {
@@ -212,11 +227,15 @@ dict for {name net} $slow_nets {
     set far_pins {}
     foreach branch $branches {
       if {[lindex $branch 1] >= $target} {
-        lappend far_pins [lindex $branch 0]
+        lappend far_pins [dict get $sta_pins [lindex $branch 0]]
       }
     }
+    # no load leaves the wire past this step, so the step needs no repeater
+    if {[llength $far_pins] == 0} {
+      continue
+    }
     set repeater eco_repeater_[llength $repeaters]
-    set repeater [get_full_name [insert_buffer -buffer_cell $::env(ECO_REPEATER_CELL) -load_pins [get_pins $far_pins] \
+    set repeater [get_full_name [insert_buffer -buffer_cell $::env(ECO_REPEATER_CELL) -load_pins $far_pins \
       -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $repeater -net_name ${repeater}_net]]
     lappend repeaters $repeater
     puts [format "eco: %s on %s at %.1f %.1f um, step %d of %d along %.1f um of wire, %d of %d loads behind it" \

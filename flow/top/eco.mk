@@ -25,5 +25,7 @@ export ECO_REROUTE_NETS = net5891
 # is far under its limit.
 export ECO_REPEATER_SPACING = 100
 export ECO_REPEATER_CELL = BUFx4f_ASAP7_75t_L
+# wires within 10% of the slew limit get repeaters too, as in the lane
+export ECO_FINISH_SLEW_MARGIN = 10
 export ECO_RECOVER_AREA = 0
 export ECO_FINISH_REROUTE_NETS =
