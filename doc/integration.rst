@@ -433,7 +433,12 @@ What the views leave out:
   chip must derate them itself. In the SS view ``op_ready`` follows ``clk`` by about 863 ps at
   10 fF, against 907.6 ps with the derates in a session set up as the view's on the same
   database.
-- The register latency. The ``clk`` clock-tree path of the top's SS view is 97.9 to 104.1 ps,
+- The register latency. Beside each view, ``write_views.tcl`` writes ``NAME_CORNER.clock``: the
+  count of registers that ``clk`` reaches (clock gates and macros left out) and their mean,
+  earliest and latest clock arrival from the clock pin with an ideal transition and without the
+  derates. The top's tree stage balances the band against the lane's file; the files are part of
+  the hand-off, not of the committed lane abstract. The ``clk`` clock-tree path of the top's SS
+  view is 97.9 to 104.1 ps,
   near the lane clock pins' arrival in the same session (93.0 to 109.3 ps), while the band's
   registers are at 336.8 to 383.1 ps there. Chip clock balancing must take the latency from the
   Clocks section.
@@ -525,9 +530,11 @@ Objects found by query
   it logged ``1727 band sinks on clock_band, 8 bank clock pins held off the tree``.
 - The tree builder gets only the band's nets: ``clock_band``, the ``mgmt_clk`` net and each clock
   gate's output (66 nets in run clean-1). Its clock wires are estimated on M5.
-  ``flow/scripts/top_post_cts.tcl`` then pads each branch of the band tree to the lanes' register
-  latency plus 12 ps at SS, taken from the lane's timing view, and hangs the store-queue macros
-  about 40 ps ahead of the band's registers.
+  ``flow/scripts/top_post_cts.tcl`` then pads each branch of the band tree with
+  ``BUFx24_ASAP7_75t_SL`` to the lanes' mean register arrival at SS less 6 ps
+  (``BAND_LEAF_OFFSET``), from the tap arrivals and the lane's register latency file
+  (``vpu_lane_slow.clock``, see Timing views), logs the offset at SS and FF (``FLW-0943``), and
+  hangs the store-queue macros about 40 ps ahead of the band's registers.
 
 Assumptions about the outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -585,8 +592,10 @@ Limitations
   removed.
 - The cells (``BUFx16f_ASAP7_75t_L``, ``BUFx12f_ASAP7_75t_L``), the row height and the M4 and M5
   values of the rule are those of the ASAP7 kit.
-- The band's tree is balanced at SS only. It gains 15.7 ps on the lanes from SS to FF, which is
-  the leaf offset miss below.
+- The band's tree is balanced at SS, with pads chosen for their FF to SS delay ratio (0.64 against
+  the lanes' 0.65) and an offset that assumes the 11 ps rise from the tree stage to the routed top
+  of run top-clock-1 at both corners. Another lane tree or pad cell needs that offset checked
+  again on a routed top.
 
 Open items
 ----------

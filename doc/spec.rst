@@ -109,8 +109,13 @@ trunk's width. The four branches
 are equal in length by construction (about 59 um on M6 and 20 um on M7 from the root for the first
 die), so the taps are matched by symmetry rather than by tuning. The band's own registers and
 macros get a conventional tree from the same root, built with the H-tree nets listed so that they
-are not buffered again, and balanced to the lane's internal clock latency as given by the lane's
-timing view.
+are not buffered again, and balanced to the lane's mean register latency, which the lane's views
+stage writes beside each timing view (``vpu_lane_CORNER.clock``). Each band branch is padded with
+``BUFx24_ASAP7_75t_SL`` until its registers' mean arrival meets the lanes' register mean at SS
+less 6 ps at the tree stage, which routing raises by about 11 ps (run top-clock-1). These large
+SLVT buffers, each driving only the next, keep 0.64 of their SS delay at FF, near the lanes' 0.65;
+``BUFx2_ASAP7_75t_L`` pads keep 0.53, which left the band 22 ps further ahead of the lanes at FF
+than at SS on the same stage, more than the 10 ps budget allows at both corners.
 
 .. list-table:: Clock budgets
    :header-rows: 1

@@ -21,7 +21,7 @@ endef
 views: $(LANE_WORK)/views.done $(TOP_WORK)/final.done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/vpu_lane $(HANDOFF)/vpu_top
-	cp $(LANE_VIEWS)/vpu_lane.lef $(LANE_VIEWS)/vpu_lane_*.lib $(HANDOFF)/vpu_lane/
+	cp $(LANE_VIEWS)/vpu_lane.lef $(LANE_VIEWS)/vpu_lane_*.lib $(LANE_VIEWS)/vpu_lane_*.clock $(HANDOFF)/vpu_lane/
 	$(call handoff_level,$(orfs_lane),vpu_lane,$(LANE_RESULTS))
 	for corner in $(VIEW_CORNERS); do \
 		$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
@@ -51,11 +51,13 @@ abstract-lane: $(LANE_WORK)/views.done
 # project's own target scripts and flat timing. A miss in one step still runs
 # the rest, and fails the target at the end.
 SIGNOFF_THREADS ?= 4
+# SIGNOFF_FLAGS="--release --record" for a release run
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: views
 	status=0; \
-	signoff run signoff/vpu_lane.toml -j $(SIGNOFF_THREADS) || status=1; \
-	signoff run signoff/vpu_top.toml -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run signoff/vpu_lane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/vpu_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k targets-lane targets-top flat-timing TARGETS_STAGE=6_final || status=1; \
 	exit $$status

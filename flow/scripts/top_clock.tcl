@@ -5,6 +5,12 @@ proc late_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
+# the fast corner's arrival in a session with both corners and no derates,
+# where the early arrival is the fast corner's only path to a clock pin
+proc fast_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_min_rise]
+}
+
 proc mean {values} {
   set sum 0.0
   foreach value $values {
@@ -13,10 +19,11 @@ proc mean {values} {
   return [expr {$sum / [llength $values]}]
 }
 
-# lane register latency
-# A lane register's clock arrives at its tap's arrival plus the lane's
-# internal latency, which is taken as the mean of the minimum and maximum
-# clock tree paths of the lane's timing view at the corner.
+# lane clock latencies
+# The lane's timing view gives the minimum and maximum clock tree paths from
+# its clock pin. The mean arrival at its registers, which the band is
+# balanced against, comes from the figures that the lane's views stage
+# writes beside each view (write_views.tcl), without the derates.
 proc lane_view_latency {corner} {
   set view [open $::env(LANE_VIEWS)/vpu_lane_$corner.lib]
   set text [read $view]
@@ -26,18 +33,35 @@ proc lane_view_latency {corner} {
   return [list $lane_min $lane_max]
 }
 
-proc tap_arrivals {} {
-  return [lmap lane {u_lane0 u_lane1 u_lane2 u_lane3} {late_arrival $lane/clk}]
+proc lane_register_latency {corner} {
+  set path $::env(LANE_VIEWS)/vpu_lane_$corner.clock
+  if {![file exists $path]} {
+    utl::error FLW 940 "clock: no lane register latency at $corner ($path)"
+  }
+  set file [open $path]
+  set figures [read $file]
+  close $file
+  if {![dict exists $figures register_mean] || [dict get $figures corner] ne $corner} {
+    utl::error FLW 941 "clock: $path holds no register latency at $corner"
+  }
+  return [dict get $figures register_mean]
 }
 
-proc lane_target {{corner slow}} {
+proc tap_arrivals {{kind late}} {
+  return [lmap lane {u_lane0 u_lane1 u_lane2 u_lane3} {${kind}_arrival $lane/clk}]
+}
+
+# the lanes' mean register arrival at a corner: the taps' mean arrival and the
+# lane's own mean register latency; kind is late for the corner timed
+# alone, or fast for the fast corner of a session with both
+proc lane_target {{corner slow} {kind late}} {
   lassign [lane_view_latency $corner] lane_min lane_max
-  set taps [tap_arrivals]
+  set taps [tap_arrivals $kind]
   set spread [expr {[tcl::mathfunc::max {*}$taps] - [tcl::mathfunc::min {*}$taps]}]
-  set latency [expr {($lane_min + $lane_max) / 2.0}]
+  set latency [lane_register_latency $corner]
   set target [expr {[mean $taps] + $latency}]
-  utl::info FLW 930 [format "clock: taps %s ps (spread %.1f ps), lane latency %.1f ps from the view's %.1f and %.1f, target %.1f ps" \
-    [join [lmap tap $taps {format %.1f $tap}] " "] $spread $latency $lane_min $lane_max $target]
+  utl::info FLW 930 [format "clock: taps %s ps at %s (spread %.1f ps), lane registers %.1f ps after the pin (tree paths %.1f to %.1f), target %.1f ps" \
+    [join [lmap tap $taps {format %.1f $tap}] " "] $corner $spread $latency $lane_min $lane_max $target]
   return $target
 }
 
@@ -111,10 +135,10 @@ proc band_branches {} {
 }
 
 # registers that no clock reaches (none is expected) are left out
-proc branch_mean {registers} {
+proc branch_mean {registers {kind late}} {
   set arrivals {}
   foreach pin $registers {
-    set arrival [late_arrival $pin]
+    set arrival [${kind}_arrival $pin]
     if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
       lappend arrivals $arrival
     }
@@ -128,7 +152,7 @@ proc pad_pins {pins} {
   set iterm [$block findITerm [lindex $pins 0]]
   lassign [[$iterm getInst] getLocation] x y
   set dbu [$block getDbUnitsPerMicron]
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pins \
+  insert_buffer -buffer_cell $::env(BAND_PAD_CELL) -load_pins $pins \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
     -buffer_name clock_pad_cell -net_name clock_pad
 }
@@ -190,6 +214,34 @@ proc balance_band_tree {offset} {
     [llength $branches] $added [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [mean $means] \
     [tcl::mathfunc::min {*}$means_before] [tcl::mathfunc::max {*}$means_before] $target]
   return $target
+}
+
+# the band registers' mean arrival less the lanes', at the slow corner and at
+# the fast one, in a session with both corners and no derates, and the fast
+# corner's share of a pad's slow delay, read on the pads placed so far
+proc leaf_offsets {} {
+  set registers {}
+  foreach branch [band_branches] {
+    lassign $branch pin branch_registers root
+    if {$root ne "register_port"} {
+      lappend registers {*}$branch_registers
+    }
+  }
+  set slow [expr {[branch_mean $registers late] - [lane_target slow late]}]
+  set fast [expr {[branch_mean $registers fast] - [lane_target fast fast]}]
+  set ratios {}
+  foreach inst [get_cells -quiet clock_pad*] {
+    set name [get_full_name $inst]
+    set slow_delay [expr {[late_arrival $name/Y] - [late_arrival $name/A]}]
+    set fast_delay [expr {[fast_arrival $name/Y] - [fast_arrival $name/A]}]
+    if {$slow_delay > 0.0} {
+      lappend ratios [expr {$fast_delay / $slow_delay}]
+    }
+  }
+  if {[llength $ratios] == 0} {
+    utl::error FLW 942 "clock: no pad to read the corners' delay ratio on"
+  }
+  return [list $slow $fast [mean $ratios]]
 }
 
 # bank clocks

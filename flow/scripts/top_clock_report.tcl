@@ -1,5 +1,5 @@
 # clock figures at one corner (CORNERS); the lanes' registers are taken from
-# their timing view
+# their timing view and the register latency written beside it
 source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(STAGE)
 load_design $stage.odb $stage.sdc
@@ -16,6 +16,9 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   estimate_parasitics -placement
 }
 source $::env(FLOW_SCRIPTS)/top_clock.tcl
+# without the derates, as the tree stage balances the band and as the lane's
+# register latency is written
+unset_timing_derate
 
 set taps [tap_arrivals]
 lassign [lane_view_latency $corner] lane_min lane_max

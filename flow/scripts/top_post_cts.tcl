@@ -7,11 +7,18 @@
 # ungated tree about 40 ps ahead of the registers.
 source $::env(FLOW_SCRIPTS)/top_clock.tcl
 estimate_parasitics -placement
-# The padded band speeds up more from SS to FF than the lanes do, so against
-# the lanes it comes earlier at FF than at SS. Routed and extracted, a target
-# 4 ps late at SS left the band registers 2.5 ps early at SS and 14.2 ps
-# early at FF (run top-route-7); 12 ps late centres both in the 10 ps budget.
-set target [balance_band_tree 12.0]
+# The band is padded to the lanes' mean register arrival at SS plus
+# BAND_LEAF_OFFSET, both read in this session without the derates, as the
+# lane's register latency is written (write_views.tcl); the SDC is read
+# again below. The pads are cell delay, which shrinks more from SS to FF than
+# the lanes' latency, whose long routed hops are wire delay, so the band comes
+# earlier against the lanes at FF than at SS. Both corners' offsets are
+# logged after the balance.
+unset_timing_derate
+set target [balance_band_tree $::env(BAND_LEAF_OFFSET)]
+lassign [leaf_offsets] slow fast ratio
+utl::info FLW 943 [format "clock: band registers %+.1f ps from the lanes' at SS and %+.1f ps at FF, pads at FF %.2f of their SS delay" \
+  $slow $fast $ratio]
 hang_banks $target 40.0
 
 # repair

@@ -66,6 +66,32 @@ foreach cell [get_lib_cells -quiet */fakeregfile_64x64] {
 }
 set plain [input_slacks $inputs]
 
+# register clock latency
+# The level above balances its own registers against this level's, so the
+# mean, earliest and latest clock arrival at the registers (clock gates and
+# macros left out) are written beside the timing view, from the clock pin
+# with an ideal transition and without the derates.
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_clock_gate] || [get_property $cell is_memory]} {
+    continue
+  }
+  set time [get_property $pin arrival_max_rise]
+  if {![string is double -strict $time] || abs($time) > 1e6} {
+    utl::error FLW 938 "views: no clock arrival at [get_full_name $pin]"
+  }
+  lappend arrivals $time
+}
+if {[llength $arrivals] == 0} {
+  utl::error FLW 939 "views: clk reaches no register"
+}
+set latency [open $::env(VIEWS_DIR)/$::env(DESIGN_NAME)_$corner.clock w]
+puts $latency [list corner $corner registers [llength $arrivals] \
+  register_mean [format %.2f [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]] \
+  earliest [format %.2f [tcl::mathfunc::min {*}$arrivals]] latest [format %.2f [tcl::mathfunc::max {*}$arrivals]]]
+close $latency
+
 proc slack_loss {plain derated name transition index} {
   set base [lindex [dict get $plain $name] $index]
   set slack [lindex [dict get $derated $transition $name] $index]
