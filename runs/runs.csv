@@ -29,3 +29,5 @@ lane-eco-8,vpu_lane,6_final (scratch trial; electrical slack routing drc pass),0
 lane-clock-1,vpu_lane,6_final (sign-off FAIL on hold at FF; rebuilt not refreshed),0.036,0.000,-0.003,0,0,3972.6,,56.2,clock gates split at the bank columns and placed at their registers; builder's delay buffers replaced by a branch balance; sinks 165.6 to 222.4 ps at SS at the tree stage and 186.0 to 277.5 ps routed (91.5 ps); 99.6 to 193.2 ps at FF; 19 input hold endpoints miss by up to 2.8 ps at FF
 lane-clock-2,vpu_lane,6_final (sign-off FAIL on 6 slew pins; rebuilt not refreshed),0.023,0.000,0.004,0,0,3989.8,,56.4,lane-clock-1 with the branches balanced again on the routed wires in the clock repair round (3 delays out 39 in); sinks 207.9 to 289.3 ps at SS (81.4 ps) and 111.5 to 192.2 ps at FF (80.7 ps)
 top-clock-1,vpu_top,6_final (sign-off FAIL on levels and record only),0.042,0.000,0.003,0,0,5796.7,,85.4,on lane-clock-1's views and GDS; tree buffers named *_cell (no STA-1652 in the repair rounds); lanes' reset branch (rst_n budget +63.2 ps); skew 96.6 ps at SS and 98.2 ps at FF; band leaf offset -19.4 ps at FF; neighbour hold +13.0 ps at FF
+lane-clock-3,vpu_lane,4_cts (tree-stage trials; not routed),0.000,0.000,0.006,,,,,,clock wires estimated at the routed 45.5 ohm and 0.225 fF a um (lane-clock-1 extracted); long hops split with 8 buffers; sinks 227.1 to 289.9 ps at SS on those values; the latest branch set by the tree depth
+lane-finish-1,vpu_lane,6_final (electrical and slack groups only; pass),0.023,0.000,0.004,0,0,4044.6,,,second repair round of b901600 on lane-clock-2: wires within 10% of the slew limit get repeaters (27); loads found by the timing graph's pins; no slew pin over 320 ps (worst 285.7 ps)
