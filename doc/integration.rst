@@ -531,7 +531,7 @@ Objects found by query
 - The tree builder gets only the band's nets: ``clock_band``, the ``mgmt_clk`` net and each clock
   gate's output (66 nets in run clean-1). Its clock wires are estimated on M5.
   ``flow/scripts/top_post_cts.tcl`` then pads each branch of the band tree with
-  ``BUFx24_ASAP7_75t_SL`` to the lanes' mean register arrival at SS less 6 ps
+  ``BUFx24_ASAP7_75t_SL`` to the lanes' mean register arrival at SS less 1.5 ps
   (``BAND_LEAF_OFFSET``), from the tap arrivals and the lane's register latency file
   (``vpu_lane_slow.clock``, see Timing views), logs the offset at SS and FF (``FLW-0943``), and
   hangs the store-queue macros about 40 ps ahead of the band's registers.
@@ -593,9 +593,9 @@ Limitations
 - The cells (``BUFx16f_ASAP7_75t_L``, ``BUFx12f_ASAP7_75t_L``), the row height and the M4 and M5
   values of the rule are those of the ASAP7 kit.
 - The band's tree is balanced at SS, with pads chosen for their FF to SS delay ratio (0.64 against
-  the lanes' 0.65) and an offset that assumes the 11 ps rise from the tree stage to the routed top
-  of run top-clock-1 at both corners. Another lane tree or pad cell needs that offset checked
-  again on a routed top.
+  the lanes' 0.65) and an offset that allows for the rise of 6.0 ps at SS and 7.6 ps at FF from
+  the tree stage to the routed top in run top-band-1. Another lane tree or pad cell needs that
+  offset checked again on a routed top.
 
 Open items
 ----------

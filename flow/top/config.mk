@@ -47,16 +47,16 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 # 0.65 of that at SS, and pads of BUFx2_ASAP7_75t_L took 0.53: on lane-clock-1's
 # views the band then stood 22 ps further ahead of the lanes at FF than at
 # SS, which no pad count fits into the specification's 10 ps at both corners.
-# Large SLVT buffers driving only the next pad take 0.64 at FF: with
-# BUFx24_ASAP7_75t_SL the same stage read -2.3 ps at SS and -15.3 ps at FF,
+# Large SLVT buffers driving only the next pad take 0.64 at FF: balanced 4 ps
+# early with BUFx24_ASAP7_75t_SL, the same stage read -2.3 ps at SS and -15.3 ps at FF,
 # and with BUFx16f_ASAP7_75t_SL -3.8 and -16.8 ps, with branch means over
-# 43 ps against 19. From the tree stage to the routed top the offset rose by
-# about 11 ps at SS and at FF (run top-clock-1, BUFx2 pads), as routing
-# slowed the band's own tree more than the trunk that it shares with the
-# lanes, so -6 ps aims the routed band about 7 ps late at SS and 6 ps early
-# at FF.
+# 43 ps against 19. Routed, a band balanced with BUFx24_ASAP7_75t_SL 6 ps early
+# at SS (-4.4 ps at SS and -16.8 ps at FF at the tree stage) read +1.6 ps at
+# SS and -9.2 ps at FF (run top-band-1): routing raised the offset by 6.0 ps
+# at SS and 7.6 ps at FF. A shift of d ps at SS moves FF by 0.64 d, so
+# 1.5 ps early centres the routed band near +6 ps at SS and -6 ps at FF.
 export BAND_PAD_CELL = BUFx24_ASAP7_75t_SL
-export BAND_LEAF_OFFSET = -6.0
+export BAND_LEAF_OFFSET = -1.5
 
 # routing: clock layers, and the final report's resistance of the mesh
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route.tcl
