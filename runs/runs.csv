@@ -31,3 +31,4 @@ lane-clock-2,vpu_lane,6_final (sign-off FAIL on 6 slew pins; rebuilt not refresh
 top-clock-1,vpu_top,6_final (sign-off FAIL on levels and record only),0.042,0.000,0.003,0,0,5796.7,,85.4,on lane-clock-1's views and GDS; tree buffers named *_cell (no STA-1652 in the repair rounds); lanes' reset branch (rst_n budget +63.2 ps); skew 96.6 ps at SS and 98.2 ps at FF; band leaf offset -19.4 ps at FF; neighbour hold +13.0 ps at FF
 lane-clock-3,vpu_lane,4_cts (tree-stage trials; not routed),0.000,0.000,0.006,,,,,,clock wires estimated at the routed 45.5 ohm and 0.225 fF a um (lane-clock-1 extracted); long hops split with 8 buffers; sinks 227.1 to 289.9 ps at SS on those values; the latest branch set by the tree depth
 lane-finish-1,vpu_lane,6_final (electrical and slack groups only; pass),0.023,0.000,0.004,0,0,4044.6,,,second repair round of b901600 on lane-clock-2: wires within 10% of the slew limit get repeaters (27); loads found by the timing graph's pins; no slew pin over 320 ps (worst 285.7 ps)
+top-band-1,vpu_top,5_2_route (trial; no repair rounds; no sign-off),0.000,0.000,0.010,0,0,,,,band pads BUFx24_ASAP7_75t_SL balanced to the lanes' register mean 6 ps early at SS on lane-clock-1's views; routed leaf offset +1.6 ps at SS and -9.2 ps at FF; skew 96.2 and 97.7 ps
