@@ -51,7 +51,9 @@ abstract-lane: $(LANE_WORK)/views.done
 # project's own target scripts and flat timing. A miss in one step still runs
 # the rest, and fails the target at the end.
 SIGNOFF_THREADS ?= 4
-# SIGNOFF_FLAGS="--release --record" for a release run
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv, and a release
+# run then takes SIGNOFF_FLAGS=--release, which compares with them; the
+# command refuses both in one run
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
