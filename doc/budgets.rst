@@ -6,7 +6,8 @@ The lane partition ``vpu_lane`` is hardened once and placed four times around th
 (MX), each with its pin edge facing the band. One lane constraint set serves all four placements.
 It divides every crossing between a lane and the band at the lane pin, and the clock latency and
 the static drop between the two levels. The figures from layout on this page come from run
-clean-1 (commit ``13829d7``). Because the bank macros have typical-only views, they are estimates.
+clean-2, release 1.0 (built by commit ``27d6345``). Because the bank macros have typical-only
+views, they are estimates.
 
 Port budgets
 ------------
@@ -116,7 +117,7 @@ in every crossing. Held to 250 ps, it costs a crossing bit at FF no more than th
 of hold that the hold budget covers (specification, Timing). The band's tree is balanced to the
 lane's mean register latency.
 
-.. list-table:: Clock budgets across the partition (run clean-1, ``make targets-top``)
+.. list-table:: Clock budgets across the partition (run clean-2, ``make targets-top``)
    :header-rows: 1
 
    * - figure
@@ -125,45 +126,48 @@ lane's mean register latency.
      - FF
    * - clk port to the four lane taps
      - about 150 ps
-     - 135.5 to 138.4 ps
-     - 83.0 to 85.1 ps
+     - 136.8 to 137.0 ps
+     - 83.0 to 83.9 ps
    * - spread of the four taps
      - 15 ps
-     - 2.8 ps
-     - 2.1 ps
+     - 0.1 ps
+     - 0.8 ps
    * - lane clock pin to its latest sink
      - 250 ps
-     - 296.3 ps (missed)
-     - 198.6 ps
+     - 289.7 ps (missed)
+     - 192.1 ps
    * - lane clock pin to its registers, mean
      -
-     - 242.2 ps
-     - 151.5 ps
+     - 259.6 ps
+     - 166.9 ps
    * - band registers against lane registers
      - 10 ps
-     - +4.9 ps
-     - -10.8 ps (missed)
+     - +8.5 ps
+     - -2.8 ps
    * - insertion, clk port to any sink
      - 600 ps
-     - 434.7 ps
-     - 283.7 ps
+     - 429.8 ps
+     - 276.0 ps
 
-Run clean-1 misses the lane's latency budget by 46.3 ps at SS. The lane spreads its sinks from
-188.3 to 296.3 ps after its pin. Its banks are clocked early by design, and the latest sinks sit
-behind four clock gates whose output wires detour over the banks and one gate behind three delay
-buffers. The crossings still meet hold in flat timing (see below), where the band's registers run
-10.8 ps ahead of the lanes' at FF.
+Run clean-2 misses the lane's latency budget by 39.7 ps at SS. The lane spreads its sinks from
+209.0 to 289.7 ps after its pin. The tree stage and the clock repair round balance every branch
+to the latest one, and the latest is set by the depth of the tree: four levels of the tree
+builder's buffers from the pin to each clock gate, and a gate and three more levels below the
+largest gates (trial lane-clock-3). The other clock budgets are met, and the crossings meet hold
+in flat timing (see below), where the band's registers run 2.8 ps ahead of the lanes' at FF.
 
 Static drop
 -----------
 
-The static drop limit of 3% of the supply on each rail is shared as 1% inside a lane and 2% at
-the top, because the drops of the two levels add (specification, Power). Each register-file macro
-is taken at 4 mW. The lane's analysis feeds its M5 supply pins as ideal sources and the top's
-analysis draws each lane's current at the lane's straps, so the sum of the two worst figures
-bounds the drop at any lane sink.
+The static drop limit of 3% of the supply on each rail is shared as 1% inside a lane and 2% at the
+top, because the drops of the two levels add (specification, Power). The specification takes each
+register-file macro at 4 mW. Sign-off adds those 4 mW to the 4.98 mW that the macro's Liberty view
+already gives, so in run clean-2 it counts about 9.0 mW a macro (36.0 mW for a lane's four), and the
+drops below are higher than the specification's figure would give. The lane's analysis feeds its M5
+supply pins as ideal sources and the top's analysis draws each lane's current at the lane's straps,
+so the sum of the two worst figures bounds the drop at any lane sink.
 
-.. list-table:: Static drop (run clean-1 sign-off, estimates)
+.. list-table:: Static drop (run clean-2 sign-off, estimates)
    :header-rows: 1
 
    * - rail
@@ -173,11 +177,11 @@ bounds the drop at any lane sink.
    * - VDD
      - 0.59% (4.1 mV) at bank 2
      - 1.66% (11.6 mV) at ``u_lane3``
-     - 2.25%
+     - 2.24%
    * - VSS
      - 0.57% (4.0 mV) at bank 2
-     - 1.59% (11.1 mV) at ``u_lane1``
-     - 2.16%
+     - 1.58% (11.1 mV) at ``u_lane1``
+     - 2.15%
 
 Budgets in the four placements
 ------------------------------
@@ -189,7 +193,7 @@ SS and FF for the scan ports. For each lane instance and group it reports the wo
 hold slack of the paths through the group's pins, and the budget's own slack, which is the flat
 arrival at the lane pin against the share of the period. Each lane's reference is the mean clock
 arrival at its own registers in that placement, each register taken midway between its early and
-late arrival (354.0 to 357.1 ps after the clk port at SS, 219.4 to 221.7 ps at FF).
+late arrival (370.8 to 371.0 ps after the clk port at SS, 233.4 to 234.1 ps at FF, run clean-2).
 
 The timer keeps no arrival at a hierarchical pin, so a lane pin is read at the leaf pins on either
 side of it: the latest arrival at the receiving cells for setup and the earliest at the driver for
@@ -210,16 +214,15 @@ period, S the band's share, r the reference and a the arrival, the budget slacks
      - a - r - 8 ps
 
 In shift OpenSTA takes a clock gate whose SE is held at 1 for a constant, and drops the rising
-edge of the gated clock. The session of ``make flat-timing``, which holds ``scan_en`` at 1 on every
-pin, leaves 16,480 of the die's 19,053 register clock pins without a rising clock in shift at SS,
-the chains among them. The shift sessions here therefore hold only the scan flops' SE at 1 and leave
-the gates' enables free, which passes the same clock.
+edge of the gated clock. The shift sessions here and those of ``make flat-timing`` therefore hold
+only the scan flops' SE at 1 and leave the gates' enables free, which passes the same clock. In
+run clean-2 flat timing in shift times all 19,053 register clock pins of the die at SS and FF.
 
 Each cell below gives the budget's slack and then the flat slack of the worst path through the
 group, in ps, setup at SS and hold at FF. The scan ports are timed in shift, the other groups in
 func.
 
-.. list-table:: Setup at SS (run clean-1)
+.. list-table:: Setup at SS (run clean-2)
    :header-rows: 1
 
    * - group
@@ -228,57 +231,57 @@ func.
      - ``u_lane2``
      - ``u_lane3``
    * - ``rst_n``
-     - **-69.4** / 141.0
-     - **-9.0** / 189.8
-     - **-153.3** / 45.9
-     - 84.2 / 289.3
+     - 32.8 / 242.0
+     - 27.5 / 235.9
+     - 31.9 / 241.0
+     - 27.9 / 236.3
    * - ``ctl_*``
-     - 263.9 / 695.6
-     - 187.3 / 631.9
-     - 231.4 / 669.6
-     - 202.6 / 646.9
+     - 249.3 / 714.7
+     - 112.5 / 608.0
+     - 222.8 / 690.7
+     - 222.6 / 674.7
    * - ``xi_*``
-     - 180.6 / 584.5
-     - 183.7 / 617.8
-     - 218.8 / 643.3
-     - 171.4 / 606.6
+     - 214.0 / 664.9
+     - 186.8 / 641.7
+     - 210.3 / 645.7
+     - 175.2 / 635.5
    * - ``wi_*``
-     - 193.1 / 613.6
-     - 201.8 / 600.9
-     - 243.8 / 650.9
-     - 157.8 / 576.7
+     - 194.2 / 669.4
+     - 188.3 / 567.5
+     - 234.8 / 663.7
+     - 157.8 / 575.3
    * - ``li_*``
-     - 264.1 / 660.7
-     - 172.3 / 600.2
-     - 161.0 / 579.7
-     - 199.1 / 599.9
+     - 233.3 / 690.7
+     - 188.0 / 605.4
+     - 196.6 / 658.6
+     - 188.8 / 640.0
    * - ``sts_*``
-     - 469.5 / 793.8
-     - 436.7 / 667.8
-     - 462.6 / 776.9
-     - 424.4 / 676.1
+     - 472.6 / 811.1
+     - 415.1 / 694.6
+     - 464.8 / 795.9
+     - 410.9 / 635.3
    * - ``xo_*``
-     - 391.5 / 624.6
-     - 373.9 / 543.3
-     - 378.7 / 607.2
-     - 404.0 / 545.6
+     - 440.9 / 644.5
+     - 421.6 / 572.4
+     - 419.9 / 620.7
+     - 447.6 / 571.1
    * - ``ro_*``
-     - 463.5 / 748.1
-     - 456.4 / 760.6
-     - 464.1 / 725.8
-     - 445.7 / 734.8
+     - 463.9 / 719.9
+     - 471.0 / 731.7
+     - 462.9 / 727.1
+     - 455.3 / 741.6
    * - ``scan_in``
-     - 3,822.3 / 9,520.7
-     - 3,845.3 / 9,556.4
-     - 3,776.4 / 9,473.0
-     - 3,851.0 / 9,554.6
+     - 3,818.3 / 9,571.1
+     - 3,845.4 / 9,610.0
+     - 3,771.9 / 9,522.8
+     - 3,844.4 / 9,628.8
    * - ``scan_out``
-     - 5,693.2 / 5,529.5
-     - 5,694.1 / 5,600.5
-     - 5,694.0 / 5,567.0
-     - 5,696.4 / 5,659.0
+     - 5,690.8 / 5,546.9
+     - 5,690.6 / 5,597.9
+     - 5,690.4 / 5,550.6
+     - 5,691.1 / 5,644.7
 
-.. list-table:: Hold at FF (run clean-1)
+.. list-table:: Hold at FF (run clean-2)
    :header-rows: 1
 
    * - group
@@ -287,76 +290,71 @@ func.
      - ``u_lane2``
      - ``u_lane3``
    * - ``rst_n``
-     - 224.7 / 272.0
-     - 159.8 / 234.8
-     - 246.6 / 326.8
-     - 125.1 / 180.6
+     - 162.4 / 189.6
+     - 166.6 / 194.4
+     - 162.6 / 190.5
+     - 166.6 / 194.0
    * - ``ctl_*``
-     - 12.9 / 43.8
-     - 9.0 / 38.3
-     - 10.8 / 43.0
-     - 6.9 / 37.0
+     - 21.7 / 49.5
+     - 24.7 / 45.5
+     - 24.9 / 44.9
+     - 21.9 / 41.9
    * - ``xi_*``
-     - 16.1 / 52.2
-     - 12.4 / 46.6
-     - 10.1 / 46.1
-     - 12.0 / 58.2
+     - 15.4 / 37.0
+     - 21.0 / 43.9
+     - 20.4 / 43.3
+     - 28.5 / 51.8
    * - ``wi_*``
-     - 17.6 / 53.1
-     - 14.3 / 77.3
-     - 11.9 / 46.3
-     - 23.7 / 62.6
+     - 20.0 / 39.6
+     - 23.7 / 67.8
+     - 19.3 / 38.2
+     - 23.4 / 43.7
    * - ``li_*``
-     - 13.1 / 42.8
-     - 16.2 / 50.6
-     - 14.3 / 51.7
-     - 20.8 / 58.9
+     - 17.9 / 39.7
+     - 19.0 / 46.5
+     - 21.1 / 44.0
+     - 25.2 / 57.0
    * - ``sts_*``
-     - 37.3 / 44.5
-     - 45.6 / 104.7
-     - 36.9 / 47.4
-     - 44.7 / 113.8
+     - 40.0 / 28.7
+     - 46.5 / 91.6
+     - 39.6 / 30.6
+     - 46.6 / 99.5
    * - ``xo_*``
-     - 51.6 / 55.7
-     - 57.4 / 73.3
-     - 52.5 / 50.9
-     - 55.7 / 74.6
+     - 21.0 / 13.2
+     - 17.4 / 35.7
+     - 22.4 / 19.7
+     - 19.9 / 25.7
    * - ``ro_*``
-     - 48.0 / 37.1
-     - 47.5 / 40.7
-     - 46.5 / 50.6
-     - 48.1 / 49.6
+     - 33.6 / 20.6
+     - 33.6 / 23.4
+     - 32.8 / 19.2
+     - 34.6 / 17.9
    * - ``scan_in``
-     - 15.6 / 67.6
-     - 12.1 / 56.4
-     - 23.1 / 81.3
-     - 14.3 / 63.8
+     - 17.6 / 44.2
+     - 26.4 / 57.0
+     - 29.5 / 72.2
+     - 21.1 / 60.1
    * - ``scan_out``
-     - 39.9 / 120.4
-     - 39.9 / 144.4
-     - 34.4 / 100.3
-     - 34.3 / 115.2
+     - 54.1 / 127.6
+     - 52.4 / 170.2
+     - 51.6 / 119.7
+     - 51.7 / 132.9
 
-At the other corners every budget has more slack: setup at FF at least 90.4 ps (``rst_n`` of
-``u_lane2``) and hold at SS at least 44.9 ps (``ctl_*`` of ``u_lane3``). Every flat path through a
-lane pin meets, the worst being the reset into ``u_lane2`` at +45.9 ps for setup at SS and
-``ctl_*`` of ``u_lane3`` at +37.0 ps for hold at FF.
+At the other corners every budget has more slack: setup at FF at least 214.4 ps (``rst_n`` of
+``u_lane1``) and hold at SS at least 49.2 ps (``xi_*`` of ``u_lane0``). Every flat path through a
+lane pin meets, the worst being the reset into ``u_lane1`` at +235.9 ps for setup at SS and
+``xo_*`` of ``u_lane0`` at +13.2 ps for hold at FF.
 
-Run top-clock-1, built on the lane of run lane-clock-1 with the lanes' reset on a branch of its own,
-meets the ``rst_n`` budget in every placement (63.2 ps at SS on ``u_lane2``), but misses the input
-hold budget at FF by 3.7 ps (``u_lane3`` ``xi_*``), since its band registers run 19.4 ps ahead of the
-lanes' at FF. The flat paths still meet by 13.0 ps there.
+The lane constraint set therefore holds in all four placements for every group, in both modes
+and at both corners. The tightest margins are the reset's setup budget, 27.5 to 32.8 ps at SS,
+and the hold budgets of the functional inputs at FF, 15.4 to 28.5 ps.
 
-The lane constraint set therefore holds in all four placements for every group but the reset.
-The hold budgets of the other inputs are the tightest margins, 6.9 to 23.7 ps at FF, because the
-band's registers run ahead of the lanes' there.
-
-The reset misses its share in three placements, by 69.4 ps into ``u_lane0``, 9.0 ps into
-``u_lane1`` and 153.3 ps into ``u_lane2``, where it arrives 597.7 ps after the lane's mean clock.
-It is the one lane input that has no register of its own at the band's lane edge. It leaves the
-band's reset synchroniser, passes the ``test_mode`` bypass gate and a buffer tree that also feeds
-the band's own registers, and reaches each lane at a different depth of that tree. The flat paths still meet,
-because the lane's reset logic is short, but the lane's own sign-off times it against 444.4 ps and
-would not see a reset path in the lane that fails only with the later arrival. Closing the miss
-needs either a reset register for each lane at the band's lane edge, as for the other ports, or a
-reset budget of its own in the lane constraint set, derived from the band's reset tree.
+The reset is the one lane input that has no register of its own at the band's lane edge. It leaves
+the band's reset synchroniser and passes the ``test_mode`` bypass gate, and since run top-clock-1
+it reaches the four lanes on a branch of its own, which the tree stage of clean-2 logs as
+``reset: the lanes' rst_n on a copy of _36271_ (INVx4_ASAP7_75t_R) and two buffers``. It arrives
+411.6 to 416.9 ps after each lane's mean clock at SS, inside its 444.4 ps share. In run clean-1,
+when it hung from the buffer tree that also feeds the band's own registers, it arrived up to
+597.7 ps after the mean clock (``u_lane2``) and missed the share in three placements. The lane's
+own sign-off times the reset against 444.4 ps, so a change to the band's reset tree must be
+checked here again.

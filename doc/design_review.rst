@@ -94,7 +94,7 @@ First review
      - low
      - The mgmt_clk flops head one band chain behind a lockup latch, and the shift mode times
        both clocks with one 10 ns waveform.
-     - scan shift simulation and the chain-length report of the top (run clean-1: 20 chains of
+     - scan shift simulation and the chain-length report of the top (run clean-2: 20 chains of
        950 to 952 flops, all shift through)
    * - R11
      - The macro's signal pins lie along its 28 um edge. Rotated to face the logic, four macros
@@ -109,7 +109,7 @@ First review
      - none
      - Port budgets count from the mean clock arrival at the port registers, so the tree
        latency cancels. The plan already implied it and now says so.
-     - sign-off's hold check of the top at the fast corner (run clean-1: +7.1 ps, port budgets
+     - sign-off's hold check of the top at the fast corner (run clean-2: +10.1 ps, port budgets
        counted from the mean register arrival)
    * - R13
      - At the fast corner, 5% derates on about 216 ps of unshared clock path leave a lane to band
@@ -119,10 +119,11 @@ First review
      - About two BUFx2 per crossing bit are budgeted, the banks are clocked about 40 ps ahead of
        their drivers, the lane tree is held to 250 ps, and band and lane leaf latency are
        matched within 10 ps.
-     - flat timing at the fast corner and the hold-buffer share script (run clean-1: func hold
-       +7.1 ps, hold buffers 3.53% of the lane's cell area and 2.81% of the top's). Clean-1
-       misses two of the fix's budgets: the lane tree reaches 296.3 ps at SS against 250, and the
-       band's leaves lie 10.8 ps from the lanes' at FF against 10.
+     - flat timing at the fast corner and the hold-buffer share script (run clean-2: func hold
+       +8.0 ps, +13.2 ps across the lane boundary, hold buffers 2.20% of the lane's cell area and
+       3.07% of the top's). Clean-2 misses one of the fix's budgets: the lane tree reaches
+       289.7 ps at SS against 250. The band's leaves lie 8.5 ps from the lanes' at SS and 2.8 ps
+       at FF, inside 10.
    * - R14
      - 28,000 cells at 0.12 um2 with four macros at 56% give about 107 x 72 um, not the
        116 x 78 um first written.
@@ -173,5 +174,5 @@ Second review
      - Each lane's power from the workload, its four macros at 4 mW included, is applied at the
        lane's supply pins in the top's drop analysis, and the analysis fails if a lane has no
        power.
-     - top-level IR drop in sign-off (run clean-1: 1.66% on VDD and 1.59% on VSS, every lane
-       with its power)
+     - top-level IR drop in sign-off (run clean-2: 1.66% on VDD and 1.58% on VSS, every lane
+       with its 49.18 mW, in which sign-off counts each macro at about 9.0 mW)

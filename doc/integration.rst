@@ -5,10 +5,10 @@ Titicaca-VPU is delivered to chip integration as one hard block, ``vpu_top``, a 
 247.87 x 211.30 um in ASAP7. It holds four hardened ``vpu_lane`` partitions and the band between
 them, and has one supply pair, two clocks, two asynchronous resets and 20 scan chains. Its
 function and port behaviour are given in the specification (Titicaca-VPU specification) and the
-interface document (Titicaca-VPU interface). Every figure below comes from run clean-1 (commit
-``13829d7``) unless another run is named. The register-file macro ``fakeregfile_64x64`` has a
-typical-only timing view and an assumed power of 4 mW, so every timing, power and drop figure here
-is an estimate.
+interface document (Titicaca-VPU interface). Every figure below comes from run clean-2, release
+1.0 (built by commit ``27d6345``, signed off at ``00782a7``), unless another run is named. The
+register-file macro ``fakeregfile_64x64`` has a typical-only timing view and an assumed power of
+4 mW, so every timing, power and drop figure here is an estimate.
 
 Hand-off views
 --------------
@@ -41,8 +41,8 @@ views are the ones that the top was built and timed with, and its abstract is al
      - the constraints of each mode with its case analysis and the budgets' reference register
        resolved, in the kit's units (ps, fF) and with no ``set_units`` line
 
-The views of clean-1 were written before the per-corner and per-mode files; clean-1's typical top
-view also read no lane timing, which the top's configuration now gives.
+Run clean-2 wrote every file of the table, and the top's typical view was written with the lane's
+typical view. Run clean-1 had one SPEF and one SDC and a typical top view without lane timing.
 
 Outline and layers
 ------------------
@@ -50,7 +50,8 @@ Outline and layers
 The block is built in R0 with its origin at the lower-left corner. The lanes sit in a 2x2
 arrangement around a central band, the north pair in R0 and the south pair in MX, so that every
 lane's pin edge faces the band. The two vertical channels between the lanes of a pair are 9.87 um
-wide and hold no standard cells.
+wide and hold no standard cells. The positions below were read from the hand-off GDS of run
+clean-2.
 
 .. list-table:: Placement inside the outline (um from the lower-left corner)
    :header-rows: 1
@@ -98,8 +99,8 @@ west end, the L1 at its east end, and the register port and the test pins in the
 (0.084 x 0.024 um) and M6 (0.069 x 0.032 um). Pins on the south edge are on M5 (0.024 x
 0.084 um) and M7 (0.032 x 0.069 um). Every pin touches the die edge. The pin placer puts each pin
 within its edge's range, so positions can move between runs, and the hand-off LEF gives those of
-its run. The layers and positions below were read from the routed top of run clean-1 with
-OpenROAD.
+its run. The layers and positions below were read from the hand-off LEF of run clean-2, and they
+are the same as in run clean-1.
 
 .. list-table:: Top-level pins
    :header-rows: 1
@@ -188,51 +189,56 @@ both must run one 10 ns waveform.
      - period, shift
    * - ``clk``
      - M7
-     - 14.1 fF
+     - 14.3 fF
      - 1.111 ns
      - 10 ns
    * - ``mgmt_clk``
      - M7
-     - 15.2 fF
+     - 17.4 fF
      - 10 ns
      - 10 ns
 
 The latencies below are late arrivals from the pin, with 5% derates, extracted parasitics and
 the pin driven by ``BUFx4_ASAP7_75t_L``. The port references are the exception, explained below
-the table. The tap and hierarchy rows come from ``make
-targets-top``. The band, ``mgmt_clk`` and reference rows were read from the routed top with
-sign-off's func constraints, loaded as the target scripts load them.
+the table. The tap, band, lane and hierarchy rows of run clean-2 come from ``make targets-top``,
+and the port references from the sign-off run of ``vpu_top``. The band's sinks include the
+store-queue macros' clock pins, which are clocked ahead of the band's registers by design. The
+``mgmt_clk`` register row is run clean-1's, read from its routed top with sign-off's func
+constraints, because clean-2's outputs do not give it.
 
-.. list-table:: Clock latency (ps, run clean-1)
+.. list-table:: Clock latency (ps, run clean-2 unless marked)
    :header-rows: 1
 
    * - path
      - SS
      - FF
    * - ``clk`` to the four lane clock pins (H-tree taps)
-     - 135.5 to 138.4
-     - 83.0 to 85.1
-   * - ``clk`` to the band's registers
-     - 365.9 to 412.2 (mean 384.0)
-     - 214.7 to 237.2 (mean 224.7)
+     - 136.8 to 137.0
+     - 83.0 to 83.9
+   * - ``clk`` to the band's sinks, registers and macros
+     - 370.5 to 429.8
+     - 227.0 to 270.2
+   * - ``clk`` to the band's registers, mean
+     - 405.0
+     - 247.4
    * - ``clk`` to the lanes' registers, mean
-     - 379.1
-     - 235.5
+     - 396.5
+     - 250.3
    * - ``clk`` to any flop or macro clock pin (insertion delay)
-     - 434.7
-     - 283.7
+     - 429.8
+     - 276.0
    * - skew across both levels
-     - 110.9
-     - 87.6
+     - 83.9
+     - 81.0
    * - ``clk`` port reference
-     - 357.5
-     - 210.1
-   * - ``mgmt_clk`` to its registers
+     - 378.0
+     - 231.7
+   * - ``mgmt_clk`` to its registers (run clean-1)
      - 399.4 to 402.1
      - 222.0 to 224.1
    * - ``mgmt_clk`` port reference
-     - 375.9
-     - 210.1
+     - 385.6
+     - 255.4
 
 The port budgets count from the mean clock arrival at the band's registers, each taken midway
 between its early and late arrival (``at_mean_arrival`` of the sign-off command's constraint
@@ -277,20 +283,23 @@ rail's bumps at these positions, or feed the M9 straps at least as densely.
      - value
      - source
    * - power of the whole block
-     - 248.9 mW
+     - 251.8 mW
      - sign-off of ``vpu_top``
    * - current of each rail
-     - 356 mA
-     - 248.9 mW at 0.70 V
+     - 360 mA
+     - 251.8 mW at 0.70 V
    * - mean current of each bump
-     - 9.9 mA
+     - 10.0 mA
      - 36 bumps of each rail
    * - power and current of one lane alone
-     - 49.3 mW, 70.5 mA
+     - 49.2 mW, 70.3 mA
      - sign-off of ``vpu_lane``
 
-The power is the mean over the testbench's workload run, a sustained stream of independent FMAs,
-with each of the 20 register-file macros at 4 mW. No peak or transient current has been computed.
+The power is the mean over the testbench's workload run, a sustained stream of independent FMAs.
+Sign-off adds the specification's 4 mW for each of the 20 register-file macros to the 4.98 mW that
+the macro's Liberty view already gives, so each macro counts at about 9.0 mW in run clean-2, and
+the power, current and drop figures here are higher than the specification's assumption would
+give. No peak or transient current has been computed.
 
 The specification shares the static drop limit of 3% of each rail as 2% in the top's grid and 1%
 inside a lane, because the two drops add at a lane's cells. The top's figure is the drop from the
@@ -298,7 +307,7 @@ bump feed points to the lanes' supply pins and the band's cells, and the lane's 
 from its own supply pins to its cells. Whatever the bumps, the package and the chip's own
 distribution add lies outside the 3%.
 
-.. list-table:: Static drop at 0.70 V (run clean-1)
+.. list-table:: Static drop at 0.70 V (run clean-2)
    :header-rows: 1
 
    * - rail
@@ -308,11 +317,11 @@ distribution add lies outside the 3%.
    * - VDD
      - 1.66% (11.6 mV) at ``u_lane3``
      - 0.59% (4.1 mV) at bank 2
-     - 2.25%
+     - 2.24%
    * - VSS
-     - 1.59% (11.1 mV) at ``u_lane1``
+     - 1.58% (11.1 mV) at ``u_lane1``
      - 0.57% (4.0 mV) at bank 2
-     - 2.16%
+     - 2.15%
 
 Resets
 ------
@@ -341,7 +350,8 @@ The minimum lengths count cycles of a running clock, ``clk`` for ``rst_n`` and `
 port, so the recovery needs ``mgmt_clk`` running and ``mgmt_rst_n`` released. The L1's load
 return path must be reset together with ``rst_n``, because loads that the L1 has accepted are
 lost. ``op_ready``, ``cmp_valid``, ``ld_req_valid``, ``ld_ready`` and ``st_valid`` fall with
-``rst_n`` through logic, without a clock edge (within about 0.5 ns at SS in the timing view), and
+``rst_n`` through logic, without a clock edge (within about 0.5 ns at SS in the timing view of run
+clean-2), and
 ``mgmt_ack``, ``mgmt_err`` and ``mgmt_rdata`` likewise with ``mgmt_rst_n``. The constraints
 bound the path from each reset pin to one cycle of its clock and leave its hold untimed.
 
@@ -354,7 +364,7 @@ band flops into chain i mod 4 of lane i / 4 (rounded down). Chains 16 to 19 hold
 band. Chain 16 starts with the 34 ``mgmt_clk`` flops, followed by the lockup latch
 ``scan_lockup``, which holds their data through the high phase of ``mgmt_clk``.
 
-.. list-table:: Scan chains (run clean-1)
+.. list-table:: Scan chains (run clean-2)
    :header-rows: 1
 
    * - chains
@@ -402,12 +412,13 @@ Shift procedure:
    flop (``SDFH*``) passes its data on through its QN output.
 
 ``make targets-top`` simulates this shift on the routed netlists of both levels (Verilator, with
-the kit's cell models) and compares a pseudo-random pattern at every ``scan_out``. In run clean-1
+the kit's cell models) and compares a pseudo-random pattern at every ``scan_out``. In run clean-2
 all 20 chains shift through, the longest of 952 flops. Flat timing in shift passes at SS (setup
-+4510.2 ps, hold +31.3 ps) and at FF (hold +9.4 ps). Sign-off times two modes, func (``scan_en``
-and ``test_mode`` low) and shift (both high). Capture, with ``test_mode`` high and ``scan_en``
-low, is timed only by the flow's own constraints, which leave both pins free. No test pattern or
-capture cycle has been made or simulated.
++4470.8 ps, hold +21.4 ps) and at FF (hold +8.0 ps), with all 19,053 register clock pins timed.
+Sign-off times two modes, func (``scan_en`` and ``test_mode`` low) and shift (both high).
+Capture, with ``test_mode`` high and ``scan_en`` low, is timed only by the flow's own
+constraints, which leave both pins free. No test pattern or capture cycle has been made or
+simulated.
 
 Timing views
 ------------
@@ -418,9 +429,10 @@ constraints without driving cells, because the tool would count a driving cell's
 arc. A view holds the clock pins' tree paths, setup and hold arcs of the inputs, clock-to-output
 arcs, and the combinational arcs from ``rst_n``, ``mgmt_rst_n`` and ``test_mode`` to the gated
 outputs. It holds no power data and no limit on transition or capacitance. The written SDC names
-the register nearest the mean arrival as the reference of each port budget
-(``u_queue.in_tag[4]$_DFF_P_/CLK`` for ``clk`` and ``u_mgmt.u_port.request_event$_SDFF_PN0_/CLK``
-for ``mgmt_clk`` in run clean-1).
+the register nearest the mean arrival as the reference of each port budget. In run clean-2 the
+func SDC names ``u_lanes.g_lane[2].li_q[5]$_DFF_P_/CLK`` for ``clk`` and
+``u_mgmt.u_port.answer_field[2]$_DFFE_PP_/CLK`` for ``mgmt_clk``, and the shift SDC names
+``u_sched.read_valid[1]$_SDFF_PN0_/CLK`` for ``clk``.
 
 What the views leave out:
 
@@ -428,22 +440,22 @@ What the views leave out:
   transition. Each input's setup and hold arcs are therefore moved by what the derates and a
   slower input take from the slack of the paths behind it, as tables over the input transition
   from 5 to 320 ps. Hold keeps its ideal-transition value where a slower input would ease it. In
-  run clean-1 this moved 1,724 arcs of 458 inputs of the top and 1,372 arcs of 344 inputs of the
+  run clean-2 this moved 1,724 arcs of 458 inputs of the top and 1,372 arcs of 344 inputs of the
   lane, at every corner. The clock-to-output and combinational arcs are not corrected, so the
-  chip must derate them itself. In the SS view ``op_ready`` follows ``clk`` by about 863 ps at
-  10 fF, against 907.6 ps with the derates in a session set up as the view's on the same
-  database.
+  chip must derate them itself. In the SS view of run clean-2 ``op_ready`` follows ``clk`` by
+  about 890 ps at 10 fF. In run clean-1 the view gave about 863 ps against 907.6 ps with the
+  derates in a session set up as the view's on the same database, and that session has not been
+  repeated on clean-2.
 - The register latency. Beside each view, ``write_views.tcl`` writes ``NAME_CORNER.clock``: the
   count of registers that ``clk`` reaches (clock gates and macros left out) and their mean,
   earliest and latest clock arrival from the clock pin with an ideal transition and without the
   derates. The top's tree stage balances the band against the lane's file; the files are part of
-  the hand-off, not of the committed lane abstract. The ``clk`` clock-tree path of the top's SS
-  view is 97.9 to 104.1 ps,
-  near the lane clock pins' arrival in the same session (93.0 to 109.3 ps), while the band's
-  registers are at 336.8 to 383.1 ps there. Chip clock balancing must take the latency from the
+  the hand-off, not of the committed lane abstract. In run clean-2 ``vpu_top_slow.clock`` gives
+  the band's 8,223 registers a mean of 358.1 ps and a latest of 381.7 ps. The ``clk`` clock-tree
+  paths of the top's views do not agree with it. For a rising edge the SS view gives 99.1 ps
+  (minimum) to 381.7 ps (maximum), and the TT and FF views give 78.3 to 81.6 ps and 66.3 to
+  69.4 ps, near the lane clock pins' arrival. Chip clock balancing must take the latency from the
   Clocks section.
-- The lanes' typical view. Run clean-1 wrote the top's typical view without the lane's typical
-  view, so the lanes had no timing in that session, and that view must not be used.
 - The corners of the register-file macro. ``fakeregfile_64x64`` is characterised at TT only. The
   constraints use its view at every corner with derates of 10% in place of 5%. The store-queue
   paths of the top and every bank path of the lanes rest on it.
@@ -451,13 +463,15 @@ What the views leave out:
 The lanes inside the top's views are timed through the lanes' own views, which carry the same
 correction of their input arcs. Flat timing (``make flat-timing``) reads both levels' routed
 netlists with their extracted parasitics and no view, so it covers what the views leave out at
-the lane boundary. In run clean-1 it gives setup +45.4 ps and hold +17.3 ps in func at SS,
-+45.9 ps and +42.8 ps across the lane boundary, and hold +7.1 ps in func at FF.
+the lane boundary. In run clean-2 it gives setup +22.9 ps and hold +21.4 ps in func at SS
+(+210.3 ps and +25.8 ps across the lane boundary), and hold +8.0 ps in func at FF (+13.2 ps
+across the lane boundary).
 
-The SDC of run clean-1 is the flow's own: both test pins free with multicycle paths from them, and
-``mgmt_clk`` at 9.999 ns so that the timer finds a common period. Sign-off's two modes come from
-``flow/sdc/vpu_top.sdc`` with ``SIGNOFF_MODE`` set to ``func`` or ``shift``. That file sources the
-sign-off command's constraint helper for ``at_mean_arrival``.
+The two SDC files of run clean-2 are sign-off's modes, written from ``flow/sdc/vpu_top.sdc`` with
+``SIGNOFF_MODE`` set to ``func`` or ``shift``. The func file holds ``scan_en`` and ``test_mode`` at
+0 and the shift file both at 1, and ``mgmt_clk`` runs at 10 ns in both. ``flow/sdc/vpu_top.sdc``
+sources the sign-off command's constraint helper for ``at_mean_arrival``. The SDC of run clean-1
+was the flow's own, with both test pins free and ``mgmt_clk`` at 9.999 ns.
 
 Clock H-tree script
 -------------------
@@ -499,13 +513,13 @@ for the via stacks. The H-tree buffers are marked dont_touch. The final stage re
 buffer that shares its net's name with a ``_cell`` suffix (``clock_root_cell``, and so on).
 
 With lane width W, channel width C and band height B, each M6 arm is (W + C) / 2 long and each M7
-arm B / 2, less the distance from the band edge to the tap's row. In run clean-1 these are
-63.9 um and 24.7 um, the tap rows standing 1.2 um inside the band because the rows stop 1 um
-short of the lanes. As routed, ``clock_root`` has 126.0 um of M6 and the two branches 47.8 um and
-49.5 um of M7. The feed from the ``clk`` pin to the root is 105.8 um of M7. It is shared by
-all four taps, so it adds to every latency but not to the spread. The four paths are equal by
-construction and are not tuned. The tap spread is 2.8 ps at SS and 2.1 ps at FF against the 15 ps
-budget (``make target-top-taps``).
+arm B / 2, less the distance from the band edge to the tap's row. For the outline of clean-1 and
+clean-2 these are 63.9 um and 24.7 um, the tap rows standing 1.2 um inside the band because the
+rows stop 1 um short of the lanes. As routed in run clean-2, ``clock_root`` has 126.3 um of M6
+and the two branches 49.2 um (west) and 47.7 um (east) of M7. The feed from the ``clk`` pin to
+the root is 105.8 um of M7. It is shared by all four taps, so it adds to every latency but not to
+the spread. The four paths are equal by construction and are not tuned. The tap spread is 0.1 ps
+at SS and 0.8 ps at FF against the 15 ps budget (``make target-top-taps``).
 
 Objects found by query
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -521,20 +535,22 @@ Objects found by query
   corridor is an obstruction 0.8 um wide on M7 (down the north channel and across the band at
   each midline) or on M6 (along the band's middle). The H-tree script takes every placement
   blockage of the block as a site and every M6 or M7 obstruction without an instance as a
-  corridor, and removes them all. In run clean-1 it logged
+  corridor, and removes them all. In run clean-2 it logged
   ``clock: 7 buffer sites and 5 trunk corridors released``.
 - Each buffer goes to the site nearest its point, centred on the site and snapped to the site grid
   of the row under it that is nearest the point, with that row's orientation.
 - The ``clk`` net's sinks are sorted by master. The lanes go to the taps, the store-queue macros'
-  clock pins are held off the tree, and every other sink moves to ``clock_band``. In run clean-1
+  clock pins are held off the tree, and every other sink moves to ``clock_band``. In run clean-2
   it logged ``1727 band sinks on clock_band, 8 bank clock pins held off the tree``.
 - The tree builder gets only the band's nets: ``clock_band``, the ``mgmt_clk`` net and each clock
-  gate's output (66 nets in run clean-1). Its clock wires are estimated on M5.
+  gate's output (66 nets in run clean-2). Its clock wires are estimated on M5.
   ``flow/scripts/top_post_cts.tcl`` then pads each branch of the band tree with
   ``BUFx24_ASAP7_75t_SL`` to the lanes' mean register arrival at SS less 1.5 ps
   (``BAND_LEAF_OFFSET``), from the tap arrivals and the lane's register latency file
   (``vpu_lane_slow.clock``, see Timing views), logs the offset at SS and FF (``FLW-0943``), and
-  hangs the store-queue macros about 40 ps ahead of the band's registers.
+  hangs the store-queue macros about 40 ps ahead of the band's registers. In run clean-2 it
+  logged ``66 band branches padded with 235 buffers`` and ``band registers +0.4 ps from the
+  lanes' at SS and -11.6 ps at FF``, and the routed top reads +8.5 ps and -2.8 ps.
 
 Assumptions about the outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -546,8 +562,8 @@ Assumptions about the outline
   same columns and be mirrored about the band (MX), which keeps a pin's x.
 - The west and east arms are equal only when the two midlines are symmetric about the channel's
   centre. With both pairs in R0, this holds when the lane's clock pin is at the middle of its edge
-  (``flow/scripts/lane_pins.tcl`` puts it there). In run clean-1 the arms differ by 0.04 um,
-  because the east pair is rounded down to the 0.144 um track grid.
+  (``flow/scripts/lane_pins.tcl`` puts it there). In runs clean-1 and clean-2 the arms differ by
+  0.04 um, because the east pair is rounded down to the 0.144 um track grid.
 - The band holds standard cell rows under every site. The tap points lie 0.135 um inside the
   band edges and the band's head buffer starts 0.27 um below the root, which assumes the kit's row
   height of 0.27 um and 1,000 database units per micron.
@@ -592,18 +608,22 @@ Limitations
   removed.
 - The cells (``BUFx16f_ASAP7_75t_L``, ``BUFx12f_ASAP7_75t_L``), the row height and the M4 and M5
   values of the rule are those of the ASAP7 kit.
-- The band's tree is balanced at SS, with pads chosen for their FF to SS delay ratio (0.64 against
-  the lanes' 0.65) and an offset that allows for the rise of 6.0 ps at SS and 7.6 ps at FF from
-  the tree stage to the routed top in run top-band-1. Another lane tree or pad cell needs that
-  offset checked again on a routed top.
+- The band's tree is balanced at SS, with pads chosen for their FF to SS delay ratio (0.65 in run
+  clean-2, against 0.64 for the register latency of its lane files) and an offset that allows for
+  the rise of 6.0 ps at SS and 7.6 ps at FF from the tree stage to the routed top in run
+  top-band-1. In run clean-2 the offset rose by 8.1 ps at SS and 8.8 ps at FF to the routed and
+  repaired top, which leaves 1.5 ps of the 10 ps budget at SS. Another lane tree or pad cell needs
+  that offset checked again on a routed top.
 
 Open items
 ----------
 
-The block is not signed off. It passed sign-off at both levels in run clean-1, with SIGNOFF PASS
-and 28 checks on ``vpu_lane`` and 29 on ``vpu_top``, but three of the project's own clock targets
-missed there, and no clean-checkout run has been made since the flow changes of runs lane-clock-1,
-lane-clock-2 and top-clock-1. The misses stand in ``signoff/pending`` with their figures.
+The block is not signed off. In run clean-2 both levels pass sign-off with ``--record`` and then
+with ``--release`` (SIGNOFF PASS with 30 checks on each level in the release runs), and flat
+timing passes in both modes at SS and FF. One of the project's own clock targets misses, and it
+stands in ``signoff/pending`` with its figure and attempts. Skew across both levels, which missed
+in clean-1, and the band's leaf offset, which missed in clean-1 and top-clock-1, pass in clean-2
+(83.9 ps and 81.0 ps of skew, +8.5 ps and -2.8 ps of offset at SS and FF).
 
 .. list-table::
    :header-rows: 1
@@ -612,22 +632,19 @@ lane-clock-2 and top-clock-1. The misses stand in ``signoff/pending`` with their
    * - item
      - figure
      - cause
-   * - skew across both levels
-     - 110.9 ps at SS against 100 ps (clean-1); 96.6 ps at SS and 98.2 ps at FF (top-clock-1)
-     - The lane's own spread sets it. The lane tree of lane-clock-1 brought it inside the limit
-       by under 4 ps.
    * - lane clock pin to its latest sink at SS
-     - 277.5 ps against 250 ps (lane-clock-1, best of three attempts)
-     - Routing adds 35 to 45 ps to the lane tree's long hops, unevenly.
-   * - band registers against lane registers at FF
-     - 19.4 ps early against 10 ps (top-clock-1; 3.3 ps early at SS)
-     - The band is padded with cell delay, which shrinks more from SS to FF than the lanes'
-       routed latency. At this offset the lanes' input hold budget misses by 3.7 ps at FF and
-       the neighbour paths no longer hold a 15 ps tap offset.
+     - 289.7 ps against 250 ps (clean-2); best attempt 277.5 ps (lane-clock-1)
+     - The latest branch is set by the depth of the lane's tree, four levels of the tree builder's
+       buffers to each clock gate and three more below the largest gates, and every other branch
+       is balanced to it.
+   * - neighbour hold against tap mismatch at FF
+     - 13.2 ps of hold, lost with one lane's tap 13.2 ps early (clean-2)
+     - The 15 ps tap budget does not cover the neighbour paths by 1.8 ps. The taps lie within
+       0.8 ps of each other in clean-2, so no path fails.
    * - surviving mutants
-     - top 28 of 30 and 19 of 20, lane 29 of 30 and 19 of 20 caught
+     - top 28 of 30 and 19 of 20, lane 29 of 30 and 19 of 20 caught (clean-2)
      - Five mutants change nothing at the ports. ``signoff/pending`` gives the reason for each.
 
 The lanes' reset input, which missed its budget in clean-1 (597.7 ps against 444.4 ps), has a
-branch of its own since run top-clock-1 and meets it there with 63.2 ps to spare. The README lists
-the known weaknesses of the flow and the views.
+branch of its own since run top-clock-1 and meets the budget in clean-2 with 27.5 ps to spare
+(``u_lane1``). The README lists the known weaknesses of the flow and the views.

@@ -32,3 +32,5 @@ top-clock-1,vpu_top,6_final (sign-off FAIL on levels and record only),0.042,0.00
 lane-clock-3,vpu_lane,4_cts (tree-stage trials; not routed),0.000,0.000,0.006,,,,,,clock wires estimated at the routed 45.5 ohm and 0.225 fF a um (lane-clock-1 extracted); long hops split with 8 buffers; sinks 227.1 to 289.9 ps at SS on those values; the latest branch set by the tree depth
 lane-finish-1,vpu_lane,6_final (electrical and slack groups only; pass),0.023,0.000,0.004,0,0,4044.6,,,second repair round of b901600 on lane-clock-2: wires within 10% of the slew limit get repeaters (27); loads found by the timing graph's pins; no slew pin over 320 ps (worst 285.7 ps)
 top-band-1,vpu_top,5_2_route (trial; no repair rounds; no sign-off),0.000,0.000,0.010,0,0,,,,band pads BUFx24_ASAP7_75t_SL balanced to the lanes' register mean 6 ps early at SS on lane-clock-1's views; routed leaf offset +1.6 ps at SS and -9.2 ps at FF; skew 96.2 and 97.7 ps
+clean-2,vpu_lane,6_final (SIGNOFF PASS with --record and --release),0.023,0.000,0.004,0,0,3990.2,28688,56.4,make signoff from a clean checkout of 27d6345 (release 1.0); byte-equal to lane-finish-1; lane clock pin to latest sink 289.7 ps at SS (fails 250)
+clean-2,vpu_top,6_final (SIGNOFF PASS with --record and --release),0.024,0.000,0.010,0,0,5922.5,36494,85.6,make signoff from a clean checkout of 27d6345 (release 1.0); skew 83.9 ps at SS and 81.0 ps at FF; band leaf offset +8.5 ps and -2.8 ps; flat hold +8.0 ps at FF
