@@ -11,7 +11,8 @@ from one lane to another, as in the permute and in lane sparing (specification, 
 always passes a band register on the way. No check therefore sees two taps, and moving one tap at
 a time covers every mismatch of the four.
 
-The figures on this page come from run clean-1 (commit ``13829d7``).
+The figures on this page come from run clean-2, release 1.0 (built by commit ``27d6345``, signed
+off at ``00782a7``), unless a sentence names another run.
 
 Path classes
 ------------
@@ -42,7 +43,7 @@ the ``wi`` commands that go with these transfers belong to the plain crossing cl
      - lane register or clock gate
      - ``ctl_*``, ``li_*``, ``xi_valid``, ``wi_valid``, ``rst_n`` to every lane register it
        resets, the scan-in pins of the lane chains
-     - 792
+     - 800
    * - ``neighbour``
      - lane register, or ``xi_q`` and ``wi_q``
      - data pin of ``beat0_q``, ``beat1_q`` and ``ro_held``, or lane register
@@ -88,13 +89,14 @@ offset and one that it captures loses it. The sweep agreed with this to 0.00 ps 
 so each class first fails at the offset that uses up the nominal slack of its worst launching or
 capturing lane.
 
-A corner takes about six minutes with three threads, about two minutes of it for reading the
-parasitics.
+In run clean-2 a corner took about seven minutes with two threads, while the sign-off runs shared
+the machine. Its logs do not give the time spent reading the parasitics, which was about two
+minutes of six with three threads in run clean-1.
 
 Results
 -------
 
-.. list-table:: Hold slack by class at the nominal taps (run clean-1)
+.. list-table:: Hold slack by class at the nominal taps (run clean-2)
    :header-rows: 1
 
    * - class
@@ -103,40 +105,41 @@ Results
      - endpoints under 10 ps at FF
      - hold buffers
    * - ``lane_to_band``
-     - 87.1 ps
-     - 44.5 ps
+     - 82.1 ps
+     - 28.7 ps
      - 0
      - 0
    * - ``band_to_lane``
-     - 121.4 ps
-     - 37.0 ps
+     - 89.8 ps
+     - 39.7 ps
      - 0
-     - 1,928
+     - 1,496
    * - ``neighbour``
-     - 42.8 ps
-     - 37.1 ps
+     - 25.8 ps
+     - 13.2 ps
      - 0
-     - 2,560
+     - 2,292
    * - ``band_to_macro``
-     - 85.4 ps
-     - 28.3 ps
+     - 82.5 ps
+     - 13.7 ps
      - 0
-     - 0
+     - 1
    * - ``band``
-     - 23.3 ps
-     - 7.1 ps
-     - 11
-     - 558
+     - 21.4 ps
+     - 10.1 ps
+     - 0
+     - 721 at SS, 723 at FF
 
-No class has an endpoint under 10 ps at SS. The worst neighbour check at FF runs from
-``u_lane0/u_result.ro_data[37]`` to ``u_lanes.g_lane[0].ro_held[37]``, and at SS from ``u_lane1``
-into ``ro_held[52]``. The crossings into the band carry no hold buffers. The buffers of the two classes into
-the lanes all lie inside the lane and come from the lane's own hold repair. Each lane has 640 of
-them on its ``xi_data`` and ``wi_data`` inputs and 482 on its other inputs. The worst ``band`` check is a scan-in
-pin in the store queue, and it does not depend on the taps. The ``band_to_macro`` figures rest on
-the typical-only view of the macro, so they are estimates.
+No class has an endpoint under 10 ps at either corner. The worst neighbour check at FF runs from
+``u_lane0/u_operand.xo_data[85]`` to ``u_permute.g_input[0].beat1_q[85]``, and at SS from
+``u_lane3/u_result.ro_data[8]`` to ``u_lanes.g_lane[3].ro_held[8]``. The crossings into the band
+carry no hold buffers. The buffers of the two classes into the lanes all lie inside the lane and
+come from the lane's own hold repair, 573 for each lane on its ``xi_data`` and ``wi_data`` inputs
+and 374 on its other inputs. The worst ``band`` check at each corner is a scan-in pin in the store
+queue, and it does not depend on the taps. The ``band_to_macro`` figures rest on the typical-only
+view of the macro, so they are estimates.
 
-.. list-table:: Tap offset at which each class first fails (run clean-1)
+.. list-table:: Tap offset at which each class first fails (run clean-2)
    :header-rows: 1
 
    * - class
@@ -146,33 +149,37 @@ the typical-only view of the macro, so they are estimates.
      - FF, tap late
      - slack at a 15 ps offset, SS and FF
    * - ``lane_to_band``
-     - -87.1 ps (``u_lane0``)
+     - -82.1 ps (``u_lane0``)
      - never
-     - -44.5 ps (``u_lane0``)
+     - -28.7 ps (``u_lane0``)
      - never
-     - 72.1 ps, 29.5 ps
+     - 67.1 ps, 13.7 ps
    * - ``band_to_lane``
      - never
-     - +121.4 ps (``u_lane3``)
+     - +89.8 ps (``u_lane3``)
      - never
-     - +37.0 ps (``u_lane3``)
-     - 106.4 ps, 22.0 ps
+     - +39.7 ps (``u_lane0``)
+     - 74.8 ps, 24.7 ps
    * - ``neighbour``
-     - -42.8 ps (``u_lane1``)
-     - +118.5 ps (``u_lane2``)
-     - -37.1 ps (``u_lane0``)
-     - +46.1 ps (``u_lane2``)
-     - 27.8 ps, 22.1 ps
+     - -25.8 ps (``u_lane3``)
+     - +103.4 ps (``u_lane0``)
+     - -13.2 ps (``u_lane0``)
+     - +37.0 ps (``u_lane0``)
+     - 10.8 ps, -1.8 ps
 
-The two band classes do not depend on the taps. At the 15 ps limit of the tap spread every
-crossing class keeps at least 22.0 ps of hold slack at FF and 27.8 ps at SS, so the limit holds the
-neighbour paths. A tap would have to sit 37.0 ps late (``u_lane3``) or 37.1 ps early (``u_lane0``)
-before a crossing fails at FF. Run clean-1 measured a tap spread of 2.8 ps at SS and 2.1 ps at FF.
+The two band classes do not depend on the taps. The 15 ps limit of the tap spread does not hold
+the neighbour paths at FF. With ``u_lane0``'s tap 15 ps early the neighbour class is left with
+-1.8 ps, and it fails from 13.2 ps early. At SS it keeps 10.8 ps at a 15 ps offset, and the other
+crossing classes keep at least 13.7 ps at FF and 67.1 ps at SS. The nominal figures already include
+the measured taps, whose spread in run clean-2 is 0.1 ps at SS and 0.8 ps at FF.
 
-The margin depends on the band's leaf offset. In run top-clock-1, whose band registers run 19.4 ps
-ahead of the lanes' at FF, the neighbour class keeps 13.0 ps at FF and fails with ``u_lane0``'s
-tap 13.0 ps early, and band to lane fails with ``u_lane3``'s tap 18.4 ps late, so there the 15 ps
-limit does not hold the neighbour paths (-2.0 ps at a 15 ps offset).
+The margin has moved between runs by more than the band's leaf offset explains. In run clean-1,
+whose band registers ran 10.8 ps ahead of the lanes' at FF, the neighbour class kept 37.1 ps at FF
+and held the 15 ps limit with 22.1 ps to spare. In development run top-clock-1, 19.4 ps ahead, it
+kept 13.0 ps and failed with ``u_lane0``'s tap 13.0 ps early (-2.0 ps at a 15 ps offset). In
+clean-2, 2.8 ps ahead, it keeps 13.2 ps. In all three the neighbour class at FF first fails with a
+tap early, on a crossing that the moved lane launches into the band.
 
 Only the ``func`` mode was swept. Hold in ``shift`` at the nominal taps is covered by flat timing
-(7.1 ps at FF in run clean-1 with every register timed). The TT corner and offsets beyond 20 ps were not run.
+(8.0 ps at FF and 21.4 ps at SS in run clean-2, with all 19,053 register clock pins timed). The TT
+corner and offsets beyond 20 ps were not run.

@@ -149,6 +149,6 @@ Targets
 From the tree stage to the routed and repaired top the band's offset rose by 8.1 ps at SS and
 8.8 ps at FF, against 6.0 and 7.6 ps on the routed trial top-band-1 before its repair rounds, so
 SS keeps 1.5 ps of its 10 ps. The lane's latency is lane-clock-2's tree and misses by 39.7 ps; it
-is the one target that clean-2 misses. The neighbour class at FF now runs nearer its limit than in
-clean-1, because the band is no longer 10 ps early there, and a lane tap 13.2 ps early takes it to
-zero.
+is the one target that clean-2 misses. The neighbour class at FF keeps 13.2 ps, against 37.0 ps in clean-1
+and 13.0 ps in top-clock-1, so a lane tap 13.2 ps early takes it to zero; its cause was not
+traced.
