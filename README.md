@@ -32,10 +32,10 @@ top-clock-1 and top-band-1). The record of the release run is `runs/clean-2.rst`
 ## Targets and results
 
 The figures are from run clean-2 and its sign-off runs, recorded in `runs/signoff.csv`, and from
-`make reports` on the same databases. CI passed on commit `9ddd109` (7 passed, 0 failed, 13 minutes); the commits after it change only
-run records and the README. Every timing, hold-share,
-SLVT, IR-drop and power figure rests on the register-file macro's abstract and typical-only
-views, so it is an estimate; the tap spread, rates and latencies do not.
+`make reports` on the same databases. CI passed on commit `9ddd109` (7 passed, 0 failed, 13
+minutes); the commits after it change only run records and the README. Every timing, hold-share,
+SLVT, IR-drop and power figure rests on the register-file macro's abstract and typical-only views,
+so it is an estimate; the tap spread, rates and latencies do not.
 
 | target | limit | measured | run |
 |---|---|---|---|
