@@ -34,3 +34,4 @@ lane-finish-1,vpu_lane,6_final (electrical and slack groups only; pass),0.023,0.
 top-band-1,vpu_top,5_2_route (trial; no repair rounds; no sign-off),0.000,0.000,0.010,0,0,,,,band pads BUFx24_ASAP7_75t_SL balanced to the lanes' register mean 6 ps early at SS on lane-clock-1's views; routed leaf offset +1.6 ps at SS and -9.2 ps at FF; skew 96.2 and 97.7 ps
 clean-2,vpu_lane,6_final (SIGNOFF PASS with --record and --release),0.023,0.000,0.004,0,0,3990.2,28688,56.4,make signoff from a clean checkout of 27d6345 (release 1.0); byte-equal to lane-finish-1; lane clock pin to latest sink 289.7 ps at SS (fails 250)
 clean-2,vpu_top,6_final (SIGNOFF PASS with --record and --release),0.024,0.000,0.010,0,0,5922.5,36494,85.6,make signoff from a clean checkout of 27d6345 (release 1.0); skew 83.9 ps at SS and 81.0 ps at FF; band leaf offset +8.5 ps and -2.8 ps; flat hold +8.0 ps at FF
+lane-clock-4,vpu_lane,6_final (development run; no sign-off),,,0.008,0,0,4067.6,,,scripted two-level clock distribution to the gates (runs/lane-clock-4.patch); lane clock pin to latest sink 197.3 ps routed and 208.4 ps after the repair rounds at SS; banks 109 ps ahead after the clock repair round; flow setup +6.3 ps

@@ -82,8 +82,10 @@ Every miss stands in `signoff/pending` with its figure, its cause and its attemp
   specification's 250 ps. Four attempts are recorded (lane-eco-6, lane-clock-1, lane-clock-2 and
   lane-clock-3). The latest branch is set by the depth of the tree builder's tree: four levels
   from the pin to each clock gate and three more below the largest gates. A scripted distribution
-  of two levels to the gates read 216.3 ps at the tree stage in trial lane-clock-4, which has not
-  yet been through sign-off.
+  of two levels to the gates gave 208.4 ps after routing and the repair rounds in development run
+  lane-clock-4 (its patch is `runs/lane-clock-4.patch`). It has not been through sign-off, and the
+  clock repair round's branch balance left its banks 109 ps ahead of the registers, so it is not
+  yet in the flow.
 - The neighbour paths keep 13.2 ps of hold at FF in clean-2 and fail with one lane's tap 13.2 ps
   early, so the 15 ps tap limit does not cover them by 1.8 ps. The taps themselves lie within
   0.8 ps of each other.
