@@ -50,7 +50,7 @@ $(LANE_WORK)/floorplan.key: $(LANE_WORK)/synth.key FORCE
 $(LANE_WORK)/place.key: $(LANE_WORK)/floorplan.key FORCE
 	$(call key,flow/scripts/scan_stitch.tcl flow/scripts/supplies.tcl flow/scripts/lane_pins.tcl flow/scripts/place_repair.tcl $(LANE_CONFIG),$<)
 $(LANE_WORK)/cts.key: $(LANE_WORK)/place.key FORCE
-	$(call key,flow/lane/clock.mk flow/scripts/scan_order.tcl flow/scripts/lane_clock.tcl flow/scripts/lane_post_cts.tcl flow/scripts/post_cts.tcl $(LANE_CONFIG),$<)
+	$(call key,flow/lane/clock.mk flow/scripts/scan_order.tcl flow/scripts/lane_clock.tcl flow/scripts/clock_branches.tcl flow/scripts/lane_post_cts.tcl flow/scripts/post_cts.tcl $(LANE_CONFIG),$<)
 
 $(LANE_WORK)/synth.done: $(LANE_WORK)/synth.key
 	$(orfs_lane) do-yosys-canonicalize do-yosys do-1_synth
@@ -83,7 +83,7 @@ $(LANE_WORK)/route.done: $(LANE_WORK)/grt.done
 	$(orfs_lane) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 $(LANE_WORK)/eco.key: $(LANE_WORK)/grt.key FORCE
-	$(call key,flow/lane/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_finish.tcl flow/scripts/eco_steps.tcl $(LANE_CONFIG),$<)
+	$(call key,flow/lane/eco.mk flow/scripts/eco_extract.tcl flow/scripts/clock_branches.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_finish.tcl flow/scripts/eco_steps.tcl $(LANE_CONFIG),$<)
 $(LANE_WORK)/eco.done: $(LANE_WORK)/eco.key $(LANE_WORK)/route.done
 	$(orfs_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(orfs_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock \

@@ -176,3 +176,70 @@ Second review
        power.
      - top-level IR drop in sign-off (run clean-2: 1.66% on VDD and 1.58% on VSS, every lane
        with its 49.18 mW, in which sign-off counts each macro at about 9.0 mW)
+
+Lane clock distribution review
+------------------------------
+
+The lane's two-level clock distribution (specification, Clocking, Lane tree) changes the
+specification's clocking, so it was reviewed in the same way before its first flow run, from the
+requirements, the specification and the change alone. The figures in the failing cases are the
+review's own estimates from the kit's Liberty tables and the development run lane-clock-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The banks' lead is set at SS only. Their ``BUFx2`` chain keeps 0.52 of its SS delay at FF
+       and the registers' tree about 0.63, so a 40 ps lead at SS shrinks to 23 to 28 ps at FF,
+       and hold at a bank input fed by an early port register reads -39 to -34 ps at FF.
+     - medium
+     - The routed balance gives the banks the buffers that keep them at least 40 ps ahead of the
+       registers' mean at both SS and FF.
+     - lane sign-off hold at FF, and the clock repair round's lead at both corners (run
+       lane-clock-5)
+   * - L2
+     - A far cluster's root wire (103 um) keeps 0.78 of its SS delay at FF, a near branch padded
+       with ``BUFx2`` 0.58 to 0.64, so branches balanced within 10 ps at SS could part by 19 to
+       43 ps at FF.
+     - medium
+     - None. At the tree stage of run lane-clock-5 the branch means spread over 28.3 ps at SS
+       and 23.9 ps at FF, so the mixed ratios do not widen the spread at FF.
+     - the top's clock report at FF, lane sign-off hold at FF (run lane-clock-5)
+   * - L3
+     - The clock pin now loads the tap with about 23 fF instead of 5.5 fF, which raises the tap's
+       slew to 27 to 36 ps at SS. The lane's views and its clock latency are timed with an ideal
+       transition on the pin, so lane sinks read 6 to 9 ps early at SS from the top.
+     - medium
+     - The lane's views and the lane latency of the top's clock report are timed with the tap's
+       slew at the pin (27 ps at SS, 16 ps at FF, estimated from the routed taps of run
+       clean-2), and the top's clock report fails when a routed tap's slew lies more than 5 ps
+       from it.
+     - the top's clock report at SS and FF (run top-clock-2)
+   * - L4
+     - The gates are copied after the scan reorder, so a chain hops between copies, and between
+       clusters, at many links; with 19 to 43 ps of skew between them such a hop fails hold in
+       shift by 8 to 32 ps.
+     - low
+     - The chains are reordered by clock net after the copies and heads are made, so a chain
+       changes net only between groups.
+     - lane sign-off hold in the shift mode, scan shift simulation (run lane-clock-5)
+   * - L5
+     - ``ICGx5`` reaches 60 ps of slew at about 27 fF at SS, so a gate that drove a 64-register
+       group directly would read 151 ps, and the span rule never halves a group under 32.
+     - low
+     - None. The builder builds below every gate and head, so a gate drives only its tree's
+       root buffers.
+     - lane sign-off slew and the clock repair round's slow-pin report (run lane-clock-5)
+   * - L6
+     - One ``BUFx2`` is 21.4 ps at SS driving another and 25.9 ps driving an ``ICGx5``, so a chain
+       of four sized at 20 ps a buffer overshoots by 10 ps.
+     - low
+     - None. The tree stage times each round and takes out a buffer that moves its branch away
+       from the target, and the routed balance is judged by the lane's clock report.
+     - lane clock report (run lane-clock-5)

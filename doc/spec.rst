@@ -142,19 +142,35 @@ of their 50 ps hold time at every corner, and gives the read path the same time 
 Clock gates (``ICGx2_ASAP7_75t_L`` behind ``vpu_clock_gate``, with SE tied to ``scan_en``) gate
 the FMA stages, the permute registers and the store-queue entries on their valid bits.
 
-Lane tree. The placer leaves a clock gate by its enable logic, up to 60 um from its registers, and
-many gates clock registers on both sides of a bank column, whose M1 to M4 blockage the gated
-wires must then route around. Ahead of the tree, each gate whose registers lie between different
-bank columns is therefore copied once for each such group (a group under 16 registers joins its
-neighbour), every copy is placed at the centre of its registers, and the gates become
-``ICGx5_ASAP7_75t_L``, which then drive only the root buffer of their own gated tree. The copies
-share the gate's clock, enable and test enable. After the tree is built, the builder's delay
-buffers are taken out, since it balanced the branches from its own estimate of each gated tree
-and missed by up to 70 ps. Each branch (a gate, or a tree buffer on the port's net that drives no
-gate) then gets a chain of ``BUFx2`` ahead of it until its registers' mean arrival lies within half
-a buffer of the latest branch's, timed with the H-tree's tap buffer driving the lane clock pin. The
-banks take a branch of their own from the clock port, delayed in the same way to 40 ps ahead of
-the registers' mean (run lane-clock-1).
+Lane tree. The lane's clock reaches its clock gates through two placed levels, and the tree
+builder builds only below the gates. The builder's own tree had four levels from the clock pin to
+each gate, and up to four more below it, which put the latest sink 289.7 ps after the pin at SS
+(run clean-2).
+
+- Gates. The placer leaves a clock gate by its enable logic, up to 60 um from its registers, and
+  many gates clock registers on both sides of a bank column. Each gate whose registers lie between
+  different bank columns is therefore copied once for each such group (a group under 16 registers
+  joins its neighbour), and each group is then halved along its longer side while it holds more
+  than 64 registers, or 32 or more over more than 24 um. Every copy stands at the centre of its
+  registers, is an ``ICGx5_ASAP7_75t_L``, and shares the gate's clock, enable and test enable.
+- Heads. The ungated registers are grouped in the same way, each group behind a
+  ``BUFx12f_ASAP7_75t_L`` head at its centre.
+- Distribution. The gate and head inputs are clustered from a 4 by 2 grid of seeds over the core.
+  Each cluster hangs on a ``BUFx16f_ASAP7_75t_L`` spread buffer at its centre, and each spread
+  buffer on a root buffer of the same cell beside the clock pin, so that no root net branches. The
+  lane clock pin drives the eight roots and the banks' branch.
+- Scan. The chains are reordered by clock net once every copy and head has its own net, so that a
+  chain changes clock net only between groups.
+- Balance. After the tree is built, each branch (a gate or a head) gets a chain of ``BUFx2`` ahead
+  of it until its registers' mean arrival lies within half a buffer of the latest branch's. This
+  is timed with the H-tree's tap buffer driving the lane clock pin and with clock wires of
+  45.5 ohm and 0.225 fF per um, the values of the lane's routed clock nets (run lane-clock-3).
+- Banks. The banks take a branch of their own from the clock port, one ``BUFx12f`` for each pair
+  in the channel that their clock pins face, delayed to 40 ps ahead of the registers' mean.
+- Routed balance. On the routed lane, each branch gives up delay buffers or gains more, one for
+  each 20 ps that it lies from the registers' mean arrival at SS, and the banks' branch takes the
+  buffers that keep it at least 40 ps ahead of that mean at both SS and FF, since its ``BUFx2``
+  chain keeps about half its SS delay at FF and the registers' tree about two thirds.
 
 The clock report of the top (``make targets-top``) reads the insertion delay and skew across both
 levels, the latency from the lane clock pin to its latest sink, and the band's mean register

@@ -77,3 +77,14 @@ Three things stand in the way of taking it into the flow, and no sign-off has ju
 
 The row ``clock_lane_latency_ss`` in ``signoff/pending`` stays until a clean run with this tree
 passes.
+
+Correction
+----------
+
+The root, spread and head nets of this run had the names of their buffers (``clock_spread_2`` was
+both an instance and its output net). The SPEF reader took the internal nodes of such a net
+(``clock_spread_2:150``) for pins of the instance, warned over a thousand times (STA-1652) and
+left those 22 nets without their wires. The routed figures above, and the clock repair round's
+balance, therefore miss the wire delay of the two upper levels. On the same routed database the
+far gates' registers read 65 to 71 ps earlier than on the tree stage's wire values, the near ones
+12 to 16 ps (run lane-clock-5). The distribution's nets are named ``NAME_net`` since.

@@ -19,8 +19,10 @@ export ECO_REPAIR = 1
 # net; the limit is 60 ps at TT, where the same pins read 4 to 18% faster.
 export ECO_PORT_SKEW = 50
 export ECO_CLOCK_SLEW = 60
-# a BUFx2 of the branch chains at SS on routed wires (run lane-clock-1)
+# a BUFx2 of the branch chains at SS on routed wires (run lane-clock-1), and
+# at FF from the kit's tables
 export ECO_BRANCH_STEP = 20
+export ECO_BRANCH_STEP_FAST = 11
 
 # routing of the repaired nets
 # The router reached its last 2 violations in pass 22 and held them for
@@ -28,6 +30,9 @@ export ECO_BRANCH_STEP = 20
 # A net whose pin stops the router (DRT-1231) is named in ECO_REROUTE_NETS
 # here; its wires are removed before the route.
 export ECO_ROUTE_PASSES = 24
+# The clock round's router stopped at the scan enable pin of
+# u_operand.xo_data[62], whose net had kept its wires (run lane-clock-5).
+export ECO_CLOCK_REROUTE_NETS = net3682
 
 # second round (eco_finish.tcl)
 # Repeaters break routed wires over the slew limit into steps of at most

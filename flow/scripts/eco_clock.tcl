@@ -19,26 +19,7 @@ if {!$::env(ECO_REPAIR)} {
   exit
 }
 
-# The arrival is midway between the early and the late latency at the slow
-# corner, as port budgets count it.
-proc clock_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set arrivals {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ slow \S+ \S+ \S+ \(clock prop} [$path tag]]} {
-        lappend arrivals [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if {$arrivals eq ""} {
-    return ""
-  }
-  return [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
-}
+source $::env(FLOW_SCRIPTS)/clock_branches.tcl
 
 proc register_pins {} {
   set pins {}
@@ -48,15 +29,6 @@ proc register_pins {} {
     }
   }
   return $pins
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
 }
 
 proc center {iterm} {
@@ -127,7 +99,7 @@ set copies {}
 set changed_nets {}
 proc split_clock_net {net loads} {
   global block copies changed_nets
-  set driver [[driver_of $net] getInst]
+  set driver [[branch_driver $net] getInst]
   set input [$driver findITerm A]
   set input_net [$input getNet]
   set index [llength $copies]
@@ -145,7 +117,7 @@ proc split_clock_net {net loads} {
     $iterm disconnect
     $iterm connect $copy_net
   }
-  lassign [center [driver_of $input_net]] source_x source_y
+  lassign [center [branch_driver $input_net]] source_x source_y
   $copy setLocation [expr {int(($x + $source_x) / 2)}] [expr {int(($y + $source_y) / 2)}]
   $copy setPlacementStatus PLACED
   lappend copies $copy
@@ -155,115 +127,48 @@ proc split_clock_net {net loads} {
 
 # branches balanced again on the extracted wires
 # The tree stage balances its branches on wires estimated from placement,
-# and routing added up to 45 ps to the tree's long hops, unevenly: the
-# routed lane's sinks spread from 186.0 to 277.5 ps at SS against 165.6 to
-# 222.4 ps at the tree stage (run lane-clock-1). Each branch now gives up
-# delay buffers from its chain or gains more, one buffer for each step of
-# ECO_BRANCH_STEP ps that it lies from the target, which is the latest
-# branch's mean less the delay that branch can give up. The banks aim
-# BANK_CLOCK_LEAD ps ahead of it.
-proc chain_of {iterm} {
-  global block
-  set chain {}
-  set inst [$iterm getInst]
-  if {[string match *_delay_* [$inst getName]]} {
-    while {[string match *_delay_* [$inst getName]]} {
-      lappend chain $inst
-      set loads [lmap load [[[$inst findITerm Y] getNet] getITerms] {
-        expr {[$load isOutputSignal] ? [continue] : [$load getInst]}
-      }]
-      if {[llength $loads] != 1} {
-        break
-      }
-      set inst [lindex $loads 0]
-    }
-    return $chain
-  }
-  set net [$iterm getNet]
-  while {1} {
-    set driver [driver_of $net]
-    if {$driver eq "" || ![string match *_delay_* [[$driver getInst] getName]] || [llength [$net getITerms]] != 2} {
-      return $chain
-    }
-    set chain [linsert $chain 0 [$driver getInst]]
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
-proc downstream_sinks {iterm} {
-  set sinks {}
-  set gates 0
-  foreach output [[$iterm getInst] getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$output getNet] getITerms] {
-      if {[$load isOutputSignal]} {
-        continue
-      }
-      set master [[[$load getInst] getMaster] getName]
-      if {[string match BUF* $master]} {
-        lassign [downstream_sinks $load] more more_gates
-        lappend sinks {*}$more
-        incr gates $more_gates
-      } elseif {[string match ICG* $master]} {
-        incr gates
-      } elseif {[[$load getMTerm] getSigType] eq "CLOCK"} {
-        lappend sinks [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-      }
-    }
-  }
-  return [list $sinks $gates]
-}
-
-proc sinks_mean {pins} {
-  set arrivals {}
-  foreach pin $pins {
-    set arrival [clock_arrival $pin]
-    if {$arrival ne ""} {
-      lappend arrivals $arrival
-    }
-  }
-  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-}
-
+# and routing moves them unevenly. Each branch now gives up delay buffers
+# from its chain or gains more, one buffer for each step of ECO_BRANCH_STEP
+# ps that it lies from the registers' mean arrival, and the banks' branch
+# aims BANK_CLOCK_LEAD ps ahead of that mean. Balancing to the latest branch
+# instead raised the registers' mean by 35 ps and left the banks 109 ps
+# ahead, since their macro pins were not taken for sinks (run lane-clock-4).
 sta::worst_slack_cmd max
 set port_net [[$block findBTerm clk] getNet]
-set entries {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend entries [$inst findITerm CLK]
-  }
-}
-foreach iterm [$port_net getITerms] {
-  if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-    lappend entries $iterm
-  }
-}
-set branches {}
 set step [expr {$::env(ECO_BRANCH_STEP) * 1e-12}]
-foreach iterm $entries {
-  lassign [downstream_sinks $iterm] sinks gates
-  if {[llength $sinks] == 0 || $gates > 0} {
-    continue
+set branches {}
+set bank_pins {}
+foreach branch [clock_branches $port_net] {
+  lassign $branch iterm sinks banks
+  lappend branches [list $iterm [branch_chain $iterm] [mean_arrival $sinks] $banks $sinks]
+  if {$banks} {
+    lappend bank_pins {*}$sinks
   }
-  set banks [expr {[llength [lsearch -all -inline -glob [lmap pin $sinks {get_full_name $pin}] *u_macro*]] == [llength $sinks]}]
-  set branch_mean [sinks_mean $sinks]
-  set chain [chain_of $iterm]
-  set lead [expr {$banks ? $::env(BANK_CLOCK_LEAD) * 1e-12 : 0.0}]
-  lappend branches [list $iterm $chain [expr {$branch_mean + $lead}] $banks]
 }
-set target [tcl::mathfunc::max {*}[lmap branch $branches {
-  expr {[lindex $branch 2] - [llength [lindex $branch 1]] * $step}
-}]]
+
+# The banks' chain of BUFx2 keeps about half its SS delay at FF, and the
+# registers' tree about two thirds, so the lead shrinks at FF. The banks get
+# the buffers that keep at least BANK_CLOCK_LEAD at both corners.
+set fast_step [expr {$::env(ECO_BRANCH_STEP_FAST) * 1e-12}]
+set fast_mean [mean_arrival [register_pins] fast]
+proc bank_count {bank_slow bank_fast} {
+  global mean step fast_mean fast_step
+  set lead [expr {$::env(BANK_CLOCK_LEAD) * 1e-12}]
+  return [expr {max(int(ceil(($bank_slow + $lead - $mean) / $step)), \
+    int(ceil(($bank_fast + $lead - $fast_mean) / $fast_step)))}]
+}
 # Buffers are taken out and put in on the database itself, since the
 # resizer's commands stopped in the incremental global route (GRT-0703).
 set removed 0
 set added 0
 set delay_master [[ord::get_db] findMaster $::env(LANE_DELAY_CELL)]
 foreach branch $branches {
-  lassign $branch iterm chain branch_mean banks
-  set count [expr {int(round(($branch_mean - $target) / $step))}]
+  lassign $branch iterm chain branch_mean banks sinks
+  if {$banks} {
+    set count [bank_count $branch_mean [mean_arrival $sinks fast]]
+  } else {
+    set count [expr {int(round(($branch_mean - $mean) / $step))}]
+  }
   foreach inst [lrange $chain 0 [expr {$count - 1}]] {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]
@@ -304,8 +209,8 @@ foreach branch $branches {
   }
 }
 global_connect
-puts [format "eco: %d branches balanced to %.1f ps: %d delay buffers taken out, %d added" \
-  [llength $branches] [expr {$target * 1e12}] $removed $added]
+puts [format "eco: %d branches (%d of banks) balanced to %.1f ps: %d delay buffers taken out, %d added" \
+  [llength $branches] [llength [lsearch -all -index 3 $branches 1]] [expr {$mean * 1e12}] $removed $added]
 
 # late port registers
 # Port budgets count from the mean clock arrival, and a port register may
@@ -319,7 +224,7 @@ foreach pin [register_pins] {
   set register [get_full_name [$pin instance]]
   if {$register in $port_registers && abs([dict get $arrivals $register] - $mean) > $::env(ECO_PORT_SKEW) * 1e-12} {
     set leaf [[sta::sta_to_db_pin $pin] getNet]
-    set leaf_driver [driver_of $leaf]
+    set leaf_driver [branch_driver $leaf]
     dict set late_leaves [[[[$leaf_driver getInst] findITerm A] getNet] getName] [$leaf_driver getInst] 1
   }
 }
@@ -341,7 +246,7 @@ foreach pin [register_pins] {
 }
 dict for {name iterms} $slow_pins {
   set net [$block findNet $name]
-  set source [center [driver_of $net]]
+  set source [center [branch_driver $net]]
   set farthest 0
   foreach iterm $iterms {
     set farthest [expr {max($farthest, [distance [center $iterm] $source])}]
@@ -380,7 +285,12 @@ foreach copy $copies {
   puts [format "eco: %s at %.2f %.2f um" [$copy getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Only the changed nets lose their wires, and the router keeps the rest.
+# Only the changed nets lose their wires, and the router keeps the rest. A
+# net whose pin stops the router (DRT-1231) is named in
+# ECO_CLOCK_REROUTE_NETS and loses its wires too.
+foreach name [env_var_or_empty ECO_CLOCK_REROUTE_NETS] {
+  lappend changed_nets [$block findNet $name]
+}
 foreach net [lsort -unique $changed_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -402,3 +312,7 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_clock.spef
 }
 report_clocks "after"
+foreach corner {slow fast} {
+  puts [format "eco: banks %.1f ps ahead of the registers' mean at %s" \
+    [expr {([mean_arrival [register_pins] $corner] - [mean_arrival $bank_pins $corner]) * 1e12}] $corner]
+}

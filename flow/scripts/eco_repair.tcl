@@ -38,9 +38,48 @@ set cells [cell_states]
 set pins [net_pin_lists]
 
 set_dont_use $::env(DONT_USE_CELLS)
-global_route -start_incremental
 
+# routed nets within their limits are held
+# ECO_SLEW_MARGIN sets how far under the limits repair_design builds the
+# nets that it splits. As the choice of nets too, it split 64 routed nets
+# that met their limits in run clean-2, and the round's global route, which
+# treats the routed wires as blockages, took those below the banks north
+# around them: net5546 ran 475 um for 86 um between its pins and left a
+# clock gate's enable at -383 ps. Only the nets that break a limit on the
+# extracted wires are split, so the others keep their wires.
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits
+set checks [sta::redirect_string_end]
+set failing {}
+foreach line [split $checks \n] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line - name]} {
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set object [get_pins -quiet $pattern]
+    if {$object eq ""} {
+      set object [get_ports -quiet $pattern]
+    }
+    if {$object eq ""} {
+      utl::error FLW 951 "eco: no pin or port named $name in the limit report"
+    }
+    foreach net [get_nets -quiet -of_objects $object] {
+      dict set failing [get_full_name $net] 1
+    }
+  } elseif {$line ne "" && ![regexp {^(max slew|max capacitance|max fanout|Pin\s+Limit\s+\S+\s+Slack|-+)$} $line]} {
+    utl::error FLW 952 "eco: unparsed line in the limit report: $line"
+  }
+}
+set held_nets {}
+foreach net [get_nets *] {
+  if {![dict exists $failing [get_full_name $net]]} {
+    lappend held_nets $net
+  }
+}
+set_dont_touch $held_nets
+puts "eco: [dict size $failing] nets over a limit are repaired, [llength $held_nets] held"
+
+global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+unset_dont_touch $held_nets
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 

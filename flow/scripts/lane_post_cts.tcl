@@ -11,32 +11,17 @@ set dbu [$block getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc clock_arrival {pin} {
-  set vertex [lindex [$pin vertices] 0]
-  set latest ""
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[string match "*(clock prop*" [$path tag]]} {
-      set arrival [$path arrival]
-      if {$latest eq "" || $arrival > $latest} {
-        set latest $arrival
-      }
-    }
-  }
-  $paths finish
-  return $latest
-}
+source $::env(FLOW_SCRIPTS)/clock_branches.tcl
 
 # branches balanced
 # The builder pads the branches with delay buffers from its own estimate of
 # each gated tree, and it missed by up to 70 ps: the xi gate's registers were
 # clocked at 160 ps and the ungated ones, behind six delay buffers, at up to
 # 233 ps (trial cts-trial-1). Its buffers come out, and each branch (a clock
-# gate, or a tree buffer on the clock port's net that drives no gate) gets a
-# chain of buffers ahead of it until the mean clock arrival at its registers
-# lies within half a buffer of the latest branch's. The buffers are of the
-# tree's cell family, so the match holds at every corner.
+# gate, or a head buffer of ungated registers) gets a chain of buffers ahead
+# of it until the mean clock arrival at its registers lies within half a
+# buffer of the latest branch's. The buffers are of the tree's cell family,
+# so the match holds at every corner.
 
 # The lane's clock pin is driven by an H-tree tap (BUFx12f) at the top, not
 # by the flow's port driver (BUFx4), which slowed the root net and put the
@@ -56,71 +41,33 @@ if {[llength $delay_buffers] > 0} {
 estimate_parasitics -placement
 puts "the builder's delay buffers taken out: [llength $delay_buffers]"
 
-proc branch_registers {iterm} {
-  set registers {}
-  foreach output [[$iterm getInst] getITerms] {
-    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
-      continue
-    }
-    foreach load [[$output getNet] getITerms] {
-      if {[$load isOutputSignal]} {
-        continue
-      }
-      set name [[[$load getInst] getMaster] getName]
-      if {[string match BUF* $name]} {
-        lappend registers {*}[branch_registers $load]
-      } elseif {[string match ICG* $name]} {
-        set ::branch_has_gate 1
-      } elseif {[[$load getMTerm] getSigType] eq "CLOCK"} {
-        lappend registers [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
-      }
-    }
-  }
-  return $registers
-}
-
-proc mean_arrival {pins} {
-  sta::worst_slack_cmd max
-  set total 0.0
-  foreach pin $pins {
-    set total [expr {$total + [clock_arrival $pin]}]
-  }
-  return [expr {$total / [llength $pins]}]
-}
-
 set port_net [[$block findBTerm clk] getNet]
-set branches {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend branches [$inst findITerm CLK]
-  }
-}
-foreach iterm [$port_net getITerms] {
-  if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-    lappend branches $iterm
-  }
-}
-set ::branch_pins {}
-foreach iterm $branches {
-  set ::branch_has_gate 0
-  set registers [branch_registers $iterm]
-  if {[llength $registers] > 0 && !$::branch_has_gate} {
-    lappend ::branch_pins [list $iterm $registers]
-  }
-}
+set ::branch_pins [lmap branch [clock_branches $port_net] {lrange $branch 0 1}]
 
 # one buffer a round on each branch still early by more than half a buffer
 proc branch_means {} {
+  sta::worst_slack_cmd max
   return [lmap branch $::branch_pins {mean_arrival [lindex $branch 1]}]
 }
 set means [branch_means]
 set target [tcl::mathfunc::max {*}$means]
+set listed {}
+foreach branch $::branch_pins mean $means {
+  lappend listed [list [format %.1f [expr {$mean * 1e12}]] [[[lindex $branch 0] getInst] getName] [llength [lindex $branch 1]]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 0 $listed] 0 7] {
+  puts "branch before balance: $entry"
+}
 set step 15e-12
 set inserted 0
+set taken_out 0
+set settled {}
 for {set round 1} {$round <= 8} {incr round} {
   set delayed {}
+  set index 0
   foreach branch $::branch_pins mean $means {
-    if {$target - $mean < $step / 2} {
+    if {$target - $mean < $step / 2 || $index in $settled} {
+      incr index
       continue
     }
     set iterm [lindex $branch 0]
@@ -133,9 +80,10 @@ for {set round 1} {$round <= 8} {incr round} {
     foreach pin {A Y} {
       [[$buffer findITerm $pin] getNet] setSigType CLOCK
     }
-    lset ::branch_pins [lsearch -exact $::branch_pins $branch] 0 [$buffer findITerm A]
-    lappend delayed $name
+    lset ::branch_pins $index 0 [$buffer findITerm A]
+    lappend delayed [list $index [$buffer getName] $iterm]
     incr inserted
+    incr index
   }
   if {[llength $delayed] == 0} {
     break
@@ -154,11 +102,30 @@ for {set round 1} {$round <= 8} {incr round} {
   if {$count > 0} {
     set step [expr {$gained / $count}]
   }
-  puts [format "branch balance round %d: %d buffers added, %.1f ps a buffer, target %.1f ps" \
-    $round [llength $delayed] [expr {$step * 1e12}] [expr {$target * 1e12}]]
+
+  # A buffer on a slow clock edge adds up to 27 ps, against 19 on the
+  # average branch. One that left its branch further from the target than
+  # before comes out again, and the branch stays as it was.
+  set removed {}
+  foreach record $delayed {
+    lassign $record index name iterm
+    if {[lindex $means $index] - $target > $target - [lindex $previous $index]} {
+      lappend removed $name
+      lset ::branch_pins $index 0 $iterm
+      lappend settled $index
+    }
+  }
+  if {[llength $removed] > 0} {
+    remove_buffers {*}$removed
+    estimate_parasitics -placement
+    set means [branch_means]
+    incr taken_out [llength $removed]
+  }
+  puts [format "branch balance round %d: %d buffers added, %d taken out again, %.1f ps a buffer, target %.1f ps" \
+    $round [llength $delayed] [llength $removed] [expr {$step * 1e12}] [expr {$target * 1e12}]]
 }
 set means [branch_means]
-puts [format "branches balanced with %d buffers: means %.1f to %.1f ps" $inserted \
+puts [format "branches balanced with %d buffers: means %.1f to %.1f ps" [expr {$inserted - $taken_out}] \
   [expr {[tcl::mathfunc::min {*}$means] * 1e12}] [expr {[tcl::mathfunc::max {*}$means] * 1e12}]]
 orfs_write_db $::env(RESULTS_DIR)/4_1_tree.odb
 
@@ -215,20 +182,27 @@ proc bank_arrival {} {
   return [expr {$total / [llength $::bank_clock_pins]}]
 }
 
-# The delays stand below the banks, level with the middle of the bank
-# buffers. In the gap between the pairs they crowded a signal net there, and
-# global routing stopped with a heap underflow (GRT-0183, run lane-clock-1).
-set loads {}
-set x 0
+# The bank buffers hang on a root of their own beside the clock pin, like
+# the spread buffers, and its delays stand beside it. A delay that drove the
+# long wire to the bank buffers itself took about 90 ps at SS, too coarse a
+# step for the clock repair round, which then left the banks 118 ps ahead of
+# the registers (first attempt of run lane-clock-5).
+set bank_root [odb::dbInst_create $block [[ord::get_db] findMaster $::env(LANE_SPREAD_CELL)] bank_clock_root]
+set bank_root_net [odb::dbNet_create $block bank_clock_root_net]
+$bank_root_net setSigType CLOCK
+[$bank_root findITerm Y] connect $bank_root_net
 foreach buffer $bank_buffers {
-  [$buffer findITerm A] connect $port_net
-  lappend loads [get_pins "[$buffer getName]/A"]
-  incr x [lindex [$buffer getLocation] 0]
+  [$buffer findITerm A] connect $bank_root_net
 }
-set bank_bottom [tcl::mathfunc::min {*}[lmap entry $::bank_clock_pins {
-  [[$block findInst [lindex $entry 0]] getBBox] yMin
-}]]
-set location [list [expr {$x / [llength $bank_buffers] / $dbu}] [expr {($bank_bottom - 2 * $dbu) / $dbu}]]
+[$bank_root findITerm A] connect $port_net
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core_bottom [[$block getCoreArea] yMin]
+$bank_root setLocation [expr {$pin_x - [[$bank_root getMaster] getWidth] / 2}] $core_bottom
+$bank_root setPlacementStatus PLACED
+global_connect
+set loads [list [get_pins bank_clock_root/A]]
+set location [list [expr {double($pin_x) / $dbu}] [expr {double($core_bottom) / $dbu + 1.0}]]
 estimate_parasitics -placement
 set bank_delays 0
 for {set round 1} {$round <= 16} {incr round} {

@@ -12,7 +12,9 @@ if {[info exists ::env(SPEF)]} {
   source $kit/setRC.tcl
   # clock wires on the layers that the level's tree routes on, as the flow
   # estimates them
-  if {[info exists ::env(CLOCK_LAYERS)] && [llength $::env(CLOCK_LAYERS)] == 1} {
+  if {[info exists ::env(CLOCK_WIRE_RC)]} {
+    set_wire_rc -clock -resistance [lindex $::env(CLOCK_WIRE_RC) 0] -capacitance [lindex $::env(CLOCK_WIRE_RC) 1]
+  } elseif {[info exists ::env(CLOCK_LAYERS)] && [llength $::env(CLOCK_LAYERS)] == 1} {
     set_wire_rc -clock -layer $::env(CLOCK_LAYERS)
   } elseif {[info exists ::env(CLOCK_LAYERS)]} {
     set_wire_rc -clock -layers $::env(CLOCK_LAYERS)
