@@ -115,13 +115,19 @@ LANE_VIEW_SOURCE ?= 6_final
 LANE_VIEW_STAGE = $(word $(firstword $(subst _, ,$(LANE_VIEW_SOURCE))),x x place cts x final)
 LANE_VIEWS = $(LANE_WORK)/views
 
+# The tap's slew at the lane clock pin, at which the lane's views and clock
+# latency are timed: routed clean-2 taps read 20.3 and 12.4 ps at SS and FF
+# with a 12 fF pin, and 16 fF more gave 35.1 and 19.0 ps; the two-level tree
+# puts about 8 fF more on the pin.
+LANE_CLOCK_TRANSITION = slow 27 typical 20 fast 16
+
 $(LANE_WORK)/views.key: $(LANE_WORK)/$(LANE_VIEW_STAGE).key FORCE
-	$(call key,flow/scripts/write_views.tcl $(LANE_CONFIG),$<,$(LANE_VIEW_SOURCE))
+	$(call key,flow/scripts/write_views.tcl $(LANE_CONFIG),$<,$(LANE_VIEW_SOURCE) $(LANE_CLOCK_TRANSITION))
 $(LANE_WORK)/views.done: $(LANE_WORK)/views.key $(LANE_WORK)/$(LANE_VIEW_STAGE).done
 	for corner in slow typical fast; do \
 		$(orfs_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl \
 			RUN_LOG_NAME_STEM=views_$$corner CORNERS=$$corner VIEW_SOURCE=$(LANE_VIEW_SOURCE) \
-			VIEWS_DIR=$(abspath $(LANE_VIEWS)) || exit 1; \
+			VIEWS_DIR=$(abspath $(LANE_VIEWS)) CLOCK_PIN_TRANSITION='$(LANE_CLOCK_TRANSITION)' || exit 1; \
 	done
 	touch $@
 
@@ -317,7 +323,7 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/vpu_top/base
 LANE_SCAN_CHAINS = $(LANE_WORK)/reports/asap7/vpu_lane/base/scan_chains.rpt
 TOP_SCAN_CHAINS = $(TOP_WORK)/reports/asap7/vpu_top/base/scan_chains.rpt
 # before routing, clock wires are estimated on the layers of each level's tree
-LANE_CLOCK = SDC=flow/sdc/vpu_lane.sdc CLOCK_LAYERS=M5
+LANE_CLOCK = SDC=flow/sdc/vpu_lane.sdc CLOCK_LAYERS=M5 CLOCK_PIN_TRANSITION='$(LANE_CLOCK_TRANSITION)'
 TOP_CLOCK = SDC=flow/sdc/vpu_top.sdc CLOCK_LAYERS='M6 M7' LANE_VIEWS=$(LANE_VIEWS)
 
 # target_script SCRIPT RESULTS: openroad on that level's database
@@ -479,6 +485,7 @@ targets-selftest: $(SCAN_CELLS)
 	grep -q "clock_insertion FAIL; pending row" $(SELFTEST)/clock.log
 	grep -q "clock_lane_latency FAIL; pending row" $(SELFTEST)/clock.log
 	grep -q "clock_leaf_offset FAIL; pending row" $(SELFTEST)/clock.log
+	grep -q "clock_pin_transition FAIL; pending row" $(SELFTEST)/clock.log
 	awk '/^\*CAP/ { cap = 1; print; next } /^\*(RES|END)/ { cap = 0 } cap && NF >= 3 { $$NF = $$NF * 30 } { print }' \
 		$(FLAT_LANE).spef > $(SELFTEST)/lane_heavy.spef
 	! LANE_SPEF=$(SELFTEST)/lane_heavy.spef $(call flat_timing,slow,func) > $(SELFTEST)/flat.log 2>&1

@@ -32,6 +32,8 @@ views are the ones that the top was built and timed with, and its abstract is al
    * - ``vpu_top_slow.lib``, ``vpu_top_typical.lib``, ``vpu_top_fast.lib``
      - timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), see Timing
        views
+   * - ``vpu_top_slow.clock``, ``vpu_top_typical.clock``, ``vpu_top_fast.clock``
+     - ``clk`` latency beside each timing view, see Clock latency of the views
    * - ``vpu_top.v``
      - routed netlist, with the lanes and the four store-queue macros as instances
    * - ``vpu_top_slow.spef``, ``vpu_top_typical.spef``, ``vpu_top_fast.spef``
@@ -39,7 +41,7 @@ views are the ones that the top was built and timed with, and its abstract is al
        same extraction
    * - ``vpu_top_func.sdc``, ``vpu_top_shift.sdc``
      - the constraints of each mode with its case analysis and the budgets' reference register
-       resolved, in the kit's units (ps, fF) and with no ``set_units`` line
+       resolved, in ps and fF as their ``set_units`` line states
 
 Run clean-2 wrote every file of the table, and the top's typical view was written with the lane's
 typical view. Run clean-1 had one SPEF and one SDC and a typical top view without lane timing.
@@ -244,8 +246,9 @@ The port budgets count from the mean clock arrival at the band's registers, each
 between its early and late arrival (``at_mean_arrival`` of the sign-off command's constraint
 helper). This is the port reference in the table. For the budgets to hold on the chip, the core's
 and the L1's interface registers must be clocked at that latency after ``clk`` reaches this
-block's pin, and the register port's requester likewise for ``mgmt_clk``. The clock-tree path
-that the top's timing views give for ``clk`` is not this latency (see Timing views).
+block's pin, and the register port's requester likewise for ``mgmt_clk``. The clock-tree paths
+of the top's timing views give the earliest and latest ``clk`` sink across both levels without
+derates, not this reference (see Clock latency of the views).
 
 Supplies and bumps
 ------------------
@@ -446,16 +449,6 @@ What the views leave out:
   about 890 ps at 10 fF. In run clean-1 the view gave about 863 ps against 907.6 ps with the
   derates in a session set up as the view's on the same database, and that session has not been
   repeated on clean-2.
-- The register latency. Beside each view, ``write_views.tcl`` writes ``NAME_CORNER.clock``: the
-  count of registers that ``clk`` reaches (clock gates and macros left out) and their mean,
-  earliest and latest clock arrival from the clock pin with an ideal transition and without the
-  derates. The top's tree stage balances the band against the lane's file; the files are part of
-  the hand-off, not of the committed lane abstract. In run clean-2 ``vpu_top_slow.clock`` gives
-  the band's 8,223 registers a mean of 358.1 ps and a latest of 381.7 ps. The ``clk`` clock-tree
-  paths of the top's views do not agree with it. For a rising edge the SS view gives 99.1 ps
-  (minimum) to 381.7 ps (maximum), and the TT and FF views give 78.3 to 81.6 ps and 66.3 to
-  69.4 ps, near the lane clock pins' arrival. Chip clock balancing must take the latency from the
-  Clocks section.
 - The corners of the register-file macro. ``fakeregfile_64x64`` is characterised at TT only. The
   constraints use its view at every corner with derates of 10% in place of 5%. The store-queue
   paths of the top and every bank path of the lanes rest on it.
@@ -467,11 +460,131 @@ the lane boundary. In run clean-2 it gives setup +22.9 ps and hold +21.4 ps in f
 (+210.3 ps and +25.8 ps across the lane boundary), and hold +8.0 ps in func at FF (+13.2 ps
 across the lane boundary).
 
-The two SDC files of run clean-2 are sign-off's modes, written from ``flow/sdc/vpu_top.sdc`` with
-``SIGNOFF_MODE`` set to ``func`` or ``shift``. The func file holds ``scan_en`` and ``test_mode`` at
-0 and the shift file both at 1, and ``mgmt_clk`` runs at 10 ns in both. ``flow/sdc/vpu_top.sdc``
-sources the sign-off command's constraint helper for ``at_mean_arrival``. The SDC of run clean-1
-was the flow's own, with both test pins free and ``mgmt_clk`` at 9.999 ns.
+The two SDC files are sign-off's modes, written by ``flow/scripts/write_mode_sdc.tcl`` from
+``flow/sdc/vpu_top.sdc`` with ``SIGNOFF_MODE`` set to ``func`` or ``shift``. Each begins with
+``set_units -time ps -capacitance fF``, the units of the kit's Liberty in which the tool writes
+every number. The func file holds ``scan_en`` and ``test_mode`` at 0, and ``mgmt_clk`` runs at
+10 ns in both. ``flow/sdc/vpu_top.sdc`` sources the sign-off command's constraint helper for
+``at_mean_arrival``. The SDC of run clean-1 was the flow's own, with both test pins free and
+``mgmt_clk`` at 9.999 ns.
+
+The shift file holds ``test_mode`` at 1 on its pin, but holds the 1 of ``scan_en`` on the scan
+flops' SE pins and leaves the pin itself free with its input delay. With a constant on a clock
+gate's SE pin, OpenSTA drops the rising edge of the gated clock, so with the pin held every
+register behind a clock gate went unclocked. The shift file also gives ``rst_n`` and
+``mgmt_rst_n`` an input delay of 0 against ``clk`` and ``mgmt_clk``. Through the ``test_mode``
+bypass they reach the lanes' reset pins and four band flops with no clocked start point, which
+the timer counts as unconstrained although the 10 ns bound on each reset covers them. The bound
+and the hold false path still decide what is timed there.
+
+To time the netlist of the block alone, an integrator loads the kit's NLDM Liberty of the corner
+(AO, INVBUF, OA, SIMPLE and SEQ, each in LVT, RVT and SLVT), ``fakeregfile_64x64.lib`` and the
+lane's view of the same corner from ``vpu_lane``, then ``vpu_top.v``, the SDC of the mode and the
+SPEF. Timed this way in sta, with the netlist and SPEF of run clean-2 and SDC files written again
+by the current script, no endpoint is unconstrained in either mode at SS or FF. The shift files
+of run clean-2 left 10,517 endpoints of the top and 4,040 of the lane unconstrained at SS. In func
+the timer lists ``rst_n`` and ``mgmt_rst_n`` as inputs without an input delay, and their paths
+are bounded by ``set_max_delay``. The lanes are timed through their views here, and flat timing
+covers the lane boundary.
+
+.. list-table:: Worst slack with the hand-off files in sta (ps, run clean-2's netlist and SPEF)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - shift
+     - SS
+     - +4464.6
+     - +21.4
+   * - shift
+     - FF
+     - +4667.5
+     - +10.1
+   * - func
+     - SS
+     - +22.2
+     - +21.4
+   * - func
+     - FF
+     - +233.2
+     - +10.1
+
+Clock latency of the views
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``clk`` pin of each view carries a minimum and a maximum clock-tree path for each edge. Both
+run from the pin without the derates to every clock sink: the flops, the macros' clock pins and,
+in the top, every sink inside the lanes. The top's views take an ideal transition at ``clk``. The
+lane's views, and the lane latency in the top's clock report, take the slew that the H-tree's tap
+gives the lane clock pin (27 ps at SS, 20 ps at TT and 16 ps at FF), since the lane's root buffers
+take 0.29 ps of delay for each ps of it at SS. The top's clock report fails when a routed tap's
+slew lies more than 5 ps from that figure. ``write_timing_model``
+picks the earliest and the latest sink with a lane's own tree path added, but writes only the
+arrival at that lane's clock pin, so a lane sink that came first or last lost the lane's tree. In
+the views of run clean-2 this cut every minimum path, and the maximum paths at TT and FF, where a
+lane sink is the latest, down to the taps' arrival. ``write_views.tcl`` therefore finds the paths
+itself over the sinks that the tool uses, and writes them over the tool's values where the two
+differ by more than 0.005 ps. The lane's views keep the tool's values.
+
+Beside each view, ``write_views.tcl`` writes ``NAME_CORNER.clock``, a Tcl list of names and values
+in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - field
+     - content
+   * - ``corner``
+     - the view's corner: ``slow``, ``typical`` or ``fast``
+   * - ``registers``
+     - the flops that ``clk`` reaches, clock gates and macros left out; in the top the band's
+       flops and every lane's own flops
+   * - ``register_mean``, ``earliest``, ``latest``
+     - their mean, earliest and latest arrival for a rising edge
+   * - ``tree_min_rise``, ``tree_min_fall``
+     - the view's minimum clock-tree path for a rising and a falling edge
+   * - ``tree_max_rise``, ``tree_max_fall``
+     - the view's maximum clock-tree path for a rising and a falling edge
+
+A lane's flops count in the top through the lane's clock pin, as their arrival there plus the
+figures of the lane's own file, so the top's file gives the latency across both levels. The top's
+tree stage balances the band against ``register_mean`` of the lane's file. ``make views`` compares
+the four tree paths of every view with the file beside it (``flow/scripts/check_views.py``) and
+fails on a difference over 0.01 ps, or on a missing file, field or Liberty group.
+``make check-views-selftest`` shows it failing on a copy of the top's SS view with one path moved
+and one group renamed.
+
+The figures below were written by ``write_views.tcl`` at each corner from run clean-2's routed
+lane and top. ``make views`` as a whole was not run again. The lane's Liberty views and LEF came
+out byte for byte as in clean-2, and its files gained the four tree fields. The minimum path ends
+at a lane's bank macros, which are clocked ahead of its flops.
+
+.. list-table:: ``clk`` latency of the top's views, rising edge (ps, run clean-2)
+   :header-rows: 1
+
+   * - corner
+     - tree paths in clean-2's view
+     - tree paths now
+     - registers, earliest to latest
+     - registers, mean
+   * - SS
+     - 99.10 to 381.74
+     - 289.91 to 381.74
+     - 318.15 to 381.74
+     - 353.54
+   * - TT
+     - 78.28 to 81.64
+     - 212.16 to 294.65
+     - 238.01 to 294.65
+     - 272.01
+   * - FF
+     - 66.34 to 69.41
+     - 169.38 to 252.36
+     - 192.20 to 252.36
+     - 226.71
 
 Clock H-tree script
 -------------------
@@ -547,8 +660,8 @@ Objects found by query
   ``flow/scripts/top_post_cts.tcl`` then pads each branch of the band tree with
   ``BUFx24_ASAP7_75t_SL`` to the lanes' mean register arrival at SS less 1.5 ps
   (``BAND_LEAF_OFFSET``), from the tap arrivals and the lane's register latency file
-  (``vpu_lane_slow.clock``, see Timing views), logs the offset at SS and FF (``FLW-0943``), and
-  hangs the store-queue macros about 40 ps ahead of the band's registers. In run clean-2 it
+  (``vpu_lane_slow.clock``, see Clock latency of the views), logs the offset at SS and FF
+  (``FLW-0943``), and hangs the store-queue macros about 40 ps ahead of the band's registers. In run clean-2 it
   logged ``66 band branches padded with 235 buffers`` and ``band registers +0.4 ps from the
   lanes' at SS and -11.6 ps at FF``, and the routed top reads +8.5 ps and -2.8 ps.
 

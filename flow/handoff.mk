@@ -29,7 +29,33 @@ views: $(LANE_WORK)/views.done $(TOP_WORK)/final.done
 			VIEWS_DIR=$(abspath $(HANDOFF)/vpu_top) || exit 1; \
 	done
 	$(call handoff_level,$(orfs_top),vpu_top,$(TOP_RESULTS))
+	python3 flow/scripts/check_views.py $(call view_libs,$(HANDOFF))
 	cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+
+# every view's clk tree paths against the latency file beside it
+view_libs = $(foreach level,vpu_lane vpu_top,$(foreach corner,$(VIEW_CORNERS),$(1)/$(level)/$(level)_$(corner).lib))
+
+.PHONY: check-views
+check-views:
+	python3 flow/scripts/check_views.py $(call view_libs,$(HANDOFF))
+
+# the check must fail on a damaged view: one tree path moved, one group renamed
+DAMAGED_VIEWS = build/views_selftest
+.PHONY: check-views-selftest
+check-views-selftest:
+	python3 flow/scripts/check_views.py $(HANDOFF)/vpu_top/vpu_top_slow.lib
+	rm -rf $(DAMAGED_VIEWS)
+	mkdir -p $(DAMAGED_VIEWS)/moved $(DAMAGED_VIEWS)/renamed
+	cp $(HANDOFF)/vpu_top/vpu_top_slow.clock $(DAMAGED_VIEWS)/moved/
+	cp $(HANDOFF)/vpu_top/vpu_top_slow.clock $(DAMAGED_VIEWS)/renamed/
+	awk '/max_clock_tree_path/ && !done { found = 1 } found && /values\(/ { sub(/values\("/, "values(\"1"); found = 0; done = 1 } { print }' \
+		$(HANDOFF)/vpu_top/vpu_top_slow.lib > $(DAMAGED_VIEWS)/moved/vpu_top_slow.lib
+	sed '0,/min_clock_tree_path/s//combinational/' $(HANDOFF)/vpu_top/vpu_top_slow.lib > $(DAMAGED_VIEWS)/renamed/vpu_top_slow.lib
+	! python3 flow/scripts/check_views.py $(DAMAGED_VIEWS)/moved/vpu_top_slow.lib > $(DAMAGED_VIEWS)/moved.log
+	grep -q "check_views FAIL: vpu_top_slow.lib max_clock_tree_path cell_rise is" $(DAMAGED_VIEWS)/moved.log
+	! python3 flow/scripts/check_views.py $(DAMAGED_VIEWS)/renamed/vpu_top_slow.lib > $(DAMAGED_VIEWS)/renamed.log
+	grep -q "check_views FAIL: vpu_top_slow.lib: clk has no min_clock_tree_path" $(DAMAGED_VIEWS)/renamed.log
+	@echo "view check fails on the damaged views, as it must"
 
 # the committed lane abstract, refreshed from the routed lane's views
 # Sign-off compares the LEF byte for byte, so only the Liberty files get a

@@ -1,9 +1,12 @@
 # Clock latency from the lane's clock pin to its flops and macros at one
 # corner, written to FIGURES for the insertion delay and skew across the
 # hierarchy. At the top an H-tree tap drives the clock pin, so here the pin
-# has no driving cell.
+# has no driving cell, only the tap's slew (CLOCK_PIN_TRANSITION), which
+# the top's clock report holds against the routed taps.
 set ::env(TIMING_VIEW) 1
 source [file dirname [info script]]/load.tcl
+set transition [dict get $::env(CLOCK_PIN_TRANSITION) $corner]
+set_input_transition $transition [get_ports clk]
 
 set sinks [clock_sinks]
 if {[llength $sinks] == 0} {
@@ -22,5 +25,5 @@ puts [format "lane clock pin to %d sinks at %s: %.1f to %.1f ps, %d registers at
 
 set file [open $::env(FIGURES) w]
 puts $file [list corner $corner sinks [llength $sinks] latest $latest earliest $earliest \
-  register_mean $register_mean parasitics $parasitics]
+  register_mean $register_mean parasitics $parasitics pin_transition $transition]
 close $file

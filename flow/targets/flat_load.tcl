@@ -37,19 +37,9 @@ set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
 source $::env(SDC)
 
-# Shift holds scan_en at 1. With a constant on a clock gate's SE pin
-# OpenSTA drops the rising edge of the gated clock, so every gated register
-# would go unclocked. The 1 goes on the scan flops' SE pins only, and the
-# gates, with their enables left free, pass the clock.
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables {}
-  foreach pin [get_pins -hierarchical */SE] {
-    if {![get_property $pin is_hierarchical] && ![get_property [get_cells -of_objects $pin] is_clock_gate]} {
-      lappend scan_enables $pin
-    }
-  }
-  set_case_analysis 1 $scan_enables
+  source [file dirname [info script]]/../scripts/shift_enables.tcl
+  hold_scan_enables
 }
 
 # the SDC's set_load is timed only once the parasitics are read again

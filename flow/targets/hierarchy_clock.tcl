@@ -18,6 +18,11 @@ set taps [lmap pin [get_pins -quiet {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3
 if {[llength $taps] != 4} {
   error "[llength $taps] lane clock pins, not 4"
 }
+# The lane's latencies were timed with an assumed slew at its clock pin.
+set slews [lmap pin [get_pins {u_lane0/clk u_lane1/clk u_lane2/clk u_lane3/clk}] {get_property $pin slew_max_rise}]
+set slew_error [expr {max(abs([tcl::mathfunc::max {*}$slews] - [dict get $lane pin_transition]), \
+  abs([tcl::mathfunc::min {*}$slews] - [dict get $lane pin_transition]))}]
+
 set band {}
 set band_registers {}
 foreach pin [clock_sinks] {
@@ -45,6 +50,8 @@ set leaf_offset [expr {$band_leaf - $lane_leaf}]
 puts [format "lane sinks (%d a lane): %.1f to %.1f ps" [dict get $lane sinks] $lane_earliest $lane_latest]
 puts [format "band sinks (%d): %.1f to %.1f ps" [llength $band] $band_earliest $band_latest]
 puts [format "parasitics: top %s, lane %s" $parasitics [dict get $lane parasitics]]
+puts [format "tap slew at the lane clock pins %.1f to %.1f ps, lane latencies timed with %.1f ps" \
+  [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews] [dict get $lane pin_transition]]
 puts [format "clock_insertion %.1f ps at %s (limit 600)" $insertion $corner]
 puts [format "clock_skew %.1f ps at %s (limit 100)" $skew $corner]
 puts [format "clock_lane_latency %.1f ps at %s (limit 250)" $lane_internal $corner]
@@ -52,6 +59,11 @@ puts [format "clock_leaf_offset %+.1f ps at %s, band registers %.1f ps against l
   $leaf_offset $corner $band_leaf $lane_leaf]
 
 set failed 0
+if {$slew_error > 5.0} {
+  puts [format "clock_pin_transition FAIL; pending row: clock_pin_transition_%s  tap slew %.1f ps from the lane's assumed %.1f ps at %s, limit 5" \
+    [string tolower $tag] $slew_error [dict get $lane pin_transition] $tag]
+  set failed 1
+}
 if {$insertion > 600.0} {
   puts [format "clock_insertion FAIL; pending row: clock_insertion_%s  %.1f ps at %s, limit 600" [string tolower $tag] $insertion $tag]
   set failed 1
