@@ -502,6 +502,9 @@ targets-selftest: $(SCAN_CELLS)
 	! LANE_SPEFS="u_lane0 $(FLAT_LANE).spef u_lane1 $(FLAT_LANE).spef u_lane3 $(FLAT_LANE).spef" \
 		$(call neighbour_hold,fast) > $(SELFTEST)/neighbour.log 2>&1
 	grep -q "neighbour_hold FAIL: .* drivers have no parasitics" $(SELFTEST)/neighbour.log
+	# taps allowed to drift further than the crossings' hold margin
+	! TAP_LIMIT=60 LANE_SPEF=$(FLAT_LANE).spef $(call neighbour_hold,fast) > $(SELFTEST)/neighbour_taps.log 2>&1
+	grep -q "neighbour_hold FAIL; pending row: .* with the tap of u_lane[0-3] [0-9]* ps early" $(SELFTEST)/neighbour_taps.log
 	@echo "every target script fails on its damaged input, as it must"
 include flow/handoff.mk
 include flow/reports.mk

@@ -78,20 +78,121 @@ a lane reaches another lane with no band register between. A class with negative
 nominal taps fails with a pending row (``neighbour_hold_ss`` or ``neighbour_hold_ff``). The
 project's target self-test leaves the SPEF of ``u_lane2`` out and sees the script fail.
 
-Each lane's tap is then moved by -20, -15, -10, -5, +5, +10, +15 and +20 ps, one lane at a time,
-in the analysis session only. In sta a clock latency set on the lane's clock pin makes the clock
-ideal below that pin, which drops the lane's own tree and its common-path credit. The script
-therefore assigns extra delay to the wires from the last H-tree buffer into the lane, divided by
-the net derates, so that the early and the late arrival at the lane's first clock buffer both move
-by exactly the offset. It checks that they do, to within 0.05 ps. Only the crossings that the
-moved lane launches or captures are timed again. A path that the moved lane launches gains the
-offset and one that it captures loses it. The sweep agreed with this to 0.00 ps at both corners,
-so each class first fails at the offset that uses up the nominal slack of its worst launching or
-capturing lane.
+Each lane's tap is then moved by -15, -10, -5, +5, +10 and +15 ps, one lane at a time, in the
+analysis session only. In sta a clock latency set on the lane's clock pin makes the clock ideal
+below that pin, which drops the lane's own tree and its common-path credit. The script therefore
+assigns extra delay to the wires from the last H-tree buffer into the lane, divided by the net
+derates, so that the early and the late arrival at the lane's first clock buffer both move by
+exactly the offset. It checks that they do, to within 0.05 ps. Only the crossings that the moved
+lane launches or captures are timed again. A path that the moved lane launches gains the offset and
+one that it captures loses it, so the worst slack of a class over the sweep lies at one of its
+ends, and each class first fails at the offset that uses up the nominal slack of its worst
+launching or capturing lane. The sweep agreed with this to 0.00 ps at both corners in runs clean-2
+and top-neighbour-1. On the worst neighbour check at FF in run clean-2, moving the tap of
+``u_lane0`` 15 ps early moves the early arrival at the lane's first clock buffer from 77.149 ps to
+62.149 ps and the slack from 13.230 ps to -1.770 ps.
 
-In run clean-2 a corner took about seven minutes with two threads, while the sign-off runs shared
-the machine. Its logs do not give the time spent reading the parasitics, which was about two
-minutes of six with three threads in run clean-1.
+The script also fails with the pending row of its corner when any class has negative slack at any
+offset of the sweep. The row names the class, its slack, and the lane and offset that give it. The
+routed databases of run clean-2 fail at FF with the row
+``neighbour_hold_ff  neighbour -1.8 ps with the tap of u_lane0 15 ps early at FF, taps within 15 ps``
+and pass at SS. ``TAP_LIMIT`` widens the sweep and cannot narrow it below 15 ps. The target
+self-test runs the script at FF with ``TAP_LIMIT=60`` and sees it fail on the sweep.
+
+A corner takes five to seven minutes with four threads. In run top-neighbour-1 it took 5.1 minutes
+at SS and 5.3 minutes at FF, and on the databases of run clean-2 6.1 and 7.0 minutes, while other
+runs shared the machine.
+
+Hold margin of the crossings
+----------------------------
+
+The crossings into the band get their hold buffers in the top's two repair rounds on the routed
+database (``flow/scripts/eco_repair.tcl`` and ``eco_finish.tcl``). While these rounds repair hold,
+every lane's launches are timed early by 36 ps at SS and 27 ps at FF (``ECO_LAUNCH_ADVANCE_SLOW``
+and ``ECO_LAUNCH_ADVANCE_FAST`` in ``flow/top/eco.mk``). The advance is an early delay taken off the
+wire from the last H-tree buffer into each lane, in the repair session only. Late arrivals keep
+their values, so setup and the hold checks at the lanes' inputs are repaired as before, and the
+written SDC is the same as without the advance. With the flow's hold margin of 10 ps, a crossing
+into the band then keeps about 10 ps in flat timing with the tap of its lane 15 ps early.
+
+The advance is the tap limit of 15 ps and the difference between the two timings of a lane's
+launch. The top times the lane through its timing view, and flat timing through its netlist and
+parasitics. For the 1,312 band register inputs that the lanes launch into, the view gave the later
+launch at both corners. The advance takes the largest difference, rounded up to the next ps. The
+difference comes from modelling the lane by its view (its clock pin load and its output arcs) and
+was not traced further. A lane with another clock tree can change it, and the tap sweep then fails
+if the advance falls short.
+
+.. list-table:: Top's view less flat timing, hold slack of the lane launches into the band (run clean-2)
+   :header-rows: 1
+
+   * - corner
+     - median
+     - largest
+     - smallest
+     - advance
+   * - SS
+     - 18.2 ps
+     - 20.1 ps
+     - 11.4 ps
+     - 36 ps
+   * - FF
+     - 10.4 ps
+     - 11.5 ps
+     - 0.3 ps
+     - 27 ps
+
+The margin is placed in the top's repair for these reasons:
+
+- The crossings that fail are launched by a lane whose tap is early and captured by band registers,
+  over top-level nets that only the top's repair edits. The lane's own repair times its ports
+  against budgets at the mean clock arrival and never sees a tap.
+- The top's repair already runs on the routed database with extracted parasitics. It places its
+  new cells among locked ones and routes only the nets that it changed.
+- The advance acts only on the paths that a lane launches. A hold uncertainty on the clock pins of
+  the band registers that the lanes reach would also pad their scan-in paths, and 406 of their
+  1,300 scan-in pins keep less than 25 ps at FF in run clean-2.
+- The crossings that a lane captures keep at least 24.7 ps at FF with a tap 15 ps late in run
+  clean-2, and the lane's own hold repair puts its buffers on those inputs, so the late side needs
+  no advance.
+
+In run clean-2 the top's view gave every crossing into the band at least 20.6 ps at FF, so its
+repair buffered none of them, and their slack in flat timing was set by the wires and the band's
+leaf offset rather than by the repair margin.
+
+Run top-neighbour-1 repeated the top's repair rounds and final stage on the routed top of run
+clean-2 (``5_2_route``) with the advance, at four threads where the flow pins seven. The same rounds
+without the advance, also at four threads, gave a netlist identical to that of run clean-2, so the
+figures of run clean-2 stand for the top without the advance. The GDS was not written.
+
+.. list-table:: Cost of the advance (run top-neighbour-1 against run clean-2)
+   :header-rows: 1
+
+   * - figure
+     - clean-2
+     - top-neighbour-1
+   * - hold buffers inserted, first and second repair round
+     - 199 and 4
+     - 274 and 6
+   * - hold buffers of the top, their area
+     - 2,493, 181.7 um2
+     - 2,570, 187.4 um2
+   * - hold-buffer share of the top, of the die
+     - 3.07%, 2.43%
+     - 3.16%, 2.46%
+   * - worst setup slack after the repair rounds, top's view
+     - 26.6 ps
+     - 26.3 ps
+   * - flat setup WNS at SS, worst path across the lane boundary
+     - 22.9 ps, 210.3 ps
+     - 22.9 ps, 206.6 ps
+   * - flat hold WNS at SS and FF
+     - 21.4 ps, 8.0 ps
+     - 20.9 ps, 8.0 ps
+
+The advance adds 77 hold buffers (5.7 um2) and costs no setup on the worst path of the die. The
+worst crossing loses 3.7 ps of setup at SS and keeps more than 200 ps. The hold-buffer figures
+rest on the typical-only view of the ``fakeregfile_64x64`` macros and are estimates.
 
 Results
 -------
@@ -180,6 +281,89 @@ kept 13.0 ps and failed with ``u_lane0``'s tap 13.0 ps early (-2.0 ps at a 15 ps
 clean-2, 2.8 ps ahead, it keeps 13.2 ps. In all three the neighbour class at FF first fails with a
 tap early, on a crossing that the moved lane launches into the band.
 
+With the launch advance in the top's repair, every class keeps positive slack over the whole
+sweep at both corners. The neighbour class keeps 11.2 ps at FF with the tap of ``u_lane2`` 15 ps
+early, and the other crossing classes keep at least 15.4 ps at FF. The table gives the worst slack
+of each class over the four lanes with one tap moved.
+
+.. list-table:: Worst hold slack with one tap 15 ps early or late
+   :header-rows: 1
+
+   * - class
+     - run
+     - SS, early
+     - SS, late
+     - FF, early
+     - FF, late
+   * - ``lane_to_band``
+     - clean-2
+     - 67.1 ps
+     - 82.1 ps
+     - 13.7 ps
+     - 28.7 ps
+   * - ``lane_to_band``
+     - top-neighbour-1
+     - 70.1 ps
+     - 85.1 ps
+     - 15.4 ps
+     - 30.4 ps
+   * - ``band_to_lane``
+     - clean-2
+     - 89.8 ps
+     - 74.8 ps
+     - 39.7 ps
+     - 24.7 ps
+   * - ``band_to_lane``
+     - top-neighbour-1
+     - 89.7 ps
+     - 74.7 ps
+     - 39.8 ps
+     - 24.8 ps
+   * - ``neighbour``
+     - clean-2
+     - 10.8 ps
+     - 25.8 ps
+     - -1.8 ps
+     - 13.2 ps
+   * - ``neighbour``
+     - top-neighbour-1
+     - 18.4 ps
+     - 33.4 ps
+     - 11.2 ps
+     - 22.1 ps
+   * - ``band_to_macro``
+     - clean-2
+     - 82.5 ps
+     - 82.5 ps
+     - 13.7 ps
+     - 13.7 ps
+   * - ``band_to_macro``
+     - top-neighbour-1
+     - 81.3 ps
+     - 81.3 ps
+     - 13.5 ps
+     - 13.5 ps
+   * - ``band``
+     - clean-2
+     - 21.4 ps
+     - 21.4 ps
+     - 10.1 ps
+     - 10.1 ps
+   * - ``band``
+     - top-neighbour-1
+     - 20.9 ps
+     - 20.9 ps
+     - 10.0 ps
+     - 10.0 ps
+
+At the nominal taps the neighbour class of run top-neighbour-1 keeps 33.4 ps at SS and 26.2 ps at
+FF. Its worst check at FF runs from ``u_lane2/u_operand.xo_data[32]`` to
+``u_permute.g_input[2].beat1_q[32]``. With a tap late the class is held by the crossings that the
+moved lane captures, which keep 22.1 ps at FF with ``u_lane0`` 15 ps late (22.0 ps in run
+clean-2).
+
 Only the ``func`` mode was swept. Hold in ``shift`` at the nominal taps is covered by flat timing
-(8.0 ps at FF and 21.4 ps at SS in run clean-2, with all 19,053 register clock pins timed). The TT
-corner and offsets beyond 20 ps were not run.
+(8.0 ps at FF and 21.4 ps at SS in run clean-2, with all 19,053 register clock pins timed). Flat
+timing in ``shift`` was not run on the database of run top-neighbour-1. The TT corner was not run.
+Slack at offsets beyond 15 ps is derived from the nominal slack and was timed only by the
+self-test.

@@ -274,6 +274,7 @@ proc remove_buffer {inst} {
   lappend empty_nets $output_net
 }
 
+advance_lane_launches 1
 set candidates {}
 foreach inst [get_cells hold*] {
   set name [get_full_name $inst]
@@ -312,6 +313,7 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -ver
 
 # The few endpoints still short of the margin get hold buffers.
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+advance_lane_launches 0
 report_round "edits, before routing"
 
 # new cells are placed among the locked rest

@@ -81,7 +81,9 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 unset_dont_touch $held_nets
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+advance_lane_launches 1
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+advance_lane_launches 0
 
 # new and resized cells are placed among the locked rest
 set changed_cells [place_changed_cells $cells]

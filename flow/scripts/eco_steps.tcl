@@ -19,6 +19,63 @@ proc report_eco {} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# lane launches timed early for hold repair
+# Hold is repaired with every lane's launches advanced by
+# ECO_LAUNCH_ADVANCE_SLOW and _FAST (eco.mk), to cover an early tap and the
+# lane view's late reading of its launches. The advance is an early delay
+# taken off the wire into the lane's clock pin, so setup, the lanes' input
+# checks and the written SDC are untouched. A scale of 0 puts it back.
+set tap_wires {}
+proc advance_lane_launches {scale} {
+  global tap_wires
+  set advances {}
+  foreach corner $::env(CORNERS) {
+    set name ECO_LAUNCH_ADVANCE_[string toupper $corner]
+    if {[env_var_exists_and_non_empty $name]} {
+      dict set advances $corner $::env($name)
+    }
+  }
+  if {[dict size $advances] == 0} {
+    return
+  }
+  if {[dict size $advances] != [llength $::env(CORNERS)]} {
+    utl::error FLW 953 "eco: a launch advance is given for [dict keys $advances] only"
+  }
+
+  # wire delays and derate, before any is assigned
+  if {[dict size $tap_wires] == 0} {
+    foreach pin [get_pins u_lane*/clk] {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set edge [get_timing_edges -from $driver -to $pin]
+      set delays {}
+      foreach corner $::env(CORNERS) {
+        foreach arc [$edge timing_arcs] {
+          lappend delays $corner [$arc to_edge_name] [sta::time_sta_ui [$edge arc_delay $arc [sta::find_scene $corner] min]]
+        }
+      }
+      set before [get_property $pin arrival_min_rise]
+      foreach {corner rf delay} $delays {
+        set_assigned_delay -net -min -$rf -scene $corner -from $driver -to $pin [expr {$delay + 1.0}]
+      }
+      set derate [expr {[get_property $pin arrival_min_rise] - $before}]
+      dict set tap_wires [get_full_name $pin] [list $driver $delays $derate]
+    }
+    if {[dict size $tap_wires] != 4} {
+      utl::error FLW 954 "eco: [dict size $tap_wires] lane clock pins found, not 4"
+    }
+  }
+
+  dict for {name wire} $tap_wires {
+    lassign $wire driver delays derate
+    set pin [get_pins $name]
+    foreach {corner rf delay} $delays {
+      set advance [dict get $advances $corner]
+      set_assigned_delay -net -min -$rf -scene $corner -from $driver -to $pin [expr {$delay - $scale * $advance / $derate}]
+    }
+    puts [format "eco: %s early arrival %.1f ps (wire derate %.3f)" $name [get_property $pin arrival_min_rise] $derate]
+  }
+}
+
 # cells and net pins before the edits
 proc net_pins {net} {
   set pins {}

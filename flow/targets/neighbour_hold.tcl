@@ -165,8 +165,21 @@ puts "hold buffers: distinct cells named hold* on those worst paths"
 # below it and lose the lane's own tree, so the offset is a delay assigned
 # to the tap wire instead, scaled by the wire's derates so that the early
 # and late arrivals at the lane both move by exactly the offset. Only the
-# parts that cross into or out of the moved lane are timed again.
-set offsets {-20 -15 -10 -5 5 10 15 20}
+# parts that cross into or out of the moved lane are timed again. Every
+# class must keep positive slack with any one tap moved anywhere within the
+# tap limit. TAP_LIMIT can only widen the sweep, which the self-test does.
+set tap_limit 15
+if {[info exists ::env(TAP_LIMIT)]} {
+  if {![string is integer -strict $::env(TAP_LIMIT)] || $::env(TAP_LIMIT) < $tap_limit} {
+    puts "neighbour_hold FAIL: TAP_LIMIT $::env(TAP_LIMIT) is not a whole number of ps from $tap_limit up"
+    exit 1
+  }
+  set tap_limit $::env(TAP_LIMIT)
+}
+set offsets {}
+foreach step {-3 -2 -1 1 2 3} {
+  lappend offsets [expr {$step * $tap_limit / 3.0}]
+}
 proc tap_arrivals {edges} {
   lmap edge $edges {
     set pin [get_property $edge to_pin]
@@ -175,7 +188,7 @@ proc tap_arrivals {edges} {
 }
 
 puts "tap offsets at $tag: worst hold slack in ps of each class with one lane's tap moved"
-puts [format "%-8s %6s %13s %13s %10s %14s %8s" lane offset {*}$classes]
+puts [format "%-8s %9s %13s %13s %10s %14s %8s" lane offset {*}$classes]
 set sweep {}
 set departure 0.0
 foreach lane $lanes {
@@ -217,7 +230,7 @@ foreach lane $lanes {
     foreach moved [tap_arrivals $edges] arrivals $base {
       foreach now $moved before $arrivals {
         if {abs($now - $before - $offset) > 0.05} {
-          puts [format "neighbour_hold FAIL: the tap of %s moved by %.2f ps, not %d" $lane [expr {$now - $before}] $offset]
+          puts [format "neighbour_hold FAIL: the tap of %s moved by %.2f ps, not %.1f" $lane [expr {$now - $before}] $offset]
           exit 1
         }
       }
@@ -244,7 +257,7 @@ foreach lane $lanes {
       lappend row $worst
       dict set sweep $class $lane $offset $worst
     }
-    puts [format "%-8s %3d ps %13.1f %13.1f %10.1f %14.1f %8.1f" $lane $offset {*}$row]
+    puts [format "%-8s %+6.1f ps %13.1f %13.1f %10.1f %14.1f %8.1f" $lane $offset {*}$row]
     foreach class {lane_to_band band_to_lane neighbour} {
       foreach side {launch capture} sign {1 -1} {
         if {[dict exists $saved $class "$lane $side"]} {
@@ -296,15 +309,31 @@ foreach class $classes {
     lappend words "no path crosses the lane boundary"
   }
   set limit {}
-  foreach offset {-15 15} {
+  foreach offset [list [lindex $offsets 0] [lindex $offsets end]] {
     lappend limit [tcl::mathfunc::min {*}[lmap lane $lanes {dict get $sweep $class $lane $offset}]]
   }
-  puts [format "tap offset at %s, %s: %s; %.1f ps left at -15 ps, %.1f ps at +15 ps" $tag $class \
-    [join $words ", "] {*}$limit]
+  puts [format "tap offset at %s, %s: %s; %.1f ps left at -%d ps, %.1f ps at +%d ps" $tag $class \
+    [join $words ", "] [lindex $limit 0] $tap_limit [lindex $limit 1] $tap_limit]
+
+  # worst of the sweep
+  set worst ""
+  foreach lane $lanes {
+    foreach offset $offsets {
+      set slack [dict get $sweep $class $lane $offset]
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack $lane $offset]
+      }
+    }
+  }
+  lassign $worst slack lane offset
+  if {$slack < 0.0} {
+    lappend failures [format "%s %.1f ps with the tap of %s %.0f ps %s" $class $slack $lane \
+      [expr {abs($offset)}] [expr {$offset < 0 ? "early" : "late"}]]
+  }
 }
 
 if {[llength $failures] > 0} {
-  puts "neighbour_hold FAIL; pending row: neighbour_hold_[string tolower $tag]  [join $failures {, }] at $tag"
+  puts "neighbour_hold FAIL; pending row: neighbour_hold_[string tolower $tag]  [join $failures {, }] at $tag, taps within $tap_limit ps"
   exit 1
 }
-puts "neighbour_hold PASS at $corner"
+puts "neighbour_hold PASS at $corner, taps within $tap_limit ps"

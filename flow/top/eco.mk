@@ -10,6 +10,11 @@ export ECO_OUTPUT = 5_4_eco_repair
 export ECO_SETUP_MARGIN = 20
 export ECO_SLEW_MARGIN = 30
 export ECO_HOLD_MARGIN = 10
+# Hold repair times the lanes' launches into the band early, in ps, by the
+# 15 ps tap limit and the most that the lane's timing view reads them later
+# than the flat die (20.1 ps at SS and 11.5 ps at FF in run clean-2).
+export ECO_LAUNCH_ADVANCE_SLOW = 36
+export ECO_LAUNCH_ADVANCE_FAST = 27
 export ECO_ROUTE_PASSES = 20
 # A net whose pin stops the router (DRT-1231) is named here; its wires are
 # removed before the route. net5891 is the scan enable of 40 store-queue
