@@ -53,10 +53,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 # 43 ps against 19. Routed, a band balanced with BUFx24_ASAP7_75t_SL 6 ps early
 # at SS (-4.4 ps at SS and -16.8 ps at FF at the tree stage) read +1.6 ps at
 # SS and -9.2 ps at FF (run top-band-1): routing raised the offset by 6.0 ps
-# at SS and 7.6 ps at FF. A shift of d ps at SS moves FF by 0.64 d, so
-# 1.5 ps early centres the routed band near +6 ps at SS and -6 ps at FF.
+# at SS and 7.6 ps at FF. With the repair rounds, a band aimed 1.5 ps early
+# read +8.5 ps at SS and -2.8 ps at FF (run clean-2). A shift of d ps at SS
+# moves FF by 0.64 d, so 5 ps early puts both near 5 ps inside the limit.
 export BAND_PAD_CELL = BUFx24_ASAP7_75t_SL
-export BAND_LEAF_OFFSET = -1.5
+export BAND_LEAF_OFFSET = -5.0
 
 # routing: clock layers, and the final report's resistance of the mesh
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route.tcl
