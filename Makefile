@@ -116,10 +116,9 @@ LANE_VIEW_STAGE = $(word $(firstword $(subst _, ,$(LANE_VIEW_SOURCE))),x x place
 LANE_VIEWS = $(LANE_WORK)/views
 
 # The tap's slew at the lane clock pin, at which the lane's views and clock
-# latency are timed: routed clean-2 taps read 20.3 and 12.4 ps at SS and FF
-# with a 12 fF pin, and 16 fF more gave 35.1 and 19.0 ps; the two-level tree
-# puts about 8 fF more on the pin.
-LANE_CLOCK_TRANSITION = slow 27 typical 20 fast 16
+# latency are timed: the routed taps of run top-clock-2 read 32.9 to 35.4 ps
+# at SS and 22.0 to 25.2 ps at FF; TT lies between.
+LANE_CLOCK_TRANSITION = slow 34 typical 29 fast 24
 
 $(LANE_WORK)/views.key: $(LANE_WORK)/$(LANE_VIEW_STAGE).key FORCE
 	$(call key,flow/scripts/write_views.tcl $(LANE_CONFIG),$<,$(LANE_VIEW_SOURCE) $(LANE_CLOCK_TRANSITION))

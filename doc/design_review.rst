@@ -199,10 +199,12 @@ review's own estimates from the kit's Liberty tables and the development run lan
        and the registers' tree about 0.63, so a 40 ps lead at SS shrinks to 23 to 28 ps at FF,
        and hold at a bank input fed by an early port register reads -39 to -34 ps at FF.
      - medium
-     - The routed balance gives the banks the buffers that keep them at least 40 ps ahead of the
-       registers' mean at both SS and FF.
-     - lane sign-off hold at FF, and the clock repair round's lead at both corners (run
-       lane-clock-5)
+     - The lane's hold repair at FF covers the bank inputs, and the lead stays 40 ps at SS. A
+       routed balance that kept 40 ps at FF as well (run lane-clock-5) left the banks 88.4 ps
+       ahead at SS and 52.1 ps at FF, and the skew across both levels, which counts the banks,
+       read 142.2 ps at SS against 100 ps (run top-clock-2).
+     - lane sign-off hold at FF (run lane-clock-5 passed with the lead at 52.1 ps); the lead at
+       40 ps has not been run
    * - L2
      - A far cluster's root wire (103 um) keeps 0.78 of its SS delay at FF, a near branch padded
        with ``BUFx2`` 0.58 to 0.64, so branches balanced within 10 ps at SS could part by 19 to
@@ -217,10 +219,12 @@ review's own estimates from the kit's Liberty tables and the development run lan
        transition on the pin, so lane sinks read 6 to 9 ps early at SS from the top.
      - medium
      - The lane's views and the lane latency of the top's clock report are timed with the tap's
-       slew at the pin (27 ps at SS, 16 ps at FF, estimated from the routed taps of run
-       clean-2), and the top's clock report fails when a routed tap's slew lies more than 5 ps
-       from it.
-     - the top's clock report at SS and FF (run top-clock-2)
+       slew at the pin, and the top's clock report fails when a routed tap's slew lies more than
+       5 ps from it. The first estimate, 27 ps at SS and 16 ps at FF, read 8.4 and 9.2 ps low on
+       the routed taps of run top-clock-2 (32.9 to 35.4 ps and 22.0 to 25.2 ps), and the flow now
+       takes 34 and 24 ps.
+     - the top's clock report at SS and FF (run top-clock-2 failed it; the new figures have not
+       been run)
    * - L4
      - The gates are copied after the scan reorder, so a chain hops between copies, and between
        clusters, at many links; with 19 to 43 ps of skew between them such a hop fails hold in

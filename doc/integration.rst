@@ -518,7 +518,7 @@ The ``clk`` pin of each view carries a minimum and a maximum clock-tree path for
 run from the pin without the derates to every clock sink: the flops, the macros' clock pins and,
 in the top, every sink inside the lanes. The top's views take an ideal transition at ``clk``. The
 lane's views, and the lane latency in the top's clock report, take the slew that the H-tree's tap
-gives the lane clock pin (27 ps at SS, 20 ps at TT and 16 ps at FF), since the lane's root buffers
+gives the lane clock pin (34 ps at SS, 29 ps at TT and 24 ps at FF), since the lane's root buffers
 take 0.29 ps of delay for each ps of it at SS. The top's clock report fails when a routed tap's
 slew lies more than 5 ps from that figure. ``write_timing_model``
 picks the earliest and the latest sink with a lane's own tree path added, but writes only the

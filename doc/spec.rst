@@ -166,11 +166,14 @@ each gate, and up to four more below it, which put the latest sink 289.7 ps afte
   is timed with the H-tree's tap buffer driving the lane clock pin and with clock wires of
   45.5 ohm and 0.225 fF per um, the values of the lane's routed clock nets (run lane-clock-3).
 - Banks. The banks take a branch of their own from the clock port, one ``BUFx12f`` for each pair
-  in the channel that their clock pins face, delayed to 40 ps ahead of the registers' mean.
+  in the channel that their clock pins face, behind a ``BUFx16f`` root beside the clock pin and
+  its delays, to 40 ps ahead of the registers' mean.
 - Routed balance. On the routed lane, each branch gives up delay buffers or gains more, one for
-  each 20 ps that it lies from the registers' mean arrival at SS, and the banks' branch takes the
-  buffers that keep it at least 40 ps ahead of that mean at both SS and FF, since its ``BUFx2``
-  chain keeps about half its SS delay at FF and the registers' tree about two thirds.
+  each 20 ps that it lies from the registers' mean arrival at SS, and the banks' branch aims 40 ps
+  ahead of that mean. The banks' ``BUFx2`` chain keeps about 0.6 of the lead at FF, and the
+  lane's hold repair at FF covers their inputs. A lead kept at 40 ps at FF as well would be about
+  70 ps at SS, which the skew budget across the hierarchy, which counts the banks, does not allow
+  (run top-clock-2).
 
 The clock report of the top (``make targets-top``) reads the insertion delay and skew across both
 levels, the latency from the lane clock pin to its latest sink, and the band's mean register

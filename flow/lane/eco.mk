@@ -19,10 +19,8 @@ export ECO_REPAIR = 1
 # net; the limit is 60 ps at TT, where the same pins read 4 to 18% faster.
 export ECO_PORT_SKEW = 50
 export ECO_CLOCK_SLEW = 60
-# a BUFx2 of the branch chains at SS on routed wires (run lane-clock-1), and
-# at FF from the kit's tables
+# a BUFx2 of the branch chains at SS on routed wires (run lane-clock-1)
 export ECO_BRANCH_STEP = 20
-export ECO_BRANCH_STEP_FAST = 11
 
 # routing of the repaired nets
 # The router reached its last 2 violations in pass 22 and held them for

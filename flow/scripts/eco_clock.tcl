@@ -129,10 +129,10 @@ proc split_clock_net {net loads} {
 # The tree stage balances its branches on wires estimated from placement,
 # and routing moves them unevenly. Each branch now gives up delay buffers
 # from its chain or gains more, one buffer for each step of ECO_BRANCH_STEP
-# ps that it lies from the registers' mean arrival, and the banks' branch
-# aims BANK_CLOCK_LEAD ps ahead of that mean. Balancing to the latest branch
-# instead raised the registers' mean by 35 ps and left the banks 109 ps
-# ahead, since their macro pins were not taken for sinks (run lane-clock-4).
+# ps that it lies from the registers' mean arrival at SS. Balancing to the
+# latest branch instead raised the registers' mean by 35 ps and left the
+# banks 109 ps ahead, since their macro pins were not taken for sinks (run
+# lane-clock-4).
 sta::worst_slack_cmd max
 set port_net [[$block findBTerm clk] getNet]
 set step [expr {$::env(ECO_BRANCH_STEP) * 1e-12}]
@@ -146,17 +146,12 @@ foreach branch [clock_branches $port_net] {
   }
 }
 
-# The banks' chain of BUFx2 keeps about half its SS delay at FF, and the
-# registers' tree about two thirds, so the lead shrinks at FF. The banks get
-# the buffers that keep at least BANK_CLOCK_LEAD at both corners.
-set fast_step [expr {$::env(ECO_BRANCH_STEP_FAST) * 1e-12}]
-set fast_mean [mean_arrival [register_pins] fast]
-proc bank_count {bank_slow bank_fast} {
-  global mean step fast_mean fast_step
-  set lead [expr {$::env(BANK_CLOCK_LEAD) * 1e-12}]
-  return [expr {max(int(ceil(($bank_slow + $lead - $mean) / $step)), \
-    int(ceil(($bank_fast + $lead - $fast_mean) / $fast_step)))}]
-}
+# The banks aim BANK_CLOCK_LEAD ahead of the registers' mean at SS. Their
+# chain of BUFx2 keeps about 0.6 of the lead at FF, and the lane's hold
+# repair at FF covers their inputs. Kept at 40 ps at FF, the lead read
+# 88 ps at SS, and the skew across both levels, which counts the banks,
+# 142 ps against 100 (run top-clock-2).
+
 # Buffers are taken out and put in on the database itself, since the
 # resizer's commands stopped in the incremental global route (GRT-0703).
 set removed 0
@@ -164,11 +159,8 @@ set added 0
 set delay_master [[ord::get_db] findMaster $::env(LANE_DELAY_CELL)]
 foreach branch $branches {
   lassign $branch iterm chain branch_mean banks sinks
-  if {$banks} {
-    set count [bank_count $branch_mean [mean_arrival $sinks fast]]
-  } else {
-    set count [expr {int(round(($branch_mean - $mean) / $step))}]
-  }
+  set lead [expr {$banks ? $::env(BANK_CLOCK_LEAD) * 1e-12 : 0.0}]
+  set count [expr {int(round(($branch_mean + $lead - $mean) / $step))}]
   foreach inst [lrange $chain 0 [expr {$count - 1}]] {
     set input [[$inst findITerm A] getNet]
     set output [[$inst findITerm Y] getNet]

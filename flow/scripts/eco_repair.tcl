@@ -88,13 +88,15 @@ advance_lane_launches 0
 # new and resized cells are placed among the locked rest
 set changed_cells [place_changed_cells $cells]
 
-# wires of the nets whose pins changed or moved, and of ECO_REROUTE_NETS
+# wires of the nets whose pins changed or moved, of ECO_REROUTE_NETS, and of
+# the nets at and around each pin of ECO_REROUTE_PINS
 # The router's own callbacks may have removed some of them already.
 set moved [moved_cells $cells]
 set reroute [touched_nets $pins $moved]
 set rerouted [llength $reroute]
 set torn [remove_wires $reroute]
-set named [remove_wires [env_var_or_empty ECO_REROUTE_NETS]]
+set named [remove_wires [concat [env_var_or_empty ECO_REROUTE_NETS] \
+  [pin_neighbour_nets [env_var_or_empty ECO_REROUTE_PINS]]]]
 incr rerouted $named
 incr torn $named
 puts "eco: $changed_cells new or resized cells, [dict size $moved] cells moved, $rerouted nets to route again, $torn of them with wires removed here"

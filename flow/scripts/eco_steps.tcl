@@ -174,6 +174,41 @@ proc remove_wires {names} {
   return $torn
 }
 
+# the signal nets of an instance and of the instances within 2 um of it
+# The instance is named by one of its pins, prefix/pin, where prefix is the
+# start of its name without escapes: a register's name ends in $_DFF_P_,
+# which make and the shell would expand.
+proc pin_neighbour_nets {names} {
+  set block [ord::get_db_block]
+  set margin [expr {2 * [$block getDbUnitsPerMicron]}]
+  set nets {}
+  foreach name $names {
+    set prefix [file dirname $name]
+    set matches [lmap inst [$block getInsts] {
+      expr {[string equal -length [string length $prefix] $prefix [string map {\\ ""} [$inst getName]]] ? $inst : [continue]}
+    }]
+    if {[llength $matches] != 1} {
+      utl::error FLW 956 "eco: [llength $matches] instances named $prefix..., not one"
+    }
+    set box [[lindex $matches 0] getBBox]
+    set found [$block getInsts]
+    foreach other $found {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin ||
+          [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+          dict set nets [$net getName] 1
+        }
+      }
+    }
+  }
+  return [dict keys $nets]
+}
+
 # detailed route with antenna repair
 proc route_eco {drc_report message_id when} {
   set route_args [list -output_drc $::env(REPORTS_DIR)/$drc_report -droute_end_iter $::env(ECO_ROUTE_PASSES) -verbose 1]

@@ -19,8 +19,12 @@ export ECO_ROUTE_PASSES = 20
 # A net whose pin stops the router (DRT-1231) is named here; its wires are
 # removed before the route. net5891 is the scan enable of 40 store-queue
 # flops, whose SE pin u_stq.g_entry[0].mask_q[2] stopped the router 20% into
-# its first pass in the clean-checkout build of commit 8166c08.
+# its first pass in the clean-checkout build of commit 8166c08. In run
+# top-clock-2 the SE pin of u_stq.g_row[0].line_q[37] stopped it even with
+# its own net's wires removed, so a pin in ECO_REROUTE_PINS has the wires of
+# every net on its cell and on the cells within 2 um removed.
 export ECO_REROUTE_NETS = net5891
+export ECO_REROUTE_PINS = u_stq.g_row[0].line_q[37]/SE
 
 # second round (eco_finish.tcl), as in the lane
 # The first round's route held 5 violations from its tenth pass to its
