@@ -731,12 +731,12 @@ Limitations
 Open items
 ----------
 
-The block is not signed off. In run clean-2 both levels pass sign-off with ``--record`` and then
-with ``--release`` (SIGNOFF PASS with 30 checks on each level in the release runs), and flat
-timing passes in both modes at SS and FF. One of the project's own clock targets misses, and it
-stands in ``signoff/pending`` with its figure and attempts. Skew across both levels, which missed
-in clean-1, and the band's leaf offset, which missed in clean-1 and top-clock-1, pass in clean-2
-(83.9 ps and 81.0 ps of skew, +8.5 ps and -2.8 ps of offset at SS and FF).
+The block is not signed off. In run clean-2 (release 1.0) both levels pass sign-off with
+``--record`` and then with ``--release`` (SIGNOFF PASS with 30 checks on each level in the release
+runs), and flat timing passes in both modes at SS and FF, but the lane's latest sink misses its
+250 ps. The flow of release 1.1 meets that target in development run lane-clock-5, and its top
+(development run top-clock-2) misses the items below, which stand in ``signoff/pending`` with their
+figures. No release run of release 1.1 has been made.
 
 .. list-table::
    :header-rows: 1
@@ -746,14 +746,17 @@ in clean-1, and the band's leaf offset, which missed in clean-1 and top-clock-1,
      - figure
      - cause
    * - lane clock pin to its latest sink at SS
-     - 289.7 ps against 250 ps (clean-2); best attempt 277.5 ps (lane-clock-1)
-     - The latest branch is set by the depth of the lane's tree, four levels of the tree builder's
-       buffers to each clock gate and three more below the largest gates, and every other branch
-       is balanced to it.
-   * - neighbour hold against tap mismatch at FF
-     - 13.2 ps of hold, lost with one lane's tap 13.2 ps early (clean-2)
-     - The 15 ps tap budget does not cover the neighbour paths by 1.8 ps. The taps lie within
-       0.8 ps of each other in clean-2, so no path fails.
+     - 242.6 ps against 250 ps (lane-clock-5); 289.7 ps in release 1.0 (clean-2)
+     - Met with the two-level distribution to the gates. The latest sink is a register of a
+       64-register gate whose branch has no delay to give up, so the margin is 7.4 ps.
+   * - skew across both levels at SS
+     - 142.2 ps against 100 ps (top-clock-2)
+     - The lanes' banks stood 88 ps ahead of their registers at SS. The flow now aims them 40 ps
+       ahead at SS, which no top run has tested.
+   * - top slew at SS
+     - two nets into the lanes' ``wi`` inputs at 330.4 and 320.1 ps against 320 ps
+       (top-clock-2)
+     - The second repair round's repeater search did not take them; not traced.
    * - surviving mutants
      - top 28 of 30 and 19 of 20, lane 29 of 30 and 19 of 20 caught (clean-2)
      - Five mutants change nothing at the ports. ``signoff/pending`` gives the reason for each.

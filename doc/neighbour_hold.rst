@@ -282,7 +282,9 @@ clean-2, 2.8 ps ahead, it keeps 13.2 ps. In all three the neighbour class at FF 
 tap early, on a crossing that the moved lane launches into the band.
 
 With the launch advance in the top's repair, every class keeps positive slack over the whole
-sweep at both corners. The neighbour class keeps 11.2 ps at FF with the tap of ``u_lane2`` 15 ps
+sweep at both corners. Development run top-clock-2, the first top on the two-level lane tree,
+kept it too: at FF the neighbour class kept 27.1 ps at the nominal taps and 12.1 ps with the tap
+of ``u_lane0`` 15 ps early, and the band class 10.0 ps. The neighbour class keeps 11.2 ps at FF with the tap of ``u_lane2`` 15 ps
 early, and the other crossing classes keep at least 15.4 ps at FF. The table gives the worst slack
 of each class over the four lanes with one tap moved.
 

@@ -35,3 +35,6 @@ top-band-1,vpu_top,5_2_route (trial; no repair rounds; no sign-off),0.000,0.000,
 clean-2,vpu_lane,6_final (SIGNOFF PASS with --record and --release),0.023,0.000,0.004,0,0,3990.2,28688,56.4,make signoff from a clean checkout of 27d6345 (release 1.0); byte-equal to lane-finish-1; lane clock pin to latest sink 289.7 ps at SS (fails 250)
 clean-2,vpu_top,6_final (SIGNOFF PASS with --record and --release),0.024,0.000,0.010,0,0,5922.5,36494,85.6,make signoff from a clean checkout of 27d6345 (release 1.0); skew 83.9 ps at SS and 81.0 ps at FF; band leaf offset +8.5 ps and -2.8 ps; flat hold +8.0 ps at FF
 lane-clock-4,vpu_lane,6_final (development run; no sign-off),,,0.008,0,0,4067.6,,,scripted two-level clock distribution to the gates (runs/lane-clock-4.patch); lane clock pin to latest sink 197.3 ps routed and 208.4 ps after the repair rounds at SS; banks 109 ps ahead after the clock repair round; flow setup +6.3 ps
+top-neighbour-1,vpu_top,5_4 repair rounds and 6_final rerun on clean-2's 5_2_route at 4 threads (evaluation; no sign-off),0.026,0.000,,0,,,,,lanes' launches timed 36 ps (SS) and 27 ps (FF) early in hold repair; neighbour class +11.2 ps at FF with a tap 15 ps early (clean-2 -1.8); 77 more hold buffers
+lane-clock-5,vpu_lane,6_final (development run; SIGNOFF PASS without --record),0.021,0.000,0.000,0,0,3990.7,28590,56.4,two-level clock distribution in the flow; lane clock pin to latest sink 242.6 ps at SS (clean-2 289.7); banks 88.4 ps ahead at SS and 52.1 ps at FF; setup before the second round +23.0 ps (clean-2 -383.1)
+top-clock-2,vpu_top,6_final (development run; SIGNOFF FAIL: electrical),0.036,0.000,0.010,0,0,5848.1,36133,85.5,on lane-clock-5's views; slew 330.4 and 320.1 ps on two nets into the lanes' wi inputs; skew across both levels 142.2 ps at SS (fails 100; the banks 88 ps ahead); tap slew 8.4 and 9.2 ps over the views' figure; neighbour hold passes over +-15 ps taps (FF +12.1 ps)
