@@ -756,7 +756,8 @@ figures. No release run of release 1.1 has been made.
    * - top slew at SS
      - two nets into the lanes' ``wi`` inputs at 330.4 and 320.1 ps against 320 ps
        (top-clock-2)
-     - The second repair round's repeater search did not take them; not traced.
+     - Both are ``INVx1`` cells driving a lane pin over a wire shorter than the second repair
+       round's 100 um repeater step, which adds no repeater there and upsizes no driver.
    * - surviving mutants
      - top 28 of 30 and 19 of 20, lane 29 of 30 and 19 of 20 caught (clean-2)
      - Five mutants change nothing at the ports. ``signoff/pending`` gives the reason for each.

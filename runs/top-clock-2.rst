@@ -36,9 +36,11 @@ the lanes' ``wi`` inputs end over the slew limit at SS:
 
     fail slew/func/SS: 2 pins over; worst _36825_/Y 0.3304 ns (at most 0.32), _35913_/Y 0.3201 ns (at most 0.32)
 
-They drive ``u_lanes.g_lane[3].wi_q[19]`` and ``u_lanes.g_lane[1].wi_q[29]`` and were over the
-limit through both repair rounds, but the second round's repeater search did not take them.
-Why was not traced.
+They are ``INVx1_ASAP7_75t_R`` cells driving ``u_lane3/wi_data[19]`` and ``u_lane1/wi_data[29]``
+directly (333.8 and 325.2 ps at the lane pins), and were over the limit through both repair
+rounds. The second round's repeater search found them, but it places repeaters at steps of at
+most 100 um along the routed wire (``ECO_REPEATER_SPACING``), and a wire shorter than that gets
+none. A net that is slow for its driver rather than its wire needs the driver upsized there.
 
 .. list-table::
    :header-rows: 1
