@@ -38,8 +38,10 @@ beside each view. Development runs lane-clock-5 and top-clock-2 built both level
   lane clock pins see 8 to 9 ps more slew than the lane's views were timed with.
 
 Commit `7311b77` aims the banks 40 ps ahead at SS only and times the views with the routed taps'
-slew. Run lane-clock-6 rebuilt the lane with it; no top has been built on it. The run records are
-`runs/lane-clock-5.rst`, `runs/top-clock-2.rst` and `runs/lane-clock-6.rst`.
+slew. Run lane-clock-6 rebuilt the lane with it: the banks stand 41.8 ps ahead at SS, the latest
+sink 244.0 ps after the pin, but the lane's sign-off now misses hold at FF by 2.1 ps on one input
+port path. No top has been built on it. The run records are `runs/lane-clock-5.rst`,
+`runs/top-clock-2.rst` and `runs/lane-clock-6.rst`.
 
 ## Targets and results
 
@@ -100,8 +102,13 @@ Every miss of the latest runs stands in `signoff/pending` with its figure and ca
   wire shorter than the second repair round's 100 um repeater step, so that round adds no
   repeater, and it upsizes no driver.
 - The skew across both levels read 142.2 ps at SS in top-clock-2 with the banks 88 ps ahead of
-  the lane's registers. Commit `7311b77` aims them 40 ps ahead at SS; lane-clock-6 shows the lane
-  side, and no top has been built on it.
+  the lane's registers. Commit `7311b77` aims them 40 ps ahead at SS; in lane-clock-6 they stand
+  41.8 ps ahead, which would put that skew near 87 ps (an estimate), and no top has been built on
+  it.
+- The lane's sign-off misses hold at FF by 2.1 ps on `ctl_rd_addr[10]` to `rd_addr_q[10]` in
+  lane-clock-6 (+0.5 ps in lane-clock-5). Sign-off times the lane's inputs from their port
+  budgets and the flow's repair from the SDC's input delays, 6 to 9 ps apart on this path, more
+  than the repair's 8 ps hold margin.
 - The tap slew at the lane clock pins read 8.4 ps (SS) and 9.2 ps (FF) over the figures that the
   lane's views were timed with. Commit `7311b77` takes the routed figures; not yet through a top
   run.
