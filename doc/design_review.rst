@@ -203,8 +203,9 @@ review's own estimates from the kit's Liberty tables and the development run lan
        routed balance that kept 40 ps at FF as well (run lane-clock-5) left the banks 88.4 ps
        ahead at SS and 52.1 ps at FF, and the skew across both levels, which counts the banks,
        read 142.2 ps at SS against 100 ps (run top-clock-2).
-     - lane sign-off hold at FF (run lane-clock-5 passed with the lead at 52.1 ps); the lead at
-       40 ps has not been run
+     - lane sign-off hold at FF: the bank inputs pass with the lead at 52.1 ps (run
+       lane-clock-5) and at 25.2 ps (run lane-clock-6, whose one hold miss is an input port path
+       away from the banks)
    * - L2
      - A far cluster's root wire (103 um) keeps 0.78 of its SS delay at FF, a near branch padded
        with ``BUFx2`` 0.58 to 0.64, so branches balanced within 10 ps at SS could part by 19 to
