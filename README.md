@@ -47,8 +47,8 @@ port path. No top has been built on it. The run records are `runs/lane-clock-5.r
 
 The figures come from the development runs lane-clock-5 and top-clock-2 (commit `75a0ac6`, the
 top with the eco settings of `7311b77`), their sign-off runs and target scripts, except where a
-row names release 1.0's run clean-2. CI passed on commit `a115f39` (7 passed, 0 failed, 13
-minutes). Every timing, hold-share, SLVT, IR-drop and power figure rests on the register-file
+row names release 1.0's run clean-2. CI passed on commit `a88b2fe` (7 passed, 0 failed, 13
+minutes); the commits after it change only the README and the design review. Every timing, hold-share, SLVT, IR-drop and power figure rests on the register-file
 macro's abstract and typical-only views, so it is an estimate; the tap spread, rates and latencies
 do not.
 
