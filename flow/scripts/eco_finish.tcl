@@ -9,7 +9,7 @@ if {!$::env(ECO_REPAIR)} {
 }
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(FLOW_SCRIPTS)/eco_steps.tcl
-load_eco 5_4_eco_repair.odb 5_4_eco_repair.sdc 5_4_eco_after.spef
+load_eco 5_4_eco_repair.odb 5_4_eco_after.spef
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -195,13 +195,80 @@ proc point_at {path target} {
 set slew_limit [expr {[sta::max_slew_check_limit] * (1.0 - $::env(ECO_FINISH_SLEW_MARGIN) / 100.0)}]
 set slow_nets {}
 foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $slew_limit} {
+  if {[get_property $pin direction] in {input output} && [get_property $pin slew_max] > $slew_limit} {
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net ne "NULL" && [$net getSigType] ne "CLOCK"} {
       dict set slow_nets [$net getName] [list $net $pin]
     }
   }
 }
+# A slow wire shorter than a repeater step gets no repeater. In run
+# top-clock-2 two such wires, INVx1 cells driving a lane's wi input over
+# 60 to 80 um, read 330.4 and 320.1 ps at their drivers' outputs, which
+# this round read only at input pins. Their drivers are upsized instead:
+# the smallest cell of the same function and threshold voltage, not barred
+# by DONT_USE_CELLS and not a clock cell, that brings the driver's output
+# and the loads under the margin, or the largest there is.
+proc vt_flavour {name} {
+  return [regsub {^.*_ASAP7_75t_} $name ""]
+}
+proc usable_cell {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc net_slew {sta_net} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects $sta_net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set upsized {}
+proc upsize_driver {slow_pin} {
+  global slew_limit upsized
+  set sta_net [get_nets -of_objects $slow_pin]
+  set driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts "eco: [get_full_name $sta_net] has no single driving cell to upsize"
+    return
+  }
+  set cell [get_cells -of_objects $driver]
+  set current [get_property $cell ref_name]
+  set before [net_slew $sta_net]
+  set choices {}
+  set lib_cell [lindex [get_lib_cells */$current] 0]
+  sta::make_equiv_cells [$lib_cell liberty_library]
+  foreach equiv [sta::find_equiv_cells $lib_cell] {
+    set name [get_name $equiv]
+    # the clock tree's own cells (CK*) are left to it
+    if {[vt_flavour $name] eq [vt_flavour $current] && [usable_cell $name] && ![string match CK* $name]} {
+      dict set choices $name [get_property $equiv area]
+    }
+  }
+  # a lane's output or a cell without equivalents is left to sign-off
+  if {![dict exists $choices $current]} {
+    puts "eco: [get_full_name $cell] ($current) on [get_full_name $sta_net] has no larger equivalent"
+    return
+  }
+  set area [dict get $choices $current]
+  set choices [lsort -real -index 1 [lmap {name size} $choices {
+    expr {$size > $area ? [list $name $size] : [continue]}
+  }]]
+  foreach choice $choices {
+    replace_cell $cell [lindex [get_lib_cells */[lindex $choice 0]] 0]
+    if {[net_slew $sta_net] <= $slew_limit} {
+      break
+    }
+  }
+  lappend upsized [get_full_name $cell]
+  puts [format "eco: %s on %s upsized from %s to %s, slowest pin %.1f ps before and %.1f ps after" \
+    [get_full_name $cell] [get_full_name $sta_net] $current [get_property $cell ref_name] $before [net_slew $sta_net]]
+}
+
 set repeaters {}
 dict for {name record} $slow_nets {
   lassign $record net slow_pin
@@ -218,6 +285,7 @@ dict for {name record} $slow_nets {
   }
   set length [expr {double([lindex $path end 2]) / $dbu}]
   set steps [expr {int(ceil($length / $::env(ECO_REPEATER_SPACING)))}]
+  set placed 0
   for {set step 1} {$step < $steps} {incr step} {
     set target [expr {[lindex $path end 2] * $step / $steps}]
     lassign [point_at $path $target] x y
@@ -238,8 +306,12 @@ dict for {name record} $slow_nets {
     set repeater [get_full_name [insert_buffer -buffer_cell $::env(ECO_REPEATER_CELL) -load_pins $far_pins \
       -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] -buffer_name $repeater -net_name ${repeater}_net]]
     lappend repeaters $repeater
+    incr placed
     puts [format "eco: %s on %s at %.1f %.1f um, step %d of %d along %.1f um of wire, %d of %d loads behind it" \
       $repeater $name [expr {$x / $dbu}] [expr {$y / $dbu}] $step $steps $length [llength $far_pins] [llength $branches]]
+  }
+  if {$placed == 0} {
+    upsize_driver $slow_pin
   }
 }
 

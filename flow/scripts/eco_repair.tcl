@@ -24,7 +24,7 @@ if {[env_var_exists_and_non_empty ECO_SOURCE]} {
 # first pass and crashed (run lane-route-3). So the routed lane is extracted
 # in a session of its own (eco_extract.tcl, and eco_clock.tcl after its
 # database is written), and this one only reads it.
-load_eco $source.odb 5_1_grt.sdc $parasitics.spef
+load_eco $source.odb $parasitics.spef
 report_eco
 
 # ECO_REPAIR 0 reports the routed lane and changes nothing (see eco.mk)

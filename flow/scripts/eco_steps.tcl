@@ -6,8 +6,31 @@ proc read_parasitics {spef} {
   }
 }
 
-proc load_eco {odb sdc spef} {
-  load_design $odb $sdc
+# The routed database, with the project's SDC sourced again on this tree.
+# The SDC that an earlier stage wrote names the register that was nearest
+# the mean clock arrival then, and the port budgets count from it. After the
+# lane's clock repair that register (u_result.g_side[4].side_q[37]) was 9.4
+# ps (SS) and 9.2 ps (FF) later than the mean in run lane-clock-6, so the
+# repair read every input's hold about 9 ps better than sign-off, which
+# counts from the mean of the routed tree, and the lane missed hold by 2.1
+# ps at FF. Sourced here, after the parasitics, the SDC picks the register
+# nearest this tree's mean; the parasitics are read again after it, since a
+# load that the SDC sets is timed wrongly until they are.
+proc load_eco {odb spef} {
+  source_env_var_if_exists PLATFORM_TCL
+  source $::env(SCRIPTS_DIR)/read_liberty.tcl
+  log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/$odb
+  if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+    source $::env(PLATFORM_DIR)/derate.tcl
+  }
+  if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
+    source $::env(LAYER_PARASITICS_FILE)
+  } else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+  }
+  read_parasitics $spef
+  set ::clock_tree_built 1
+  source $::env(PROJECT_SDC)
   set_propagated_clock [all_clocks]
   read_parasitics $spef
 }
