@@ -39,3 +39,5 @@ top-neighbour-1,vpu_top,5_4 repair rounds and 6_final rerun on clean-2's 5_2_rou
 lane-clock-5,vpu_lane,6_final (development run; SIGNOFF PASS without --record),0.021,0.000,0.000,0,0,3990.7,28590,56.4,two-level clock distribution in the flow; lane clock pin to latest sink 242.6 ps at SS (clean-2 289.7); banks 88.4 ps ahead at SS and 52.1 ps at FF; setup before the second round +23.0 ps (clean-2 -383.1)
 top-clock-2,vpu_top,6_final (development run; SIGNOFF FAIL: electrical),0.036,0.000,0.010,0,0,5848.1,36133,85.5,on lane-clock-5's views; slew 330.4 and 320.1 ps on two nets into the lanes' wi inputs; skew across both levels 142.2 ps at SS (fails 100; the banks 88 ps ahead); tap slew 8.4 and 9.2 ps over the views' figure; neighbour hold passes over +-15 ps taps (FF +12.1 ps)
 lane-clock-6,vpu_lane,6_final (development run; SIGNOFF FAIL: slack),0.018,0.000,-0.002,0,0,3990.9,28593,56.4,lane-clock-5's routed tree with the banks aimed 40 ps ahead at SS (41.8 ps at SS and 25.2 ps at FF) and views at 34/29/24 ps of pin slew; latest sink 244.0 ps at SS; hold -2.1 ps at FF on ctl_rd_addr[10] to rd_addr_q[10]
+lane-clock-7,vpu_lane,6_final (development run; SIGNOFF PASS without --record),0.020,0.000,0.007,0,0,3994.5,28639,56.4,lane-clock-5's routed tree; the repair rounds source the SDC on the routed tree (port budgets from the tree's mean register) and upsize drivers of slow short wires; hold at FF +7.2 ps (lane-clock-6 -2.1); latest sink 244.1 ps at SS
+top-clock-3,vpu_top,6_final (development run; SIGNOFF PASS without --record),0.025,0.000,0.010,0,0,5834.2,35951,85.4,on lane-clock-7's views; 15 drivers upsized in the second round and no pin over the slew limit; skew across both levels 86.7 ps at SS and 61.9 ps at FF; tap slew under the views' figure; band offset +9.6 ps SS and -3.9 ps FF; every target script and flat timing pass

@@ -123,3 +123,12 @@ Not checked
   lane-clock-6 rebuilt the lane with them.
 - The two slew misses are not mended.
 - The TT corner of the views was not compared with a latency report.
+
+Correction
+----------
+
+The results above say that the second round's repeater search found the two slow nets. Its log
+shows otherwise: it put repeaters on two other nets (``net5330`` and ``net5223``) and named
+neither of these. The search read the slew at input pins only, and the two misses were reported
+at the drivers' outputs. From commit ``ec42c14`` it reads driver outputs too, and upsizes the
+driver of a slow net that gets no repeater; run top-clock-3 has no pin over the limit.
