@@ -6,8 +6,8 @@ The lane partition ``vpu_lane`` is hardened once and placed four times around th
 (MX), each with its pin edge facing the band. One lane constraint set serves all four placements.
 It divides every crossing between a lane and the band at the lane pin, and the clock latency and
 the static drop between the two levels. The figures from layout on this page come from run
-clean-2, release 1.0 (built by commit ``27d6345``). Because the bank macros have typical-only
-views, they are estimates.
+clean-3, release 1.1 (built by commit ``61b0150``). The static drop rests on the bank macros'
+abstract and typical-only views, so its figures are estimates.
 
 Port budgets
 ------------
@@ -117,7 +117,7 @@ in every crossing. Held to 250 ps, it costs a crossing bit at FF no more than th
 of hold that the hold budget covers (specification, Timing). The band's tree is balanced to the
 lane's mean register latency.
 
-.. list-table:: Clock budgets across the partition (run clean-2, ``make targets-top``)
+.. list-table:: Clock budgets across the partition (run clean-3, ``make targets-top``)
    :header-rows: 1
 
    * - figure
@@ -126,35 +126,49 @@ lane's mean register latency.
      - FF
    * - clk port to the four lane taps
      - about 150 ps
-     - 136.8 to 137.0 ps
-     - 83.0 to 83.9 ps
+     - 141.2 to 145.4 ps
+     - 86.4 to 90.1 ps
    * - spread of the four taps
      - 15 ps
-     - 0.1 ps
-     - 0.8 ps
+     - 4.2 ps
+     - 3.7 ps
+   * - slew at the lane clock pins
+     - within 5 ps of 34 ps (SS) and 24 ps (FF)
+     - 31.0 to 31.4 ps
+     - 20.3 to 20.8 ps
    * - lane clock pin to its latest sink
      - 250 ps
-     - 289.7 ps (missed)
-     - 192.1 ps
+     - 244.1 ps
+     - 167.5 ps
    * - lane clock pin to its registers, mean
      -
-     - 259.6 ps
-     - 166.9 ps
+     - 220.0 ps
+     - 141.3 ps
    * - band registers against lane registers
      - 10 ps
-     - +8.5 ps
-     - -2.8 ps
+     - +9.6 ps
+     - -3.9 ps
    * - insertion, clk port to any sink
      - 600 ps
-     - 429.8 ps
-     - 276.0 ps
+     - 397.2 ps
+     - 257.6 ps
+   * - skew across both levels
+     - 100 ps
+     - 86.7 ps
+     - 61.9 ps
 
-Run clean-2 misses the lane's latency budget by 39.7 ps at SS. The lane spreads its sinks from
-209.0 to 289.7 ps after its pin. The tree stage and the clock repair round balance every branch
-to the latest one, and the latest is set by the depth of the tree: four levels of the tree
-builder's buffers from the pin to each clock gate, and a gate and three more levels below the
-largest gates (trial lane-clock-3). The other clock budgets are met, and the crossings meet hold
-in flat timing (see below), where the band's registers run 2.8 ps ahead of the lanes' at FF.
+Every clock budget is met at both corners. The lane's sinks lie 169.3 to 244.1 ps after its pin
+at SS, so the lane meets its 250 ps latency budget with 5.9 ps to spare. The lane reaches its
+clock gates through the two placed levels of its own distribution (specification, Clocking, Lane
+tree). In release 1.0 (run clean-2) the tree builder's four levels above each gate put the latest
+sink at 289.7 ps and missed the budget. The lane latencies are timed with the slew of 34 ps (SS)
+and 24 ps (FF) that the lane's views assume at the clock pin, and the routed taps give 2.6 to
+3.7 ps less.
+
+The band's register mean lies 9.6 ps after the lanes' at SS, 0.4 ps inside the 10 ps budget,
+and 3.9 ps ahead of theirs at FF. The skew across both levels runs from the lanes' earliest sinks,
+310.5 ps after the ``clk`` port at SS, to the band's latest, 397.2 ps. The crossings meet hold in
+flat timing (see below).
 
 Static drop
 -----------
@@ -162,12 +176,12 @@ Static drop
 The static drop limit of 3% of the supply on each rail is shared as 1% inside a lane and 2% at the
 top, because the drops of the two levels add (specification, Power). The specification takes each
 register-file macro at 4 mW. Sign-off adds those 4 mW to the 4.98 mW that the macro's Liberty view
-already gives, so in run clean-2 it counts about 9.0 mW a macro (36.0 mW for a lane's four), and the
+already gives, so in run clean-3 it counts about 9.0 mW a macro (36.0 mW for a lane's four), and the
 drops below are higher than the specification's figure would give. The lane's analysis feeds its M5
 supply pins as ideal sources and the top's analysis draws each lane's current at the lane's straps,
 so the sum of the two worst figures bounds the drop at any lane sink.
 
-.. list-table:: Static drop (run clean-2 sign-off, estimates)
+.. list-table:: Static drop (run clean-3 sign-off, estimates)
    :header-rows: 1
 
    * - rail
@@ -176,12 +190,12 @@ so the sum of the two worst figures bounds the drop at any lane sink.
      - sum (limit 3%)
    * - VDD
      - 0.59% (4.1 mV) at bank 2
-     - 1.66% (11.6 mV) at ``u_lane3``
-     - 2.24%
+     - 1.67% (11.7 mV) at ``u_lane3``
+     - 2.25%
    * - VSS
      - 0.57% (4.0 mV) at bank 2
-     - 1.58% (11.1 mV) at ``u_lane1``
-     - 2.15%
+     - 1.59% (11.1 mV) at ``u_lane1``
+     - 2.16%
 
 Budgets in the four placements
 ------------------------------
@@ -193,7 +207,7 @@ SS and FF for the scan ports. For each lane instance and group it reports the wo
 hold slack of the paths through the group's pins, and the budget's own slack, which is the flat
 arrival at the lane pin against the share of the period. Each lane's reference is the mean clock
 arrival at its own registers in that placement, each register taken midway between its early and
-late arrival (370.8 to 371.0 ps after the clk port at SS, 233.4 to 234.1 ps at FF, run clean-2).
+late arrival (332.0 to 336.2 ps after the clk port at SS, 209.6 to 213.3 ps at FF, run clean-3).
 
 The timer keeps no arrival at a hierarchical pin, so a lane pin is read at the leaf pins on either
 side of it: the latest arrival at the receiving cells for setup and the earliest at the driver for
@@ -216,13 +230,13 @@ period, S the band's share, r the reference and a the arrival, the budget slacks
 In shift OpenSTA takes a clock gate whose SE is held at 1 for a constant, and drops the rising
 edge of the gated clock. The shift sessions here and those of ``make flat-timing`` therefore hold
 only the scan flops' SE at 1 and leave the gates' enables free, which passes the same clock. In
-run clean-2 flat timing in shift times all 19,053 register clock pins of the die at SS and FF.
+run clean-3 flat timing in shift times all 19,053 register clock pins of the die at SS and FF.
 
 Each cell below gives the budget's slack and then the flat slack of the worst path through the
 group, in ps, setup at SS and hold at FF. The scan ports are timed in shift, the other groups in
 func.
 
-.. list-table:: Setup at SS (run clean-2)
+.. list-table:: Setup at SS (run clean-3)
    :header-rows: 1
 
    * - group
@@ -231,57 +245,57 @@ func.
      - ``u_lane2``
      - ``u_lane3``
    * - ``rst_n``
-     - 32.8 / 242.0
-     - 27.5 / 235.9
-     - 31.9 / 241.0
-     - 27.9 / 236.3
+     - 19.6 / 257.0
+     - 17.0 / 254.5
+     - 18.0 / 255.2
+     - 17.5 / 255.1
    * - ``ctl_*``
-     - 249.3 / 714.7
-     - 112.5 / 608.0
-     - 222.8 / 690.7
-     - 222.6 / 674.7
+     - 266.1 / 694.2
+     - 172.8 / 617.4
+     - 232.8 / 692.4
+     - 212.1 / 646.1
    * - ``xi_*``
-     - 214.0 / 664.9
-     - 186.8 / 641.7
-     - 210.3 / 645.7
-     - 175.2 / 635.5
+     - 171.9 / 572.7
+     - 143.3 / 548.4
+     - 217.9 / 639.3
+     - 159.1 / 565.3
    * - ``wi_*``
-     - 194.2 / 669.4
-     - 188.3 / 567.5
-     - 234.8 / 663.7
-     - 157.8 / 575.3
+     - 196.0 / 668.1
+     - 163.9 / 600.7
+     - 230.9 / 670.2
+     - 156.6 / 612.4
    * - ``li_*``
-     - 233.3 / 690.7
-     - 188.0 / 605.4
-     - 196.6 / 658.6
-     - 188.8 / 640.0
+     - 234.6 / 702.2
+     - 157.9 / 612.1
+     - 177.5 / 640.8
+     - 169.1 / 629.0
    * - ``sts_*``
-     - 472.6 / 811.1
-     - 415.1 / 694.6
-     - 464.8 / 795.9
-     - 410.9 / 635.3
+     - 506.7 / 843.9
+     - 426.9 / 717.9
+     - 508.0 / 830.9
+     - 412.3 / 703.0
    * - ``xo_*``
-     - 440.9 / 644.5
-     - 421.6 / 572.4
-     - 419.9 / 620.7
-     - 447.6 / 571.1
+     - 453.0 / 657.9
+     - 429.2 / 572.6
+     - 435.0 / 624.8
+     - 428.3 / 554.5
    * - ``ro_*``
-     - 463.9 / 719.9
-     - 471.0 / 731.7
-     - 462.9 / 727.1
-     - 455.3 / 741.6
+     - 455.0 / 762.6
+     - 448.9 / 779.3
+     - 455.3 / 755.9
+     - 434.6 / 759.4
    * - ``scan_in``
-     - 3,818.3 / 9,571.1
-     - 3,845.4 / 9,610.0
-     - 3,771.9 / 9,522.8
-     - 3,844.4 / 9,628.8
+     - 3,812.6 / 9,540.2
+     - 3,836.5 / 9,580.0
+     - 3,750.4 / 9,468.7
+     - 3,837.7 / 9,579.0
    * - ``scan_out``
-     - 5,690.8 / 5,546.9
-     - 5,690.6 / 5,597.9
-     - 5,690.4 / 5,550.6
-     - 5,691.1 / 5,644.7
+     - 5,659.2 / 5,521.5
+     - 5,657.8 / 5,583.3
+     - 5,658.6 / 5,540.9
+     - 5,659.0 / 5,619.2
 
-.. list-table:: Hold at FF (run clean-2)
+.. list-table:: Hold at FF (run clean-3)
    :header-rows: 1
 
    * - group
@@ -290,70 +304,71 @@ func.
      - ``u_lane2``
      - ``u_lane3``
    * - ``rst_n``
-     - 162.4 / 189.6
-     - 166.6 / 194.4
-     - 162.6 / 190.5
-     - 166.6 / 194.0
+     - 156.3 / 211.2
+     - 158.2 / 213.2
+     - 156.5 / 212.9
+     - 158.6 / 212.7
    * - ``ctl_*``
-     - 21.7 / 49.5
-     - 24.7 / 45.5
-     - 24.9 / 44.9
-     - 21.9 / 41.9
+     - 24.4 / 50.2
+     - 20.8 / 44.6
+     - 22.6 / 50.6
+     - 21.7 / 46.1
    * - ``xi_*``
-     - 15.4 / 37.0
-     - 21.0 / 43.9
-     - 20.4 / 43.3
-     - 28.5 / 51.8
+     - 19.4 / 49.2
+     - 26.1 / 50.4
+     - 13.7 / 38.9
+     - 26.8 / 52.4
    * - ``wi_*``
-     - 20.0 / 39.6
-     - 23.7 / 67.8
-     - 19.3 / 38.2
-     - 23.4 / 43.7
+     - 21.0 / 49.6
+     - 33.1 / 84.6
+     - 23.2 / 53.3
+     - 24.0 / 58.0
    * - ``li_*``
-     - 17.9 / 39.7
-     - 19.0 / 46.5
-     - 21.1 / 44.0
-     - 25.2 / 57.0
+     - 21.0 / 46.1
+     - 29.6 / 58.9
+     - 16.6 / 44.0
+     - 37.3 / 71.6
    * - ``sts_*``
-     - 40.0 / 28.7
-     - 46.5 / 91.6
-     - 39.6 / 30.6
-     - 46.6 / 99.5
+     - 18.1 / 29.0
+     - 23.0 / 77.6
+     - 19.7 / 35.8
+     - 18.2 / 80.8
    * - ``xo_*``
-     - 21.0 / 13.2
-     - 17.4 / 35.7
-     - 22.4 / 19.7
-     - 19.9 / 25.7
+     - 7.7 / 23.9
+     - 9.7 / 29.0
+     - 10.5 / 25.4
+     - 7.0 / 29.7
    * - ``ro_*``
-     - 33.6 / 20.6
-     - 33.6 / 23.4
-     - 32.8 / 19.2
-     - 34.6 / 17.9
+     - 41.6 / 37.9
+     - 40.6 / 35.1
+     - 42.0 / 40.0
+     - 45.3 / 40.0
    * - ``scan_in``
-     - 17.6 / 44.2
-     - 26.4 / 57.0
-     - 29.5 / 72.2
-     - 21.1 / 60.1
+     - 24.9 / 67.7
+     - 25.1 / 60.8
+     - 32.3 / 79.2
+     - 23.2 / 65.3
    * - ``scan_out``
-     - 54.1 / 127.6
-     - 52.4 / 170.2
-     - 51.6 / 119.7
-     - 51.7 / 132.9
+     - 47.9 / 134.4
+     - 45.5 / 175.4
+     - 45.5 / 123.8
+     - 45.4 / 125.9
 
-At the other corners every budget has more slack: setup at FF at least 214.4 ps (``rst_n`` of
-``u_lane1``) and hold at SS at least 49.2 ps (``xi_*`` of ``u_lane0``). Every flat path through a
-lane pin meets, the worst being the reset into ``u_lane1`` at +235.9 ps for setup at SS and
-``xo_*`` of ``u_lane0`` at +13.2 ps for hold at FF.
+At the other corners every budget has more slack: setup at FF at least 229.3 ps (``rst_n`` of
+``u_lane1``) and hold at SS at least 45.8 ps (``xo_*`` of ``u_lane3``). Every flat path through a
+lane pin meets, the worst being the reset into ``u_lane1`` at +254.5 ps for setup at SS and
+``xo_*`` of ``u_lane0`` at +23.9 ps for hold at FF.
 
 The lane constraint set therefore holds in all four placements for every group, in both modes
-and at both corners. The tightest margins are the reset's setup budget, 27.5 to 32.8 ps at SS,
-and the hold budgets of the functional inputs at FF, 15.4 to 28.5 ps.
+and at both corners. The tightest margins are the reset's setup budget, 17.0 to 19.6 ps at SS,
+and the hold budget of the ``xo_*`` outputs at FF, 7.0 to 10.5 ps. The functional inputs keep
+13.7 to 37.3 ps of their hold budgets at FF.
 
 The reset is the one lane input that has no register of its own at the band's lane edge. It leaves
 the band's reset synchroniser and passes the ``test_mode`` bypass gate, and since run top-clock-1
-it reaches the four lanes on a branch of its own, which the tree stage of clean-2 logs as
+it reaches the four lanes on a branch of its own, which the tree stage of clean-3 logs as
 ``reset: the lanes' rst_n on a copy of _36271_ (INVx4_ASAP7_75t_R) and two buffers``. It arrives
-411.6 to 416.9 ps after each lane's mean clock at SS, inside its 444.4 ps share. In run clean-1,
+424.8 to 427.4 ps after each lane's mean clock at SS, inside its 444.4 ps share. In run clean-1,
 when it hung from the buffer tree that also feeds the band's own registers, it arrived up to
 597.7 ps after the mean clock (``u_lane2``) and missed the share in three placements. The lane's
 own sign-off times the reset against 444.4 ps, so a change to the band's reset tree must be

@@ -204,8 +204,8 @@ review's own estimates from the kit's Liberty tables and the development run lan
        ahead at SS and 52.1 ps at FF, and the skew across both levels, which counts the banks,
        read 142.2 ps at SS against 100 ps (run top-clock-2).
      - lane sign-off hold at FF: the bank inputs pass with the lead at 52.1 ps (run
-       lane-clock-5) and at 25.2 ps (run lane-clock-6, whose one hold miss is an input port path
-       away from the banks)
+       lane-clock-5) and at 25.2 ps (run clean-3); the skew across both levels reads 86.7 ps at
+       SS with the lead at 41.8 ps (run clean-3)
    * - L2
      - A far cluster's root wire (103 um) keeps 0.78 of its SS delay at FF, a near branch padded
        with ``BUFx2`` 0.58 to 0.64, so branches balanced within 10 ps at SS could part by 19 to
@@ -224,8 +224,8 @@ review's own estimates from the kit's Liberty tables and the development run lan
        5 ps from it. The first estimate, 27 ps at SS and 16 ps at FF, read 8.4 and 9.2 ps low on
        the routed taps of run top-clock-2 (32.9 to 35.4 ps and 22.0 to 25.2 ps), and the flow now
        takes 34 and 24 ps.
-     - the top's clock report at SS and FF (run top-clock-2 failed it; the new figures have not
-       been run)
+     - the top's clock report at SS and FF: run top-clock-2 failed it, and run clean-3 passes
+       with the routed taps at 31.0 to 31.4 ps (SS) and 20.3 to 20.8 ps (FF)
    * - L4
      - The gates are copied after the scan reorder, so a chain hops between copies, and between
        clusters, at many links; with 19 to 43 ps of skew between them such a hop fails hold in

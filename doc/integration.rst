@@ -5,18 +5,20 @@ Titicaca-VPU is delivered to chip integration as one hard block, ``vpu_top``, a 
 247.87 x 211.30 um in ASAP7. It holds four hardened ``vpu_lane`` partitions and the band between
 them, and has one supply pair, two clocks, two asynchronous resets and 20 scan chains. Its
 function and port behaviour are given in the specification (Titicaca-VPU specification) and the
-interface document (Titicaca-VPU interface). Every figure below comes from run clean-2, release
-1.0 (built by commit ``27d6345``, signed off at ``00782a7``), unless another run is named. The
-register-file macro ``fakeregfile_64x64`` has a typical-only timing view and an assumed power of
-4 mW, so every timing, power and drop figure here is an estimate.
+interface document (Titicaca-VPU interface). Every figure below comes from run clean-3, release
+1.1 (built by commit ``61b0150``), unless another run is named. Release 1.0 is run clean-2
+(built by commit ``27d6345``, signed off at ``00782a7``). The register-file macro
+``fakeregfile_64x64`` has a typical-only timing view and an assumed power of 4 mW, so every
+timing, power and drop figure here is an estimate.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of both levels into ``build/handoff``, one folder for each level,
-with their checksums in ``SHA256SUMS``. Chip integration needs those of ``vpu_top``. The lane's
-views are the ones that the top was built and timed with, and its abstract is also committed in
-``views/vpu_lane``.
+with their checksums in ``SHA256SUMS``, and checks the clock latency of every timing view (see
+Clock latency of the views). Chip integration needs those of ``vpu_top``. The lane's views are
+the ones that the top was built and timed with, and the lane's LEF and Liberty views of run
+clean-3 are also committed in ``views/vpu_lane`` (``make abstract-lane``).
 
 .. list-table::
    :header-rows: 1
@@ -43,8 +45,10 @@ views are the ones that the top was built and timed with, and its abstract is al
      - the constraints of each mode with its case analysis and the budgets' reference register
        resolved, in ps and fF as their ``set_units`` line states
 
-Run clean-2 wrote every file of the table, and the top's typical view was written with the lane's
-typical view. Run clean-1 had one SPEF and one SDC and a typical top view without lane timing.
+Run clean-3 wrote every file of the table, and its view check ended ``check_views PASS: 6
+views``. Against release 1.0, the timing views of release 1.1 carry the ``clk`` latency of their
+own corner through both levels, the latency files carry the views' clock-tree paths, and the
+lane's views are timed with the slew of the tap at the lane clock pin.
 
 Outline and layers
 ------------------
@@ -53,7 +57,7 @@ The block is built in R0 with its origin at the lower-left corner. The lanes sit
 arrangement around a central band, the north pair in R0 and the south pair in MX, so that every
 lane's pin edge faces the band. The two vertical channels between the lanes of a pair are 9.87 um
 wide and hold no standard cells. The positions below were read from the hand-off GDS of run
-clean-2.
+clean-3, and they are the same as in release 1.0.
 
 .. list-table:: Placement inside the outline (um from the lower-left corner)
    :header-rows: 1
@@ -101,8 +105,8 @@ west end, the L1 at its east end, and the register port and the test pins in the
 (0.084 x 0.024 um) and M6 (0.069 x 0.032 um). Pins on the south edge are on M5 (0.024 x
 0.084 um) and M7 (0.032 x 0.069 um). Every pin touches the die edge. The pin placer puts each pin
 within its edge's range, so positions can move between runs, and the hand-off LEF gives those of
-its run. The layers and positions below were read from the hand-off LEF of run clean-2, and they
-are the same as in run clean-1.
+its run. The layers and positions below were read from the hand-off LEF of run clean-3, and they
+are the same as in release 1.0.
 
 .. list-table:: Top-level pins
    :header-rows: 1
@@ -191,56 +195,56 @@ both must run one 10 ns waveform.
      - period, shift
    * - ``clk``
      - M7
-     - 14.3 fF
+     - 14.0 fF
      - 1.111 ns
      - 10 ns
    * - ``mgmt_clk``
      - M7
-     - 17.4 fF
+     - 20.6 fF
      - 10 ns
      - 10 ns
 
 The latencies below are late arrivals from the pin, with 5% derates, extracted parasitics and
 the pin driven by ``BUFx4_ASAP7_75t_L``. The port references are the exception, explained below
-the table. The tap, band, lane and hierarchy rows of run clean-2 come from ``make targets-top``,
-and the port references from the sign-off run of ``vpu_top``. The band's sinks include the
-store-queue macros' clock pins, which are clocked ahead of the band's registers by design. The
-``mgmt_clk`` register row is run clean-1's, read from its routed top with sign-off's func
-constraints, because clean-2's outputs do not give it.
+the table. The tap, band, lane and hierarchy rows come from ``make targets-top``, and the port
+references from the sign-off run of ``vpu_top``. The band's sinks include the store-queue
+macros' clock pins, which are clocked ahead of the band's registers by design. The ``mgmt_clk``
+register row was read in sta from the hand-off netlist, SPEF and func SDC, because neither the
+target scripts nor sign-off report it.
 
-.. list-table:: Clock latency (ps, run clean-2 unless marked)
+.. list-table:: Clock latency (ps, run clean-3)
    :header-rows: 1
 
    * - path
      - SS
      - FF
    * - ``clk`` to the four lane clock pins (H-tree taps)
-     - 136.8 to 137.0
-     - 83.0 to 83.9
+     - 141.2 to 145.4
+     - 86.4 to 90.1
    * - ``clk`` to the band's sinks, registers and macros
-     - 370.5 to 429.8
-     - 227.0 to 270.2
+     - 334.8 to 397.2
+     - 202.3 to 239.9
    * - ``clk`` to the band's registers, mean
-     - 405.0
-     - 247.4
+     - 372.8
+     - 225.7
    * - ``clk`` to the lanes' registers, mean
-     - 396.5
-     - 250.3
+     - 363.2
+     - 229.6
    * - ``clk`` to any flop or macro clock pin (insertion delay)
-     - 429.8
-     - 276.0
+     - 397.2
+     - 257.6
    * - skew across both levels
-     - 83.9
-     - 81.0
+     - 86.7
+     - 61.9
    * - ``clk`` port reference
-     - 378.0
-     - 231.7
-   * - ``mgmt_clk`` to its registers (run clean-1)
-     - 399.4 to 402.1
-     - 222.0 to 224.1
+     - 347.4
+     - 211.1
+   * - ``mgmt_clk`` to its registers
+     - 369.1 to 372.6
+     - 243.3 to 246.5
    * - ``mgmt_clk`` port reference
-     - 385.6
-     - 255.4
+     - 350.3
+     - 231.1
 
 The port budgets count from the mean clock arrival at the band's registers, each taken midway
 between its early and late arrival (``at_mean_arrival`` of the sign-off command's constraint
@@ -286,23 +290,23 @@ rail's bumps at these positions, or feed the M9 straps at least as densely.
      - value
      - source
    * - power of the whole block
-     - 251.8 mW
+     - 251.1 mW
      - sign-off of ``vpu_top``
    * - current of each rail
-     - 360 mA
-     - 251.8 mW at 0.70 V
+     - 359 mA
+     - 251.1 mW at 0.70 V
    * - mean current of each bump
      - 10.0 mA
      - 36 bumps of each rail
    * - power and current of one lane alone
-     - 49.2 mW, 70.3 mA
+     - 49.5 mW, 70.6 mA
      - sign-off of ``vpu_lane``
 
 The power is the mean over the testbench's workload run, a sustained stream of independent FMAs.
 Sign-off adds the specification's 4 mW for each of the 20 register-file macros to the 4.98 mW that
-the macro's Liberty view already gives, so each macro counts at about 9.0 mW in run clean-2, and
-the power, current and drop figures here are higher than the specification's assumption would
-give. No peak or transient current has been computed.
+the macro's Liberty view already gives, so each macro counts at about 9.0 mW, and the power,
+current and drop figures here are higher than the specification's assumption would give. No
+peak or transient current has been computed.
 
 The specification shares the static drop limit of 3% of each rail as 2% in the top's grid and 1%
 inside a lane, because the two drops add at a lane's cells. The top's figure is the drop from the
@@ -310,7 +314,7 @@ bump feed points to the lanes' supply pins and the band's cells, and the lane's 
 from its own supply pins to its cells. Whatever the bumps, the package and the chip's own
 distribution add lies outside the 3%.
 
-.. list-table:: Static drop at 0.70 V (run clean-2)
+.. list-table:: Static drop at 0.70 V (run clean-3)
    :header-rows: 1
 
    * - rail
@@ -318,13 +322,13 @@ distribution add lies outside the 3%.
      - lane grid, limit 1%
      - sum, limit 3%
    * - VDD
-     - 1.66% (11.6 mV) at ``u_lane3``
+     - 1.67% (11.7 mV) at ``u_lane3``
      - 0.59% (4.1 mV) at bank 2
-     - 2.24%
+     - 2.25%
    * - VSS
-     - 1.58% (11.1 mV) at ``u_lane1``
+     - 1.59% (11.1 mV) at ``u_lane1``
      - 0.57% (4.0 mV) at bank 2
-     - 2.15%
+     - 2.16%
 
 Resets
 ------
@@ -353,9 +357,8 @@ The minimum lengths count cycles of a running clock, ``clk`` for ``rst_n`` and `
 port, so the recovery needs ``mgmt_clk`` running and ``mgmt_rst_n`` released. The L1's load
 return path must be reset together with ``rst_n``, because loads that the L1 has accepted are
 lost. ``op_ready``, ``cmp_valid``, ``ld_req_valid``, ``ld_ready`` and ``st_valid`` fall with
-``rst_n`` through logic, without a clock edge (within about 0.5 ns at SS in the timing view of run
-clean-2), and
-``mgmt_ack``, ``mgmt_err`` and ``mgmt_rdata`` likewise with ``mgmt_rst_n``. The constraints
+``rst_n`` through logic, without a clock edge (within about 0.5 ns at SS in the timing view),
+and ``mgmt_ack``, ``mgmt_err`` and ``mgmt_rdata`` likewise with ``mgmt_rst_n``. The constraints
 bound the path from each reset pin to one cycle of its clock and leave its hold untimed.
 
 Scan
@@ -367,7 +370,7 @@ band flops into chain i mod 4 of lane i / 4 (rounded down). Chains 16 to 19 hold
 band. Chain 16 starts with the 34 ``mgmt_clk`` flops, followed by the lockup latch
 ``scan_lockup``, which holds their data through the high phase of ``mgmt_clk``.
 
-.. list-table:: Scan chains (run clean-2)
+.. list-table:: Scan chains (run clean-3)
    :header-rows: 1
 
    * - chains
@@ -415,9 +418,9 @@ Shift procedure:
    flop (``SDFH*``) passes its data on through its QN output.
 
 ``make targets-top`` simulates this shift on the routed netlists of both levels (Verilator, with
-the kit's cell models) and compares a pseudo-random pattern at every ``scan_out``. In run clean-2
+the kit's cell models) and compares a pseudo-random pattern at every ``scan_out``. In run clean-3
 all 20 chains shift through, the longest of 952 flops. Flat timing in shift passes at SS (setup
-+4470.8 ps, hold +21.4 ps) and at FF (hold +8.0 ps), with all 19,053 register clock pins timed.
++4477.6 ps, hold +12.9 ps) and at FF (hold +8.1 ps), with all 19,053 register clock pins timed.
 Sign-off times two modes, func (``scan_en`` and ``test_mode`` low) and shift (both high).
 Capture, with ``test_mode`` high and ``scan_en`` low, is timed only by the flow's own
 constraints, which leave both pins free. No test pattern or capture cycle has been made or
@@ -432,10 +435,10 @@ constraints without driving cells, because the tool would count a driving cell's
 arc. A view holds the clock pins' tree paths, setup and hold arcs of the inputs, clock-to-output
 arcs, and the combinational arcs from ``rst_n``, ``mgmt_rst_n`` and ``test_mode`` to the gated
 outputs. It holds no power data and no limit on transition or capacitance. The written SDC names
-the register nearest the mean arrival as the reference of each port budget. In run clean-2 the
-func SDC names ``u_lanes.g_lane[2].li_q[5]$_DFF_P_/CLK`` for ``clk`` and
-``u_mgmt.u_port.answer_field[2]$_DFFE_PP_/CLK`` for ``mgmt_clk``, and the shift SDC names
-``u_sched.read_valid[1]$_SDFF_PN0_/CLK`` for ``clk``.
+the register nearest the mean arrival as the reference of each port budget. In run clean-3 the
+func SDC names ``u_sched.u_exec_fifo.entry[161]$_DFF_P_/CLK`` for ``clk``, the shift SDC
+``u_sched.load_pending[24]$_SDFF_PN0_/CLK``, and both name
+``u_mgmt.u_port.answer_field[0]$_DFFE_PP_/CLK`` for ``mgmt_clk``.
 
 What the views leave out:
 
@@ -443,12 +446,11 @@ What the views leave out:
   transition. Each input's setup and hold arcs are therefore moved by what the derates and a
   slower input take from the slack of the paths behind it, as tables over the input transition
   from 5 to 320 ps. Hold keeps its ideal-transition value where a slower input would ease it. In
-  run clean-2 this moved 1,724 arcs of 458 inputs of the top and 1,372 arcs of 344 inputs of the
+  run clean-3 this moved 1,724 arcs of 458 inputs of the top and 1,372 arcs of 344 inputs of the
   lane, at every corner. The clock-to-output and combinational arcs are not corrected, so the
-  chip must derate them itself. In the SS view of run clean-2 ``op_ready`` follows ``clk`` by
-  about 890 ps at 10 fF. In run clean-1 the view gave about 863 ps against 907.6 ps with the
-  derates in a session set up as the view's on the same database, and that session has not been
-  repeated on clean-2.
+  chip must derate them itself. In the SS view ``op_ready`` follows ``clk`` by about 856 ps at
+  10 fF. In run clean-1 the view gave about 863 ps against 907.6 ps with the derates in a session
+  set up as the view's on the same database, and that session has not been repeated since.
 - The corners of the register-file macro. ``fakeregfile_64x64`` is characterised at TT only. The
   constraints use its view at every corner with derates of 10% in place of 5%. The store-queue
   paths of the top and every bank path of the lanes rest on it.
@@ -456,8 +458,8 @@ What the views leave out:
 The lanes inside the top's views are timed through the lanes' own views, which carry the same
 correction of their input arcs. Flat timing (``make flat-timing``) reads both levels' routed
 netlists with their extracted parasitics and no view, so it covers what the views leave out at
-the lane boundary. In run clean-2 it gives setup +22.9 ps and hold +21.4 ps in func at SS
-(+210.3 ps and +25.8 ps across the lane boundary), and hold +8.0 ps in func at FF (+13.2 ps
+the lane boundary. In run clean-3 it gives setup +16.1 ps and hold +9.6 ps in func at SS
+(+187.5 ps and +32.8 ps across the lane boundary), and hold +8.1 ps in func at FF (+23.9 ps
 across the lane boundary).
 
 The two SDC files are sign-off's modes, written by ``flow/scripts/write_mode_sdc.tcl`` from
@@ -465,8 +467,7 @@ The two SDC files are sign-off's modes, written by ``flow/scripts/write_mode_sdc
 ``set_units -time ps -capacitance fF``, the units of the kit's Liberty in which the tool writes
 every number. The func file holds ``scan_en`` and ``test_mode`` at 0, and ``mgmt_clk`` runs at
 10 ns in both. ``flow/sdc/vpu_top.sdc`` sources the sign-off command's constraint helper for
-``at_mean_arrival``. The SDC of run clean-1 was the flow's own, with both test pins free and
-``mgmt_clk`` at 9.999 ns.
+``at_mean_arrival``.
 
 The shift file holds ``test_mode`` at 1 on its pin, but holds the 1 of ``scan_en`` on the scan
 flops' SE pins and leaves the pin itself free with its input delay. With a constant on a clock
@@ -480,14 +481,14 @@ and the hold false path still decide what is timed there.
 To time the netlist of the block alone, an integrator loads the kit's NLDM Liberty of the corner
 (AO, INVBUF, OA, SIMPLE and SEQ, each in LVT, RVT and SLVT), ``fakeregfile_64x64.lib`` and the
 lane's view of the same corner from ``vpu_lane``, then ``vpu_top.v``, the SDC of the mode and the
-SPEF. Timed this way in sta, with the netlist and SPEF of run clean-2 and SDC files written again
-by the current script, no endpoint is unconstrained in either mode at SS or FF. The shift files
-of run clean-2 left 10,517 endpoints of the top and 4,040 of the lane unconstrained at SS. In func
-the timer lists ``rst_n`` and ``mgmt_rst_n`` as inputs without an input delay, and their paths
-are bounded by ``set_max_delay``. The lanes are timed through their views here, and flat timing
+SPEF. Timed this way in sta with the hand-off files of run clean-3, no endpoint is unconstrained
+in either mode at SS or FF. The shift files of release 1.0 (run clean-2) left 10,517 endpoints of
+the top and 4,040 of the lane unconstrained at SS. In func the timer lists ``rst_n`` and
+``mgmt_rst_n`` as inputs without an input delay, and their paths are bounded by
+``set_max_delay``. The lanes are timed through their views here, and flat timing
 covers the lane boundary.
 
-.. list-table:: Worst slack with the hand-off files in sta (ps, run clean-2's netlist and SPEF)
+.. list-table:: Worst slack with the hand-off files in sta (ps, run clean-3)
    :header-rows: 1
 
    * - mode
@@ -496,20 +497,20 @@ covers the lane boundary.
      - hold
    * - shift
      - SS
-     - +4464.6
-     - +21.4
+     - +4472.3
+     - +16.1
    * - shift
      - FF
-     - +4667.5
-     - +10.1
+     - +4673.0
+     - +10.0
    * - func
      - SS
-     - +22.2
-     - +21.4
+     - +24.7
+     - +15.9
    * - func
      - FF
-     - +233.2
-     - +10.1
+     - +230.7
+     - +10.0
 
 Clock latency of the views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -520,13 +521,16 @@ in the top, every sink inside the lanes. The top's views take an ideal transitio
 lane's views, and the lane latency in the top's clock report, take the slew that the H-tree's tap
 gives the lane clock pin (34 ps at SS, 29 ps at TT and 24 ps at FF), since the lane's root buffers
 take 0.29 ps of delay for each ps of it at SS. The top's clock report fails when a routed tap's
-slew lies more than 5 ps from that figure. ``write_timing_model``
-picks the earliest and the latest sink with a lane's own tree path added, but writes only the
-arrival at that lane's clock pin, so a lane sink that came first or last lost the lane's tree. In
-the views of run clean-2 this cut every minimum path, and the maximum paths at TT and FF, where a
-lane sink is the latest, down to the taps' arrival. ``write_views.tcl`` therefore finds the paths
-itself over the sinks that the tool uses, and writes them over the tool's values where the two
-differ by more than 0.005 ps. The lane's views keep the tool's values.
+slew lies more than 5 ps from that figure. In run clean-3 the routed taps give 31.0 to 31.4 ps at
+SS and 20.3 to 20.8 ps at FF.
+
+``write_timing_model`` picks the earliest and the latest sink with a lane's own tree path added,
+but writes only the arrival at that lane's clock pin, so a lane sink that came first or last lost
+the lane's tree. In run clean-3 the tool's values cut every minimum path, and every maximum path
+but the rising one at SS, where a band flop is the latest sink, down to the arrival at a lane's
+clock pin. ``write_views.tcl`` therefore finds the paths itself over the sinks that the tool
+uses, and writes them over the tool's values where the two differ by more than 0.005 ps
+(``FLW-0949`` logs both). The lane's views keep the tool's values.
 
 Beside each view, ``write_views.tcl`` writes ``NAME_CORNER.clock``, a Tcl list of names and values
 in ps.
@@ -557,34 +561,33 @@ fails on a difference over 0.01 ps, or on a missing file, field or Liberty group
 ``make check-views-selftest`` shows it failing on a copy of the top's SS view with one path moved
 and one group renamed.
 
-The figures below were written by ``write_views.tcl`` at each corner from run clean-2's routed
-lane and top. ``make views`` as a whole was not run again. The lane's Liberty views and LEF came
-out byte for byte as in clean-2, and its files gained the four tree fields. The minimum path ends
-at a lane's bank macros, which are clocked ahead of its flops.
+The figures below are those of run clean-3's views and latency files. The minimum path ends at a
+lane's bank macros, which are clocked ahead of its flops. Release 1.0's views (run clean-2) held
+the tool's values.
 
-.. list-table:: ``clk`` latency of the top's views, rising edge (ps, run clean-2)
+.. list-table:: ``clk`` latency of the top's views, rising edge (ps, run clean-3)
    :header-rows: 1
 
    * - corner
-     - tree paths in clean-2's view
-     - tree paths now
+     - tree paths as the tool wrote them
+     - tree paths in the view
      - registers, earliest to latest
      - registers, mean
    * - SS
-     - 99.10 to 381.74
-     - 289.91 to 381.74
-     - 318.15 to 381.74
-     - 353.54
+     - 103.25 to 350.67
+     - 257.04 to 350.67
+     - 297.50 to 350.67
+     - 322.25
    * - TT
-     - 78.28 to 81.64
-     - 212.16 to 294.65
-     - 238.01 to 294.65
-     - 272.01
+     - 81.33 to 88.26
+     - 200.63 to 274.15
+     - 225.43 to 274.15
+     - 248.19
    * - FF
-     - 66.34 to 69.41
-     - 169.38 to 252.36
-     - 192.20 to 252.36
-     - 226.71
+     - 69.15 to 75.09
+     - 168.58 to 234.60
+     - 184.39 to 234.60
+     - 206.25
 
 Clock H-tree script
 -------------------
@@ -626,13 +629,14 @@ for the via stacks. The H-tree buffers are marked dont_touch. The final stage re
 buffer that shares its net's name with a ``_cell`` suffix (``clock_root_cell``, and so on).
 
 With lane width W, channel width C and band height B, each M6 arm is (W + C) / 2 long and each M7
-arm B / 2, less the distance from the band edge to the tap's row. For the outline of clean-1 and
-clean-2 these are 63.9 um and 24.7 um, the tap rows standing 1.2 um inside the band because the
-rows stop 1 um short of the lanes. As routed in run clean-2, ``clock_root`` has 126.3 um of M6
-and the two branches 49.2 um (west) and 47.7 um (east) of M7. The feed from the ``clk`` pin to
-the root is 105.8 um of M7. It is shared by all four taps, so it adds to every latency but not to
-the spread. The four paths are equal by construction and are not tuned. The tap spread is 0.1 ps
-at SS and 0.8 ps at FF against the 15 ps budget (``make target-top-taps``).
+arm B / 2, less the distance from the band edge to the tap's row. For the outline of releases
+1.0 and 1.1 these are 63.9 um and 24.7 um, the tap rows standing 1.2 um inside the band because
+the rows stop 1 um short of the lanes. As routed in run clean-3, ``clock_root`` has 126.0 um of
+M6 and the two branches 49.5 um (west) and 45.8 um (east) of M7. The feed from the ``clk`` pin
+to the root is 103.4 um of M7. It is shared by all four taps, so it adds to every latency but not
+to the spread. The four paths are equal by construction and are not tuned. The tap spread is
+4.2 ps at SS and 3.7 ps at FF against the 15 ps budget (``make target-top-taps``), with the east
+taps the later.
 
 Objects found by query
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -648,22 +652,22 @@ Objects found by query
   corridor is an obstruction 0.8 um wide on M7 (down the north channel and across the band at
   each midline) or on M6 (along the band's middle). The H-tree script takes every placement
   blockage of the block as a site and every M6 or M7 obstruction without an instance as a
-  corridor, and removes them all. In run clean-2 it logged
+  corridor, and removes them all. In run clean-3 it logged
   ``clock: 7 buffer sites and 5 trunk corridors released``.
 - Each buffer goes to the site nearest its point, centred on the site and snapped to the site grid
   of the row under it that is nearest the point, with that row's orientation.
 - The ``clk`` net's sinks are sorted by master. The lanes go to the taps, the store-queue macros'
-  clock pins are held off the tree, and every other sink moves to ``clock_band``. In run clean-2
+  clock pins are held off the tree, and every other sink moves to ``clock_band``. In run clean-3
   it logged ``1727 band sinks on clock_band, 8 bank clock pins held off the tree``.
 - The tree builder gets only the band's nets: ``clock_band``, the ``mgmt_clk`` net and each clock
-  gate's output (66 nets in run clean-2). Its clock wires are estimated on M5.
+  gate's output (66 nets in run clean-3). Its clock wires are estimated on M5.
   ``flow/scripts/top_post_cts.tcl`` then pads each branch of the band tree with
-  ``BUFx24_ASAP7_75t_SL`` to the lanes' mean register arrival at SS less 1.5 ps
+  ``BUFx24_ASAP7_75t_SL`` to the lanes' mean register arrival at SS less 5.0 ps
   (``BAND_LEAF_OFFSET``), from the tap arrivals and the lane's register latency file
   (``vpu_lane_slow.clock``, see Clock latency of the views), logs the offset at SS and FF
-  (``FLW-0943``), and hangs the store-queue macros about 40 ps ahead of the band's registers. In run clean-2 it
-  logged ``66 band branches padded with 235 buffers`` and ``band registers +0.4 ps from the
-  lanes' at SS and -11.6 ps at FF``, and the routed top reads +8.5 ps and -2.8 ps.
+  (``FLW-0943``), and hangs the store-queue macros about 40 ps ahead of the band's registers. In
+  run clean-3 it logged ``66 band branches padded with 114 buffers`` and ``band registers -1.0 ps
+  from the lanes' at SS and -13.6 ps at FF``, and the routed top reads +9.6 ps and -3.9 ps.
 
 Assumptions about the outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -675,7 +679,7 @@ Assumptions about the outline
   same columns and be mirrored about the band (MX), which keeps a pin's x.
 - The west and east arms are equal only when the two midlines are symmetric about the channel's
   centre. With both pairs in R0, this holds when the lane's clock pin is at the middle of its edge
-  (``flow/scripts/lane_pins.tcl`` puts it there). In runs clean-1 and clean-2 the arms differ by
+  (``flow/scripts/lane_pins.tcl`` puts it there). In releases 1.0 and 1.1 the arms differ by
   0.04 um, because the east pair is rounded down to the 0.144 um track grid.
 - The band holds standard cell rows under every site. The tap points lie 0.135 um inside the
   band edges and the band's head buffer starts 0.27 um below the root, which assumes the kit's row
@@ -721,47 +725,82 @@ Limitations
   removed.
 - The cells (``BUFx16f_ASAP7_75t_L``, ``BUFx12f_ASAP7_75t_L``), the row height and the M4 and M5
   values of the rule are those of the ASAP7 kit.
-- The band's tree is balanced at SS, with pads chosen for their FF to SS delay ratio (0.65 in run
-  clean-2, against 0.64 for the register latency of its lane files) and an offset that allows for
-  the rise of 6.0 ps at SS and 7.6 ps at FF from the tree stage to the routed top in run
-  top-band-1. In run clean-2 the offset rose by 8.1 ps at SS and 8.8 ps at FF to the routed and
-  repaired top, which leaves 1.5 ps of the 10 ps budget at SS. Another lane tree or pad cell needs
-  that offset checked again on a routed top.
+- The band's tree is balanced at SS, with pads chosen for their FF to SS delay ratio (0.64 in run
+  clean-3, the same as for the register latency of its lane files) and an offset that allows for
+  the rise from the tree stage to the routed and repaired top. In run clean-3 the padded band
+  stood 4.0 ps later than its 5.0 ps aim at the tree stage, and the offset then rose by 10.6 ps at
+  SS and 9.7 ps at FF, which leaves 0.4 ps of the 10 ps budget at SS (8.1 and 8.8 ps in release
+  1.0). Another lane tree or pad cell needs that offset checked again on a routed top.
 
 Open items
 ----------
 
-The block is not signed off. In run clean-2 (release 1.0) both levels pass sign-off with
-``--record`` and then with ``--release`` (SIGNOFF PASS with 30 checks on each level in the release
-runs), and flat timing passes in both modes at SS and FF, but the lane's latest sink misses its
-250 ps. The flow of release 1.1 meets that target in development run lane-clock-5, and its top
-(development run top-clock-2) misses the items below, which stand in ``signoff/pending`` with their
-figures. No release run of release 1.1 has been made.
+Release 1.1 is signed off. The sign-off of run clean-3 with ``--release``, a second run of the
+``signoff`` command on the same build at commit ``fb82b3a`` that compares each level with the
+figures that the ``--record`` run wrote to ``runs/signoff.csv``, ended SIGNOFF PASS on
+``vpu_lane`` and on ``vpu_top`` with 30 checks passed on each.
 
-.. list-table::
+In the ``--record`` run of clean-3 both levels end SIGNOFF PASS with 29 checks passed (the
+``record`` check does not apply to that run), and every target script and flat timing pass in
+both modes at SS and FF. The lane's latest sink, which missed its 250 ps in release 1.0
+(289.7 ps at SS), lies 244.1 ps after the lane clock pin. The misses of development runs
+top-clock-2 and lane-clock-6 are met as well. No pin of the top is over the slew limit (worst
+286.3 ps against 320 ps at SS), the skew across both levels is 86.7 ps at SS against 100 ps, the
+routed taps' slew lies 2.6 ps (SS) and 3.2 ps (FF) below the figures that the lane's views were
+timed with, and the lane's own hold at FF is +7.2 ps. What stays open is listed below, and none
+of it is a miss of a target.
+
+.. list-table:: Open items of release 1.1
    :header-rows: 1
-   :widths: 24 20 56
+   :widths: 24 22 54
 
    * - item
      - figure
-     - cause
-   * - lane clock pin to its latest sink at SS
-     - 242.6 ps against 250 ps (lane-clock-5); 289.7 ps in release 1.0 (clean-2)
-     - Met with the two-level distribution to the gates. The latest sink is a register of a
-       64-register gate whose branch has no delay to give up, so the margin is 7.4 ps.
-   * - skew across both levels at SS
-     - 142.2 ps against 100 ps (top-clock-2)
-     - The lanes' banks stood 88 ps ahead of their registers at SS. The flow now aims them 40 ps
-       ahead at SS, which no top run has tested.
-   * - top slew at SS
-     - two nets into the lanes' ``wi`` inputs at 330.4 and 320.1 ps against 320 ps
-       (top-clock-2)
-     - Both are ``INVx1`` cells driving a lane pin over a wire shorter than the second repair
-       round's 100 um repeater step, which adds no repeater there and upsizes no driver.
+     - cause or status
    * - surviving mutants
-     - top 28 of 30 and 19 of 20, lane 29 of 30 and 19 of 20 caught (clean-2)
-     - Five mutants change nothing at the ports. ``signoff/pending`` gives the reason for each.
+     - top 28 of 30 and 19 of 20 caught, lane 29 of 30 and 19 of 20
+     - Four of the five change no port, and the fifth (``mutant_top_28``) lets ``op_ready`` rise
+       one ``mgmt_clk`` cycle earlier after ``rst_n``, within the interface's bound of 125
+       ``clk`` cycles. ``signoff/pending`` gives the reason for each. Both levels are above
+       sign-off's bars of 85% and 70%.
+   * - band against lane register latency at SS
+     - +9.6 ps against 10 ps (-3.9 ps at FF)
+     - Routing and repair raised the band's offset by 10.6 ps at SS after the tree stage (see
+       Limitations), so the band is not centred in the window. A band aimed about 3 ps earlier
+       would centre it (an estimate from these two figures).
+   * - lane clock pin to its latest sink at SS
+     - 244.1 ps against 250 ps (167.5 ps at FF)
+     - Met with 5.9 ps to spare. In development run lane-clock-5 the latest sink was a register
+       of the 64-register gate ``u_result.u_ro_gate.u_icg``, whose branch has no delay to give
+       up. Halving such gates (``LANE_GATE_LIMIT`` of 32) has not been tried.
+   * - lane clock slew at TT
+     - 56.5 ps against 60 ps
+     - Met with 3.5 ps to spare.
+   * - power of each register-file macro
+     - about 9.0 mW against the specification's 4 mW
+     - Sign-off adds ``power.macro_mw`` (4 mW) to the 4.98 mW that the macro's Liberty view
+       already gives, so the power, current and drop figures above are high.
+   * - lane tree stage's clock wire estimate
+     - branches routed over 78.7 ps against 28.3 ps on the estimate (lane-clock-5)
+     - The tree stage's wire values, taken from the tree builder's routed nets, misjudge the
+       two-level tree branch by branch, and the clock repair round on the routed lane does most
+       of the balancing. In lane-clock-5 one added ``BUFx2`` moved a branch by 31 to 42 ps.
+   * - launch advance in the top's hold repair
+     - 36 ps at SS, 27 ps at FF
+     - The 15 ps tap limit plus the most that release 1.0's lane view put the lanes' launches
+       later than flat timing did (20.1 ps at SS, 11.5 ps at FF). Why the view reads them later
+       has not been traced.
+   * - hold buffers of each path class in the neighbour-hold report
+     - counted on the worst path of each endpoint only
+     - Buffers on the other paths into an endpoint are not counted, so a class can need more
+       buffers than the report gives.
+   * - nets and pins that stop the router in the repair rounds
+     - ``ECO_REROUTE_NETS``, ``ECO_CLOCK_REROUTE_NETS``, ``ECO_REROUTE_PINS``
+     - Named by hand after a stop, so a build that stops on another net needs a new entry.
+   * - limit-report guards of the first repair round
+     - ``FLW-0951``, ``FLW-0952``
+     - Never seen to fire.
 
 The lanes' reset input, which missed its budget in clean-1 (597.7 ps against 444.4 ps), has a
-branch of its own since run top-clock-1 and meets the budget in clean-2 with 27.5 ps to spare
-(``u_lane1``). The README lists the known weaknesses of the flow and the views.
+branch of its own since run top-clock-1 and meets the budget in clean-3 with 17.0 ps to spare
+(``u_lane1``).

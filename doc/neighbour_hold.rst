@@ -11,8 +11,10 @@ from one lane to another, as in the permute and in lane sparing (specification, 
 always passes a band register on the way. No check therefore sees two taps, and moving one tap at
 a time covers every mismatch of the four.
 
-The figures on this page come from run clean-2, release 1.0 (built by commit ``27d6345``, signed
-off at ``00782a7``), unless a sentence names another run.
+The figures on this page come from run clean-3, release 1.1 (built by commit ``61b0150``), unless a
+sentence names another run. Release 1.0 (run clean-2, built by ``27d6345`` and signed off at
+``00782a7``) had neither the launch advance described below nor the lane's two-level clock
+distribution.
 
 Path classes
 ------------
@@ -43,7 +45,7 @@ the ``wi`` commands that go with these transfers belong to the plain crossing cl
      - lane register or clock gate
      - ``ctl_*``, ``li_*``, ``xi_valid``, ``wi_valid``, ``rst_n`` to every lane register it
        resets, the scan-in pins of the lane chains
-     - 800
+     - 816
    * - ``neighbour``
      - lane register, or ``xi_q`` and ``wi_q``
      - data pin of ``beat0_q``, ``beat1_q`` and ``ro_held``, or lane register
@@ -87,21 +89,23 @@ exactly the offset. It checks that they do, to within 0.05 ps. Only the crossing
 lane launches or captures are timed again. A path that the moved lane launches gains the offset and
 one that it captures loses it, so the worst slack of a class over the sweep lies at one of its
 ends, and each class first fails at the offset that uses up the nominal slack of its worst
-launching or capturing lane. The sweep agreed with this to 0.00 ps at both corners in runs clean-2
-and top-neighbour-1. On the worst neighbour check at FF in run clean-2, moving the tap of
-``u_lane0`` 15 ps early moves the early arrival at the lane's first clock buffer from 77.149 ps to
-62.149 ps and the slack from 13.230 ps to -1.770 ps.
+launching or capturing lane. The sweep agreed with this to 0.00 ps at both corners in runs
+clean-2, top-neighbour-1 and clean-3. On the worst neighbour check at FF in run clean-2, moving the
+tap of ``u_lane0`` 15 ps early moves the early arrival at the lane's first clock buffer from
+77.149 ps to 62.149 ps and the slack from 13.230 ps to -1.770 ps.
 
 The script also fails with the pending row of its corner when any class has negative slack at any
 offset of the sweep. The row names the class, its slack, and the lane and offset that give it. The
 routed databases of run clean-2 fail at FF with the row
 ``neighbour_hold_ff  neighbour -1.8 ps with the tap of u_lane0 15 ps early at FF, taps within 15 ps``
-and pass at SS. ``TAP_LIMIT`` widens the sweep and cannot narrow it below 15 ps. The target
-self-test runs the script at FF with ``TAP_LIMIT=60`` and sees it fail on the sweep.
+and pass at SS. Those of run clean-3 pass at both corners
+(``neighbour_hold PASS at fast, taps within 15 ps``). ``TAP_LIMIT`` widens the sweep and cannot
+narrow it below 15 ps. The target self-test runs the script at FF with ``TAP_LIMIT=60`` and sees it
+fail on the sweep.
 
-A corner takes five to seven minutes with four threads. In run top-neighbour-1 it took 5.1 minutes
-at SS and 5.3 minutes at FF, and on the databases of run clean-2 6.1 and 7.0 minutes, while other
-runs shared the machine.
+A corner takes five to seven minutes. In run clean-3, at the two threads that ``make`` gives it, it
+took 5.7 minutes at SS and 5.9 minutes at FF while other runs shared the machine. Run
+top-neighbour-1, at four threads, took 5.1 and 5.3 minutes.
 
 Hold margin of the crossings
 ----------------------------
@@ -113,15 +117,17 @@ and ``ECO_LAUNCH_ADVANCE_FAST`` in ``flow/top/eco.mk``). The advance is an early
 wire from the last H-tree buffer into each lane, in the repair session only. Late arrivals keep
 their values, so setup and the hold checks at the lanes' inputs are repaired as before, and the
 written SDC is the same as without the advance. With the flow's hold margin of 10 ps, a crossing
-into the band then keeps about 10 ps in flat timing with the tap of its lane 15 ps early.
+into the band then keeps about 10 ps in flat timing with the tap of its lane 15 ps early. In run
+clean-3 the worst keeps 8.9 ps at FF (``u_lane0``) and 17.8 ps at SS (``u_lane2``).
 
 The advance is the tap limit of 15 ps and the difference between the two timings of a lane's
 launch. The top times the lane through its timing view, and flat timing through its netlist and
-parasitics. For the 1,312 band register inputs that the lanes launch into, the view gave the later
-launch at both corners. The advance takes the largest difference, rounded up to the next ps. The
-difference comes from modelling the lane by its view (its clock pin load and its output arcs) and
-was not traced further. A lane with another clock tree can change it, and the tap sweep then fails
-if the advance falls short.
+parasitics. In run clean-2, for the 1,312 band register inputs that the lanes launch into, the view
+gave the later launch at both corners. The advance takes the largest difference, rounded up to the
+next ps. The difference comes from modelling the lane by its view (its clock pin load and its
+output arcs) and was not traced further. A lane with another clock tree can change it, and the tap
+sweep then fails if the advance falls short. The difference was not measured again on the
+two-level lane tree of release 1.1, whose sweep passes with the same advance.
 
 .. list-table:: Top's view less flat timing, hold slack of the lane launches into the band (run clean-2)
    :header-rows: 1
@@ -152,13 +158,14 @@ The margin is placed in the top's repair for these reasons:
 - The advance acts only on the paths that a lane launches. A hold uncertainty on the clock pins of
   the band registers that the lanes reach would also pad their scan-in paths, and 406 of their
   1,300 scan-in pins keep less than 25 ps at FF in run clean-2.
-- The crossings that a lane captures keep at least 24.7 ps at FF with a tap 15 ps late in run
-  clean-2, and the lane's own hold repair puts its buffers on those inputs, so the late side needs
+- The crossings that a lane captures keep at least 23.9 ps at FF with a tap 15 ps late in run
+  clean-3, and the lane's own hold repair puts its buffers on those inputs, so the late side needs
   no advance.
 
-In run clean-2 the top's view gave every crossing into the band at least 20.6 ps at FF, so its
-repair buffered none of them, and their slack in flat timing was set by the wires and the band's
-leaf offset rather than by the repair margin.
+In run clean-2, without the advance, the top's view gave every crossing into the band at least
+20.6 ps at FF, so its repair buffered none of them, and their slack in flat timing was set by the
+wires and the band's leaf offset rather than by the repair margin. In run clean-3 some of these
+crossings carry hold buffers of the top (see Results).
 
 Run top-neighbour-1 repeated the top's repair rounds and final stage on the routed top of run
 clean-2 (``5_2_route``) with the advance, at four threads where the flow pins seven. The same rounds
@@ -191,13 +198,17 @@ figures of run clean-2 stand for the top without the advance. The GDS was not wr
      - 20.9 ps, 8.0 ps
 
 The advance adds 77 hold buffers (5.7 um2) and costs no setup on the worst path of the die. The
-worst crossing loses 3.7 ps of setup at SS and keeps more than 200 ps. The hold-buffer figures
-rest on the typical-only view of the ``fakeregfile_64x64`` macros and are estimates.
+worst crossing loses 3.7 ps of setup at SS and keeps more than 200 ps. No later run has built one
+top both with and without the advance, so these two runs remain the measure of its cost. The top
+of run clean-3, with the advance and the lanes' two-level tree, holds 2,207 hold buffers
+(160.9 um2, 2.76% of its cell area), and the hold-buffer share of the die is 2.25%. The
+hold-buffer figures rest on the typical-only view of the ``fakeregfile_64x64`` macros and are
+estimates.
 
 Results
 -------
 
-.. list-table:: Hold slack by class at the nominal taps (run clean-2)
+.. list-table:: Hold slack by class at the nominal taps (run clean-3)
    :header-rows: 1
 
    * - class
@@ -206,41 +217,49 @@ Results
      - endpoints under 10 ps at FF
      - hold buffers
    * - ``lane_to_band``
-     - 82.1 ps
-     - 28.7 ps
+     - 73.8 ps
+     - 29.0 ps
      - 0
-     - 0
+     - 2
    * - ``band_to_lane``
-     - 89.8 ps
-     - 39.7 ps
+     - 103.8 ps
+     - 44.0 ps
      - 0
-     - 1,496
+     - 1,492
    * - ``neighbour``
-     - 25.8 ps
-     - 13.2 ps
+     - 32.8 ps
+     - 23.9 ps
      - 0
-     - 2,292
+     - 2,549
    * - ``band_to_macro``
-     - 82.5 ps
-     - 13.7 ps
+     - 112.0 ps
+     - 33.9 ps
      - 0
-     - 1
+     - 0
    * - ``band``
-     - 21.4 ps
-     - 10.1 ps
-     - 0
-     - 721 at SS, 723 at FF
+     - 17.8 ps
+     - 10.0 ps
+     - 1
+     - 390
 
-No class has an endpoint under 10 ps at either corner. The worst neighbour check at FF runs from
-``u_lane0/u_operand.xo_data[85]`` to ``u_permute.g_input[0].beat1_q[85]``, and at SS from
-``u_lane3/u_result.ro_data[8]`` to ``u_lanes.g_lane[3].ro_held[8]``. The crossings into the band
-carry no hold buffers. The buffers of the two classes into the lanes all lie inside the lane and
-come from the lane's own hold repair, 573 for each lane on its ``xi_data`` and ``wi_data`` inputs
-and 374 on its other inputs. The worst ``band`` check at each corner is a scan-in pin in the store
-queue, and it does not depend on the taps. The ``band_to_macro`` figures rest on the typical-only
-view of the macro, so they are estimates.
+One endpoint lies under 10 ps, the worst ``band`` check at FF, which the script prints as 10.0 ps.
+No endpoint at SS is under 10 ps. The worst neighbour check at FF runs from
+``u_lane0/u_operand.xo_data[109]`` to ``u_permute.g_input[0].beat1_q[109]``, and at SS from
+``u_lane2/u_operand.xo_data[32]`` to ``u_permute.g_input[2].beat1_q[32]``.
 
-.. list-table:: Tap offset at which each class first fails (run clean-2)
+The buffers of the ``band_to_lane`` class all lie inside the lanes and come from the lane's own
+hold repair, 373 in each lane. Of the neighbour class, 576 lie inside each lane on its ``xi_data``
+and ``wi_data`` inputs. The other 245 are the top's, on the lanes' ``xo_data`` and ``ro_data``
+wires in the band, 244 of them directly in front of the data inputs of the band input registers.
+The 245 are counted in the top's routed netlist, and the lane's routed netlist has no hold buffer
+on its output side. Which of the top's repair steps placed them was not traced.
+
+The worst ``band`` check at SS is a scan-in pin in the store queue (``u_stq.g_entry[0].mask_q[2]``),
+and at FF the permute's scalar operand register (``u_sched.perm_scalar[24]`` to
+``u_permute.scalar_q[24]``). Neither depends on the taps. The ``band_to_macro`` figures rest on the
+typical-only view of the macro, so they are estimates.
+
+.. list-table:: Tap offset at which each class first fails (run clean-3)
    :header-rows: 1
 
    * - class
@@ -250,43 +269,41 @@ view of the macro, so they are estimates.
      - FF, tap late
      - slack at a 15 ps offset, SS and FF
    * - ``lane_to_band``
-     - -82.1 ps (``u_lane0``)
+     - -73.8 ps (``u_lane0``)
      - never
-     - -28.7 ps (``u_lane0``)
+     - -29.0 ps (``u_lane0``)
      - never
-     - 67.1 ps, 13.7 ps
+     - 58.8 ps, 14.0 ps
    * - ``band_to_lane``
      - never
-     - +89.8 ps (``u_lane3``)
+     - +103.8 ps (``u_lane2``)
      - never
-     - +39.7 ps (``u_lane0``)
-     - 74.8 ps, 24.7 ps
+     - +44.0 ps (``u_lane2``)
+     - 88.8 ps, 29.0 ps
    * - ``neighbour``
-     - -25.8 ps (``u_lane3``)
-     - +103.4 ps (``u_lane0``)
-     - -13.2 ps (``u_lane0``)
-     - +37.0 ps (``u_lane0``)
-     - 10.8 ps, -1.8 ps
+     - -32.8 ps (``u_lane2``)
+     - +110.4 ps (``u_lane0``)
+     - -23.9 ps (``u_lane0``)
+     - +38.9 ps (``u_lane2``)
+     - 17.8 ps, 8.9 ps
 
-The two band classes do not depend on the taps. The 15 ps limit of the tap spread does not hold
-the neighbour paths at FF. With ``u_lane0``'s tap 15 ps early the neighbour class is left with
--1.8 ps, and it fails from 13.2 ps early. At SS it keeps 10.8 ps at a 15 ps offset, and the other
-crossing classes keep at least 13.7 ps at FF and 67.1 ps at SS. The nominal figures already include
-the measured taps, whose spread in run clean-2 is 0.1 ps at SS and 0.8 ps at FF.
+The two band classes do not depend on the taps. Every class keeps positive slack over the whole
+sweep at both corners. The neighbour class is the tightest: at FF it keeps 23.9 ps at the nominal
+taps and 8.9 ps with the tap of ``u_lane0`` 15 ps early, and it first fails with that tap 23.9 ps
+early. At SS it keeps 17.8 ps at a 15 ps offset (``u_lane2`` early). The other crossing classes
+keep at least 14.0 ps at FF and 58.8 ps at SS. The crossings that a lane captures first fail with
+its tap 38.9 ps late at FF (``u_lane2``). The nominal figures already include the measured taps,
+whose spread in run clean-3 is 4.2 ps at SS and 3.7 ps at FF.
 
 The margin has moved between runs by more than the band's leaf offset explains. In run clean-1,
 whose band registers ran 10.8 ps ahead of the lanes' at FF, the neighbour class kept 37.1 ps at FF
 and held the 15 ps limit with 22.1 ps to spare. In development run top-clock-1, 19.4 ps ahead, it
 kept 13.0 ps and failed with ``u_lane0``'s tap 13.0 ps early (-2.0 ps at a 15 ps offset). In
-clean-2, 2.8 ps ahead, it keeps 13.2 ps. In all three the neighbour class at FF first fails with a
-tap early, on a crossing that the moved lane launches into the band.
-
-With the launch advance in the top's repair, every class keeps positive slack over the whole
-sweep at both corners. Development run top-clock-2, the first top on the two-level lane tree,
-kept it too: at FF the neighbour class kept 27.1 ps at the nominal taps and 12.1 ps with the tap
-of ``u_lane0`` 15 ps early, and the band class 10.0 ps. The neighbour class keeps 11.2 ps at FF with the tap of ``u_lane2`` 15 ps
-early, and the other crossing classes keep at least 15.4 ps at FF. The table gives the worst slack
-of each class over the four lanes with one tap moved.
+clean-2, 2.8 ps ahead, it kept 13.2 ps and failed from 13.2 ps early. None of these three had the
+launch advance. In all of them, and in clean-3 (3.9 ps ahead, with the advance), the neighbour
+class at FF first fails with a tap early, on a crossing that the moved lane launches into the
+band. On the routed top of clean-2, the advance alone (run top-neighbour-1) raised the class from
+-1.8 to 11.2 ps at FF with ``u_lane0``'s tap 15 ps early.
 
 .. list-table:: Worst hold slack with one tap 15 ps early or late
    :header-rows: 1
@@ -304,11 +321,11 @@ of each class over the four lanes with one tap moved.
      - 13.7 ps
      - 28.7 ps
    * - ``lane_to_band``
-     - top-neighbour-1
-     - 70.1 ps
-     - 85.1 ps
-     - 15.4 ps
-     - 30.4 ps
+     - clean-3
+     - 58.8 ps
+     - 73.8 ps
+     - 14.0 ps
+     - 29.0 ps
    * - ``band_to_lane``
      - clean-2
      - 89.8 ps
@@ -316,11 +333,11 @@ of each class over the four lanes with one tap moved.
      - 39.7 ps
      - 24.7 ps
    * - ``band_to_lane``
-     - top-neighbour-1
-     - 89.7 ps
-     - 74.7 ps
-     - 39.8 ps
-     - 24.8 ps
+     - clean-3
+     - 103.8 ps
+     - 88.8 ps
+     - 44.0 ps
+     - 29.0 ps
    * - ``neighbour``
      - clean-2
      - 10.8 ps
@@ -328,11 +345,11 @@ of each class over the four lanes with one tap moved.
      - -1.8 ps
      - 13.2 ps
    * - ``neighbour``
-     - top-neighbour-1
-     - 18.4 ps
-     - 33.4 ps
-     - 11.2 ps
-     - 22.1 ps
+     - clean-3
+     - 17.8 ps
+     - 32.8 ps
+     - 8.9 ps
+     - 23.9 ps
    * - ``band_to_macro``
      - clean-2
      - 82.5 ps
@@ -340,11 +357,11 @@ of each class over the four lanes with one tap moved.
      - 13.7 ps
      - 13.7 ps
    * - ``band_to_macro``
-     - top-neighbour-1
-     - 81.3 ps
-     - 81.3 ps
-     - 13.5 ps
-     - 13.5 ps
+     - clean-3
+     - 112.0 ps
+     - 112.0 ps
+     - 33.9 ps
+     - 33.9 ps
    * - ``band``
      - clean-2
      - 21.4 ps
@@ -352,20 +369,17 @@ of each class over the four lanes with one tap moved.
      - 10.1 ps
      - 10.1 ps
    * - ``band``
-     - top-neighbour-1
-     - 20.9 ps
-     - 20.9 ps
+     - clean-3
+     - 17.8 ps
+     - 17.8 ps
      - 10.0 ps
      - 10.0 ps
 
-At the nominal taps the neighbour class of run top-neighbour-1 keeps 33.4 ps at SS and 26.2 ps at
-FF. Its worst check at FF runs from ``u_lane2/u_operand.xo_data[32]`` to
-``u_permute.g_input[2].beat1_q[32]``. With a tap late the class is held by the crossings that the
-moved lane captures, which keep 22.1 ps at FF with ``u_lane0`` 15 ps late (22.0 ps in run
-clean-2).
+The table gives the worst slack of each class over the four lanes with one tap moved. Run clean-2
+is release 1.0, without the advance.
 
 Only the ``func`` mode was swept. Hold in ``shift`` at the nominal taps is covered by flat timing
-(8.0 ps at FF and 21.4 ps at SS in run clean-2, with all 19,053 register clock pins timed). Flat
+(8.1 ps at FF and 12.9 ps at SS in run clean-3, with all 19,053 register clock pins timed). Flat
 timing in ``shift`` was not run on the database of run top-neighbour-1. The TT corner was not run.
 Slack at offsets beyond 15 ps is derived from the nominal slack and was timed only by the
 self-test.

@@ -3,13 +3,16 @@ Titicaca-VPU reports
 
 Titicaca-VPU is routed as four ``vpu_lane`` partitions around the ``vpu_top`` band, and ``clk``
 reaches the lanes through a scripted H-tree. The figures below are read from the routed databases
-of run clean-2, release 1.0, which is ``make signoff`` from a clean checkout built by commit
-``27d6345`` and signed off at ``00782a7`` (see the run record), by the project's target scripts and
-the power report of ``flow/reports.mk``. ``make reports`` runs them, with ``LANE_WORK`` and
-``TOP_WORK`` set to the run's build folders. For clean-2 it ran in a second checkout of ``db6bd2a``,
-whose flow files are those of ``27d6345``, on copies of the run's routed databases and parasitics
-that are byte for byte the run's own. The rates and latencies come from the sign-off command's
-check of the testbench in the same run.
+of run clean-3, release 1.1, by the project's target scripts and the power report of
+``flow/reports.mk``. Run clean-3 ran ``make views``, ``make abstract-lane`` and then
+``make signoff SIGNOFF_FLAGS=--record`` at 7 threads in a clean checkout of commit ``61b0150``
+(see the run record). ``make signoff`` runs the sign-off command on each level and then the target
+scripts on the routed databases with their extracted parasitics. The power report is not part of
+it and was made by ``make report-power`` in the same checkout on the same databases, with
+``TARGETS_WORK`` set to a folder of its own in the run's build folder. ``make reports``, which runs
+this document's target scripts and the power report together with ``LANE_WORK`` and ``TOP_WORK``
+set to a run's build folders, was not run for clean-3. The rates and latencies come from the
+sign-off command's check of the testbench in the same run.
 
 The register-file macro ``fakeregfile_64x64`` has an abstract view and a single Liberty view at
 the typical corner, which the flow and these reports use at every corner. Figures that depend on
@@ -25,27 +28,27 @@ The taps are the four lane clock pins. ``make target-top-taps`` reads the late a
 rising edge at each of them on the routed top, with its extracted parasitics, the lanes' timing
 views and the 5% derates, at SS (0.63 V, 100 C) and at FF.
 
-.. list-table:: Tap arrivals (run clean-2)
+.. list-table:: Tap arrivals (run clean-3)
    :header-rows: 1
 
    * - lane clock pin
      - SS
      - FF
    * - ``u_lane0/clk``
-     - 137.0 ps
-     - 83.9 ps
+     - 141.3 ps
+     - 86.5 ps
    * - ``u_lane1/clk``
-     - 136.9 ps
-     - 83.0 ps
+     - 145.4 ps
+     - 90.1 ps
    * - ``u_lane2/clk``
-     - 136.8 ps
-     - 83.7 ps
+     - 141.2 ps
+     - 86.4 ps
    * - ``u_lane3/clk``
-     - 136.9 ps
-     - 83.0 ps
+     - 145.1 ps
+     - 89.9 ps
    * - spread (limit 15 ps), taken before rounding
-     - 0.1 ps
-     - 0.8 ps
+     - 4.2 ps
+     - 3.7 ps
 
 Each tap is reached from the ``clk`` port through the root buffer ``clock_root_cell``
 (``BUFx16f_ASAP7_75t_L``), the branch buffer of its side, ``clock_branch_west_cell`` or
@@ -53,7 +56,7 @@ Each tap is reached from the ``clk`` port through the root buffer ``clock_root_c
 ``clock_tap_u_laneN_cell`` (``BUFx12f_ASAP7_75t_L``). The script finds this path by walking back
 from each lane clock pin, and sums the routed wire of each net on it by layer.
 
-.. list-table:: Routed trunk wire (run clean-2)
+.. list-table:: Routed trunk wire (run clean-3)
    :header-rows: 1
 
    * - net
@@ -63,53 +66,53 @@ from each lane clock pin, and sums the routed wire of each net on it by layer.
      - M2 to M5
    * - ``clk``
      - the ``clk`` port
-     - 0.55 um
-     - 105.84 um
-     - 0.13 um
+     - 0.52 um
+     - 103.41 um
+     - 2.40 um
    * - ``clock_root``
      - ``clock_root_cell``
-     - 126.34 um
-     - 5.63 um
-     - 1.23 um
+     - 126.00 um
+     - 0.38 um
+     - 1.93 um
    * - ``clock_branch_west``
      - ``clock_branch_west_cell``
      - 0.78 um
-     - 49.15 um
-     - 0.37 um
+     - 49.47 um
+     - 0.73 um
    * - ``clock_branch_east``
      - ``clock_branch_east_cell``
-     - 0.85 um
-     - 47.68 um
-     - 1.75 um
+     - 0.88 um
+     - 45.76 um
+     - 3.79 um
    * - ``clock_tap_u_lane0``
      - ``clock_tap_u_lane0_cell``
      - 0.02 um
-     - 0.26 um
-     - 0.95 um
+     - 0.32 um
+     - 0.92 um
    * - ``clock_tap_u_lane1``
      - ``clock_tap_u_lane1_cell``
-     - 0.39 um
-     - 0.32 um
-     - 1.04 um
+     - 0.01 um
+     - 0.26 um
+     - 1.13 um
    * - ``clock_tap_u_lane2``
      - ``clock_tap_u_lane2_cell``
-     - 0.02 um
-     - 0.58 um
-     - 0.66 um
+     - 0.05 um
+     - 0.90 um
+     - 0.53 um
    * - ``clock_tap_u_lane3``
      - ``clock_tap_u_lane3_cell``
-     - 0.48 um
-     - 0.45 um
-     - 1.06 um
+     - 0.19 um
+     - 0.90 um
+     - 0.36 um
    * - all eight nets
      -
-     - 129.44 um
-     - 209.91 um
-     - 7.19 um
+     - 128.45 um
+     - 201.40 um
+     - 11.79 um
 
-``clock_root`` also feeds the head buffer of the band's own tree. The wire on M2 to M5 is the
-via stacks down to the buffers' pins. Every trunk net carries the non-default rule
-``clock_trunk``, whose widths and spacings differ from the layers' own as follows.
+``clock_root`` also feeds the head buffer of the band's own tree. The wire on M2 to M5 lies at the
+buffers' pins, where the trunk drops from M6 and M7 to them. Every trunk net carries the
+non-default rule ``clock_trunk``, whose widths and spacings differ from the layers' own as follows.
 
 .. list-table:: Rule ``clock_trunk``
    :header-rows: 1
@@ -124,9 +127,11 @@ via stacks down to the buffers' pins. Every trunk net carries the non-default ru
      - 0.032 um
      - 0.064 um
 
-At SS the four taps lie within 0.1 ps of each other, and at FF the west taps arrive about 0.8 ps
-after the east ones. The west branch has 1.47 um more M7 than the east one, and each tap net has
-between 0.26 and 0.58 um of M7.
+The two taps of each side lie within 0.3 ps of each other at both corners, and the east taps
+(``u_lane1`` and ``u_lane3``) arrive 3.8 to 4.2 ps after the west ones at SS and 3.4 to 3.7 ps after
+them at FF. The difference therefore arises ahead of the tap buffers, although the east branch has
+3.71 um less M7 than the west one. In release 1.0 (run clean-2, built by ``27d6345``) the spread
+was 0.1 ps at SS and 0.8 ps at FF.
 
 Cell shares
 -----------
@@ -136,7 +141,7 @@ counts leave out taps, fill and macros. At the top, ``hold_share.tcl`` and ``slv
 read the lane's database (``LANE_ODB``) and count it once for each lane instance, which gives the
 die.
 
-.. list-table:: Hold buffers (run clean-2, estimates)
+.. list-table:: Hold buffers (run clean-3, estimates)
    :header-rows: 1
 
    * - level
@@ -145,22 +150,22 @@ die.
      - cell area
      - share (limit under 10%)
    * - ``vpu_lane``
-     - 1,204
-     - 87.8 um2
-     - 3,990.2 um2
-     - 2.20%
+     - 1,134
+     - 82.7 um2
+     - 3,994.5 um2
+     - 2.07%
    * - ``vpu_top``, own cells
-     - 2,493
-     - 181.7 um2
-     - 5,922.5 um2
-     - 3.07%
+     - 2,207
+     - 160.9 um2
+     - 5,834.2 um2
+     - 2.76%
    * - die, top and four lanes
-     - 7,309
-     - 532.8 um2
-     - 21,883.1 um2
-     - 2.43%
+     - 6,743
+     - 491.6 um2
+     - 21,812.4 um2
+     - 2.25%
 
-.. list-table:: SLVT cells (run clean-2, estimates)
+.. list-table:: SLVT cells (run clean-3, estimates)
    :header-rows: 1
 
    * - level
@@ -168,28 +173,28 @@ die.
      - cells
      - share (limit 32%)
    * - ``vpu_lane``
-     - 4,136
-     - 28,688
+     - 4,119
+     - 28,639
      - 14.4%
    * - ``vpu_top``, own cells
-     - 3,197
-     - 36,494
-     - 8.8%
+     - 3,035
+     - 35,951
+     - 8.4%
    * - die, top and four lanes
-     - 19,741
-     - 151,246
-     - 13.1%
+     - 19,511
+     - 150,507
+     - 13.0%
 
 Throughput and latencies
 ------------------------
 
 The testbench measures these at the ports of ``vpu_top`` (see the specification's verification
-section). The figures are those of the sign-off ``bench`` check on the RTL in the lane's release
-run of clean-2, which runs the top-level testbench with the four lanes in it. Its ``gatesim`` check
-passes the same runs on the final netlists and prints the same rates and latencies. The ``bench``
-check of the top in clean-2 gives the same two rate figures.
+section). The figures are those of the sign-off ``bench`` check on the RTL in the lane's sign-off
+run of clean-3, which runs the top-level testbench with the four lanes in it. Its ``gatesim`` check
+passes the same runs on the final netlists and prints the same rates and latencies. The top's own
+``bench`` and ``gatesim`` checks in clean-3 print the same figures.
 
-.. list-table:: Rates and latencies (run clean-2)
+.. list-table:: Rates and latencies (run clean-3)
    :header-rows: 1
 
    * - figure
@@ -248,7 +253,7 @@ database with its extracted parasitics, the kit's typical Liberty (TT, 0.7 V, 25
 macro's Liberty. The lane is reported once for each lane instance, at that instance's activity,
 and the die adds the four lanes to the top's own cells and macros.
 
-.. list-table:: Power at the workload's activity, TT (run clean-2, estimates)
+.. list-table:: Power at the workload's activity, TT (run clean-3, estimates)
    :header-rows: 1
 
    * - level
@@ -261,79 +266,83 @@ and the die adds the four lanes to the top's own cells and macros.
      - clock tree
      - macros
    * - ``u_lane0``
-     - 33.20 mW
-     - 26.51 mW
-     - 6.12 mW
+     - 33.47 mW
+     - 26.75 mW
+     - 6.14 mW
      - 0.57 mW
-     - 3.01 mW
-     - 7.94 mW
-     - 2.35 mW
+     - 3.03 mW
+     - 7.87 mW
+     - 2.66 mW
      - 19.91 mW
    * - ``u_lane1``
-     - 33.19 mW
-     - 26.50 mW
-     - 6.12 mW
+     - 33.46 mW
+     - 26.75 mW
+     - 6.14 mW
      - 0.57 mW
-     - 3.01 mW
-     - 7.92 mW
-     - 2.35 mW
+     - 3.03 mW
+     - 7.86 mW
+     - 2.66 mW
      - 19.91 mW
    * - ``u_lane2``
-     - 33.13 mW
-     - 26.47 mW
-     - 6.09 mW
-     - 0.57 mW
-     - 2.99 mW
-     - 7.88 mW
-     - 2.35 mW
-     - 19.91 mW
-   * - ``u_lane3``
-     - 33.16 mW
-     - 26.49 mW
-     - 6.10 mW
+     - 33.41 mW
+     - 26.72 mW
+     - 6.11 mW
      - 0.57 mW
      - 3.01 mW
-     - 7.90 mW
-     - 2.35 mW
+     - 7.82 mW
+     - 2.66 mW
+     - 19.91 mW
+   * - ``u_lane3``
+     - 33.44 mW
+     - 26.74 mW
+     - 6.13 mW
+     - 0.57 mW
+     - 3.02 mW
+     - 7.84 mW
+     - 2.66 mW
      - 19.91 mW
    * - ``vpu_top``, own cells and macros
-     - 38.37 mW
-     - 31.57 mW
-     - 6.21 mW
-     - 0.60 mW
-     - 5.65 mW
-     - 4.18 mW
-     - 8.67 mW
+     - 36.43 mW
+     - 29.78 mW
+     - 6.06 mW
+     - 0.59 mW
+     - 5.66 mW
+     - 4.06 mW
+     - 6.82 mW
      - 19.89 mW
    * - die
-     - 171.06 mW
-     - 137.54 mW
-     - 30.63 mW
-     - 2.89 mW
-     - 17.66 mW
-     - 35.82 mW
-     - 18.05 mW
+     - 170.20 mW
+     - 136.74 mW
+     - 30.58 mW
+     - 2.88 mW
+     - 17.75 mW
+     - 35.46 mW
+     - 17.46 mW
      - 99.53 mW
+
+In release 1.0 (run clean-2), whose lanes had the tree builder's own clock tree, the die took
+171.06 mW, with 2.35 mW of clock tree in each lane and 8.67 mW in the top's own cells.
 
 Each register-file macro takes about 4.98 mW from its Liberty view, almost all of it the energy
 that the view gives its two clock pins at every edge, whatever the reads and writes. The
 specification's drop analysis takes each macro at 4 mW instead. The sign-off command's ``power``
-check adds those 4 mW to the Liberty figure of each macro. In run clean-2 it gives 49.18 mW for the
+check adds those 4 mW to the Liberty figure of each macro. In run clean-3 it gives 49.45 mW for the
 lane, which is the mean of the four lane figures above with 16 mW added for the lane's four macros,
-and 251.78 mW for the top with its four lanes, which is the die's figure with 80 mW added for the
-twenty macros and 0.7 mW more.
+and 251.07 mW for the top with its four lanes, which is the die's figure with 80 mW added for the
+twenty macros and 0.87 mW more.
 
 The activity propagation of this OpenROAD never reaches some pins, whatever the SAIF gives them.
 The script accepts two kinds and fails on any other:
 
 - Clock pins take their clock's activity. This is exact where buffers and inverters alone lie
-  between the pin and the ``clk`` port, which the script checks: 563 pins in each lane and 3,063 at
+  between the pin and the ``clk`` port, which the script checks: 749 pins in each lane and 2,817 at
   the top.
 - The outputs of the macros and of the lanes' timing views are left idle, with the buffers and
-  loads that they alone drive: 512 pins on 256 nets in each lane, and 3,588 pins on 1,288 nets at
+  loads that they alone drive: 512 pins on 256 nets in each lane, and 4,068 pins on 1,528 nets at
   the top. At one transition a cycle the switching power of those nets would be at most 0.21 mW in
-  a lane and 3.19 mW at the top, and the internal power of the buffers on them is left out too.
-  The 0.7 mW by which the sign-off figure exceeds the die's lies within that bound.
+  a lane, 3.27 mW at the top and 4.11 mW for the die, and the internal power of the buffers on
+  them is left out too. The 0.87 mW by which the sign-off figure exceeds the die's lies within
+  that last bound.
 
 Not reported
 ------------
@@ -341,7 +350,7 @@ Not reported
 - Power at SS and FF, with a lane disabled, or over the stream alone. The activity window is the
   whole ``workload`` run, with seed 1.
 - Glitch power, since the simulation has no delays.
-- The static drop at these figures. The sign-off ``ir`` check of run clean-2 uses its own power
-  figures, 1.66% on VDD and 1.58% on VSS at the top and 0.59% on VDD and 0.57% on VSS in the
+- The static drop at these figures. The sign-off ``ir`` check of run clean-3 uses its own power
+  figures, 1.67% on VDD and 1.59% on VSS at the top and 0.59% on VDD and 0.57% on VSS in the
   lane.
 - The trunk's length from the port to each tap, since the root net is shared by both sides.

@@ -112,8 +112,9 @@ macros get a conventional tree from the same root, built with the H-tree nets li
 are not buffered again, and balanced to the lane's mean register latency, which the lane's views
 stage writes beside each timing view (``vpu_lane_CORNER.clock``). Each band branch is padded with
 ``BUFx24_ASAP7_75t_SL`` until its registers' mean arrival meets the lanes' register mean at SS
-less 1.5 ps at the tree stage. Routing raised that offset by 6.0 ps at SS and 7.6 ps at FF in run
-top-band-1, and by 8.1 and 8.8 ps with the repair rounds in run clean-2. These large SLVT
+less 5.0 ps at the tree stage. Routing raised that offset by 6.0 ps at SS and 7.6 ps at FF in run
+top-band-1, by 8.1 and 8.8 ps with the repair rounds in run clean-2, and by 10.6 and 9.7 ps on the
+two-level lane tree in run clean-3. These large SLVT
 buffers, each driving only the next, keep 0.64 of their SS delay at FF, near the lanes' 0.65
 (run top-band-1). ``BUFx2_ASAP7_75t_L`` pads keep 0.53, which left the band 22 ps further ahead of
 the lanes at FF than at SS on the same stage, more than the 10 ps budget allows at both corners.

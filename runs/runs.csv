@@ -41,3 +41,6 @@ top-clock-2,vpu_top,6_final (development run; SIGNOFF FAIL: electrical),0.036,0.
 lane-clock-6,vpu_lane,6_final (development run; SIGNOFF FAIL: slack),0.018,0.000,-0.002,0,0,3990.9,28593,56.4,lane-clock-5's routed tree with the banks aimed 40 ps ahead at SS (41.8 ps at SS and 25.2 ps at FF) and views at 34/29/24 ps of pin slew; latest sink 244.0 ps at SS; hold -2.1 ps at FF on ctl_rd_addr[10] to rd_addr_q[10]
 lane-clock-7,vpu_lane,6_final (development run; SIGNOFF PASS without --record),0.020,0.000,0.007,0,0,3994.5,28639,56.4,lane-clock-5's routed tree; the repair rounds source the SDC on the routed tree (port budgets from the tree's mean register) and upsize drivers of slow short wires; hold at FF +7.2 ps (lane-clock-6 -2.1); latest sink 244.1 ps at SS
 top-clock-3,vpu_top,6_final (development run; SIGNOFF PASS without --record),0.025,0.000,0.010,0,0,5834.2,35951,85.4,on lane-clock-7's views; 15 drivers upsized in the second round and no pin over the slew limit; skew across both levels 86.7 ps at SS and 61.9 ps at FF; tap slew under the views' figure; band offset +9.6 ps SS and -3.9 ps FF; every target script and flat timing pass
+clean-3,vpu_lane,6_final (release 1.1; SIGNOFF PASS with --record and --release),0.020,0.000,0.007,0,0,3994.5,28639,56.4,make signoff from a clean checkout of 61b0150 at 7 threads; signed off at fb82b3a; latest sink 244.1 ps at SS; byte for byte lane-clock-7
+clean-3,vpu_top,6_final (release 1.1; SIGNOFF PASS with --record and --release),0.025,0.000,0.010,0,0,5834.2,35951,85.4,every target script and flat timing pass; skew across both levels 86.7 ps at SS and 61.9 ps at FF; band offset +9.6 ps SS and -3.9 ps FF; neighbour class +8.9 ps at FF over the tap sweep; byte for byte top-clock-3
+top-band-2,vpu_top,5_2_route (trial; first repair round stopped by DRT-1231),,,,0,,,,,BAND_LEAF_OFFSET -8.5 (uncommitted) on clean-3's lane; band offset before repair +5.3 ps SS and -7.6 ps FF against clean-3's +8.6 and -4.3 at the same stage; router stopped at u_stq.g_entry[11].line_q[13]/SE twice

@@ -94,9 +94,8 @@ lane's own sign-off in lane-clock-7 passed as well. Every target script and flat
 
 Every target of the requirements holds at both levels in this run, so the five non-mutant rows
 of ``signoff/pending`` stay out. The band's register mean lies +9.6 ps from the lanes' at SS,
-0.4 ps inside the 10 ps window, and -3.9 ps at FF: the band is not at the middle of the window,
-which a band offset about 2.9 ps earlier would give (near ±6.8 ps at both corners, an estimate
-from these two figures). Flat setup at SS fell from +31.4 to +16.1 ps, and the neighbour class
+0.4 ps inside the 10 ps window, and -3.9 ps at FF, so the band is not at the middle of the
+window. Trial top-band-2 measured how far an earlier band moves at each corner. Flat setup at SS fell from +31.4 to +16.1 ps, and the neighbour class
 keeps 8.9 ps at FF with one tap 15 ps early, against 12.1 ps in top-clock-2.
 
 Not checked
