@@ -118,9 +118,10 @@ Weaknesses found and not yet mended:
   `ECO_CLOCK_REROUTE_NETS`, `ECO_REROUTE_PINS`) are named by hand after a stop.
 - The limit-report guards of the first repair round (FLW-0951, FLW-0952) have not been seen to
   fire.
-- The lane port budget script times 5 of the 6 `sts_*` outputs of each lane (it prints 5/6)
-  and passes. Which pin has no timed path, and whether the script should fail on it, was not
-  traced.
+- The lane port budget script times 5 of the 6 `sts_*` outputs of each lane (it prints 5/6).
+  The sixth, `sts_flags[3]` (divide by zero, which an FMA never raises), is driven by a tie cell
+  in the lane's netlist and has no path. The script fails a group only when none of its pins is
+  timed, so it would also pass a group in which another pin had lost its path.
 - The second round's driver upsizing is judged on the extracted wires before its own routing; a
   net whose largest equivalent cell still leaves it over the round's 10% margin (one in the lane,
   292.2 ps on a `BUFx24`) is left to sign-off.
