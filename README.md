@@ -38,8 +38,8 @@ frozen at commit `b0cd4a7`, with a lane outline of 117.855 x 78.57 um and a die 
 
 Every figure comes from run clean-3: its sign-off runs, the target scripts and flat timing that
 `make signoff` runs after them, and `make report-power` on its databases. CI passed on commit
-`fb82b3a` (7 passed, 0 failed, 14 minutes); the commits after it change only documents and run
-records. Every timing, hold-share, SLVT, IR-drop and power figure rests on the register-file
+`0f193b3` (7 passed, 0 failed, 13 minutes), and on `fb82b3a`; the commits after `0f193b3` change
+only the README. Every timing, hold-share, SLVT, IR-drop and power figure rests on the register-file
 macro's abstract and typical-only views, so it is an estimate; the tap spread, rates and latencies
 do not.
 
