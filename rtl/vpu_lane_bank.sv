@@ -19,6 +19,7 @@ module vpu_lane_bank (
 
   vpu_regfile_bank u_regfile (
     .clk         (clk),
+    .scan_en     (scan_en),
     .read_enable (read_enable),
     .read_addr   (read_addr),
     .read_data   (read_data),

@@ -321,6 +321,7 @@ module vpu_stq #(
 
     vpu_regfile_bank u_bank (
       .clk         (clk),
+      .scan_en     (scan_en),
       .read_enable (macro_read_enable[k]),
       .read_addr   (macro_read_addr[k]),
       .read_data   (macro_read_data[k]),
