@@ -16,7 +16,22 @@ proc branch_driver {net} {
   return ""
 }
 
-# sinks below an instance, and whether a gate lies below it
+# a bank port's clock gate, whose only loads are macro clock pins
+proc bank_gate {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal] && ![[[$load getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# sinks below an instance, and whether a gate lies below it; a bank gate
+# counts as part of the banks' branch
 proc branch_sinks {inst} {
   set sinks {}
   set gated 0
@@ -29,7 +44,9 @@ proc branch_sinks {inst} {
         continue
       }
       set master [[$load getInst] getMaster]
-      if {[string match ICG* [$master getName]]} {
+      if {[string match ICG* [$master getName]] && [bank_gate [$load getInst]]} {
+        lappend sinks {*}[lindex [branch_sinks [$load getInst]] 0]
+      } elseif {[string match ICG* [$master getName]]} {
         set gated 1
       } elseif {[string match BUF* [$master getName]]} {
         lassign [branch_sinks [$load getInst]] more more_gated
@@ -56,7 +73,7 @@ proc clock_branches {net} {
     if {[string match ICG* $name]} {
       lassign [branch_sinks $inst] sinks
       if {[llength $sinks] > 0} {
-        lappend branches [list $iterm $sinks 0]
+        lappend branches [list $iterm $sinks [bank_gate $inst]]
       }
       continue
     }

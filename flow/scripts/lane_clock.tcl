@@ -9,23 +9,29 @@
 lassign $::env(LANE_CLOCK_WIRE_RC) resistance capacitance
 set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 
-# bank clock pins
-# The builder would put the banks on a macro tree of their own and clock
-# them last. They are taken off the clock net here and joined to the register
-# tree after it is built, about 40 ps ahead of the flops, which covers most of
-# their hold time.
+# bank clock gates
+# Each bank port's clock gate drives that port's clock pin alone. The builder
+# would put the gates on a tree of their own and clock the banks last, so the
+# gates are taken off the clock net here and joined to the register tree
+# after it is built, beside their pins, with the pins about 40 ps ahead of
+# the flops, which covers most of the banks' hold time.
+source $::env(FLOW_SCRIPTS)/clock_branches.tcl
 set ::bank_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne "fakeregfile_64x64"} {
     continue
   }
   foreach name {rclk wclk} {
-    set iterm [$inst findITerm $name]
-    lappend ::bank_clock_pins [list [$inst getName] $name [[$iterm getNet] getName]]
-    $iterm disconnect
+    set gate [[branch_driver [[$inst findITerm $name] getNet]] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      utl::error FLW 957 "clock: [$inst getName]/$name is driven by [$gate getName], not by a clock gate"
+    }
+    lappend ::bank_clock_pins [list [$gate getName] [$inst getName] $name]
+    [$gate findITerm CLK] disconnect
   }
 }
-puts "bank clock pins taken off the tree: [llength $::bank_clock_pins]"
+set ::bank_gates [lsort -unique [lmap entry $::bank_clock_pins {lindex $entry 0}]]
+puts "bank clock gates taken off the tree: [llength $::bank_gates]"
 
 # clock gates upsized
 # The synthesised ICGx2 gates stood by their enable logic and drove their
@@ -121,7 +127,7 @@ set min_group 16
 set split_gates 0
 set copies 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $::bank_gates} {
     continue
   }
   set gated [[$inst findITerm GCLK] getNet]
@@ -320,7 +326,7 @@ global_connect
 source $::env(FLOW_SCRIPTS)/scan_order.tcl
 
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $::bank_gates} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }

@@ -146,27 +146,32 @@ set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrival
 set target [expr {$flop_mean - $::env(BANK_CLOCK_LEAD) * 1e-12}]
 
 # one buffer for each pair of banks, in the channel that their clock pins face
-# The four clock pins of a pair load a tree net with about 100 fF, which
-# would slow it by 200 ps at the end of its wire.
+# The four clock gates of a pair load a tree net with about 25 fF, and each
+# gate stands beside its own pin, whose 25 fF it drives alone.
 set groups {}
 foreach entry $::bank_clock_pins {
-  lassign $entry inst_name pin_name
+  lassign $entry gate_name inst_name pin_name
   set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
   set channel [expr {round(([$box xMin] + [$box xMax]) / 2.0 / $dbu)}]
-  dict lappend groups $channel [list $inst_name $pin_name [expr {([$box yMin] + [$box yMax]) / 2}]]
+  dict lappend groups $channel [list $gate_name [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set bank_buffers {}
-dict for {channel pins} $groups {
+dict for {channel gates} $groups {
   set name bank_clkbuf_$channel
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
   set net [odb::dbNet_create $block bank_clk_$channel]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    lassign $pin inst_name pin_name y
-    [[$block findInst $inst_name] findITerm $pin_name] connect $net
+  set total 0
+  foreach entry $gates {
+    lassign $entry gate_name y
+    set gate [$block findInst $gate_name]
+    [$gate findITerm CLK] connect $net
+    $gate setLocation [expr {$channel * $dbu - [[$gate getMaster] getWidth] / 2}] [expr {int($y)}]
+    $gate setPlacementStatus PLACED
+    incr total [expr {int($y)}]
   }
-  $buffer setLocation [expr {$channel * $dbu - [[$buffer getMaster] getWidth] / 2}] [expr {int($y)}]
+  $buffer setLocation [expr {$channel * $dbu - [[$buffer getMaster] getWidth] / 2}] [expr {$total / [llength $gates]}]
   $buffer setPlacementStatus PLACED
   lappend bank_buffers $buffer
 }
@@ -176,7 +181,7 @@ proc bank_arrival {} {
   sta::worst_slack_cmd max
   set total 0
   foreach entry $::bank_clock_pins {
-    lassign $entry inst_name pin_name
+    lassign $entry gate_name inst_name pin_name
     set total [expr {$total + [clock_arrival [get_pins $inst_name/$pin_name]]}]
   }
   return [expr {$total / [llength $::bank_clock_pins]}]

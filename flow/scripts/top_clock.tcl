@@ -1,3 +1,5 @@
+source $::env(FLOW_SCRIPTS)/clock_branches.tcl
+
 # band tree procedures of the tree stage and the clock report
 
 # late clock arrival at a pin, at the slow corner
@@ -245,8 +247,9 @@ proc leaf_offsets {} {
 }
 
 # bank clocks
-# A bank clock pin loads 25 fF, so each pin gets its own buffer beside it,
-# fed by one trunk buffer at the banks. The trunk hangs on the ungated tree
+# A bank clock pin loads 25 fF and is driven by its port's clock gate alone,
+# which stands beside it, and the gates are fed by one trunk buffer at the
+# banks. The trunk hangs on the ungated tree
 # (the clock gates' tree or the free registers') at its nearest buffer that
 # is early enough, and pads ahead of the trunk bring the pins to the given
 # lead ahead of the registers. Fed from the free registers' tree entry at the
@@ -312,16 +315,15 @@ proc hang_banks {target lead} {
   [$trunk findITerm Y] connect $trunk_net
   set names {}
   foreach iterm $pins {
-    set index [llength [$trunk_net getITerms]]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] clock_bank_${index}_cell]
+    set gate [[branch_driver [$iterm getNet]] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      utl::error FLW 958 "clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] is driven by [$gate getName], not by a clock gate"
+    }
+    $gate swapMaster [$db findMaster ICGx5_ASAP7_75t_L]
     set box [$iterm getBBox]
-    $buffer setLocation [$box xMin] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clock_bank_$index]
-    [$buffer findITerm A] connect $trunk_net
-    [$buffer findITerm Y] connect $net
-    $iterm disconnect
-    $iterm connect $net
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $trunk_net
     lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
 

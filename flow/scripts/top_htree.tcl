@@ -103,15 +103,19 @@ set trunk_buffer [$db findMaster BUFx16f_ASAP7_75t_L]
 set tap_buffer [$db findMaster BUFx12f_ASAP7_75t_L]
 
 # every clk sink but the port itself moves to the band, the lanes or the banks
+source $::env(FLOW_SCRIPTS)/clock_branches.tcl
 set band_sinks {}
 set bank_pins {}
+set bank_gates {}
 foreach iterm [$clock getITerms] {
-  set master [[$iterm getInst] getMaster]
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
   if {[$master getName] eq "vpu_lane"} {
     continue
   }
-  if {[$master isBlock]} {
+  if {[string match ICG* [$master getName]] && [bank_gate $inst]} {
     lappend bank_pins $iterm
+    lappend bank_gates [$inst getName]
   } else {
     lappend band_sinks $iterm
   }
@@ -179,7 +183,7 @@ set_dont_touch [get_cells {clock_root_cell clock_branch_*_cell clock_tap_*_cell}
 
 # band tree
 # The band's registers and clock gates hang on one head buffer next to the
-# root. The bank macros' clock pins stay off the tree until it is built
+# root. The bank macros' clock gates stay off the tree until it is built
 # (top_post_cts.tcl), since the tree builder would give them a tree of their
 # own with its latency unbalanced to the registers.
 set head [odb::dbInst_create $block $tap_buffer clock_band_cell]
@@ -195,13 +199,13 @@ foreach iterm $band_sinks {
 foreach iterm $bank_pins {
   $iterm disconnect
 }
-utl::info FLW 922 "clock: [llength $band_sinks] band sinks on clock_band, [llength $bank_pins] bank clock pins held off the tree"
+utl::info FLW 922 "clock: [llength $band_sinks] band sinks on clock_band, [llength $bank_pins] bank clock gates held off the tree"
 
 # The tree builder gets the band's nets only: the head's net, each clock
 # gate's output and the register port's clock.
 set tree_nets [list clock_band [[[$block findBTerm mgmt_clk] getNet] getName]]
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [$inst getName] ni $bank_gates} {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
