@@ -22,6 +22,15 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 orfs_lane = $(call orfs,lane,$(LANE_JSON),$(LANE_WORK))
 
+# eco_round LEVEL WORK DESIGN SCRIPT STEM: one repair round on the routed
+# database with the level's eco.mk settings, run again where the router
+# stops on a pin (eco_attempts.sh)
+eco_round = flow/scripts/eco_attempts.sh $(abspath $(2))/eco_stops_$(4).txt \
+	$(abspath $(2))/logs/asap7/$(3)/base/$(5).log \
+	$(orfs_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(4).tcl \
+	RUN_LOG_NAME_STEM=$(5) ECO_ROUTE_STOPS=$(abspath $(2))/eco_stops_$(4).txt \
+	$(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/$(1)/eco.mk)
+
 # cell_count WORK DESIGN: the synthesised cell count, macros and ties included
 cell_count = awk '$$NF == "cells" { print "$(2) cells after synthesis:", $$1; exit }' \
 	$(1)/reports/asap7/$(2)/base/synth_stat.txt | tee $(1)/synth_cells.txt
@@ -83,15 +92,13 @@ $(LANE_WORK)/route.done: $(LANE_WORK)/grt.done
 	$(orfs_lane) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 $(LANE_WORK)/eco.key: $(LANE_WORK)/grt.key FORCE
-	$(call key,flow/lane/eco.mk flow/scripts/eco_extract.tcl flow/scripts/clock_branches.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_finish.tcl flow/scripts/eco_steps.tcl $(LANE_CONFIG),$<)
+	$(call key,flow/lane/eco.mk flow/scripts/eco_attempts.sh flow/scripts/eco_extract.tcl flow/scripts/clock_branches.tcl flow/scripts/eco_clock.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_finish.tcl flow/scripts/eco_steps.tcl $(LANE_CONFIG),$<)
 $(LANE_WORK)/eco.done: $(LANE_WORK)/eco.key $(LANE_WORK)/route.done
+	rm -f $(LANE_WORK)/eco_stops_*.txt
 	$(orfs_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(orfs_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_clock.tcl RUN_LOG_NAME_STEM=5_4_eco_clock \
-		$(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/lane/eco.mk)
-	$(orfs_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		$(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/lane/eco.mk)
-	$(orfs_lane) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish \
-		$(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/lane/eco.mk)
+	$(call eco_round,lane,$(LANE_WORK),vpu_lane,eco_clock,5_4_eco_clock)
+	$(call eco_round,lane,$(LANE_WORK),vpu_lane,eco_repair,5_4_eco)
+	$(call eco_round,lane,$(LANE_WORK),vpu_lane,eco_finish,5_4_eco_finish)
 	touch $@
 $(LANE_WORK)/final.done: $(LANE_WORK)/final.key $(LANE_WORK)/eco.done
 	$(orfs_lane) do-finish do-gds
@@ -151,7 +158,7 @@ $(TOP_WORK)/cts.key: $(TOP_WORK)/place.key FORCE
 $(TOP_WORK)/route.key: $(TOP_WORK)/cts.key FORCE
 	$(call key,flow/scripts/top_route.tcl flow/scripts/lane_route_repair.tcl $(TOP_CONFIG),$<)
 $(TOP_WORK)/eco.key: $(TOP_WORK)/route.key FORCE
-	$(call key,flow/top/eco.mk flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_finish.tcl flow/scripts/eco_steps.tcl $(TOP_CONFIG),$<)
+	$(call key,flow/top/eco.mk flow/scripts/eco_attempts.sh flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_finish.tcl flow/scripts/eco_steps.tcl $(TOP_CONFIG),$<)
 $(TOP_WORK)/final.key: $(TOP_WORK)/eco.key FORCE
 	$(call key,flow/scripts/top_final.tcl $(wildcard $(LANE_GDS)) $(TOP_CONFIG),$<)
 
@@ -185,11 +192,10 @@ $(TOP_WORK)/route.done: $(TOP_WORK)/route.key $(TOP_WORK)/cts.done
 	touch $@
 # repair on the routed top with extracted parasitics, in two rounds (5_route.odb again)
 $(TOP_WORK)/eco.done: $(TOP_WORK)/eco.key $(TOP_WORK)/route.done
+	rm -f $(TOP_WORK)/eco_stops_*.txt
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_repair.tcl RUN_LOG_NAME_STEM=5_4_eco \
-		$(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/top/eco.mk)
-	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_finish.tcl RUN_LOG_NAME_STEM=5_4_eco_finish \
-		$(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/top/eco.mk)
+	$(call eco_round,top,$(TOP_WORK),vpu_top,eco_repair,5_4_eco)
+	$(call eco_round,top,$(TOP_WORK),vpu_top,eco_finish,5_4_eco_finish)
 	touch $@
 # metal fill, the final report on extracted parasitics and the GDS with the
 # lanes' own (6_1_fill.odb, 6_final.odb, 6_final.gds)

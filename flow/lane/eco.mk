@@ -25,12 +25,11 @@ export ECO_BRANCH_STEP = 20
 # routing of the repaired nets
 # The router reached its last 2 violations in pass 22 and held them for
 # the next 10 passes (first attempt of lane-eco-4), so it stops after 24.
-# A net whose pin stops the router (DRT-1231) is named in ECO_REROUTE_NETS
-# here; its wires are removed before the route.
 export ECO_ROUTE_PASSES = 24
-# The clock round's router stopped at the scan enable pin of
-# u_operand.xo_data[62], whose net had kept its wires (run lane-clock-5).
-export ECO_CLOCK_REROUTE_NETS = net3682
+# A round whose router stops on a pin without an access point (DRT-1231)
+# runs again with that pin's neighbourhood rerouted (eco_attempts.sh). The
+# clock round stopped so at the SE pin of u_operand.xo_data[62] in run
+# lane-clock-5.
 
 # second round (eco_finish.tcl)
 # Repeaters break routed wires over the slew limit into steps of at most
@@ -47,5 +46,3 @@ export ECO_FINISH_SLEW_MARGIN = 10
 # um2 is taken back, which brings the lane back under 57% (lane-eco-4 read
 # 57.09%, 8 um2 over).
 export ECO_RECOVER_AREA = 20
-# nets whose pin stops the router in the second round (DRT-1231)
-export ECO_FINISH_REROUTE_NETS =

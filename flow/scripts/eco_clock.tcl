@@ -20,6 +20,7 @@ if {!$::env(ECO_REPAIR)} {
 }
 
 source $::env(FLOW_SCRIPTS)/clock_branches.tcl
+source $::env(FLOW_SCRIPTS)/eco_steps.tcl
 
 proc register_pins {} {
   set pins {}
@@ -267,6 +268,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+pad_new_cells $copies
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -277,10 +279,10 @@ foreach copy $copies {
   puts [format "eco: %s at %.2f %.2f um" [$copy getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Only the changed nets lose their wires, and the router keeps the rest. A
-# net whose pin stops the router (DRT-1231) is named in
-# ECO_CLOCK_REROUTE_NETS and loses its wires too.
-foreach name [env_var_or_empty ECO_CLOCK_REROUTE_NETS] {
+# Only the changed nets lose their wires, and the router keeps the rest, but
+# the nets around a pin at which an earlier attempt stopped the router
+# (DRT-1231) lose theirs too.
+foreach name [route_stop_nets] {
   lappend changed_nets [$block findNet $name]
 }
 foreach net [lsort -unique $changed_nets] {

@@ -397,8 +397,8 @@ foreach name $repeaters {
 
 # wires to route again
 # These are the nets whose pins changed or moved, the nets of the first
-# round's router markers (its 5_4_eco_drc.rpt), and any net named in
-# ECO_FINISH_REROUTE_NETS, whose pin stopped the router with DRT-1231.
+# round's router markers (its 5_4_eco_drc.rpt), and the nets around a pin at
+# which an earlier attempt stopped the router (DRT-1231).
 set moved [moved_cells $cells]
 set reroute {}
 foreach name [touched_nets $pins $moved] {
@@ -412,7 +412,7 @@ foreach {- name} [regexp -all -inline {net:(\S+)} [read $markers]] {
   dict set reroute $name 1
 }
 close $markers
-foreach name [env_var_or_empty ECO_FINISH_REROUTE_NETS] {
+foreach name [route_stop_nets] {
   dict set reroute $name 1
 }
 foreach name [dict keys $reroute] {

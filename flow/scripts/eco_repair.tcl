@@ -88,15 +88,14 @@ advance_lane_launches 0
 # new and resized cells are placed among the locked rest
 set changed_cells [place_changed_cells $cells]
 
-# wires of the nets whose pins changed or moved, of ECO_REROUTE_NETS, and of
-# the nets at and around each pin of ECO_REROUTE_PINS
+# wires of the nets whose pins changed or moved, and of the nets around each
+# pin at which an earlier attempt stopped the router
 # The router's own callbacks may have removed some of them already.
 set moved [moved_cells $cells]
 set reroute [touched_nets $pins $moved]
 set rerouted [llength $reroute]
 set torn [remove_wires $reroute]
-set named [remove_wires [concat [env_var_or_empty ECO_REROUTE_NETS] \
-  [pin_neighbour_nets [env_var_or_empty ECO_REROUTE_PINS]]]]
+set named [remove_wires [route_stop_nets]]
 incr rerouted $named
 incr torn $named
 puts "eco: $changed_cells new or resized cells, [dict size $moved] cells moved, $rerouted nets to route again, $torn of them with wires removed here"
@@ -107,8 +106,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_ec
 # stopped on a pin without an access point (DRT-1231) in lane-eco-3, a
 # second call started from the first one's half-done pass and its 266
 # markers, which it then counted in every pass without reaching them. So a
-# net that stops the router is listed in ECO_REROUTE_NETS, whose wires are
-# removed before the one call, and the stage runs again.
+# round that stops there runs again in a new session (eco_attempts.sh).
 if {$rerouted > 0} {
   route_eco 5_4_eco_drc.rpt 922 "after repair"
 }

@@ -129,6 +129,7 @@ proc net_pin_lists {} {
 # legalising new and resized cells
 proc place_changed_cells {cells} {
   set locked {}
+  set changed {}
   set changed_cells 0
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
@@ -139,16 +140,27 @@ proc place_changed_cells {cells} {
       }
     } else {
       incr changed_cells
+      lappend changed $inst
     }
   }
   set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  pad_new_cells $changed
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
   return $changed_cells
+}
+
+# A new or resized cell that abuts a placed scan flop can leave the flop's SE
+# pin with no access point, and the router then stops (DRT-1231), so new
+# cells keep one site from their neighbours.
+proc pad_new_cells {insts} {
+  if {[llength $insts] > 0} {
+    set_placement_padding -instances [lmap inst $insts {get_cells [$inst getName]}] -left 1 -right 1
+  }
 }
 
 # nets to route again
@@ -230,6 +242,19 @@ proc pin_neighbour_nets {names} {
     }
   }
   return [dict keys $nets]
+}
+
+# the nets around each pin at which an earlier attempt of this round stopped
+# the router (ECO_ROUTE_STOPS, written by eco_attempts.sh)
+proc route_stop_nets {} {
+  if {![info exists ::env(ECO_ROUTE_STOPS)] || ![file exists $::env(ECO_ROUTE_STOPS)]} {
+    return {}
+  }
+  set file [open $::env(ECO_ROUTE_STOPS)]
+  set pins [split [string trim [read $file]] "\n"]
+  close $file
+  puts "eco: router stops of earlier attempts: $pins"
+  return [pin_neighbour_nets $pins]
 }
 
 # detailed route with antenna repair

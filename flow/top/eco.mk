@@ -16,15 +16,13 @@ export ECO_HOLD_MARGIN = 10
 export ECO_LAUNCH_ADVANCE_SLOW = 36
 export ECO_LAUNCH_ADVANCE_FAST = 27
 export ECO_ROUTE_PASSES = 20
-# A net whose pin stops the router (DRT-1231) is named here; its wires are
-# removed before the route. net5891 is the scan enable of 40 store-queue
-# flops, whose SE pin u_stq.g_entry[0].mask_q[2] stopped the router 20% into
-# its first pass in the clean-checkout build of commit 8166c08. In run
-# top-clock-2 the SE pin of u_stq.g_row[0].line_q[37] stopped it even with
-# its own net's wires removed, so a pin in ECO_REROUTE_PINS has the wires of
-# every net on its cell and on the cells within 2 um removed.
-export ECO_REROUTE_NETS = net5891
-export ECO_REROUTE_PINS = u_stq.g_row[0].line_q[37]/SE
+# The router stopped at store-queue SE pins without an access point
+# (DRT-1231) in earlier builds (u_stq.g_entry[0].mask_q[2] in the build of
+# commit 8166c08, u_stq.g_row[0].line_q[37] in run top-clock-2 and
+# u_stq.g_entry[11].line_q[13] in trial top-band-2), each time next to cells
+# that the round had placed. The rounds now keep new cells one site from
+# their neighbours (eco_steps.tcl), and a round that stops all the same runs
+# again with that pin's neighbourhood rerouted (eco_attempts.sh).
 
 # second round (eco_finish.tcl), as in the lane
 # The first round's route held 5 violations from its tenth pass to its
@@ -37,4 +35,3 @@ export ECO_REPEATER_CELL = BUFx4f_ASAP7_75t_L
 # wires within 10% of the slew limit get repeaters too, as in the lane
 export ECO_FINISH_SLEW_MARGIN = 10
 export ECO_RECOVER_AREA = 0
-export ECO_FINISH_REROUTE_NETS =
