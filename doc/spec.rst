@@ -48,6 +48,21 @@ bank holds at most three of the six reads of an operation, ranking the reads of 
 three-cycle schedule for every conflict. A read on the edge that writes the same word returns the
 old word from the macro, and the bank's write bypass supplies the new one.
 
+The wrapper gates the macro's read clock (``rclk``) and write clock (``wclk``) with two
+instances of ``vpu_clock_gate``: ``u_read_gate``, enabled by ``read_enable``, and
+``u_write_gate``, enabled by ``write_enable``. The same enables drive ``ren_in`` and ``wen_in``.
+In a lane, a bank's read enable is its bit of the registered ``ctl_rd_en``, which the issue
+control asserts only for a bank that holds a source of the read stage, and its write enable
+comes from the result stage, which writes each bank at most once a cycle. The store queue's four
+macros share one read enable, asserted for a forwarding read of a load or a drain read
+(``load_read | read_current | read_next``), and one write enable (``stq_data_valid``). The macro
+captures its read address and returns data only on an enabled read edge, and a disabled edge
+leaves it unchanged, so the gates change neither the function, the latencies nor the throughput.
+rst_n clears every register that an enable comes from (the lane's read-enable registers, the
+result stage's valid bits, the store queue's valid and pointer state, and the band's store-data
+valid), so after the first reset edge both gates of every macro stay closed until traffic
+starts. The macro contents are not reset.
+
 Floorplan
 ---------
 
@@ -138,10 +153,28 @@ the lanes at FF than at SS on the same stage, more than the 10 ps budget allows 
      - 10 ps
 
 The bank macros are clocked about 40 ps ahead of the flops that drive them. This absorbs most
-of their 50 ps hold time at every corner, and gives the read path the same time back.
+of their 50 ps hold time at every corner, and gives the read path the same time back. The lead
+is measured at the macro clock pins, through the macros' clock gates, so the gate's own delay
+(about 25 to 35 ps at SS) is part of the banks' branch, and fewer delay buffers are needed ahead
+of it. In the band, the gate of each store-queue macro pin is an ``ICGx5_ASAP7_75t_L`` placed
+beside that pin, and the eight gates hang on one trunk buffer at the macros
+(``clock_banks_cell``), which is padded until the pins reach the lead.
 
 Clock gates (``ICGx2_ASAP7_75t_L`` behind ``vpu_clock_gate``, with SE tied to ``scan_en``) gate
-the FMA stages, the permute registers and the store-queue entries on their valid bits.
+the FMA stages, the permute registers and the store-queue entries on their valid bits, and the
+read and write clock pins of every register-file macro on that port's enable.
+
+A gate's latch captures its enable while ``clk`` is low, so the enable must settle before the
+gate's own clock edge. A macro's gate sees that edge earlier than the macro pin by the gate's
+delay, and earlier than the registers by the lead and that delay, about 65 to 75 ps at SS.
+Every macro enable is launched by a flop (the read-enable registers in the lane, and the store
+queue's state registers and the write-data valid in the band). The setup of the gating check
+therefore has about one period less that advance and the enable logic. Its hold is met by the
+same advance, because the launching flops are clocked later than the gate.
+
+In scan shift ``scan_en`` opens every gate, so the macros are clocked on every shift edge. Their
+contents are in no chain, and a shift edge may write whatever the write inputs carry. In capture
+(``scan_en`` low) and in functional mode the gates follow their enables.
 
 Lane tree. The lane's clock reaches its clock gates through two placed levels, and the tree
 builder builds only below the gates. The builder's own tree had four levels from the clock pin to
@@ -166,15 +199,23 @@ each gate, and up to four more below it, which put the latest sink 289.7 ps afte
   of it until its registers' mean arrival lies within half a buffer of the latest branch's. This
   is timed with the H-tree's tap buffer driving the lane clock pin and with clock wires of
   45.5 ohm and 0.225 fF per um, the values of the lane's routed clock nets (run lane-clock-3).
-- Banks. The banks take a branch of their own from the clock port, one ``BUFx12f`` for each pair
-  in the channel that their clock pins face, behind a ``BUFx16f`` root beside the clock pin and
-  its delays, to 40 ps ahead of the registers' mean.
+- Banks. The banks' clock gates are taken off the clock net before the tree is built, and are
+  neither copied nor balanced with the other gates. After the tree is built, each gate is placed
+  beside the macro clock pin that it alone drives (about 25 fF), and the gates hang on a branch of
+  their own from the clock port: one ``BUFx12f_ASAP7_75t_L`` for each bank pair in the channel
+  that their pins face, behind a ``BUFx16f`` root beside the clock pin and its ``BUFx2`` delays,
+  to 40 ps ahead of the registers' mean at the macro pins. Like every lane gate, each is an
+  ``ICGx5_ASAP7_75t_L``.
 - Routed balance. On the routed lane, each branch gives up delay buffers or gains more, one for
   each 20 ps that it lies from the registers' mean arrival at SS, and the banks' branch aims 40 ps
   ahead of that mean. The banks' ``BUFx2`` chain keeps about 0.6 of the lead at FF, and the
   lane's hold repair at FF covers their inputs. A lead kept at 40 ps at FF as well would be about
   70 ps at SS, which the skew budget across the hierarchy, which counts the banks, does not allow
   (run top-clock-2).
+
+The bank gates lie inside the lane, so the lane's timing views keep their ports and arcs. Their
+clock arcs (clock pin to outputs, setup and hold of inputs) are of the same kind, with the
+latencies of the built tree.
 
 The clock report of the top (``make targets-top``) reads the insertion delay and skew across both
 levels, the latency from the lane clock pin to its latest sink, and the band's mean register
@@ -230,6 +271,29 @@ rail's bumps are 38.2 um apart on the diagonals. The grid stands within half a s
 die's centre, where three M9 straps of each rail lie under every bump, and each bump feeds those
 straps. With one rail's bumps on a 54 um square grid, and one M9 strap under most
 VDD bumps, the drop reached 8.9% on VDD and 4.9% on VSS (run top-route-2).
+
+The macro's Liberty view charges about 1.345 pJ at every edge of ``rclk`` and of ``wclk``,
+whatever the enables. With both pins gated (see Register file), a port's clock runs only in
+cycles that use that port, and the macros' power follows the read and write duty of the
+workload. In the lane's workload activity (run clean-3) the read enables are asserted in 46 to
+64% of cycles and each bank's write enable in 19.5%. The gates were added because the power
+report of release 1.1 (run clean-3) gave the die 170.2 mW at the workload at TT, 99.5 mW of it in
+the 20 macros, whose pins then ran on the free core clock (estimates).
+
+.. list-table:: Power goals
+   :header-rows: 1
+
+   * - figure
+     - limit
+   * - sign-off ``power_mw`` of ``vpu_lane``, with 4 mW added for each macro
+     - 42 mW
+   * - sign-off ``power_mw`` of ``vpu_top`` with its four lanes, with 4 mW added for each macro
+     - 200 mW
+   * - die at the workload, TT (``make report-power``)
+     - 120 mW
+
+The figures of the release run are given in the reports document (Titicaca-VPU reports, Power).
+They rest on the macro's typical-only Liberty view and are therefore estimates.
 
 Timing
 ------
