@@ -248,3 +248,153 @@ review's own estimates from the kit's Liberty tables and the development run lan
      - None. The tree stage times each round and takes out a buffer that moves its branch away
        from the target, and the routed balance is judged by the lane's clock report.
      - lane clock report (run lane-clock-5)
+
+Register-file clock gating review
+---------------------------------
+
+The gating of the register-file macros' clocks, with its flow changes, was reviewed from the
+requirements, the specification and the change alone. The review ran while the first flow runs of
+the change (release run clean-4 and development run gate-1) were in synthesis and placement, so it
+came before any routed result but not before every run. The figures are the review's own estimates
+from the kit's LVT Liberty tables at SS and FF and from the specification's budgets, with a lane
+register mean of about 200 ps at SS and 130 ps at FF from the lane clock pin, and the macro figures
+rest on its typical-only view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The specification gives the gate 25 to 35 ps at SS. An ICGx5 driving the 25 fF macro pin
+       takes 52 to 57 ps at SS and 28 to 31 ps at FF, with a 70 ps slew at SS. The enable's advance
+       on the registers is therefore about 95 ps at SS (not 65 to 75) and 53 ps at FF.
+     - low
+     - Correct the Clocking section to about 55 ps at SS and 29 ps at FF for the gate, and about 95
+       ps and 53 ps for the advance.
+     - lane and top clock reports (CLK to GCLK delay of every bank gate at SS and FF)
+   * - G2
+     - The gate raises the banks' branch floor by about 31 ps at SS (54 ps of gate, less 23 ps that
+       the BUFx12f gains driving 4 fF instead of 50 fF), to 115 to 145 ps against a target near 160
+       ps. With fewer than two BUFx2 left to shed, the lead falls below 40 ps. At the 24 ps FF lead,
+       each macro input is already 9 to 14 ps short.
+     - medium
+     - None to the design, because the gate keeps 0.54 of its SS delay at FF, close to the 0.53 to
+       0.58 of the BUFx2 it replaces, so the FF lead stays near 24 ps. The tree stage should report
+       the branch's BUFx2 count and fail when none is left.
+     - lane clock report of the banks' lead at SS and FF, lane sign-off hold at FF on the macro
+       inputs, hold-buffer share
+   * - G3
+     - Gating setup at SS, with the gate's CLK 95 ps before the register mean and 51 to 57 ps of ENA
+       setup: lane read enable (registered ``ctl_rd_en``) +770 ps, lane write enable (300 ps of
+       logic) +520 ps, store-queue read enable +630 ps, write enable +750 ps. A ``read_next`` that
+       used ``st_ready`` would leave about 360 ps for logic and wire. Hold at FF +85 ps.
+     - low
+     - None, because every enable is launched by a flop, as the specification states. A
+       ``read_next`` found to depend on ``st_ready`` must be registered.
+     - clock-gating setup at SS and hold at FF on ``u_read_gate`` and ``u_write_gate`` in lane and
+       top sign-off, functional mode
+   * - G4
+     - The change swaps the store queue's gates to ICGx5 in ``top_clock.tcl`` but none in the lane,
+       whose bank gates now skip the copy loop that makes the lane's ICGx5 copies. A bank gate left
+       as the synthesised ICGx2 takes about 87 ps at SS, gives a 160 ps slew at the macro pin and
+       raises the branch floor by about 64 ps.
+     - medium
+     - Swap each bank gate to ``ICGx5_ASAP7_75t_L`` in ``lane_post_cts.tcl`` where it is placed, as
+       ``hang_banks`` does in the top.
+     - lane clock report listing the bank gates' cell, sign-off slew check at the macro clock pins
+   * - G5
+     - The bank pins arrive about 40 ps before the register mean (near 160 ps at SS), so neither
+       they nor the gates set the lane's latest sink against 250 ps. A report that took every
+       sequential cell's clock pin would make the bank gates' CLK pins, about 95 ps ahead, the
+       earliest sinks and add about 55 ps to the 100 ps skew.
+     - low
+     - None while the report counts only flop and macro clock pins, as the budget reads. It should
+       name a macro pin as the earliest sink.
+     - clock report of the top (latest lane sink, insertion delay and skew across both levels at SS
+       and FF)
+   * - G6
+     - In shift, ``scan_en`` opens all 40 gates, so every macro is clocked on each 10 ns shift edge
+       and written with whatever its write inputs carry, as before the change. ``scan_en`` is
+       constant in each mode, so only ENA is timed. The gates are in no chain, and the lane's
+       ``scan_en`` gains eight loads of 0.41 fF in the bank channels.
+     - low
+     - None, because the macro contents are in no chain and the timing at the macro pins in shift is
+       unchanged.
+     - scan shift simulation through every chain, shift-mode hold at FF on the macro inputs
+   * - G7
+     - The gate's enable is ``ren_in`` itself, so ``rdata_out`` changes on exactly the edges it did
+       before. The view's arc from ``rclk`` is unconditional, so the forwarded elements are still
+       timed as a one-cycle path from every edge. That no read comes while a forwarded beat waits
+       rests on ``load_read | read_current | read_next``, not on the gate.
+     - low
+     - None, because gating changes neither when ``rdata_out`` holds nor its timing.
+     - memory run (forwarding with ``ldb_ready`` low while stores drain, M5 in 64 trials) on RTL and
+       netlists
+   * - G8
+     - ``lane_post_cts.tcl`` centres each gate on its pin's x, rounded to 1 um, at the pin's y.
+       ``rclk`` and ``wclk`` lie 0.096 um apart, so both gates and the group's BUFx12f (same x,
+       their mean y) start on one spot, half inside the macro. The legaliser must move 3.35 um of
+       cells into the 12 um channel beside the 288 nets and their hold buffers.
+     - low
+     - Place the two gates on legal sites in adjacent rows beside the pin and the buffer a row away,
+       padded by one site like the ECO's new cells, to keep the pin access that the router lost
+       before (DRT-1231).
+     - displacement of the bank gates in lane detailed placement, routed lane DRC with no DRT-1231
+       stop
+   * - G9
+     - OpenSTA gives a pin in the clock network the clock's activity, two transitions a period,
+       unless that pin carries annotated activity. Unannotated, the 40 gated macro pins stay at 2.42
+       mW each at TT (96.8 mW), where 46 to 64% reads and 19.5% writes give about 25 to 32 mW. The
+       40 gates themselves add about 0.3 mW.
+     - medium
+     - Annotate the gated nets from the workload activity, and make the power report list each
+       ``rclk`` and ``wclk`` pin's activity and its source and fail on a clock-derived one.
+     - ``make report-power`` (die at the workload at TT, 120 mW) and sign-off ``power_mw`` of both
+       levels
+   * - G10
+     - A macro's ``rclk`` and ``wclk`` now come from two gates, a few ps apart (5% of about 55 ps
+       plus load and wire), where one net fed both before. The view has no check between them, so
+       nothing times the read on a write edge that must return the old word.
+     - low
+     - None, because the bank's write bypass supplies the new word on that edge and the macro's word
+       is not used there.
+     - chains run (reads on a write edge), lane clock report of ``rclk`` against ``wclk`` arrival
+       for each macro
+   * - G11
+     - Until the first reset edge clears the enable registers, each gate's latch holds X and its
+       clock goes from 0 to X, which Icarus takes as a rising edge. A macro model that corrupts its
+       array on an unknown enable then fills it with X, as with the ungated clock. An enable high as
+       ``rst_n`` falls still clocks the macro once, as ``ren_in`` did.
+     - low
+     - None, because the contents are not reset and no control output depends on them.
+     - four-state check (Icarus) on the gated RTL, ``reset_core`` with ``rst_n`` in mid-traffic
+   * - G12
+     - The bank gates lie between registers and macros inside the lane, and every lane port is
+       registered, so no view arc reaches a gate. The views keep their clock-pin-to-output and input
+       setup and hold arcs. The lane's mean register latency moves by about 0.1 ps even if its eight
+       macro pins, 40 ps early among about 2,700 sinks, are counted.
+     - low
+     - None, because no arc or latency figure changes in kind.
+     - lane views stage (arcs compared with the previous views), flat timing across both levels at
+       SS and FF
+   * - G13
+     - The Makefile's ``eco_round`` runs ``flow/scripts/eco_attempts.sh``, and both levels' ECO keys
+       hash it, but the change does not contain that file. The change also drops the named reroute
+       nets and pins (``net5891``, ``u_stq.g_row[0].line_q[37]/SE``) that had let the top's ECO
+       rounds finish.
+     - medium
+     - Commit and review ``eco_attempts.sh`` with the change, and keep the named reroute nets as a
+       fallback until a clean-checkout build has passed both ECO stages.
+     - ``make signoff`` from a clean checkout through the ECO stages of both levels
+   * - G14
+     - ``BAND_LEAF_OFFSET`` moves from -5.0 to -7.8 ps on one trial, in which 3.5 ps more aim moved
+       the band 3.3 ps. Both corners then land about 6.8 ps from the lanes' mean, 3.2 ps inside the
+       10 ps budget, while the specification still gives 5.0 ps.
+     - low
+     - Give 7.8 ps and the runs behind it in the Clocking section.
+     - clock report of the top (band against lane leaf latency at SS and FF)
