@@ -154,9 +154,11 @@ proc place_changed_cells {cells} {
   return $changed_cells
 }
 
-# A new or resized cell that abuts a placed scan flop can leave the flop's SE
-# pin with no access point, and the router then stops (DRT-1231), so new
-# cells keep one site from their neighbours.
+# new and resized cells keep one site from their neighbours
+# This was meant against the router stops at scan flops' SE pins (DRT-1231),
+# but the stop of trial top-band-2 had no changed cell near it: it came from
+# an old wire that ends on the pin's M2 bar at a boundary of the router's
+# work areas (run record top-band-2).
 proc pad_new_cells {insts} {
   if {[llength $insts] > 0} {
     set_placement_padding -instances [lmap inst $insts {get_cells [$inst getName]}] -left 1 -right 1

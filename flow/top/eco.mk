@@ -19,10 +19,12 @@ export ECO_ROUTE_PASSES = 20
 # The router stopped at store-queue SE pins without an access point
 # (DRT-1231) in earlier builds (u_stq.g_entry[0].mask_q[2] in the build of
 # commit 8166c08, u_stq.g_row[0].line_q[37] in run top-clock-2 and
-# u_stq.g_entry[11].line_q[13] in trial top-band-2), each time next to cells
-# that the round had placed. The rounds now keep new cells one site from
-# their neighbours (eco_steps.tcl), and a round that stops all the same runs
-# again with that pin's neighbourhood rerouted (eco_attempts.sh).
+# u_stq.g_entry[11].line_q[13] in trial top-band-2). In the last, the pin's
+# own scan enable net ended its old M2 wire 17 nm inside the pin's 1 um M2
+# bar, on a boundary of the router's third-pass work areas, so the area on
+# that side held the pin without any of its access points. A round that
+# stops so runs again with the wires of that pin's neighbourhood removed
+# (eco_attempts.sh), which routed past the stop in a rerun of that round.
 
 # second round (eco_finish.tcl), as in the lane
 # The first round's route held 5 violations from its tenth pass to its
