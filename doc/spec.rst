@@ -125,14 +125,15 @@ are equal in length by construction (about 59 um on M6 and 20 um on M7 from the 
 die), so the taps are matched by symmetry rather than by tuning. The band's own registers and
 macros get a conventional tree from the same root, built with the H-tree nets listed so that they
 are not buffered again, and balanced to the lane's mean register latency, which the lane's views
-stage writes beside each timing view (``vpu_lane_CORNER.clock``). Each band branch is padded with
+stage writes beside each timing view (``vpu_lane_CORNER.clock``). The band's tree is built of
+``BUFx4``, ``BUFx8`` and ``BUFx12f`` in SLVT, and each band branch is padded with
 ``BUFx24_ASAP7_75t_SL`` until its registers' mean arrival meets the lanes' register mean at SS
-less 5.0 ps at the tree stage. Routing raised that offset by 6.0 ps at SS and 7.6 ps at FF in run
-top-band-1, by 8.1 and 8.8 ps with the repair rounds in run clean-2, and by 10.6 and 9.7 ps on the
-two-level lane tree in run clean-3. These large SLVT
-buffers, each driving only the next, keep 0.64 of their SS delay at FF, near the lanes' 0.65
-(run top-band-1). ``BUFx2_ASAP7_75t_L`` pads keep 0.53, which left the band 22 ps further ahead of
-the lanes at FF than at SS on the same stage, more than the 10 ps budget allows at both corners.
+less 9.5 ps at the tree stage. The lanes' latency is largely wire delay and keeps about 0.63 of
+its SS value at FF. SLVT cells keep about 0.64 and LVT cells less, so a band tree of LVT buffers
+stood 13.3 ps further ahead of the lanes at FF than at SS at the tree stage, and one of SLVT
+buffers 1.5 ps (trial band-slvt-1). With the LVT tree, routing and repair raised the offset by
+10.6 ps at SS and 9.7 ps at FF (run clean-3), which the 9.5 ps aim allows for. The
+specification's 10 ps budget is aimed at within 6 ps of the lanes' mean at both corners.
 
 .. list-table:: Clock budgets
    :header-rows: 1

@@ -214,7 +214,11 @@ foreach inst [$block getInsts] {
 # on M6 and M7, the band's registers came 30 ps later at global routing than
 # the tree stage had balanced them.
 set_wire_rc -clock -layer M5
+# The band's tree is built of SLVT buffers, whose delay scales from SS to FF
+# about as the lanes' wire-heavy latency does. With LVT buffers the band's
+# register mean stood 13.3 ps further ahead of the lanes' at FF than at SS
+# at the tree stage, with SLVT buffers 1.5 ps (trial band-slvt-1).
 set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL \
   -apply_ndr none -repair_clock_nets]
 utl::info FLW 923 "clock: tree builder roots: [llength $tree_nets] nets"

@@ -55,12 +55,15 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 # SS and -9.2 ps at FF (run top-band-1): routing raised the offset by 6.0 ps
 # at SS and 7.6 ps at FF. With the repair rounds, a band aimed 1.5 ps early
 # read +8.5 ps at SS and -2.8 ps at FF (run clean-2). Aimed 5.0 ps early, the
-# band read +9.6 ps at SS and -3.9 ps at FF (run clean-3). Aimed 8.5 ps early,
-# it stood 3.3 ps earlier at both corners on the routed database (trial
-# top-band-2), so the corners keep about 13.5 ps between them, and 7.8 ps
-# early puts both about 6.8 ps from the lanes' mean.
+# band read +9.6 ps at SS and -3.9 ps at FF (run clean-3), and aimed 8.5 ps
+# early it stood 3.3 ps earlier at both corners on the routed database (trial
+# top-band-2), so with the LVT tree the corners kept about 13.5 ps apart.
+# With the band's tree in SLVT (top_htree.tcl), a band aimed 7.8 ps early read
+# -6.8 ps at SS and -8.3 ps at FF at the tree stage (trial band-slvt-1).
+# Routing and repair raised clean-3's offsets by 10.6 ps (SS) and 9.7 ps (FF),
+# so 9.5 ps early should put both within about 2 ps of the lanes' mean.
 export BAND_PAD_CELL = BUFx24_ASAP7_75t_SL
-export BAND_LEAF_OFFSET = -7.8
+export BAND_LEAF_OFFSET = -9.5
 
 # routing: clock layers, and the final report's resistance of the mesh
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_route.tcl
