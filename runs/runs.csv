@@ -44,3 +44,6 @@ top-clock-3,vpu_top,6_final (development run; SIGNOFF PASS without --record),0.0
 clean-3,vpu_lane,6_final (release 1.1; SIGNOFF PASS with --record and --release),0.020,0.000,0.007,0,0,3994.5,28639,56.4,make signoff from a clean checkout of 61b0150 at 7 threads; signed off at fb82b3a; latest sink 244.1 ps at SS; byte for byte lane-clock-7
 clean-3,vpu_top,6_final (release 1.1; SIGNOFF PASS with --record and --release),0.025,0.000,0.010,0,0,5834.2,35951,85.4,every target script and flat timing pass; skew across both levels 86.7 ps at SS and 61.9 ps at FF; band offset +9.6 ps SS and -3.9 ps FF; neighbour class +8.9 ps at FF over the tap sweep; byte for byte top-clock-3
 top-band-2,vpu_top,5_2_route (trial; first repair round stopped by DRT-1231),,,,0,,,,,BAND_LEAF_OFFSET -8.5 (uncommitted) on clean-3's lane; band offset before repair +5.3 ps SS and -7.6 ps FF against clean-3's +8.6 and -4.3 at the same stage; router stopped at u_stq.g_entry[11].line_q[13]/SE twice
+gate-1,vpu_lane,4_cts (development),0.000,0.000,,not routed,not routed,,,,gated bank clocks (51ee7a5 and d96151e); 8 bank gates on the banks' branch; banks 38.9 ps ahead with no delay buffer; 1146 hold buffers after the tree
+gate-1,vpu_top,4_cts (development; release 1.1 lane views),0.000,0.000,,not routed,not routed,,,,8 store-queue bank gates beside their pins 42.0 ps ahead; band aimed -7.8 ps on the LVT tree read -4.8 ps SS and -18.1 ps FF
+band-slvt-1,vpu_top,4_cts (trial; release 1.1 lane views),0.000,0.000,,not routed,not routed,,,,band tree in SLVT; band aimed -7.8 ps read -6.8 ps SS and -8.3 ps FF (1.5 ps apart against 13.3 with LVT); 220 pads; adopted in db346a6 at -9.5
