@@ -159,7 +159,9 @@ $(TOP_WORK)/route.key: $(TOP_WORK)/cts.key FORCE
 	$(call key,flow/scripts/top_route.tcl flow/scripts/lane_route_repair.tcl $(TOP_CONFIG),$<)
 $(TOP_WORK)/eco.key: $(TOP_WORK)/route.key FORCE
 	$(call key,flow/top/eco.mk flow/scripts/eco_attempts.sh flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_finish.tcl flow/scripts/eco_steps.tcl $(TOP_CONFIG),$<)
-$(TOP_WORK)/final.key: $(TOP_WORK)/eco.key FORCE
+$(TOP_WORK)/last.key: $(TOP_WORK)/eco.key FORCE
+	$(call key,flow/scripts/eco_last.tcl flow/scripts/eco_steps.tcl flow/top/eco.mk $(TOP_CONFIG),$<)
+$(TOP_WORK)/final.key: $(TOP_WORK)/last.key FORCE
 	$(call key,flow/scripts/top_final.tcl $(wildcard $(LANE_GDS)) $(TOP_CONFIG),$<)
 
 # synthesis needs only the lane's ports, so the top's cell count comes early
@@ -196,15 +198,20 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/eco.key $(TOP_WORK)/route.done
 	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(call eco_round,top,$(TOP_WORK),vpu_top,eco_repair,5_4_eco)
 	$(call eco_round,top,$(TOP_WORK),vpu_top,eco_finish,5_4_eco_finish)
+	cp $(TOP_WORK)/results/asap7/vpu_top/base/5_route.odb $(TOP_WORK)/results/asap7/vpu_top/base/5_4_eco_finish.odb
+	touch $@
+# last slew repair on the routed top (5_route.odb again)
+$(TOP_WORK)/last.done: $(TOP_WORK)/last.key $(TOP_WORK)/eco.done
+	$(call eco_round,top,$(TOP_WORK),vpu_top,eco_last,5_5_eco_last)
 	touch $@
 # metal fill, the final report on extracted parasitics and the GDS with the
 # lanes' own (6_1_fill.odb, 6_final.odb, 6_final.gds)
-$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/eco.done
+$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/last.done
 	$(orfs_top) do-finish
 	$(orfs_top) do-gds
 	touch $@
 
-.PHONY: synth-top floorplan-top globalplace-top place-top cts-top route-top eco-top final-top
+.PHONY: synth-top floorplan-top globalplace-top place-top cts-top route-top eco-top last-top final-top
 synth-top: $(TOP_WORK)/synth.done
 floorplan-top: $(TOP_WORK)/floorplan.done
 globalplace-top: $(TOP_WORK)/globalplace.done
@@ -212,6 +219,7 @@ place-top: $(TOP_WORK)/place.done
 cts-top: $(TOP_WORK)/cts.done
 route-top: $(TOP_WORK)/route.done
 eco-top: $(TOP_WORK)/eco.done
+last-top: $(TOP_WORK)/last.done
 final-top: $(TOP_WORK)/final.done
 
 # floorplan and scan targets; CHECK_STAGE 3_place holds the legalised

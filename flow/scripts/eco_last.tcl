@@ -1,0 +1,60 @@
+# last slew repair on the routed top
+# Reads the second round's database (5_4_eco_finish.odb, the eco stage's
+# 5_route.odb) with its parasitics and writes 5_route.odb again. In run
+# clean-4 the second round's own routing left one inverter output at
+# 337.6 ps and two loads of a BUFx24 net at 323 ps against the 320 ps limit
+# in sign-off, since that round checks the nets before it routes them.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(FLOW_SCRIPTS)/eco_steps.tcl
+load_eco 5_4_eco_finish.odb 5_4_eco_finish.spef
+report_eco
+
+set cells [cell_states]
+set pins [net_pin_lists]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# slow nets
+# Sign-off's extraction read these pins up to 3 ps slower than the flow's,
+# so every net with a pin within 5% of the limit is repaired.
+set slew_limit [expr {0.95 * [sta::max_slew_check_limit]}]
+set failing {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] in {input output} && [get_property $pin slew_max] > $slew_limit} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
+      dict set failing [get_full_name $net] 1
+      puts [format "eco: %s at %.1f ps on %s" [get_full_name $pin] [expr {[get_property $pin slew_max] * 1e12}] [get_full_name $net]]
+    }
+  }
+}
+if {[dict size $failing] == 0} {
+  puts "eco: no net within 5% of the slew limit; 5_route.odb is the second round's"
+  file copy -force $::env(RESULTS_DIR)/5_4_eco_finish.odb $::env(RESULTS_DIR)/5_route.odb
+  exit
+}
+set held_nets {}
+foreach net [get_nets *] {
+  if {![dict exists $failing [get_full_name $net]]} {
+    lappend held_nets $net
+  }
+}
+set_dont_touch $held_nets
+puts "eco: [dict size $failing] slow nets are repaired, [llength $held_nets] held"
+
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+unset_dont_touch $held_nets
+
+set changed_cells [place_changed_cells $cells]
+set moved [moved_cells $cells]
+set reroute [concat [touched_nets $pins $moved] [route_stop_nets]]
+set torn [remove_wires $reroute]
+puts "eco: $changed_cells new or resized cells, [dict size $moved] cells moved, [llength $reroute] nets to route again, $torn of them with wires removed here"
+global_connect
+global_route -end_incremental
+
+if {[llength $reroute] > 0} {
+  route_eco 5_5_eco_last_drc.rpt 959 "after the last round"
+}
+write_and_extract 5_route 5_5_eco_last.spef
+report_eco
