@@ -9,6 +9,7 @@ source $::env(FLOW_SCRIPTS)/eco_steps.tcl
 load_eco 5_4_eco_finish.odb 5_4_eco_finish.spef
 report_eco
 
+remove_fillers
 set cells [cell_states]
 set pins [net_pin_lists]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -23,7 +24,7 @@ foreach pin [get_pins -hierarchical *] {
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne "" && [[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} {
       dict set failing [get_full_name $net] 1
-      puts [format "eco: %s at %.1f ps on %s" [get_full_name $pin] [expr {[get_property $pin slew_max] * 1e12}] [get_full_name $net]]
+      puts [format "eco: %s at %.1f ps on %s" [get_full_name $pin] [get_property $pin slew_max] [get_full_name $net]]
     }
   }
 }
