@@ -46,6 +46,11 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 unset_dont_touch $held_nets
 
+# A buffer that takes a slow net's loads can cost its worst path the setup
+# that it had: the store queue's 79-load net7986 left a fifo entry at
+# -2.4 ps in the first run of this round (run clean-4).
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+
 set changed_cells [place_changed_cells $cells]
 set moved [moved_cells $cells]
 set reroute [concat [touched_nets $pins $moved] [route_stop_nets]]
