@@ -160,7 +160,7 @@ $(TOP_WORK)/route.key: $(TOP_WORK)/cts.key FORCE
 $(TOP_WORK)/eco.key: $(TOP_WORK)/route.key FORCE
 	$(call key,flow/top/eco.mk flow/scripts/eco_attempts.sh flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_finish.tcl flow/scripts/eco_steps.tcl $(TOP_CONFIG),$<)
 $(TOP_WORK)/last.key: $(TOP_WORK)/eco.key FORCE
-	$(call key,flow/scripts/eco_last.tcl flow/scripts/eco_steps.tcl flow/top/eco.mk $(TOP_CONFIG),$<)
+	$(call key,flow/scripts/eco_last.tcl flow/scripts/eco_setup.tcl flow/scripts/eco_steps.tcl flow/top/eco.mk $(TOP_CONFIG),$<)
 $(TOP_WORK)/final.key: $(TOP_WORK)/last.key FORCE
 	$(call key,flow/scripts/top_final.tcl $(wildcard $(LANE_GDS)) $(TOP_CONFIG),$<)
 
@@ -200,9 +200,10 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/eco.key $(TOP_WORK)/route.done
 	$(call eco_round,top,$(TOP_WORK),vpu_top,eco_finish,5_4_eco_finish)
 	cp $(TOP_WORK)/results/asap7/vpu_top/base/5_route.odb $(TOP_WORK)/results/asap7/vpu_top/base/5_4_eco_finish.odb
 	touch $@
-# last slew repair on the routed top (5_route.odb again)
+# last slew repair and its setup repair on the routed top (5_route.odb again)
 $(TOP_WORK)/last.done: $(TOP_WORK)/last.key $(TOP_WORK)/eco.done
 	$(call eco_round,top,$(TOP_WORK),vpu_top,eco_last,5_5_eco_last)
+	$(call eco_round,top,$(TOP_WORK),vpu_top,eco_setup,5_5_eco_setup)
 	touch $@
 # metal fill, the final report on extracted parasitics and the GDS with the
 # lanes' own (6_1_fill.odb, 6_final.odb, 6_final.gds)
