@@ -42,8 +42,11 @@ foreach net [get_nets *] {
 set_dont_touch $held_nets
 puts "eco: [dict size $failing] slow nets are repaired, [llength $held_nets] held"
 
+# The new nets are built to half the limits. At 20% repair_design gave the
+# 79 loads of net7986 one BUFx16f, whose routed wire then read 336 ps at
+# them (second attempt of this round in run clean-4).
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20 -verbose
+repair_design -slew_margin 50 -cap_margin 50 -verbose
 unset_dont_touch $held_nets
 
 # A buffer that takes a slow net's loads can cost its worst path the setup
