@@ -42,10 +42,51 @@ foreach net [get_nets *] {
 set_dont_touch $held_nets
 puts "eco: [dict size $failing] slow nets are repaired, [llength $held_nets] held"
 
-# The new nets are built to half the limits. At 20% repair_design gave the
-# 79 loads of net7986 one BUFx16f, whose routed wire then read 336 ps at
-# them (second attempt of this round in run clean-4).
 global_route -start_incremental
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+
+# wide nets split by place
+# repair_design gave the 79 loads of net7986 one BUFx16f at 20% and at 50%
+# margin alike, and its routed wire read 336 ps at them (run clean-4). A slow
+# net with more than 16 loads has them halved by place, along the longer
+# side, until no group holds more, and each group gets a buffer at its
+# centre on the original driver.
+proc load_groups {points} {
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  if {[llength $points] <= 16} {
+    return [list [lmap point $points {lindex $point 0}]]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+  set half [expr {[llength $points] / 2}]
+  return [concat [load_groups [lrange $points 0 [expr {$half - 1}]]] [load_groups [lrange $points $half end]]]
+}
+set split 0
+foreach name [dict keys $failing] {
+  set net [get_nets $name]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] <= 16} {
+    continue
+  }
+  set points [lmap pin $loads {
+    set box [[[sta::sta_to_db_pin $pin] getInst] getBBox]
+    list $pin [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}] [expr {([$box yMin] + [$box yMax]) / (2.0 * $dbu)}]
+  }]
+  foreach group [load_groups $points] {
+    set xs [lmap pin $group {lindex [lsearch -inline -index 0 $points $pin] 1}]
+    set ys [lmap pin $group {lindex [lsearch -inline -index 0 $points $pin] 2}]
+    set buffer_name eco_split_$split
+    insert_buffer -buffer_cell $::env(ECO_REPEATER_CELL) -load_pins $group \
+      -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] \
+      -buffer_name $buffer_name -net_name ${buffer_name}_net
+    incr split
+  }
+  puts "eco: $name split into [llength [load_groups $points]] groups of its [llength $loads] loads"
+}
+
+# the rest, and the new nets, built to half the limits
 repair_design -slew_margin 50 -cap_margin 50 -verbose
 unset_dont_touch $held_nets
 
