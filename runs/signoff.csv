@@ -1,30 +1,30 @@
 name,figure,value
 vpu_lane,bench_fma_peak_pct,100
 vpu_lane,bench_spare_fma_pct,66.7
-vpu_lane,cell_area_um2,3994.54
+vpu_lane,cell_area_um2,3925.49
 vpu_lane,core_area_um2,8838.19
 vpu_lane,die_area_um2,9259.87
 vpu_lane,excepted_endpoints,0
 vpu_lane,exceptions,1
-vpu_lane,hold_slack_ns,0.007249
+vpu_lane,hold_slack_ns,0.007477
 vpu_lane,period_ns,1.111
-vpu_lane,power_mw,49.4508
-vpu_lane,setup_slack_ns,0.020498
-vpu_lane,synth_cells,26661
-vpu_lane,timed_endpoints,11970
-vpu_lane,wire_length_um,213777
+vpu_lane,power_mw,36.8983
+vpu_lane,setup_slack_ns,0.04411
+vpu_lane,synth_cells,26510
+vpu_lane,timed_endpoints,11978
+vpu_lane,wire_length_um,203850
 vpu_top,bench_fma_peak_pct,100
 vpu_top,bench_spare_fma_pct,66.7
-vpu_top,cell_area_um2,5834.25
+vpu_top,cell_area_um2,5877.87
 vpu_top,core_area_um2,51346.4
 vpu_top,die_area_um2,52374.9
 vpu_top,excepted_endpoints,2032
 vpu_top,exceptions,9
-vpu_top,hold_slack_ns,0.009991
+vpu_top,hold_slack_ns,0.01001
 vpu_top,max_delays_ns,11.111
 vpu_top,period_ns,1.111
-vpu_top,power_mw,251.066
-vpu_top,setup_slack_ns,0.024883
-vpu_top,synth_cells,30902
-vpu_top,timed_endpoints,37268
-vpu_top,wire_length_um,478547
+vpu_top,power_mw,184.473
+vpu_top,setup_slack_ns,0.033359
+vpu_top,synth_cells,30740
+vpu_top,timed_endpoints,37284
+vpu_top,wire_length_um,484123
