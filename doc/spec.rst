@@ -156,8 +156,9 @@ specification's 10 ps budget is aimed at within 6 ps of the lanes' mean at both 
 The bank macros are clocked about 40 ps ahead of the flops that drive them. This absorbs most
 of their 50 ps hold time at every corner, and gives the read path the same time back. The lead
 is measured at the macro clock pins, through the macros' clock gates, so the gate's own delay
-(about 25 to 35 ps at SS) is part of the banks' branch, and fewer delay buffers are needed ahead
-of it. In the band, the gate of each store-queue macro pin is an ``ICGx5_ASAP7_75t_L`` placed
+is part of the banks' branch, and fewer delay buffers are needed ahead of it. An ``ICGx5``
+driving one macro clock pin takes 53.4 to 54.3 ps at SS and 28.2 to 28.9 ps at FF, with 52 ps and
+26 ps of slew at the pin, in the routed lane of run clean-4. In the band, the gate of each store-queue macro pin is an ``ICGx5_ASAP7_75t_L`` placed
 beside that pin, and the eight gates hang on one trunk buffer at the macros
 (``clock_banks_cell``), which is padded until the pins reach the lead.
 
@@ -167,11 +168,14 @@ read and write clock pins of every register-file macro on that port's enable.
 
 A gate's latch captures its enable while ``clk`` is low, so the enable must settle before the
 gate's own clock edge. A macro's gate sees that edge earlier than the macro pin by the gate's
-delay, and earlier than the registers by the lead and that delay, about 65 to 75 ps at SS.
+delay, and earlier than the registers by the lead and that delay, about 95 ps at SS and 50 ps at
+FF.
 Every macro enable is launched by a flop (the read-enable registers in the lane, and the store
 queue's state registers and the write-data valid in the band). The setup of the gating check
 therefore has about one period less that advance and the enable logic. Its hold is met by the
-same advance, because the launching flops are clocked later than the gate.
+same advance, because the launching flops are clocked later than the gate. In the routed lane of
+run clean-4 the bank gates' enables keep at least 224.7 ps of setup at SS and 101.8 ps of hold
+at FF.
 
 In scan shift ``scan_en`` opens every gate, so the macros are clocked on every shift edge. Their
 contents are in no chain, and a shift edge may write whatever the write inputs carry. In capture
