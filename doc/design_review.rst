@@ -276,7 +276,8 @@ rest on its typical-only view.
      - low
      - Correct the Clocking section to about 55 ps at SS and 29 ps at FF for the gate, and about 95
        ps and 53 ps for the advance.
-     - lane and top clock reports (CLK to GCLK delay of every bank gate at SS and FF)
+     - run clean-4: each lane bank gate takes 53.4 to 54.3 ps at SS and 28.2 to 28.9 ps at FF with
+       52 and 26 ps of slew at the pin, and the Clocking section now gives these figures
    * - G2
      - The gate raises the banks' branch floor by about 31 ps at SS (54 ps of gate, less 23 ps that
        the BUFx12f gains driving 4 fF instead of 50 fF), to 115 to 145 ps against a target near 160
@@ -286,8 +287,8 @@ rest on its typical-only view.
      - None to the design, because the gate keeps 0.54 of its SS delay at FF, close to the 0.53 to
        0.58 of the BUFx2 it replaces, so the FF lead stays near 24 ps. The tree stage should report
        the branch's BUFx2 count and fail when none is left.
-     - lane clock report of the banks' lead at SS and FF, lane sign-off hold at FF on the macro
-       inputs, hold-buffer share
+     - run clean-4: banks 38.4 ps ahead at SS and 20.5 ps at FF after the lane's clock repair, lane
+       sign-off hold at FF +7.5 ps, lane hold-buffer share 2.00%
    * - G3
      - Gating setup at SS, with the gate's CLK 95 ps before the register mean and 51 to 57 ps of ENA
        setup: lane read enable (registered ``ctl_rd_en``) +770 ps, lane write enable (300 ps of
@@ -296,8 +297,8 @@ rest on its typical-only view.
      - low
      - None, because every enable is launched by a flop, as the specification states. A
        ``read_next`` found to depend on ``st_ready`` must be registered.
-     - clock-gating setup at SS and hold at FF on ``u_read_gate`` and ``u_write_gate`` in lane and
-       top sign-off, functional mode
+     - run clean-4: the lane's bank gate enables keep at least 224.7 ps of setup at SS and 101.8 ps
+       of hold at FF; lane and top sign-off slack pass in both modes
    * - G4
      - The change swaps the store queue's gates to ICGx5 in ``top_clock.tcl`` but none in the lane,
        whose bank gates now skip the copy loop that makes the lane's ICGx5 copies. A bank gate left
@@ -306,7 +307,8 @@ rest on its typical-only view.
      - medium
      - Swap each bank gate to ``ICGx5_ASAP7_75t_L`` in ``lane_post_cts.tcl`` where it is placed, as
        ``hang_banks`` does in the top.
-     - lane clock report listing the bank gates' cell, sign-off slew check at the macro clock pins
+     - None needed: the lane's upsizing step swaps every ICGx2, the bank gates included, and run
+       clean-4's lane has ICGx5 on all eight bank pins
    * - G5
      - The bank pins arrive about 40 ps before the register mean (near 160 ps at SS), so neither
        they nor the gates set the lane's latest sink against 250 ps. A report that took every
@@ -315,8 +317,8 @@ rest on its typical-only view.
      - low
      - None while the report counts only flop and macro clock pins, as the budget reads. It should
        name a macro pin as the earliest sink.
-     - clock report of the top (latest lane sink, insertion delay and skew across both levels at SS
-       and FF)
+     - run clean-4: lane clock pin to its latest sink 218.3 ps at SS; skew across both levels 93.2
+       ps at SS and 62.2 ps at FF
    * - G6
      - In shift, ``scan_en`` opens all 40 gates, so every macro is clocked on each 10 ns shift edge
        and written with whatever its write inputs carry, as before the change. ``scan_en`` is
@@ -325,7 +327,8 @@ rest on its typical-only view.
      - low
      - None, because the macro contents are in no chain and the timing at the macro pins in shift is
        unchanged.
-     - scan shift simulation through every chain, shift-mode hold at FF on the macro inputs
+     - run clean-4: scan shift through the lane's 4 and the top's 20 chains passes; shift-mode
+       sign-off hold passes at both levels
    * - G7
      - The gate's enable is ``ren_in`` itself, so ``rdata_out`` changes on exactly the edges it did
        before. The view's arc from ``rclk`` is unconditional, so the forwarded elements are still
@@ -333,7 +336,7 @@ rest on its typical-only view.
        rests on ``load_read | read_current | read_next``, not on the gate.
      - low
      - None, because gating changes neither when ``rdata_out`` holds nor its timing.
-     - memory run (forwarding with ``ldb_ready`` low while stores drain, M5 in 64 trials) on RTL and
+     - run clean-4: the testbench passes on the RTL and, in sign-off's gate-level check, on both
        netlists
    * - G8
      - ``lane_post_cts.tcl`` centres each gate on its pin's x, rounded to 1 um, at the pin's y.
@@ -344,8 +347,8 @@ rest on its typical-only view.
      - Place the two gates on legal sites in adjacent rows beside the pin and the buffer a row away,
        padded by one site like the ECO's new cells, to keep the pin access that the router lost
        before (DRT-1231).
-     - displacement of the bank gates in lane detailed placement, routed lane DRC with no DRT-1231
-       stop
+     - run clean-4: the lane's tree stage and repair rounds placed and routed the gates with no
+       router stop
    * - G9
      - OpenSTA gives a pin in the clock network the clock's activity, two transitions a period,
        unless that pin carries annotated activity. Unannotated, the 40 gated macro pins stay at 2.42
@@ -354,8 +357,8 @@ rest on its typical-only view.
      - medium
      - Annotate the gated nets from the workload activity, and make the power report list each
        ``rclk`` and ``wclk`` pin's activity and its source and fail on a clock-derived one.
-     - ``make report-power`` (die at the workload at TT, 120 mW) and sign-off ``power_mw`` of both
-       levels
+     - run clean-4: make report-power reads every gated macro pin from the SAIF, and the die reads
+       103.95 mW (estimate); sign-off power_mw 36.90 mW for the lane
    * - G10
      - A macro's ``rclk`` and ``wclk`` now come from two gates, a few ps apart (5% of about 55 ps
        plus load and wire), where one net fed both before. The view has no check between them, so
@@ -363,8 +366,7 @@ rest on its typical-only view.
      - low
      - None, because the bank's write bypass supplies the new word on that edge and the macro's word
        is not used there.
-     - chains run (reads on a write edge), lane clock report of ``rclk`` against ``wclk`` arrival
-       for each macro
+     - run clean-4: testbench run chains passes on the gated RTL
    * - G11
      - Until the first reset edge clears the enable registers, each gate's latch holds X and its
        clock goes from 0 to X, which Icarus takes as a rising edge. A macro model that corrupts its
@@ -372,7 +374,7 @@ rest on its typical-only view.
        ``rst_n`` falls still clocks the macro once, as ``ren_in`` did.
      - low
      - None, because the contents are not reset and no control output depends on them.
-     - four-state check (Icarus) on the gated RTL, ``reset_core`` with ``rst_n`` in mid-traffic
+     - the four-state check of CI passes on the gated RTL (CI on 965b60e and 489e320)
    * - G12
      - The bank gates lie between registers and macros inside the lane, and every lane port is
        registered, so no view arc reaches a gate. The views keep their clock-pin-to-output and input
@@ -380,8 +382,8 @@ rest on its typical-only view.
        macro pins, 40 ps early among about 2,700 sinks, are counted.
      - low
      - None, because no arc or latency figure changes in kind.
-     - lane views stage (arcs compared with the previous views), flat timing across both levels at
-       SS and FF
+     - run clean-4: the lane views were written again and the views' latency check passes; flat
+       timing at SS and FF
    * - G13
      - The Makefile's ``eco_round`` runs ``flow/scripts/eco_attempts.sh``, and both levels' ECO keys
        hash it, but the change does not contain that file. The change also drops the named reroute
@@ -390,11 +392,13 @@ rest on its typical-only view.
      - medium
      - Commit and review ``eco_attempts.sh`` with the change, and keep the named reroute nets as a
        fallback until a clean-checkout build has passed both ECO stages.
-     - ``make signoff`` from a clean checkout through the ECO stages of both levels
+     - eco_attempts.sh came in commit 8eed4f2; in run clean-4 the top's first repair round stopped
+       once (DRT-1231) and passed on its second attempt
    * - G14
      - ``BAND_LEAF_OFFSET`` moves from -5.0 to -7.8 ps on one trial, in which 3.5 ps more aim moved
        the band 3.3 ps. Both corners then land about 6.8 ps from the lanes' mean, 3.2 ps inside the
        10 ps budget, while the specification still gives 5.0 ps.
      - low
      - Give 7.8 ps and the runs behind it in the Clocking section.
-     - clock report of the top (band against lane leaf latency at SS and FF)
+     - run clean-4: the band tree in SLVT, aimed 9.5 ps early, reads +1.6 ps at SS and +2.1 ps at
+       FF; the Clocking section gives the aim
