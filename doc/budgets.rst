@@ -6,8 +6,9 @@ The lane partition ``vpu_lane`` is hardened once and placed four times around th
 (MX), each with its pin edge facing the band. One lane constraint set serves all four placements.
 It divides every crossing between a lane and the band at the lane pin, and the clock latency and
 the static drop between the two levels. The figures from layout on this page come from run
-clean-3, release 1.1 (built by commit ``61b0150``). The static drop rests on the bank macros'
-abstract and typical-only views, so its figures are estimates.
+clean-4, release 1.2, built from commits ``fe7171f`` and ``db346a6``, with the top's last repair
+round of ``b04474d`` run on the routed top (Titicaca-VPU reports). The static drop rests on the
+bank macros' abstract and typical-only views, so its figures are estimates.
 
 Port budgets
 ------------
@@ -117,85 +118,106 @@ in every crossing. Held to 250 ps, it costs a crossing bit at FF no more than th
 of hold that the hold budget covers (specification, Timing). The band's tree is balanced to the
 lane's mean register latency.
 
-.. list-table:: Clock budgets across the partition (run clean-3, ``make targets-top``)
+.. list-table:: Clock budgets across the partition (run clean-4, ``make targets-top``)
    :header-rows: 1
 
    * - figure
      - budget
      - SS
      - FF
+     - clean-3, SS / FF
    * - clk port to the four lane taps
      - about 150 ps
-     - 141.2 to 145.4 ps
-     - 86.4 to 90.1 ps
+     - 141.6 to 143.4 ps
+     - 86.7 to 87.9 ps
+     - 141.2 to 145.4 ps / 86.4 to 90.1 ps
    * - spread of the four taps
      - 15 ps
-     - 4.2 ps
-     - 3.7 ps
+     - 1.8 ps
+     - 1.2 ps
+     - 4.2 ps / 3.7 ps
    * - slew at the lane clock pins
      - within 5 ps of 34 ps (SS) and 24 ps (FF)
-     - 31.0 to 31.4 ps
-     - 20.3 to 20.8 ps
+     - 32.5 to 33.4 ps
+     - 21.8 to 23.0 ps
+     - 31.0 to 31.4 ps / 20.3 to 20.8 ps
    * - lane clock pin to its latest sink
      - 250 ps
-     - 244.1 ps
-     - 167.5 ps
+     - 218.3 ps
+     - 145.2 ps
+     - 244.1 ps / 167.5 ps
    * - lane clock pin to its registers, mean
      -
-     - 220.0 ps
-     - 141.3 ps
+     - 202.5 ps
+     - 129.1 ps
+     - 220.0 ps / 141.3 ps
    * - band registers against lane registers
      - 10 ps
-     - +9.6 ps
-     - -3.9 ps
+     - +1.6 ps
+     - +2.1 ps
+     - +9.6 ps / -3.9 ps
    * - insertion, clk port to any sink
      - 600 ps
-     - 397.2 ps
-     - 257.6 ps
+     - 390.4 ps
+     - 252.3 ps
+     - 397.2 ps / 257.6 ps
    * - skew across both levels
      - 100 ps
-     - 86.7 ps
-     - 61.9 ps
+     - 93.2 ps
+     - 62.2 ps
+     - 86.7 ps / 61.9 ps
 
-Every clock budget is met at both corners. The lane's sinks lie 169.3 to 244.1 ps after its pin
-at SS, so the lane meets its 250 ps latency budget with 5.9 ps to spare. The lane reaches its
+Every clock budget is met at both corners. The lane's sinks lie 155.6 to 218.3 ps after its pin
+at SS, so the lane meets its 250 ps latency budget with 31.7 ps to spare. The lane reaches its
 clock gates through the two placed levels of its own distribution (specification, Clocking, Lane
-tree). In release 1.0 (run clean-2) the tree builder's four levels above each gate put the latest
-sink at 289.7 ps and missed the budget. The lane latencies are timed with the slew of 34 ps (SS)
-and 24 ps (FF) that the lane's views assume at the clock pin, and the routed taps give 2.6 to
-3.7 ps less.
+tree), and the bank gates stand beside the macro clock pins that they drive. The lane latencies are
+timed with the slew of 34 ps (SS) and 24 ps (FF) that the lane's views assume at the clock pin, and
+the routed taps give 0.6 to 1.5 ps less at SS and 1.0 to 2.2 ps less at FF.
 
-The band's register mean lies 9.6 ps after the lanes' at SS, 0.4 ps inside the 10 ps budget,
-and 3.9 ps ahead of theirs at FF. The skew across both levels runs from the lanes' earliest sinks,
-310.5 ps after the ``clk`` port at SS, to the band's latest, 397.2 ps. The crossings meet hold in
-flat timing (see below).
+The band's register mean lies 1.6 ps after the lanes' at SS and 2.1 ps after it at FF, against
++9.6 ps and -3.9 ps in run clean-3. With the band's tree in SLVT cells and aimed 9.5 ps early, the
+two offsets lie within 0.5 ps of each other. The skew across both levels runs from the lanes'
+earliest sinks, 297.2 ps after the ``clk`` port at SS, to the band's latest, 390.4 ps. It leaves
+6.8 ps of the 100 ps budget, against 13.3 ps in clean-3, whose lanes' earliest sinks lay at
+310.5 ps. The crossings meet hold in flat timing (see below).
 
 Static drop
 -----------
 
 The static drop limit of 3% of the supply on each rail is shared as 1% inside a lane and 2% at the
 top, because the drops of the two levels add (specification, Power). The specification takes each
-register-file macro at 4 mW. Sign-off adds those 4 mW to the 4.98 mW that the macro's Liberty view
-already gives, so in run clean-3 it counts about 9.0 mW a macro (36.0 mW for a lane's four), and the
-drops below are higher than the specification's figure would give. The lane's analysis feeds its M5
-supply pins as ideal sources and the top's analysis draws each lane's current at the lane's straps,
-so the sum of the two worst figures bounds the drop at any lane sink.
+register-file macro at 4 mW. Sign-off adds those 4 mW to what the macro's Liberty view gives at
+the workload's activity. With the macro clocks gated, the view gives 1.72 to 2.16 mW a macro in
+the lane's sign-off of run clean-4, so sign-off counts 23.78 mW for a lane's four macros, against
+about 36.0 mW in clean-3, and the drops below are still higher than the specification's
+figure would give. The lane's analysis feeds its M5 supply pins as ideal sources and the top's
+analysis draws each lane's current at the lane's straps, so the sum of the two worst figures bounds
+the drop at any lane sink.
 
-.. list-table:: Static drop (run clean-3 sign-off, estimates)
+.. list-table:: Static drop (sign-off, estimates)
    :header-rows: 1
 
    * - rail
-     - lane (limit 1%)
-     - top (limit 2%)
-     - sum (limit 3%)
+     - lane, clean-4 (limit 1%)
+     - lane, clean-3
+     - top, clean-3 (limit 2%)
+     - sum, clean-3 (limit 3%)
    * - VDD
+     - 0.40% (2.81 mV) at bank 2
      - 0.59% (4.1 mV) at bank 2
      - 1.67% (11.7 mV) at ``u_lane3``
      - 2.25%
    * - VSS
+     - 0.39% (2.73 mV) at bank 2
      - 0.57% (4.0 mV) at bank 2
      - 1.59% (11.1 mV) at ``u_lane1``
      - 2.16%
+
+The top's drop with the lanes' current was not measured in clean-4, so the top's column and the
+sum are those of clean-3. The top's record sign-off of clean-4 found no run of the lane's own that
+had judged the lane's GDS, and counted each lane at 0 mW. Its ``ir`` check, with the lanes drawing
+no current, gives 1.01% (7.07 mV) on VDD at ``clock_pad_cell6317`` and 0.94% (6.57 mV) on VSS at
+``clock_pad_cell6281``, so it does not bound the drop at the lane sinks.
 
 Budgets in the four placements
 ------------------------------
@@ -207,7 +229,7 @@ SS and FF for the scan ports. For each lane instance and group it reports the wo
 hold slack of the paths through the group's pins, and the budget's own slack, which is the flat
 arrival at the lane pin against the share of the period. Each lane's reference is the mean clock
 arrival at its own registers in that placement, each register taken midway between its early and
-late arrival (332.0 to 336.2 ps after the clk port at SS, 209.6 to 213.3 ps at FF, run clean-3).
+late arrival (316.4 to 318.3 ps after the clk port at SS, 198.8 to 200.3 ps at FF, run clean-4).
 
 The timer keeps no arrival at a hierarchical pin, so a lane pin is read at the leaf pins on either
 side of it: the latest arrival at the receiving cells for setup and the earliest at the driver for
@@ -230,13 +252,13 @@ period, S the band's share, r the reference and a the arrival, the budget slacks
 In shift OpenSTA takes a clock gate whose SE is held at 1 for a constant, and drops the rising
 edge of the gated clock. The shift sessions here and those of ``make flat-timing`` therefore hold
 only the scan flops' SE at 1 and leave the gates' enables free, which passes the same clock. In
-run clean-3 flat timing in shift times all 19,053 register clock pins of the die at SS and FF.
+run clean-4 flat timing in shift times all 19,053 register clock pins of the die at SS and FF.
 
 Each cell below gives the budget's slack and then the flat slack of the worst path through the
 group, in ps, setup at SS and hold at FF. The scan ports are timed in shift, the other groups in
 func.
 
-.. list-table:: Setup at SS (run clean-3)
+.. list-table:: Setup at SS (run clean-4)
    :header-rows: 1
 
    * - group
@@ -245,57 +267,57 @@ func.
      - ``u_lane2``
      - ``u_lane3``
    * - ``rst_n``
-     - 19.6 / 257.0
-     - 17.0 / 254.5
-     - 18.0 / 255.2
-     - 17.5 / 255.1
+     - 48.4 / 327.1
+     - 49.5 / 328.3
+     - 49.2 / 328.1
+     - 48.6 / 327.2
    * - ``ctl_*``
-     - 266.1 / 694.2
-     - 172.8 / 617.4
-     - 232.8 / 692.4
-     - 212.1 / 646.1
+     - 244.5 / 689.5
+     - 188.3 / 665.0
+     - 205.1 / 672.8
+     - 187.0 / 630.5
    * - ``xi_*``
-     - 171.9 / 572.7
-     - 143.3 / 548.4
-     - 217.9 / 639.3
-     - 159.1 / 565.3
+     - 187.8 / 625.7
+     - 192.8 / 627.1
+     - 171.1 / 607.2
+     - 178.0 / 598.4
    * - ``wi_*``
-     - 196.0 / 668.1
-     - 163.9 / 600.7
-     - 230.9 / 670.2
-     - 156.6 / 612.4
+     - 240.3 / 704.4
+     - 177.0 / 629.2
+     - 219.6 / 663.0
+     - 205.0 / 655.4
    * - ``li_*``
-     - 234.6 / 702.2
-     - 157.9 / 612.1
-     - 177.5 / 640.8
-     - 169.1 / 629.0
+     - 224.3 / 685.7
+     - 154.1 / 594.5
+     - 174.5 / 634.8
+     - 209.1 / 640.0
    * - ``sts_*``
-     - 506.7 / 843.9
-     - 426.9 / 717.9
-     - 508.0 / 830.9
-     - 412.3 / 703.0
+     - 509.7 / 833.0
+     - 475.0 / 703.9
+     - 505.5 / 819.9
+     - 441.5 / 684.7
    * - ``xo_*``
-     - 453.0 / 657.9
-     - 429.2 / 572.6
-     - 435.0 / 624.8
-     - 428.3 / 554.5
+     - 477.6 / 651.8
+     - 435.9 / 588.9
+     - 459.0 / 647.5
+     - 433.5 / 557.2
    * - ``ro_*``
-     - 455.0 / 762.6
-     - 448.9 / 779.3
-     - 455.3 / 755.9
-     - 434.6 / 759.4
+     - 520.9 / 800.2
+     - 518.2 / 803.8
+     - 518.7 / 795.3
+     - 512.9 / 787.4
    * - ``scan_in``
-     - 3,812.6 / 9,540.2
-     - 3,836.5 / 9,580.0
-     - 3,750.4 / 9,468.7
-     - 3,837.7 / 9,579.0
+     - 3,829.1 / 9,580.7
+     - 3,832.6 / 9,588.0
+     - 3,807.4 / 9,584.7
+     - 3,837.3 / 9,598.5
    * - ``scan_out``
-     - 5,659.2 / 5,521.5
-     - 5,657.8 / 5,583.3
-     - 5,658.6 / 5,540.9
-     - 5,659.0 / 5,619.2
+     - 5,658.8 / 5,510.1
+     - 5,658.8 / 5,556.9
+     - 5,653.6 / 5,498.7
+     - 5,660.1 / 5,601.1
 
-.. list-table:: Hold at FF (run clean-3)
+.. list-table:: Hold at FF (run clean-4)
    :header-rows: 1
 
    * - group
@@ -304,71 +326,72 @@ func.
      - ``u_lane2``
      - ``u_lane3``
    * - ``rst_n``
-     - 156.3 / 211.2
-     - 158.2 / 213.2
-     - 156.5 / 212.9
-     - 158.6 / 212.7
+     - 158.8 / 210.3
+     - 159.0 / 209.7
+     - 159.0 / 209.5
+     - 158.6 / 210.4
    * - ``ctl_*``
-     - 24.4 / 50.2
-     - 20.8 / 44.6
-     - 22.6 / 50.6
-     - 21.7 / 46.1
+     - 22.6 / 51.6
+     - 25.8 / 52.6
+     - 26.8 / 51.0
+     - 22.5 / 47.9
    * - ``xi_*``
-     - 19.4 / 49.2
-     - 26.1 / 50.4
-     - 13.7 / 38.9
-     - 26.8 / 52.4
+     - 18.1 / 40.8
+     - 20.4 / 45.5
+     - 25.8 / 48.1
+     - 24.2 / 48.4
    * - ``wi_*``
-     - 21.0 / 49.6
-     - 33.1 / 84.6
-     - 23.2 / 53.3
-     - 24.0 / 58.0
+     - 17.5 / 44.0
+     - 33.0 / 69.3
+     - 27.9 / 58.9
+     - 40.1 / 67.1
    * - ``li_*``
-     - 21.0 / 46.1
-     - 29.6 / 58.9
-     - 16.6 / 44.0
-     - 37.3 / 71.6
+     - 17.4 / 40.4
+     - 33.7 / 76.0
+     - 34.2 / 58.3
+     - 26.7 / 54.0
    * - ``sts_*``
-     - 18.1 / 29.0
-     - 23.0 / 77.6
-     - 19.7 / 35.8
-     - 18.2 / 80.8
+     - 27.7 / 33.9
+     - 28.2 / 82.4
+     - 28.9 / 27.8
+     - 32.5 / 90.5
    * - ``xo_*``
-     - 7.7 / 23.9
-     - 9.7 / 29.0
-     - 10.5 / 25.4
-     - 7.0 / 29.7
+     - 15.0 / 27.0
+     - 14.9 / 27.0
+     - 16.4 / 26.1
+     - 14.5 / 33.2
    * - ``ro_*``
-     - 41.6 / 37.9
-     - 40.6 / 35.1
-     - 42.0 / 40.0
-     - 45.3 / 40.0
+     - 19.2 / 27.6
+     - 18.8 / 28.6
+     - 19.8 / 26.5
+     - 19.6 / 27.2
    * - ``scan_in``
-     - 24.9 / 67.7
-     - 25.1 / 60.8
-     - 32.3 / 79.2
-     - 23.2 / 65.3
+     - 27.7 / 71.1
+     - 34.5 / 66.9
+     - 25.3 / 64.8
+     - 32.1 / 66.3
    * - ``scan_out``
-     - 47.9 / 134.4
-     - 45.5 / 175.4
-     - 45.5 / 123.8
-     - 45.4 / 125.9
+     - 41.5 / 114.6
+     - 34.2 / 154.4
+     - 34.2 / 94.4
+     - 33.6 / 109.6
 
-At the other corners every budget has more slack: setup at FF at least 229.3 ps (``rst_n`` of
-``u_lane1``) and hold at SS at least 45.8 ps (``xo_*`` of ``u_lane3``). Every flat path through a
-lane pin meets, the worst being the reset into ``u_lane1`` at +254.5 ps for setup at SS and
-``xo_*`` of ``u_lane0`` at +23.9 ps for hold at FF.
+At the other corners every budget has more slack: setup at FF at least 228.2 ps (``rst_n`` of
+``u_lane3``) and hold at SS at least 41.3 ps (``xi_*`` of ``u_lane0``). Every flat path through a
+lane pin meets, the worst being the reset into ``u_lane0`` at +327.1 ps for setup at SS and
+``xo_*`` of ``u_lane2`` at +26.1 ps for hold at FF.
 
 The lane constraint set therefore holds in all four placements for every group, in both modes
-and at both corners. The tightest margins are the reset's setup budget, 17.0 to 19.6 ps at SS,
-and the hold budget of the ``xo_*`` outputs at FF, 7.0 to 10.5 ps. The functional inputs keep
-13.7 to 37.3 ps of their hold budgets at FF.
+and at both corners. The tightest margins are the hold budget of the ``xo_*`` outputs at FF,
+14.5 to 16.4 ps, and the reset's setup budget, 48.4 to 49.5 ps at SS. The functional inputs keep
+17.4 to 40.1 ps of their hold budgets at FF. In run clean-3 the reset's setup budget kept 17.0 to
+19.6 ps and the ``xo_*`` hold budget 7.0 to 10.5 ps.
 
 The reset is the one lane input that has no register of its own at the band's lane edge. It leaves
 the band's reset synchroniser and passes the ``test_mode`` bypass gate, and since run top-clock-1
-it reaches the four lanes on a branch of its own, which the tree stage of clean-3 logs as
-``reset: the lanes' rst_n on a copy of _36271_ (INVx4_ASAP7_75t_R) and two buffers``. It arrives
-424.8 to 427.4 ps after each lane's mean clock at SS, inside its 444.4 ps share. In run clean-1,
+it reaches the four lanes on a branch of its own, which the tree stage of clean-4 logs as
+``reset: the lanes' rst_n on a copy of _35826_ (INVx8_ASAP7_75t_R) and two buffers``. It arrives
+394.9 to 396.0 ps after each lane's mean clock at SS, inside its 444.4 ps share. In run clean-1,
 when it hung from the buffer tree that also feeds the band's own registers, it arrived up to
 597.7 ps after the mean clock (``u_lane2``) and missed the share in three placements. The lane's
 own sign-off times the reset against 444.4 ps, so a change to the band's reset tree must be

@@ -5,9 +5,13 @@ Titicaca-VPU is delivered to chip integration as one hard block, ``vpu_top``, a 
 247.87 x 211.30 um in ASAP7. It holds four hardened ``vpu_lane`` partitions and the band between
 them, and has one supply pair, two clocks, two asynchronous resets and 20 scan chains. Its
 function and port behaviour are given in the specification (Titicaca-VPU specification) and the
-interface document (Titicaca-VPU interface). Every figure below comes from run clean-3, release
-1.1 (built by commit ``61b0150``), unless another run is named. Release 1.0 is run clean-2
-(built by commit ``27d6345``, signed off at ``00782a7``). The register-file macro
+interface document (Titicaca-VPU interface). Every figure below comes from run clean-4, release
+1.2, unless another run is named. Run clean-4 was built from a clean checkout of commit
+``fe7171f``, moved to ``db346a6`` before the top's first stage, and the top's last repair round
+and final stage were then run again on its routed database with the scripts at ``b04474d``.
+Release 1.1 is run clean-3 (built by commit ``61b0150``) and release 1.0 is run clean-2 (built by
+commit ``27d6345``, signed off at ``00782a7``). A table or sentence that still gives clean-3's
+figures says so, and those figures were not measured again in clean-4. The register-file macro
 ``fakeregfile_64x64`` has a typical-only timing view and an assumed power of 4 mW, so every
 timing, power and drop figure here is an estimate.
 
@@ -17,8 +21,9 @@ Hand-off views
 ``make views`` writes the views of both levels into ``build/handoff``, one folder for each level,
 with their checksums in ``SHA256SUMS``, and checks the clock latency of every timing view (see
 Clock latency of the views). Chip integration needs those of ``vpu_top``. The lane's views are
-the ones that the top was built and timed with, and the lane's LEF and Liberty views of run
-clean-3 are also committed in ``views/vpu_lane`` (``make abstract-lane``).
+the ones that the top was built and timed with. ``make abstract-lane`` writes the lane's LEF and
+Liberty views into ``views/vpu_lane``, and in run clean-4 the lane's sign-off found them equal to
+those of the build.
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +50,11 @@ clean-3 are also committed in ``views/vpu_lane`` (``make abstract-lane``).
      - the constraints of each mode with its case analysis and the budgets' reference register
        resolved, in ps and fF as their ``set_units`` line states
 
-Run clean-3 wrote every file of the table, and its view check ended ``check_views PASS: 6
-views``. Against release 1.0, the timing views of release 1.1 carry the ``clk`` latency of their
+Run clean-4 wrote every file of the table, and its view check ended ``check_views PASS: 6
+views``. The top's files in ``build/handoff`` were written before the top's last repair round
+(see Open items) and were not written again, so they do not hold the nine cells that the round
+added or resized. The final database of the top (``6_final``) holds them. Against release 1.0,
+the timing views of release 1.1 carry the ``clk`` latency of their
 own corner through both levels, the latency files carry the views' clock-tree paths, and the
 lane's views are timed with the slew of the tap at the lane clock pin.
 
@@ -56,8 +64,8 @@ Outline and layers
 The block is built in R0 with its origin at the lower-left corner. The lanes sit in a 2x2
 arrangement around a central band, the north pair in R0 and the south pair in MX, so that every
 lane's pin edge faces the band. The two vertical channels between the lanes of a pair are 9.87 um
-wide and hold no standard cells. The positions below were read from the hand-off GDS of run
-clean-3, and they are the same as in release 1.0.
+wide and hold no standard cells. The positions below were read from the final DEF of the top in
+run clean-4, and they are the same as in releases 1.0 and 1.1.
 
 .. list-table:: Placement inside the outline (um from the lower-left corner)
    :header-rows: 1
@@ -105,8 +113,9 @@ west end, the L1 at its east end, and the register port and the test pins in the
 (0.084 x 0.024 um) and M6 (0.069 x 0.032 um). Pins on the south edge are on M5 (0.024 x
 0.084 um) and M7 (0.032 x 0.069 um). Every pin touches the die edge. The pin placer puts each pin
 within its edge's range, so positions can move between runs, and the hand-off LEF gives those of
-its run. The layers and positions below were read from the hand-off LEF of run clean-3, and they
-are the same as in release 1.0.
+its run. The layers and positions below were read from the hand-off LEF of run clean-4. Against
+release 1.1, the pin placer moved the west and east pins within their edges' ranges and put
+``rst_n`` on M4 in place of M6. The south and north pins kept their places.
 
 .. list-table:: Top-level pins
    :header-rows: 1
@@ -120,31 +129,31 @@ are the same as in release 1.0.
        ``op_rm``, ``op_sel``, ``op_tag``, ``op_scalar``
      - west
      - M4, M6
-     - y 79.76 to 107.72
+     - y 82.09 to 110.89
    * - ``op_ready``
      - west
      - M4
-     - y 107.24
+     - y 110.51
    * - ``cmp_valid``, ``cmp_tag``, ``cmp_flags``
      - west
      - M4, M6
-     - y 117.14 to 126.73
+     - y 102.54 to 125.68
    * - ``rst_n``
      - west
-     - M6
-     - y 117.01
+     - M4
+     - y 120.97
    * - ``ld_req_valid``, ``ld_req_addr``, ``ld_req_ready``
      - east
      - M4, M6
-     - y 79.79 to 131.47
+     - y 79.69 to 112.43
    * - ``ld_valid``, ``ld_data``, ``ld_ready``
      - east
      - M4, M6
-     - y 80.36 to 127.21
+     - y 80.56 to 127.88
    * - ``st_valid``, ``st_addr``, ``st_data``, ``st_strb``, ``st_ready``
      - east
      - M4, M6
-     - y 79.69 to 131.22
+     - y 80.27 to 131.47
    * - ``mgmt_req``, ``mgmt_we``, ``mgmt_addr``, ``mgmt_wdata``, ``mgmt_ack``, ``mgmt_err``,
        ``mgmt_rdata``
      - south
@@ -195,12 +204,12 @@ both must run one 10 ns waveform.
      - period, shift
    * - ``clk``
      - M7
-     - 14.0 fF
+     - 14.1 fF
      - 1.111 ns
      - 10 ns
    * - ``mgmt_clk``
      - M7
-     - 20.6 fF
+     - 20.8 fF
      - 10 ns
      - 10 ns
 
@@ -208,43 +217,47 @@ The latencies below are late arrivals from the pin, with 5% derates, extracted p
 the pin driven by ``BUFx4_ASAP7_75t_L``. The port references are the exception, explained below
 the table. The tap, band, lane and hierarchy rows come from ``make targets-top``, and the port
 references from the sign-off run of ``vpu_top``. The band's sinks include the store-queue
-macros' clock pins, which are clocked ahead of the band's registers by design. The ``mgmt_clk``
-register row was read in sta from the hand-off netlist, SPEF and func SDC, because neither the
-target scripts nor sign-off report it.
+macros' clock pins, which are clocked ahead of the band's registers by design. The capacitances
+come from the top's timing views. The ``mgmt_clk`` register row was read in sta from the hand-off
+netlist, SPEF and func SDC of run clean-3, because neither the target scripts nor sign-off report
+it, and it was not read again in clean-4.
 
-.. list-table:: Clock latency (ps, run clean-3)
+.. list-table:: Clock latency (ps, run clean-4)
    :header-rows: 1
 
    * - path
      - SS
      - FF
    * - ``clk`` to the four lane clock pins (H-tree taps)
-     - 141.2 to 145.4
-     - 86.4 to 90.1
+     - 141.6 to 143.4
+     - 86.7 to 87.9
    * - ``clk`` to the band's sinks, registers and macros
-     - 334.8 to 397.2
-     - 202.3 to 239.9
+     - 324.6 to 390.4
+     - 198.0 to 252.3
+   * - ``clk`` to the lanes' sinks
+     - 297.2 to 361.7
+     - 190.2 to 233.1
    * - ``clk`` to the band's registers, mean
-     - 372.8
-     - 225.7
+     - 346.6
+     - 218.6
    * - ``clk`` to the lanes' registers, mean
-     - 363.2
-     - 229.6
+     - 345.0
+     - 216.5
    * - ``clk`` to any flop or macro clock pin (insertion delay)
-     - 397.2
-     - 257.6
+     - 390.4
+     - 252.3
    * - skew across both levels
-     - 86.7
-     - 61.9
+     - 93.2
+     - 62.2
    * - ``clk`` port reference
-     - 347.4
-     - 211.1
-   * - ``mgmt_clk`` to its registers
+     - 323.7
+     - 204.8
+   * - ``mgmt_clk`` to its registers (run clean-3)
      - 369.1 to 372.6
      - 243.3 to 246.5
    * - ``mgmt_clk`` port reference
-     - 350.3
-     - 231.1
+     - 322.1
+     - 216.0
 
 The port budgets count from the mean clock arrival at the band's registers, each taken midway
 between its early and late arrival (``at_mean_arrival`` of the sign-off command's constraint
@@ -290,23 +303,29 @@ rail's bumps at these positions, or feed the M9 straps at least as densely.
      - value
      - source
    * - power of the whole block
-     - 251.1 mW
-     - sign-off of ``vpu_top``
+     - 184.5 mW
+     - first sign-off of ``vpu_top``, before the last repair round
    * - current of each rail
-     - 359 mA
-     - 251.1 mW at 0.70 V
+     - 264 mA
+     - 184.5 mW at 0.70 V
    * - mean current of each bump
-     - 10.0 mA
+     - 7.3 mA
      - 36 bumps of each rail
    * - power and current of one lane alone
-     - 49.5 mW, 70.6 mA
+     - 36.9 mW, 52.7 mA
      - sign-off of ``vpu_lane``
 
 The power is the mean over the testbench's workload run, a sustained stream of independent FMAs.
-Sign-off adds the specification's 4 mW for each of the 20 register-file macros to the 4.98 mW that
-the macro's Liberty view already gives, so each macro counts at about 9.0 mW, and the power,
-current and drop figures here are higher than the specification's assumption would give. No
-peak or transient current has been computed.
+The block's figure counts each lane with the 36.9 mW of its own sign-off and the band with its
+macros at 36.9 mW. The second sign-off of the top, after its last repair round, counted the lanes
+with no power (see Open items), so its 36.9 mW covers the band alone and is not the block's
+power. Against release 1.1 (251.1 mW for the block, 49.5 mW for a lane), the power falls mostly
+in the register-file macros, whose read and write clocks now run only with their port's enable.
+Sign-off adds the specification's 4 mW for each of the 20 macros to what the macro's Liberty view
+gives. The four macros of a lane count at 23.8 mW in all, 16 mW of it added, so each counts at
+about 5.9 mW, and the four store-queue macros count at 18.0 mW in all, about 4.5 mW each. The
+power, current and drop figures here are therefore higher than the specification's assumption
+would give. No peak or transient current has been computed.
 
 The specification shares the static drop limit of 3% of each rail as 2% in the top's grid and 1%
 inside a lane, because the two drops add at a lane's cells. The top's figure is the drop from the
@@ -314,21 +333,27 @@ bump feed points to the lanes' supply pins and the band's cells, and the lane's 
 from its own supply pins to its cells. Whatever the bumps, the package and the chip's own
 distribution add lies outside the 3%.
 
-.. list-table:: Static drop at 0.70 V (run clean-3)
+.. list-table:: Static drop at 0.70 V (run clean-4)
    :header-rows: 1
 
    * - rail
-     - top grid, limit 2%
+     - top grid (run clean-3), limit 2%
      - lane grid, limit 1%
      - sum, limit 3%
    * - VDD
      - 1.67% (11.7 mV) at ``u_lane3``
-     - 0.59% (4.1 mV) at bank 2
-     - 2.25%
+     - 0.40% (2.8 mV) at bank 2
+     - 2.07%
    * - VSS
      - 1.59% (11.1 mV) at ``u_lane1``
-     - 0.57% (4.0 mV) at bank 2
-     - 2.16%
+     - 0.39% (2.7 mV) at bank 2
+     - 1.98%
+
+The top-grid drop with the lanes' current was not measured in run clean-4. Its first top
+sign-off passed the 2% limit, but its figure was not kept, and the second counted the lanes with
+no power and gave 1.01% (VDD) and 0.94% (VSS), which leaves out the lanes' current. The table
+therefore takes the top's figures of run clean-3, at 251.1 mW for the block against 184.5 mW in
+clean-4.
 
 Resets
 ------
@@ -370,7 +395,7 @@ band flops into chain i mod 4 of lane i / 4 (rounded down). Chains 16 to 19 hold
 band. Chain 16 starts with the 34 ``mgmt_clk`` flops, followed by the lockup latch
 ``scan_lockup``, which holds their data through the high phase of ``mgmt_clk``.
 
-.. list-table:: Scan chains (run clean-3)
+.. list-table:: Scan chains (run clean-4)
    :header-rows: 1
 
    * - chains
@@ -418,9 +443,9 @@ Shift procedure:
    flop (``SDFH*``) passes its data on through its QN output.
 
 ``make targets-top`` simulates this shift on the routed netlists of both levels (Verilator, with
-the kit's cell models) and compares a pseudo-random pattern at every ``scan_out``. In run clean-3
+the kit's cell models) and compares a pseudo-random pattern at every ``scan_out``. In run clean-4
 all 20 chains shift through, the longest of 952 flops. Flat timing in shift passes at SS (setup
-+4477.6 ps, hold +12.9 ps) and at FF (hold +8.1 ps), with all 19,053 register clock pins timed.
++4506.2 ps, hold +18.0 ps) and at FF (hold +7.8 ps), with all 19,053 register clock pins timed.
 Sign-off times two modes, func (``scan_en`` and ``test_mode`` low) and shift (both high).
 Capture, with ``test_mode`` high and ``scan_en`` low, is timed only by the flow's own
 constraints, which leave both pins free. No test pattern or capture cycle has been made or
@@ -435,10 +460,10 @@ constraints without driving cells, because the tool would count a driving cell's
 arc. A view holds the clock pins' tree paths, setup and hold arcs of the inputs, clock-to-output
 arcs, and the combinational arcs from ``rst_n``, ``mgmt_rst_n`` and ``test_mode`` to the gated
 outputs. It holds no power data and no limit on transition or capacitance. The written SDC names
-the register nearest the mean arrival as the reference of each port budget. In run clean-3 the
-func SDC names ``u_sched.u_exec_fifo.entry[161]$_DFF_P_/CLK`` for ``clk``, the shift SDC
-``u_sched.load_pending[24]$_SDFF_PN0_/CLK``, and both name
-``u_mgmt.u_port.answer_field[0]$_DFFE_PP_/CLK`` for ``mgmt_clk``.
+the register nearest the mean arrival as the reference of each port budget. In run clean-4 the
+func SDC names ``u_sched.u_exec_fifo.entry[82]$_DFF_P_/CLK`` for ``clk``, the shift SDC
+``u_stq.stq_done_tag[2]$_SDFFE_PN0P_/CLK``, and both name
+``u_mgmt.u_port.answer_field[1]$_DFFE_PP_/CLK`` for ``mgmt_clk``.
 
 What the views leave out:
 
@@ -446,10 +471,11 @@ What the views leave out:
   transition. Each input's setup and hold arcs are therefore moved by what the derates and a
   slower input take from the slack of the paths behind it, as tables over the input transition
   from 5 to 320 ps. Hold keeps its ideal-transition value where a slower input would ease it. In
-  run clean-3 this moved 1,724 arcs of 458 inputs of the top and 1,372 arcs of 344 inputs of the
-  lane, at every corner. The clock-to-output and combinational arcs are not corrected, so the
-  chip must derate them itself. In the SS view ``op_ready`` follows ``clk`` by about 856 ps at
-  10 fF. In run clean-1 the view gave about 863 ps against 907.6 ps with the derates in a session
+  run clean-4, as in clean-3, this moved 1,724 arcs of 458 inputs of the top and 1,372 arcs of
+  344 inputs of the lane, at every corner. The clock-to-output and combinational arcs are not
+  corrected, so the chip must derate them itself. In the SS view of run clean-3 ``op_ready``
+  follows ``clk`` by about 856 ps at 10 fF, and this arc was not read again in clean-4. In run
+  clean-1 the view gave about 863 ps against 907.6 ps with the derates in a session
   set up as the view's on the same database, and that session has not been repeated since.
 - The corners of the register-file macro. ``fakeregfile_64x64`` is characterised at TT only. The
   constraints use its view at every corner with derates of 10% in place of 5%. The store-queue
@@ -458,9 +484,9 @@ What the views leave out:
 The lanes inside the top's views are timed through the lanes' own views, which carry the same
 correction of their input arcs. Flat timing (``make flat-timing``) reads both levels' routed
 netlists with their extracted parasitics and no view, so it covers what the views leave out at
-the lane boundary. In run clean-3 it gives setup +16.1 ps and hold +9.6 ps in func at SS
-(+187.5 ps and +32.8 ps across the lane boundary), and hold +8.1 ps in func at FF (+23.9 ps
-across the lane boundary).
+the lane boundary. In run clean-4 it gives setup +33.4 ps and hold +21.1 ps in func at SS
+(+171.9 ps and +57.2 ps across the lane boundary), and hold +6.6 ps in func at FF (+26.1 ps
+across the lane boundary). Run clean-3 gave +16.1 ps and +9.6 ps at SS and +8.1 ps at FF.
 
 The two SDC files are sign-off's modes, written by ``flow/scripts/write_mode_sdc.tcl`` from
 ``flow/sdc/vpu_top.sdc`` with ``SIGNOFF_MODE`` set to ``func`` or ``shift``. Each begins with
@@ -482,9 +508,10 @@ To time the netlist of the block alone, an integrator loads the kit's NLDM Liber
 (AO, INVBUF, OA, SIMPLE and SEQ, each in LVT, RVT and SLVT), ``fakeregfile_64x64.lib`` and the
 lane's view of the same corner from ``vpu_lane``, then ``vpu_top.v``, the SDC of the mode and the
 SPEF. Timed this way in sta with the hand-off files of run clean-3, no endpoint is unconstrained
-in either mode at SS or FF. The shift files of release 1.0 (run clean-2) left 10,517 endpoints of
-the top and 4,040 of the lane unconstrained at SS. In func the timer lists ``rst_n`` and
-``mgmt_rst_n`` as inputs without an input delay, and their paths are bounded by
+in either mode at SS or FF. This session was not repeated on the hand-off files of run clean-4, so
+the table below gives clean-3's figures. The shift files of release 1.0 (run clean-2) left
+10,517 endpoints of the top and 4,040 of the lane unconstrained at SS. In func the timer lists
+``rst_n`` and ``mgmt_rst_n`` as inputs without an input delay, and their paths are bounded by
 ``set_max_delay``. The lanes are timed through their views here, and flat timing
 covers the lane boundary.
 
@@ -521,14 +548,15 @@ in the top, every sink inside the lanes. The top's views take an ideal transitio
 lane's views, and the lane latency in the top's clock report, take the slew that the H-tree's tap
 gives the lane clock pin (34 ps at SS, 29 ps at TT and 24 ps at FF), since the lane's root buffers
 take 0.29 ps of delay for each ps of it at SS. The top's clock report fails when a routed tap's
-slew lies more than 5 ps from that figure. In run clean-3 the routed taps give 31.0 to 31.4 ps at
-SS and 20.3 to 20.8 ps at FF.
+slew lies more than 5 ps from that figure. In run clean-4 the routed taps give 32.5 to 33.4 ps at
+SS and 21.8 to 23.0 ps at FF.
 
 ``write_timing_model`` picks the earliest and the latest sink with a lane's own tree path added,
 but writes only the arrival at that lane's clock pin, so a lane sink that came first or last lost
 the lane's tree. In run clean-3 the tool's values cut every minimum path, and every maximum path
-but the rising one at SS, where a band flop is the latest sink, down to the arrival at a lane's
-clock pin. ``write_views.tcl`` therefore finds the paths itself over the sinks that the tool
+but the rising one at SS, down to the arrival at a lane's clock pin. In run clean-4 they cut
+every minimum path, and every maximum path kept the tool's value. ``write_views.tcl`` therefore
+finds the paths itself over the sinks that the tool
 uses, and writes them over the tool's values where the two differ by more than 0.005 ps
 (``FLW-0949`` logs both). The lane's views keep the tool's values.
 
@@ -561,11 +589,11 @@ fails on a difference over 0.01 ps, or on a missing file, field or Liberty group
 ``make check-views-selftest`` shows it failing on a copy of the top's SS view with one path moved
 and one group renamed.
 
-The figures below are those of run clean-3's views and latency files. The minimum path ends at a
-lane's bank macros, which are clocked ahead of its flops. Release 1.0's views (run clean-2) held
-the tool's values.
+The figures below are those of run clean-4's views and latency files, written before the top's
+last repair round. The minimum path ends at a lane's bank macros, which are clocked ahead of its
+flops. Release 1.0's views (run clean-2) held the tool's values.
 
-.. list-table:: ``clk`` latency of the top's views, rising edge (ps, run clean-3)
+.. list-table:: ``clk`` latency of the top's views, rising edge (ps, run clean-4)
    :header-rows: 1
 
    * - corner
@@ -574,20 +602,20 @@ the tool's values.
      - registers, earliest to latest
      - registers, mean
    * - SS
-     - 103.25 to 350.67
-     - 257.04 to 350.67
-     - 297.50 to 350.67
-     - 322.25
+     - 103.84 to 344.53
+     - 247.32 to 344.53
+     - 282.48 to 344.53
+     - 301.90
    * - TT
-     - 81.33 to 88.26
-     - 200.63 to 274.15
-     - 225.43 to 274.15
-     - 248.19
+     - 82.03 to 269.64
+     - 194.96 to 269.64
+     - 216.76 to 269.64
+     - 234.34
    * - FF
-     - 69.15 to 75.09
-     - 168.58 to 234.60
-     - 184.39 to 234.60
-     - 206.25
+     - 69.82 to 229.88
+     - 165.14 to 229.88
+     - 179.88 to 229.88
+     - 196.60
 
 Clock H-tree script
 -------------------
@@ -634,9 +662,10 @@ arm B / 2, less the distance from the band edge to the tap's row. For the outlin
 the rows stop 1 um short of the lanes. As routed in run clean-3, ``clock_root`` has 126.0 um of
 M6 and the two branches 49.5 um (west) and 45.8 um (east) of M7. The feed from the ``clk`` pin
 to the root is 103.4 um of M7. It is shared by all four taps, so it adds to every latency but not
-to the spread. The four paths are equal by construction and are not tuned. The tap spread is
-4.2 ps at SS and 3.7 ps at FF against the 15 ps budget (``make target-top-taps``), with the east
-taps the later.
+to the spread. These lengths were not read again in run clean-4. The four paths are equal by
+construction and are not tuned. In run clean-4 the tap spread is 1.8 ps at SS and 1.2 ps at FF
+against the 15 ps budget (``make target-top-taps``), with
+the east taps the later (4.2 ps and 3.7 ps in run clean-3).
 
 Objects found by query
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -652,22 +681,27 @@ Objects found by query
   corridor is an obstruction 0.8 um wide on M7 (down the north channel and across the band at
   each midline) or on M6 (along the band's middle). The H-tree script takes every placement
   blockage of the block as a site and every M6 or M7 obstruction without an instance as a
-  corridor, and removes them all. In run clean-3 it logged
+  corridor, and removes them all. In run clean-4 it logged
   ``clock: 7 buffer sites and 5 trunk corridors released``.
 - Each buffer goes to the site nearest its point, centred on the site and snapped to the site grid
   of the row under it that is nearest the point, with that row's orientation.
-- The ``clk`` net's sinks are sorted by master. The lanes go to the taps, the store-queue macros'
-  clock pins are held off the tree, and every other sink moves to ``clock_band``. In run clean-3
-  it logged ``1727 band sinks on clock_band, 8 bank clock pins held off the tree``.
+- The ``clk`` net's sinks are sorted by master. The lanes go to the taps, the clock gates of the
+  store-queue macros' ``rclk`` and ``wclk`` are held off the tree, and every other sink moves to
+  ``clock_band``. In run clean-4 it logged ``1727 band sinks on clock_band, 8 bank clock gates
+  held off the tree``.
 - The tree builder gets only the band's nets: ``clock_band``, the ``mgmt_clk`` net and each clock
-  gate's output (66 nets in run clean-3). Its clock wires are estimated on M5.
-  ``flow/scripts/top_post_cts.tcl`` then pads each branch of the band tree with
-  ``BUFx24_ASAP7_75t_SL`` to the lanes' mean register arrival at SS less 5.0 ps
+  gate's output but those of the store-queue macros (66 nets in run clean-4). It builds them of
+  SLVT buffers, whose delay scales from SS to FF about as the lanes' latency does, and its clock
+  wires are estimated on M5. ``flow/scripts/top_post_cts.tcl`` then pads each branch of the band
+  tree with ``BUFx24_ASAP7_75t_SL`` to the lanes' mean register arrival at SS less 9.5 ps
   (``BAND_LEAF_OFFSET``), from the tap arrivals and the lane's register latency file
   (``vpu_lane_slow.clock``, see Clock latency of the views), logs the offset at SS and FF
-  (``FLW-0943``), and hangs the store-queue macros about 40 ps ahead of the band's registers. In
-  run clean-3 it logged ``66 band branches padded with 114 buffers`` and ``band registers -1.0 ps
-  from the lanes' at SS and -13.6 ps at FF``, and the routed top reads +9.6 ps and -3.9 ps.
+  (``FLW-0943``), and hangs the store-queue macros' clock gates on the tree so that the macros
+  are clocked about 40 ps ahead of the band's registers. In run clean-4 it logged ``66 band
+  branches padded with 173 buffers`` and ``band registers -10.5 ps from the lanes' at SS and
+  -10.4 ps at FF``, and the routed top reads +1.6 ps
+  and +2.1 ps. With release 1.1's LVT tree, aimed 5.0 ps early, run clean-3 read -1.0 ps and
+  -13.6 ps at the tree stage and +9.6 ps and -3.9 ps routed.
 
 Assumptions about the outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -725,32 +759,49 @@ Limitations
   removed.
 - The cells (``BUFx16f_ASAP7_75t_L``, ``BUFx12f_ASAP7_75t_L``), the row height and the M4 and M5
   values of the rule are those of the ASAP7 kit.
-- The band's tree is balanced at SS, with pads chosen for their FF to SS delay ratio (0.64 in run
-  clean-3, the same as for the register latency of its lane files) and an offset that allows for
-  the rise from the tree stage to the routed and repaired top. In run clean-3 the padded band
-  stood 4.0 ps later than its 5.0 ps aim at the tree stage, and the offset then rose by 10.6 ps at
-  SS and 9.7 ps at FF, which leaves 0.4 ps of the 10 ps budget at SS (8.1 and 8.8 ps in release
-  1.0). Another lane tree or pad cell needs that offset checked again on a routed top.
+- The band's tree is balanced at SS, with pads chosen for their FF to SS delay ratio (0.65 in run
+  clean-4) and an offset that allows for the rise from the tree stage to the routed and repaired
+  top. In run clean-4 the padded band stood 1.0 ps earlier than its 9.5 ps aim at the tree stage
+  at SS, and the offset then rose by 12.1 ps at SS and 12.5 ps at FF, which leaves 8.4 ps of the
+  10 ps budget at SS and 7.9 ps at FF. In run clean-3, aimed 5.0 ps early with an LVT tree, the
+  offset rose by 10.6 ps and 9.7 ps and left 0.4 ps at SS. Another lane tree or pad cell needs
+  that offset checked again on a routed top.
 
 Open items
 ----------
 
-Release 1.1 is signed off. The sign-off of run clean-3 with ``--release``, a second run of the
-``signoff`` command on the same build at commit ``fb82b3a`` that compares each level with the
-figures that the ``--record`` run wrote to ``runs/signoff.csv``, ended SIGNOFF PASS on
-``vpu_lane`` and on ``vpu_top`` with 30 checks passed on each.
+Release 1.2 is not signed off. The second sign-off of the top in run clean-4, on its final
+database after the last repair round, ended ``SIGNOFF FAIL vpu_top (not signed off): 28 passed;
+failed: levels``. Its levels check found no judgement of the lane's GDS (``vpu_lane: no run of
+its own has judged this GDS``), and its power and drop analyses counted the four lanes with no
+power. A ``--release`` run of the lane was writing the lane's sign-off folder at the same time,
+which is the likely cause, but this was not traced. The top's sign-off must be run again once the
+lane's own run has ended.
 
-In the ``--record`` run of clean-3 both levels end SIGNOFF PASS with 29 checks passed (the
-``record`` check does not apply to that run), and every target script and flat timing pass in
-both modes at SS and FF. The lane's latest sink, which missed its 250 ps in release 1.0
-(289.7 ps at SS), lies 244.1 ps after the lane clock pin. The misses of development runs
-top-clock-2 and lane-clock-6 are met as well. No pin of the top is over the slew limit (worst
-286.3 ps against 320 ps at SS), the skew across both levels is 86.7 ps at SS against 100 ps, the
-routed taps' slew lies 2.6 ps (SS) and 3.2 ps (FF) below the figures that the lane's views were
-timed with, and the lane's own hold at FF is +7.2 ps. What stays open is listed below, and none
-of it is a miss of a target.
+In the ``--record`` run of clean-4 the lane ended SIGNOFF PASS with 29 checks passed. The top's
+first sign-off failed only its slew check against the 320 ps limit, at one pin at SS, an inverter
+output on ``u_lanes.g_lane[1].wi_q[41]`` at 337.6 ps, and at six pins at FF, the worst two being
+loads of the store-queue net ``net7986`` at 323.0 ps and 322.9 ps. The second repair round
+checks each net's slew before it routes the nets that it changed, so its own routing can leave a
+net over the limit.
+The top therefore has a last slew round on its routed database (``flow/scripts/eco_last.tcl``),
+which repairs every net with a pin within 5% of the slew limit, because sign-off's extraction
+read these pins up to 3 ps slower than the flow's. A net with more than 16 loads is split by place
+into groups of at most 16, each with a buffer at its centre, and the nets are built to half the
+slew and capacitance limits. ``flow/scripts/eco_setup.tcl`` then times the result on the
+extracted wires and repairs setup only where the margin was lost. In run clean-4 the round split
+the 85 loads of ``net7986`` into 8 groups and resized one cell, nine cells in all, and the setup
+round found the margin kept and changed nothing. The top's final stage and its sign-off were
+then run again. On the final database no pin is over the slew limit (worst 284.6 ps at SS), the
+worst setup slack is +33.4 ps at SS and the worst hold slack +10.0 ps at FF, and every other check
+but levels passes. Every target script and flat timing pass in both modes at SS and FF on that
+database. The lane's latest sink lies 218.3 ps after the lane clock pin, the skew across both
+levels is 93.2 ps at SS against 100 ps, the routed taps' slew lies 0.6 to 1.5 ps (SS) and 1.0 to
+2.2 ps (FF) below the figures that the lane's views were timed with, and the lane's own hold at
+FF is +7.5 ps. Apart from the top's sign-off, what stays open is listed below, and none of it is
+a miss of a target.
 
-.. list-table:: Open items of release 1.1
+.. list-table:: Open items of release 1.2
    :header-rows: 1
    :widths: 24 22 54
 
@@ -763,23 +814,23 @@ of it is a miss of a target.
        one ``mgmt_clk`` cycle earlier after ``rst_n``, within the interface's bound of 125
        ``clk`` cycles. ``signoff/pending`` gives the reason for each. Both levels are above
        sign-off's bars of 85% and 70%.
-   * - band against lane register latency at SS
-     - +9.6 ps against 10 ps (-3.9 ps at FF)
-     - Routing and repair raised the band's offset by 10.6 ps at SS after the tree stage (see
-       Limitations), so the band is not centred in the window. A band aimed about 3 ps earlier
-       would centre it (an estimate from these two figures).
+   * - band against lane register latency
+     - +1.6 ps at SS and +2.1 ps at FF against 10 ps
+     - Met with 8.4 ps to spare. With the band's tree in SLVT and aimed 9.5 ps early, the two
+       corners lie 0.5 ps apart (see Limitations), where release 1.1 left +9.6 ps at SS and
+       -3.9 ps at FF.
    * - lane clock pin to its latest sink at SS
-     - 244.1 ps against 250 ps (167.5 ps at FF)
-     - Met with 5.9 ps to spare. In development run lane-clock-5 the latest sink was a register
-       of the 64-register gate ``u_result.u_ro_gate.u_icg``, whose branch has no delay to give
-       up. Halving such gates (``LANE_GATE_LIMIT`` of 32) has not been tried.
+     - 218.3 ps against 250 ps (145.2 ps at FF)
+     - Met with 31.7 ps to spare (244.1 ps in release 1.1). In development run lane-clock-5 the
+       latest sink was a register of the 64-register gate ``u_result.u_ro_gate.u_icg``, whose
+       branch has no delay to give up.
    * - lane clock slew at TT
-     - 56.5 ps against 60 ps
-     - Met with 3.5 ps to spare.
+     - 50.5 ps against 60 ps
+     - Met with 9.5 ps to spare (56.5 ps in release 1.1).
    * - power of each register-file macro
-     - about 9.0 mW against the specification's 4 mW
-     - Sign-off adds ``power.macro_mw`` (4 mW) to the 4.98 mW that the macro's Liberty view
-       already gives, so the power, current and drop figures above are high.
+     - about 5.9 mW in a lane and 4.5 mW in the store queue, against the specification's 4 mW
+     - Sign-off adds ``power.macro_mw`` (4 mW) to what the macro's Liberty view gives, so the
+       power, current and drop figures above are high.
    * - lane tree stage's clock wire estimate
      - branches routed over 78.7 ps against 28.3 ps on the estimate (lane-clock-5)
      - The tree stage's wire values, taken from the tree builder's routed nets, misjudge the
@@ -794,13 +845,19 @@ of it is a miss of a target.
      - counted on the worst path of each endpoint only
      - Buffers on the other paths into an endpoint are not counted, so a class can need more
        buffers than the report gives.
-   * - nets and pins that stop the router in the repair rounds
-     - ``ECO_REROUTE_NETS``, ``ECO_CLOCK_REROUTE_NETS``, ``ECO_REROUTE_PINS``
-     - Named by hand after a stop, so a build that stops on another net needs a new entry.
+   * - router stops on a pin in the repair rounds
+     - one stop in run clean-4, at ``u_queue.u_fifo.head[42]$_DFF_P_/SI``
+     - A repair round whose router stops on a pin without an access point (``DRT-1231``) runs
+       again with the wires of that pin's neighbourhood removed, the nets on the pin's cell and
+       on every cell within 2 um of it. The pin is taken from the router's message
+       (``flow/scripts/eco_attempts.sh``), so no net or pin is named by hand. A round runs at
+       most three times, and a pin that stops it a second time fails the build. In run clean-4
+       the top's first round stopped once, at that pin in its third pass, and passed on the
+       second attempt.
    * - limit-report guards of the first repair round
      - ``FLW-0951``, ``FLW-0952``
      - Never seen to fire.
 
 The lanes' reset input, which missed its budget in clean-1 (597.7 ps against 444.4 ps), has a
-branch of its own since run top-clock-1 and meets the budget in clean-3 with 17.0 ps to spare
-(``u_lane1``).
+branch of its own since run top-clock-1 and meets the budget in clean-4 with 48.4 ps to spare
+at SS (``u_lane0``, 17.0 ps in clean-3).

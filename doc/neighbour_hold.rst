@@ -11,10 +11,14 @@ from one lane to another, as in the permute and in lane sparing (specification, 
 always passes a band register on the way. No check therefore sees two taps, and moving one tap at
 a time covers every mismatch of the four.
 
-The figures on this page come from run clean-3, release 1.1 (built by commit ``61b0150``), unless a
-sentence names another run. Release 1.0 (run clean-2, built by ``27d6345`` and signed off at
-``00782a7``) had neither the launch advance described below nor the lane's two-level clock
-distribution.
+The figures on this page come from run clean-4, release 1.2, unless a sentence names another run.
+Run clean-4 was built from commit ``fe7171f``, moved to ``db346a6`` before the top's first stage,
+and the top's last repair round and final stage were then run again with the scripts at
+``b04474d``. Against release 1.1 (run clean-3, built by commit ``61b0150``), each register-file
+macro's ``rclk`` and ``wclk`` are gated by that port's enable, and the band's tree is built of
+SLVT buffers and aimed 9.5 ps ahead of the lanes' register latency in place of 5.0 ps. Release 1.0
+(run clean-2, built by ``27d6345`` and signed off at ``00782a7``) had neither the launch advance
+described below nor the lane's two-level clock distribution.
 
 Path classes
 ------------
@@ -45,7 +49,7 @@ the ``wi`` commands that go with these transfers belong to the plain crossing cl
      - lane register or clock gate
      - ``ctl_*``, ``li_*``, ``xi_valid``, ``wi_valid``, ``rst_n`` to every lane register it
        resets, the scan-in pins of the lane chains
-     - 816
+     - 812
    * - ``neighbour``
      - lane register, or ``xi_q`` and ``wi_q``
      - data pin of ``beat0_q``, ``beat1_q`` and ``ro_held``, or lane register
@@ -60,10 +64,11 @@ the ``wi`` commands that go with these transfers belong to the plain crossing cl
      - band register or store-queue macro
      - band register or clock gate
      - the band's own paths, the register block on ``mgmt_clk`` included
-     - 14,610
+     - 14,618
 
 The lanes' bank macros are driven only by lane registers, so they appear in no class. The lane's
-own paths are covered by its sign-off.
+own paths are covered by its sign-off. The endpoints are those of run clean-4. Against run
+clean-3, the ``band_to_lane`` class has 4 endpoints fewer and the ``band`` class 8 more.
 
 Method
 ------
@@ -90,35 +95,39 @@ lane launches or captures are timed again. A path that the moved lane launches g
 one that it captures loses it, so the worst slack of a class over the sweep lies at one of its
 ends, and each class first fails at the offset that uses up the nominal slack of its worst
 launching or capturing lane. The sweep agreed with this to 0.00 ps at both corners in runs
-clean-2, top-neighbour-1 and clean-3. On the worst neighbour check at FF in run clean-2, moving the
-tap of ``u_lane0`` 15 ps early moves the early arrival at the lane's first clock buffer from
-77.149 ps to 62.149 ps and the slack from 13.230 ps to -1.770 ps.
+clean-2, top-neighbour-1, clean-3 and clean-4. On the worst neighbour check at FF in run clean-2,
+moving the tap of ``u_lane0`` 15 ps early moves the early arrival at the lane's first clock
+buffer from 77.149 ps to 62.149 ps and the slack from 13.230 ps to -1.770 ps.
 
 The script also fails with the pending row of its corner when any class has negative slack at any
 offset of the sweep. The row names the class, its slack, and the lane and offset that give it. The
 routed databases of run clean-2 fail at FF with the row
 ``neighbour_hold_ff  neighbour -1.8 ps with the tap of u_lane0 15 ps early at FF, taps within 15 ps``
-and pass at SS. Those of run clean-3 pass at both corners
+and pass at SS. Those of runs clean-3 and clean-4 pass at both corners
 (``neighbour_hold PASS at fast, taps within 15 ps``). ``TAP_LIMIT`` widens the sweep and cannot
 narrow it below 15 ps. The target self-test runs the script at FF with ``TAP_LIMIT=60`` and sees it
 fail on the sweep.
 
-A corner takes five to seven minutes. In run clean-3, at the two threads that ``make`` gives it, it
-took 5.7 minutes at SS and 5.9 minutes at FF while other runs shared the machine. Run
-top-neighbour-1, at four threads, took 5.1 and 5.3 minutes.
+A corner takes five to seven minutes. In run clean-4, at the two threads that ``make`` gives it, it
+took 5.1 minutes at SS and 5.2 minutes at FF while other runs shared the machine (5.7 and
+5.9 minutes in run clean-3). Run top-neighbour-1, at four threads, took 5.1 and 5.3 minutes.
 
 Hold margin of the crossings
 ----------------------------
 
 The crossings into the band get their hold buffers in the top's two repair rounds on the routed
-database (``flow/scripts/eco_repair.tcl`` and ``eco_finish.tcl``). While these rounds repair hold,
-every lane's launches are timed early by 36 ps at SS and 27 ps at FF (``ECO_LAUNCH_ADVANCE_SLOW``
-and ``ECO_LAUNCH_ADVANCE_FAST`` in ``flow/top/eco.mk``). The advance is an early delay taken off the
+database (``flow/scripts/eco_repair.tcl`` and ``eco_finish.tcl``). The last slew round that
+follows them (``flow/scripts/eco_last.tcl``, then ``eco_setup.tcl`` for setup) repairs slew and
+setup only and inserts no hold buffer. In run clean-4 it split one store-queue net and resized
+one cell, and the setup round changed nothing. While the first two rounds repair hold, every
+lane's launches are timed early by 36 ps at SS and 27 ps at FF (``ECO_LAUNCH_ADVANCE_SLOW`` and
+``ECO_LAUNCH_ADVANCE_FAST`` in ``flow/top/eco.mk``). The advance is an early delay taken off the
 wire from the last H-tree buffer into each lane, in the repair session only. Late arrivals keep
 their values, so setup and the hold checks at the lanes' inputs are repaired as before, and the
 written SDC is the same as without the advance. With the flow's hold margin of 10 ps, a crossing
 into the band then keeps about 10 ps in flat timing with the tap of its lane 15 ps early. In run
-clean-3 the worst keeps 8.9 ps at FF (``u_lane0``) and 17.8 ps at SS (``u_lane2``).
+clean-4 the worst keeps 11.1 ps at FF and 42.2 ps at SS (both ``u_lane2``), against 8.9 ps at FF
+(``u_lane0``) and 17.8 ps at SS (``u_lane2``) in run clean-3.
 
 The advance is the tap limit of 15 ps and the difference between the two timings of a lane's
 launch. The top times the lane through its timing view, and flat timing through its netlist and
@@ -127,7 +136,7 @@ gave the later launch at both corners. The advance takes the largest difference,
 next ps. The difference comes from modelling the lane by its view (its clock pin load and its
 output arcs) and was not traced further. A lane with another clock tree can change it, and the tap
 sweep then fails if the advance falls short. The difference was not measured again on the
-two-level lane tree of release 1.1, whose sweep passes with the same advance.
+two-level lane tree of releases 1.1 and 1.2, whose sweeps pass with the same advance.
 
 .. list-table:: Top's view less flat timing, hold slack of the lane launches into the band (run clean-2)
    :header-rows: 1
@@ -158,14 +167,14 @@ The margin is placed in the top's repair for these reasons:
 - The advance acts only on the paths that a lane launches. A hold uncertainty on the clock pins of
   the band registers that the lanes reach would also pad their scan-in paths, and 406 of their
   1,300 scan-in pins keep less than 25 ps at FF in run clean-2.
-- The crossings that a lane captures keep at least 23.9 ps at FF with a tap 15 ps late in run
-  clean-3, and the lane's own hold repair puts its buffers on those inputs, so the late side needs
-  no advance.
+- The crossings that a lane captures keep at least 25.4 ps at FF with a tap 15 ps late in run
+  clean-4 (23.9 ps in clean-3), and the lane's own hold repair puts its buffers on those inputs,
+  so the late side needs no advance.
 
 In run clean-2, without the advance, the top's view gave every crossing into the band at least
 20.6 ps at FF, so its repair buffered none of them, and their slack in flat timing was set by the
 wires and the band's leaf offset rather than by the repair margin. In run clean-3 some of these
-crossings carry hold buffers of the top (see Results).
+crossings carried hold buffers of the top (see Results).
 
 Run top-neighbour-1 repeated the top's repair rounds and final stage on the routed top of run
 clean-2 (``5_2_route``) with the advance, at four threads where the flow pins seven. The same rounds
@@ -200,15 +209,15 @@ figures of run clean-2 stand for the top without the advance. The GDS was not wr
 The advance adds 77 hold buffers (5.7 um2) and costs no setup on the worst path of the die. The
 worst crossing loses 3.7 ps of setup at SS and keeps more than 200 ps. No later run has built one
 top both with and without the advance, so these two runs remain the measure of its cost. The top
-of run clean-3, with the advance and the lanes' two-level tree, holds 2,207 hold buffers
-(160.9 um2, 2.76% of its cell area), and the hold-buffer share of the die is 2.25%. The
-hold-buffer figures rest on the typical-only view of the ``fakeregfile_64x64`` macros and are
-estimates.
+of run clean-4, with the advance and the lanes' two-level tree, holds 2,430 hold buffers
+(177.1 um2, 3.01% of its cell area), and the hold-buffer share of the die is 2.27%, against
+2,207 buffers (160.9 um2, 2.76%) and 2.25% in run clean-3. The hold-buffer figures rest on the
+typical-only view of the ``fakeregfile_64x64`` macros and are estimates.
 
 Results
 -------
 
-.. list-table:: Hold slack by class at the nominal taps (run clean-3)
+.. list-table:: Hold slack by class at the nominal taps (run clean-4)
    :header-rows: 1
 
    * - class
@@ -217,49 +226,49 @@ Results
      - endpoints under 10 ps at FF
      - hold buffers
    * - ``lane_to_band``
-     - 73.8 ps
-     - 29.0 ps
+     - 86.6 ps
+     - 27.8 ps
      - 0
      - 2
    * - ``band_to_lane``
-     - 103.8 ps
-     - 44.0 ps
+     - 94.6 ps
+     - 40.4 ps
      - 0
-     - 1,492
+     - 1,328
    * - ``neighbour``
-     - 32.8 ps
-     - 23.9 ps
+     - 57.2 ps
+     - 26.1 ps
      - 0
-     - 2,549
+     - 3,049
    * - ``band_to_macro``
-     - 112.0 ps
-     - 33.9 ps
+     - 101.8 ps
+     - 28.3 ps
      - 0
      - 0
    * - ``band``
-     - 17.8 ps
+     - 28.8 ps
      - 10.0 ps
-     - 1
-     - 390
+     - 0
+     - 274
 
-One endpoint lies under 10 ps, the worst ``band`` check at FF, which the script prints as 10.0 ps.
-No endpoint at SS is under 10 ps. The worst neighbour check at FF runs from
-``u_lane0/u_operand.xo_data[109]`` to ``u_permute.g_input[0].beat1_q[109]``, and at SS from
-``u_lane2/u_operand.xo_data[32]`` to ``u_permute.g_input[2].beat1_q[32]``.
+No endpoint lies under 10 ps at either corner, and the worst ``band`` check at FF is printed as
+10.0 ps. The worst neighbour check at FF runs from
+``u_lane2/u_operand.xo_data[102]`` to ``u_permute.g_input[2].beat0_q[102]``, and at SS from
+``u_lane2/u_operand.xo_data[109]`` to ``u_permute.g_input[2].beat1_q[109]``. In run clean-3 the
+neighbour class kept 32.8 ps at SS and 23.9 ps at FF, and the ``band`` class 17.8 ps and 10.0 ps.
 
-The buffers of the ``band_to_lane`` class all lie inside the lanes and come from the lane's own
-hold repair, 373 in each lane. Of the neighbour class, 576 lie inside each lane on its ``xi_data``
-and ``wi_data`` inputs. The other 245 are the top's, on the lanes' ``xo_data`` and ``ro_data``
-wires in the band, 244 of them directly in front of the data inputs of the band input registers.
-The 245 are counted in the top's routed netlist, and the lane's routed netlist has no hold buffer
-on its output side. Which of the top's repair steps placed them was not traced.
+The worst ``band`` checks are scan-in pins, at SS ``u_permute.g_input[0].hold_q[54]`` (from
+``u_permute.sel_valid_q[1]``) and at FF ``u_cmp.result_tags[13]`` (from
+``u_cmp.result_tags[15]``). Neither depends on the taps. The ``band_to_macro`` figures rest on
+the typical-only view of the macro, so they are estimates.
 
-The worst ``band`` check at SS is a scan-in pin in the store queue (``u_stq.g_entry[0].mask_q[2]``),
-and at FF the permute's scalar operand register (``u_sched.perm_scalar[24]`` to
-``u_permute.scalar_q[24]``). Neither depends on the taps. The ``band_to_macro`` figures rest on the
-typical-only view of the macro, so they are estimates.
+In run clean-3 the buffers of the ``band_to_lane`` class all lay inside the lanes and came from
+the lane's own hold repair, 373 in each lane. Of the neighbour class, 576 lay inside each lane
+on its ``xi_data`` and ``wi_data`` inputs, and the other 245 were the top's, on the lanes'
+``xo_data`` and ``ro_data`` wires in the band. The buffers of run clean-4 were not counted by
+place, so how its 3,049 neighbour buffers divide between the lanes and the band was not measured.
 
-.. list-table:: Tap offset at which each class first fails (run clean-3)
+.. list-table:: Tap offset at which each class first fails (run clean-4)
    :header-rows: 1
 
    * - class
@@ -269,38 +278,41 @@ typical-only view of the macro, so they are estimates.
      - FF, tap late
      - slack at a 15 ps offset, SS and FF
    * - ``lane_to_band``
-     - -73.8 ps (``u_lane0``)
+     - -86.6 ps (``u_lane2``)
      - never
-     - -29.0 ps (``u_lane0``)
+     - -27.8 ps (``u_lane2``)
      - never
-     - 58.8 ps, 14.0 ps
+     - 71.6 ps, 12.8 ps
    * - ``band_to_lane``
      - never
-     - +103.8 ps (``u_lane2``)
+     - +94.6 ps (``u_lane0``)
      - never
-     - +44.0 ps (``u_lane2``)
-     - 88.8 ps, 29.0 ps
+     - +40.4 ps (``u_lane0``)
+     - 79.6 ps, 25.4 ps
    * - ``neighbour``
-     - -32.8 ps (``u_lane2``)
-     - +110.4 ps (``u_lane0``)
-     - -23.9 ps (``u_lane0``)
-     - +38.9 ps (``u_lane2``)
-     - 17.8 ps, 8.9 ps
+     - -57.2 ps (``u_lane2``)
+     - +104.9 ps (``u_lane0``)
+     - -26.1 ps (``u_lane2``)
+     - +40.8 ps (``u_lane0``)
+     - 42.2 ps, 11.1 ps
 
 The two band classes do not depend on the taps. Every class keeps positive slack over the whole
-sweep at both corners. The neighbour class is the tightest: at FF it keeps 23.9 ps at the nominal
-taps and 8.9 ps with the tap of ``u_lane0`` 15 ps early, and it first fails with that tap 23.9 ps
-early. At SS it keeps 17.8 ps at a 15 ps offset (``u_lane2`` early). The other crossing classes
-keep at least 14.0 ps at FF and 58.8 ps at SS. The crossings that a lane captures first fail with
-its tap 38.9 ps late at FF (``u_lane2``). The nominal figures already include the measured taps,
-whose spread in run clean-3 is 4.2 ps at SS and 3.7 ps at FF.
+sweep at both corners. The neighbour class is the tightest crossing class at FF: it keeps
+26.1 ps at the nominal taps and 11.1 ps with the tap of ``u_lane2`` 15 ps early, and it first
+fails with that tap 26.1 ps early. The ``lane_to_band`` class follows with 12.8 ps at FF with
+the same tap 15 ps early. At SS the neighbour class keeps 42.2 ps at a 15 ps offset, and the
+tightest check is the tap-independent ``band`` class at 28.8 ps. The crossings that a lane
+captures first fail with its tap 40.4 ps late at FF (``u_lane0``, ``band_to_lane``). The nominal
+figures already include the measured taps, whose spread in run clean-4 is 1.8 ps at SS and
+1.2 ps at FF.
 
 The margin has moved between runs by more than the band's leaf offset explains. In run clean-1,
 whose band registers ran 10.8 ps ahead of the lanes' at FF, the neighbour class kept 37.1 ps at FF
 and held the 15 ps limit with 22.1 ps to spare. In development run top-clock-1, 19.4 ps ahead, it
 kept 13.0 ps and failed with ``u_lane0``'s tap 13.0 ps early (-2.0 ps at a 15 ps offset). In
 clean-2, 2.8 ps ahead, it kept 13.2 ps and failed from 13.2 ps early. None of these three had the
-launch advance. In all of them, and in clean-3 (3.9 ps ahead, with the advance), the neighbour
+launch advance. In clean-3 (3.9 ps ahead, with the advance) it kept 23.9 ps, and in clean-4, whose
+band registers run 2.1 ps behind the lanes' at FF, 26.1 ps. In all of these runs the neighbour
 class at FF first fails with a tap early, on a crossing that the moved lane launches into the
 band. On the routed top of clean-2, the advance alone (run top-neighbour-1) raised the class from
 -1.8 to 11.2 ps at FF with ``u_lane0``'s tap 15 ps early.
@@ -326,6 +338,12 @@ band. On the routed top of clean-2, the advance alone (run top-neighbour-1) rais
      - 73.8 ps
      - 14.0 ps
      - 29.0 ps
+   * - ``lane_to_band``
+     - clean-4
+     - 71.6 ps
+     - 86.6 ps
+     - 12.8 ps
+     - 27.8 ps
    * - ``band_to_lane``
      - clean-2
      - 89.8 ps
@@ -338,6 +356,12 @@ band. On the routed top of clean-2, the advance alone (run top-neighbour-1) rais
      - 88.8 ps
      - 44.0 ps
      - 29.0 ps
+   * - ``band_to_lane``
+     - clean-4
+     - 94.6 ps
+     - 79.6 ps
+     - 40.4 ps
+     - 25.4 ps
    * - ``neighbour``
      - clean-2
      - 10.8 ps
@@ -350,6 +374,12 @@ band. On the routed top of clean-2, the advance alone (run top-neighbour-1) rais
      - 32.8 ps
      - 8.9 ps
      - 23.9 ps
+   * - ``neighbour``
+     - clean-4
+     - 42.2 ps
+     - 57.2 ps
+     - 11.1 ps
+     - 25.8 ps
    * - ``band_to_macro``
      - clean-2
      - 82.5 ps
@@ -362,6 +392,12 @@ band. On the routed top of clean-2, the advance alone (run top-neighbour-1) rais
      - 112.0 ps
      - 33.9 ps
      - 33.9 ps
+   * - ``band_to_macro``
+     - clean-4
+     - 101.8 ps
+     - 101.8 ps
+     - 28.3 ps
+     - 28.3 ps
    * - ``band``
      - clean-2
      - 21.4 ps
@@ -372,6 +408,12 @@ band. On the routed top of clean-2, the advance alone (run top-neighbour-1) rais
      - clean-3
      - 17.8 ps
      - 17.8 ps
+     - 10.0 ps
+     - 10.0 ps
+   * - ``band``
+     - clean-4
+     - 28.8 ps
+     - 28.8 ps
      - 10.0 ps
      - 10.0 ps
 
@@ -379,7 +421,7 @@ The table gives the worst slack of each class over the four lanes with one tap m
 is release 1.0, without the advance.
 
 Only the ``func`` mode was swept. Hold in ``shift`` at the nominal taps is covered by flat timing
-(8.1 ps at FF and 12.9 ps at SS in run clean-3, with all 19,053 register clock pins timed). Flat
+(7.8 ps at FF and 18.0 ps at SS in run clean-4, with all 19,053 register clock pins timed). Flat
 timing in ``shift`` was not run on the database of run top-neighbour-1. The TT corner was not run.
 Slack at offsets beyond 15 ps is derived from the nominal slack and was timed only by the
 self-test.

@@ -2,17 +2,28 @@ Titicaca-VPU reports
 ====================
 
 Titicaca-VPU is routed as four ``vpu_lane`` partitions around the ``vpu_top`` band, and ``clk``
-reaches the lanes through a scripted H-tree. The figures below are read from the routed databases
-of run clean-3, release 1.1, by the project's target scripts and the power report of
-``flow/reports.mk``. Run clean-3 ran ``make views``, ``make abstract-lane`` and then
-``make signoff SIGNOFF_FLAGS=--record`` at 7 threads in a clean checkout of commit ``61b0150``
-(see the run record). ``make signoff`` runs the sign-off command on each level and then the target
-scripts on the routed databases with their extracted parasitics. The power report is not part of
-it and was made by ``make report-power`` in the same checkout on the same databases, with
-``TARGETS_WORK`` set to a folder of its own in the run's build folder. ``make reports``, which runs
-this document's target scripts and the power report together with ``LANE_WORK`` and ``TOP_WORK``
-set to a run's build folders, was not run for clean-3. The rates and latencies come from the
-sign-off command's check of the testbench in the same run.
+reaches the lanes through a scripted H-tree. In release 1.2 the read and write clocks of every
+register-file macro are gated by the enables of their ports (specification, Register file and
+Clocking), and the band's clock tree is built of SLVT cells. The figures below are read from the
+routed databases of run clean-4, release 1.2, by the project's target scripts and the power report
+of ``flow/reports.mk``.
+
+Run clean-4 ran ``make views``, ``make abstract-lane`` and then ``make signoff
+SIGNOFF_FLAGS=--record`` at 7 threads in a clean checkout of commit ``fe7171f``, which was
+fast-forwarded to ``db346a6`` before the top's first stage. The top's first sign-off failed its
+slew check, with one pin over the 320 ps limit at SS (337.6 ps) and six at FF (323.0 ps at worst).
+The last repair round of ``flow/scripts/eco_last.tcl`` and ``flow/scripts/eco_setup.tcl``, as of
+commit ``b04474d``, and the final stage were therefore run on the routed top, and the top's sign-off
+and the target scripts were run again on the repaired database. That sign-off passed its slew
+check and 27 other checks, but it ended in ``SIGNOFF FAIL`` on its ``levels`` check, which found no
+run of the lane's own that had judged the lane's GDS. The lane was not rebuilt, and its
+sign-off is that of the record run. ``make signoff`` runs the sign-off command on each level and
+then the target scripts on the routed databases with their extracted parasitics. The power report
+is not part of it and was made by ``make report-power`` in the same checkout on the same databases,
+with ``TARGETS_WORK`` set to a folder of its own in the run's build folder. ``make reports`` was not
+run for clean-4. The rates and latencies come from the sign-off command's check of the testbench in
+the same run. Figures of release 1.1 (run clean-3, built by ``61b0150``) are kept where they show
+what changed.
 
 The register-file macro ``fakeregfile_64x64`` has an abstract view and a single Liberty view at
 the typical corner, which the flow and these reports use at every corner. Figures that depend on
@@ -28,27 +39,27 @@ The taps are the four lane clock pins. ``make target-top-taps`` reads the late a
 rising edge at each of them on the routed top, with its extracted parasitics, the lanes' timing
 views and the 5% derates, at SS (0.63 V, 100 C) and at FF.
 
-.. list-table:: Tap arrivals (run clean-3)
+.. list-table:: Tap arrivals (run clean-4)
    :header-rows: 1
 
    * - lane clock pin
      - SS
      - FF
    * - ``u_lane0/clk``
-     - 141.3 ps
-     - 86.5 ps
+     - 141.7 ps
+     - 86.8 ps
    * - ``u_lane1/clk``
-     - 145.4 ps
-     - 90.1 ps
+     - 143.3 ps
+     - 87.9 ps
    * - ``u_lane2/clk``
-     - 141.2 ps
-     - 86.4 ps
+     - 141.6 ps
+     - 86.7 ps
    * - ``u_lane3/clk``
-     - 145.1 ps
-     - 89.9 ps
+     - 143.4 ps
+     - 87.9 ps
    * - spread (limit 15 ps), taken before rounding
-     - 4.2 ps
-     - 3.7 ps
+     - 1.8 ps
+     - 1.2 ps
 
 Each tap is reached from the ``clk`` port through the root buffer ``clock_root_cell``
 (``BUFx16f_ASAP7_75t_L``), the branch buffer of its side, ``clock_branch_west_cell`` or
@@ -56,7 +67,7 @@ Each tap is reached from the ``clk`` port through the root buffer ``clock_root_c
 ``clock_tap_u_laneN_cell`` (``BUFx12f_ASAP7_75t_L``). The script finds this path by walking back
 from each lane clock pin, and sums the routed wire of each net on it by layer.
 
-.. list-table:: Routed trunk wire (run clean-3)
+.. list-table:: Routed trunk wire (run clean-4)
    :header-rows: 1
 
    * - net
@@ -66,49 +77,49 @@ from each lane clock pin, and sums the routed wire of each net on it by layer.
      - M2 to M5
    * - ``clk``
      - the ``clk`` port
-     - 0.52 um
-     - 103.41 um
-     - 2.40 um
+     - 0.55 um
+     - 105.08 um
+     - 0.75 um
    * - ``clock_root``
      - ``clock_root_cell``
-     - 126.00 um
-     - 0.38 um
-     - 1.93 um
+     - 126.08 um
+     - 5.18 um
+     - 1.74 um
    * - ``clock_branch_west``
      - ``clock_branch_west_cell``
      - 0.78 um
-     - 49.47 um
-     - 0.73 um
+     - 48.32 um
+     - 1.16 um
    * - ``clock_branch_east``
      - ``clock_branch_east_cell``
-     - 0.88 um
-     - 45.76 um
-     - 3.79 um
+     - 0.85 um
+     - 49.47 um
+     - 1.84 um
    * - ``clock_tap_u_lane0``
      - ``clock_tap_u_lane0_cell``
-     - 0.02 um
-     - 0.32 um
-     - 0.92 um
+     - 0.19 um
+     - 0.26 um
+     - 1.14 um
    * - ``clock_tap_u_lane1``
      - ``clock_tap_u_lane1_cell``
      - 0.01 um
-     - 0.26 um
-     - 1.13 um
+     - 0.38 um
+     - 0.94 um
    * - ``clock_tap_u_lane2``
      - ``clock_tap_u_lane2_cell``
-     - 0.05 um
-     - 0.90 um
-     - 0.53 um
+     - 0.48 um
+     - 0.77 um
+     - 0.51 um
    * - ``clock_tap_u_lane3``
      - ``clock_tap_u_lane3_cell``
-     - 0.19 um
-     - 0.90 um
-     - 0.36 um
+     - 0.20 um
+     - 0.96 um
+     - 1.03 um
    * - all eight nets
      -
-     - 128.45 um
-     - 201.40 um
-     - 11.79 um
+     - 129.14 um
+     - 210.42 um
+     - 9.11 um
 
 ``clock_root`` also feeds the head buffer of the band's own tree. The wire on M2 to M5 lies at the
 buffers' pins, where the trunk drops from M6 and M7 to them. Every trunk net carries the
@@ -127,11 +138,11 @@ non-default rule ``clock_trunk``, whose widths and spacings differ from the laye
      - 0.032 um
      - 0.064 um
 
-The two taps of each side lie within 0.3 ps of each other at both corners, and the east taps
-(``u_lane1`` and ``u_lane3``) arrive 3.8 to 4.2 ps after the west ones at SS and 3.4 to 3.7 ps after
-them at FF. The difference therefore arises ahead of the tap buffers, although the east branch has
-3.71 um less M7 than the west one. In release 1.0 (run clean-2, built by ``27d6345``) the spread
-was 0.1 ps at SS and 0.8 ps at FF.
+The two taps of each side lie within 0.1 ps of each other at both corners, and the east taps
+(``u_lane1`` and ``u_lane3``) arrive 1.6 to 1.8 ps after the west ones at SS and 1.1 to 1.2 ps after
+them at FF. The east branch has 1.15 um more M7 than the west one. In release 1.1 (run clean-3) the
+spread was 4.2 ps at SS and 3.7 ps at FF, and in release 1.0 (run clean-2, built by ``27d6345``)
+0.1 ps at SS and 0.8 ps at FF.
 
 Cell shares
 -----------
@@ -141,7 +152,7 @@ counts leave out taps, fill and macros. At the top, ``hold_share.tcl`` and ``slv
 read the lane's database (``LANE_ODB``) and count it once for each lane instance, which gives the
 die.
 
-.. list-table:: Hold buffers (run clean-3, estimates)
+.. list-table:: Hold buffers (run clean-4, estimates)
    :header-rows: 1
 
    * - level
@@ -149,52 +160,64 @@ die.
      - their area
      - cell area
      - share (limit under 10%)
+     - clean-3 share
    * - ``vpu_lane``
-     - 1,134
-     - 82.7 um2
-     - 3,994.5 um2
+     - 1,076
+     - 78.4 um2
+     - 3,925.5 um2
+     - 2.00%
      - 2.07%
    * - ``vpu_top``, own cells
-     - 2,207
-     - 160.9 um2
-     - 5,834.2 um2
+     - 2,430
+     - 177.1 um2
+     - 5,878.8 um2
+     - 3.01%
      - 2.76%
    * - die, top and four lanes
-     - 6,743
-     - 491.6 um2
-     - 21,812.4 um2
+     - 6,734
+     - 490.9 um2
+     - 21,580.8 um2
+     - 2.27%
      - 2.25%
 
-.. list-table:: SLVT cells (run clean-3, estimates)
+.. list-table:: SLVT cells (run clean-4, estimates)
    :header-rows: 1
 
    * - level
      - SLVT cells
      - cells
      - share (limit 32%)
+     - clean-3 share
    * - ``vpu_lane``
-     - 4,119
-     - 28,639
+     - 4,500
+     - 28,165
+     - 16.0%
      - 14.4%
    * - ``vpu_top``, own cells
-     - 3,035
-     - 35,951
+     - 4,771
+     - 36,237
+     - 13.2%
      - 8.4%
    * - die, top and four lanes
-     - 19,511
-     - 150,507
+     - 22,771
+     - 148,897
+     - 15.3%
      - 13.0%
+
+The top has 1,736 more SLVT cells than in clean-3. The band's clock tree, built of SLVT cells in
+release 1.2, is counted among them, but its own share of the rise was not counted.
 
 Throughput and latencies
 ------------------------
 
 The testbench measures these at the ports of ``vpu_top`` (see the specification's verification
 section). The figures are those of the sign-off ``bench`` check on the RTL in the lane's sign-off
-run of clean-3, which runs the top-level testbench with the four lanes in it. Its ``gatesim`` check
-passes the same runs on the final netlists and prints the same rates and latencies. The top's own
-``bench`` and ``gatesim`` checks in clean-3 print the same figures.
+run of clean-4, which runs the top-level testbench with the four lanes in it. Its ``gatesim`` check
+passes the same runs on the synthesised and final netlists and prints the same rates and
+latencies, and so do the top's own ``bench`` and ``gatesim`` checks in the record sign-off of
+clean-4. Every figure is the same as in clean-3.
 
-.. list-table:: Rates and latencies (run clean-3)
+.. list-table:: Rates and latencies (run clean-4)
    :header-rows: 1
 
    * - figure
@@ -251,9 +274,10 @@ of ``vpu_top`` as SAIF over the whole run (3,766 ns, from power-up through the s
 read-back), since the testbench itself writes no files. OpenROAD then reads each level's routed
 database with its extracted parasitics, the kit's typical Liberty (TT, 0.7 V, 25 C) and the
 macro's Liberty. The lane is reported once for each lane instance, at that instance's activity,
-and the die adds the four lanes to the top's own cells and macros.
+and the die adds the four lanes to the top's own cells and macros. Registers, logic, clock tree
+and macros add up to the total, and so do internal, switching and leakage power.
 
-.. list-table:: Power at the workload's activity, TT (run clean-3, estimates)
+.. list-table:: Power at the workload's activity, TT (run clean-4, estimates)
    :header-rows: 1
 
    * - level
@@ -266,83 +290,182 @@ and the die adds the four lanes to the top's own cells and macros.
      - clock tree
      - macros
    * - ``u_lane0``
-     - 33.47 mW
-     - 26.75 mW
-     - 6.14 mW
-     - 0.57 mW
-     - 3.03 mW
-     - 7.87 mW
-     - 2.66 mW
-     - 19.91 mW
+     - 20.97 mW
+     - 14.45 mW
+     - 5.94 mW
+     - 0.58 mW
+     - 3.07 mW
+     - 7.66 mW
+     - 2.47 mW
+     - 7.77 mW
    * - ``u_lane1``
-     - 33.46 mW
-     - 26.75 mW
-     - 6.14 mW
-     - 0.57 mW
-     - 3.03 mW
-     - 7.86 mW
-     - 2.66 mW
-     - 19.91 mW
+     - 20.95 mW
+     - 14.44 mW
+     - 5.94 mW
+     - 0.58 mW
+     - 3.07 mW
+     - 7.65 mW
+     - 2.47 mW
+     - 7.77 mW
    * - ``u_lane2``
-     - 33.41 mW
-     - 26.72 mW
-     - 6.11 mW
-     - 0.57 mW
-     - 3.01 mW
-     - 7.82 mW
-     - 2.66 mW
-     - 19.91 mW
+     - 20.90 mW
+     - 14.42 mW
+     - 5.91 mW
+     - 0.58 mW
+     - 3.05 mW
+     - 7.61 mW
+     - 2.47 mW
+     - 7.77 mW
    * - ``u_lane3``
-     - 33.44 mW
-     - 26.74 mW
-     - 6.13 mW
-     - 0.57 mW
-     - 3.02 mW
-     - 7.84 mW
-     - 2.66 mW
-     - 19.91 mW
+     - 20.93 mW
+     - 14.43 mW
+     - 5.92 mW
+     - 0.58 mW
+     - 3.07 mW
+     - 7.62 mW
+     - 2.47 mW
+     - 7.77 mW
    * - ``vpu_top``, own cells and macros
-     - 36.43 mW
-     - 29.78 mW
-     - 6.06 mW
-     - 0.59 mW
-     - 5.66 mW
-     - 4.06 mW
-     - 6.82 mW
-     - 19.89 mW
+     - 20.20 mW
+     - 13.43 mW
+     - 6.10 mW
+     - 0.66 mW
+     - 5.69 mW
+     - 4.17 mW
+     - 8.35 mW
+     - 1.99 mW
    * - die
-     - 170.20 mW
-     - 136.74 mW
-     - 30.58 mW
-     - 2.88 mW
-     - 17.75 mW
-     - 35.46 mW
-     - 17.46 mW
+     - 103.95 mW
+     - 71.17 mW
+     - 29.81 mW
+     - 2.97 mW
+     - 17.95 mW
+     - 34.71 mW
+     - 18.22 mW
+     - 33.08 mW
+
+The table below sets the report's columns of run clean-4 against those of run clean-3, with the
+lane taken as the mean of its four instances. Leakage is not a column of its own in that sum, but
+the part of the total that the other four columns leak.
+
+.. list-table:: Power by the report's columns, TT, run clean-3 against run clean-4 (estimates)
+   :header-rows: 1
+
+   * - column
+     - lane, clean-3
+     - lane, clean-4
+     - top, clean-3
+     - top, clean-4
+     - die, clean-3
+     - die, clean-4
+   * - macros
+     - 19.91 mW
+     - 7.77 mW
+     - 19.89 mW
+     - 1.99 mW
      - 99.53 mW
+     - 33.08 mW
+   * - clock tree
+     - 2.66 mW
+     - 2.47 mW
+     - 6.82 mW
+     - 8.35 mW
+     - 17.46 mW
+     - 18.22 mW
+   * - registers
+     - 3.02 mW
+     - 3.06 mW
+     - 5.66 mW
+     - 5.69 mW
+     - 17.75 mW
+     - 17.95 mW
+   * - logic
+     - 7.85 mW
+     - 7.64 mW
+     - 4.06 mW
+     - 4.17 mW
+     - 35.46 mW
+     - 34.71 mW
+   * - total
+     - 33.45 mW
+     - 20.94 mW
+     - 36.43 mW
+     - 20.20 mW
+     - 170.20 mW
+     - 103.95 mW
+   * - of which leakage
+     - 0.57 mW
+     - 0.58 mW
+     - 0.59 mW
+     - 0.66 mW
+     - 2.88 mW
+     - 2.97 mW
 
-In release 1.0 (run clean-2), whose lanes had the tree builder's own clock tree, the die took
-171.06 mW, with 2.35 mW of clock tree in each lane and 8.67 mW in the top's own cells.
+The gated macro clocks take the lane's four macros from 19.91 mW to 7.77 mW and the top's four
+from 19.89 mW to 1.99 mW, so the die's twenty macros take 33.08 mW instead of 99.53 mW. The
+macro's Liberty view charges its energy at every edge of ``rclk`` and ``wclk``, whatever the
+enables, and with the gates a pin sees an edge only in a cycle that uses its port. Each lane macro
+now takes about 1.94 mW at the workload and each top macro about 0.50 mW, against about 4.98 mW
+in clean-3. The die as a whole takes 66.25 mW less, and its macros alone 66.45 mW less. The
+lane's clock tree takes 0.19 mW less. The top's clock tree takes 1.53 mW more. It now holds the
+clock gates of the top's macro pins and the band's tree of SLVT cells, and the rise was not split
+between them. Registers, logic and leakage change by less than 0.8 mW on the die.
 
-Each register-file macro takes about 4.98 mW from its Liberty view, almost all of it the energy
-that the view gives its two clock pins at every edge, whatever the reads and writes. The
-specification's drop analysis takes each macro at 4 mW instead. The sign-off command's ``power``
-check adds those 4 mW to the Liberty figure of each macro. In run clean-3 it gives 49.45 mW for the
-lane, which is the mean of the four lane figures above with 16 mW added for the lane's four macros,
-and 251.07 mW for the top with its four lanes, which is the die's figure with 80 mW added for the
-twenty macros and 0.87 mW more.
+The sign-off command's ``power`` check adds the specification's 4 mW to the Liberty figure of each
+macro and takes its activity from the workload run of its own bench (3,785 ns in the lane's run).
+
+.. list-table:: Power against the specification's goals (run clean-3 against run clean-4, estimates)
+   :header-rows: 1
+
+   * - figure
+     - clean-3
+     - clean-4
+     - goal
+   * - sign-off ``power_mw`` of ``vpu_lane``
+     - 49.45 mW
+     - 36.90 mW
+     - 42 mW
+   * - sign-off ``power_mw`` of ``vpu_top`` with its four lanes
+     - 251.07 mW
+     - not measured with the lanes
+     - 200 mW
+   * - die at the workload, TT (``make report-power``)
+     - 170.20 mW
+     - 103.95 mW
+     - 120 mW
+
+The lane's sign-off figure contains 23.78 mW for its four macros, 16 mW of it added, and lies
+within 0.04 mW of the mean of the four lane figures above with 16 mW added.
+
+The top's record sign-off of clean-4, on the repaired database, found no run of the lane's own
+that had judged the lane's GDS, which failed its ``levels`` check, and it counted each lane at
+0 mW. Its ``power_mw`` of 36.88 mW therefore covers the top's own cells and macros alone
+(17.99 mW of macros, 16 mW of them added). The figure of the top with its four lanes was not measured on the
+repaired top. The top's first sign-off of clean-4, on the database before the last repair round,
+counted each lane at the 36.9 mW of its own run and gave 184.47 mW.
+
+After gating, the die's 103.95 mW is made up as follows, largest first (run clean-4, estimates):
+
+1. logic, 34.71 mW (33.4%)
+2. macros, 33.08 mW (31.8%)
+3. clock tree, 18.22 mW (17.5%)
+4. registers, 17.95 mW (17.3%)
+5. leakage, 2.97 mW (2.9%), within the four above
+
+No further recovery was taken in release 1.2. Each would need a new release run.
 
 The activity propagation of this OpenROAD never reaches some pins, whatever the SAIF gives them.
 The script accepts two kinds and fails on any other:
 
 - Clock pins take their clock's activity. This is exact where buffers and inverters alone lie
-  between the pin and the ``clk`` port, which the script checks: 749 pins in each lane and 2,817 at
-  the top.
+  between the pin and the ``clk`` port, which the script checks: 641 pins in each lane and 2,885 at
+  the top, against 749 and 2,817 in clean-3.
 - The outputs of the macros and of the lanes' timing views are left idle, with the buffers and
-  loads that they alone drive: 512 pins on 256 nets in each lane, and 4,068 pins on 1,528 nets at
-  the top. At one transition a cycle the switching power of those nets would be at most 0.21 mW in
-  a lane, 3.27 mW at the top and 4.11 mW for the die, and the internal power of the buffers on
-  them is left out too. The 0.87 mW by which the sign-off figure exceeds the die's lies within
-  that last bound.
+  loads that they alone drive: 512 pins on 256 nets in each lane, and 4,638 pins on 1,813 nets at
+  the top. At one transition a cycle the switching power of those nets would be at most 0.19 mW in
+  a lane, 3.24 mW at the top and 3.99 mW for the die, and the internal power of the buffers on
+  them is left out too. The 0.68 mW by which the top's own sign-off figure exceeds the top's figure
+  above with 16 mW added lies within the top's bound.
 
 Not reported
 ------------
@@ -350,7 +473,7 @@ Not reported
 - Power at SS and FF, with a lane disabled, or over the stream alone. The activity window is the
   whole ``workload`` run, with seed 1.
 - Glitch power, since the simulation has no delays.
-- The static drop at these figures. The sign-off ``ir`` check of run clean-3 uses its own power
-  figures, 1.67% on VDD and 1.59% on VSS at the top and 0.59% on VDD and 0.57% on VSS in the
-  lane.
+- The static drop at these figures. The sign-off ``ir`` check of run clean-4 uses its own power
+  figures, 0.40% on VDD and 0.39% on VSS in the lane. The top's drop with the lanes' current was
+  not measured in clean-4 (see Titicaca-VPU partition budgets, Static drop).
 - The trunk's length from the port to each tap, since the root net is shared by both sides.
