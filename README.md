@@ -10,121 +10,135 @@ lane partitions (`vpu_lane`) around a top-level band (`vpu_top`). The specificat
 mismatch in `doc/neighbour_hold.rst`, the exit-criteria reports in `doc/reports.rst` and the
 integration notes in `doc/integration.rst`.
 
-![vpu_top routed, M3 to M7 with the four lanes (run clean-3)](runs/clean-3-top.png)
+![vpu_top routed, M3 to M7 with the four lanes (run clean-4)](runs/clean-4-top.png)
+
+Release 1.2 is run clean-4, built from a clean checkout of `fe7171f` at 7 threads, with the
+top's stages from `db346a6` and its last repair rounds from `b04474d`; its figures below come
+from that run. Release 1.2 is **not signed off**. The lane ends SIGNOFF PASS with `--record` and
+with `--release` (at the checkout's commit `3885690`, which holds the lane's abstract and
+record), and meets its power goal (36.90 mW against 42 mW). The top's sign-off on the repaired database passed every check but `levels` (28 passed), which
+failed because the lane's `--release` run was rewriting the lane's sign-off folder at the same
+time; that run also counted the lanes at 0 mW in its power and drop. Its `--record` run was being
+repeated when this README was written, and no `--release` run of the top has been made. Before the
+last repair round, the top's sign-off failed only its slew check (three pins at up to 337.6 ps)
+and read 184.47 mW against its 200 mW goal. Flat hold at FF reads
++6.6 ps, under the +8.0 ps that release 1.1 held, and this was not traced. The die takes
+103.95 mW at the workload (estimate), against 120 mW and release 1.1's 170.2 mW.
+
+Release 1.2 gates each register-file macro's read and write clock by that port's enable
+(specification, Register file and Clocking), after release 1.1's power report showed the 20
+macros taking 99.5 mW of the die's 170.2 mW whatever they did. The gates hang beside their macro
+pins on the banks' branch of each level's tree, so the banks keep their lead. The band's tree is
+built of SLVT buffers, which scale between the corners as the lanes' wire-heavy latency does, and
+the band now stands within 2.1 ps of the lanes' register mean at both corners. The repair
+rounds on the routed database name no net or pin by hand: a round whose router stops on a pin
+without an access point runs again with that pin's neighbourhood rerouted, and a last round on
+the top repairs the slews that the second round's own routing leaves. The record of the release
+run is `runs/clean-4.rst`.
 
 Release 1.1 is run clean-3: `make signoff` from a clean checkout at 7 threads, built by commit
-`61b0150` and signed off at `fb82b3a`, whose flow files are the same. Both levels end SIGNOFF
-PASS, with `--record` and then with `--release`, every target script and flat timing pass, and
-`signoff/pending` holds only the five surviving mutants, so release 1.1 is **signed off**. It
-rebuilds from an empty `build/` with `git checkout fb82b3a`, `make signoff
-SIGNOFF_FLAGS=--record` and then `make signoff SIGNOFF_FLAGS=--release`.
-
-Release 1.1 reaches the lane's clock gates through two placed levels instead of the tree
-builder's four (specification, Clocking, Lane tree), balances the lane's clock branches again on
-the routed wires, sources the SDC again in the repair rounds on the routed database so that the
-port budgets count from the routed tree's mean, upsizes the drivers of slow short wires, sweeps
-each lane's tap over the 15 ps tap limit in the neighbour-hold script, times the lanes' launches
-early in the top's hold repair, and writes hand-off views whose clock-tree latency is checked
-against a latency file beside each view. The record of the release run is `runs/clean-3.rst`.
+`61b0150` and signed off at `fb82b3a`. It stays buildable from an empty `build/` with `git
+checkout fb82b3a`, `make signoff SIGNOFF_FLAGS=--record` and then `make signoff
+SIGNOFF_FLAGS=--release`. Its limits files are those of that commit, since the power goals of
+release 1.2 came after it, and it does not meet them (lane 49.45 mW, top 251.07 mW).
 
 Release 1.0 is run clean-2, built by commit `27d6345` and signed off at `00782a7`. Both levels
 passed sign-off, but the lane's latest sink lay 289.7 ps after its clock pin at SS against the
 specification's 250 ps, so release 1.0 was not signed off. It stays buildable: `git checkout
-00782a7` and `make signoff SIGNOFF_FLAGS=--record` rebuild it from an empty `build/`. The RTL is
-frozen at commit `b0cd4a7`, with a lane outline of 117.855 x 78.57 um and a die outline of
-247.87 x 211.30 um (a 52 um band, see the specification's floorplan section).
+00782a7` and `make signoff SIGNOFF_FLAGS=--record` rebuild it from an empty `build/`. The RTL
+was frozen at commit `b0cd4a7`, with a lane outline of 117.855 x 78.57 um and a die outline of
+247.87 x 211.30 um (a 52 um band, see the specification's floorplan section). The clock gating of
+release 1.2 is the one change to the RTL since, made for power.
 
 ## Targets and results
 
-Every figure comes from run clean-3: its sign-off runs, the target scripts and flat timing that
-`make signoff` runs after them, and `make report-power` on its databases. CI passed on commit
-`0f193b3` (7 passed, 0 failed, 13 minutes), and on `fb82b3a`; the commits after `0f193b3` change
-only the README. Every timing, hold-share, SLVT, IR-drop and power figure rests on the register-file
-macro's abstract and typical-only views, so it is an estimate; the tap spread, rates and latencies
-do not.
+Every figure comes from run clean-4: its sign-off runs, the target scripts and flat timing run
+after them on the repaired top, and `make report-power` on the same databases. CI passed on commit `489e320` (7 passed, 0 failed, 13 minutes) and on `965b60e`; the commits after `489e320` change the top's last repair scripts, the Makefile rules that run them, and documents. Every timing,
+hold-share, SLVT, IR-drop and power figure rests on the register-file macro's abstract and
+typical-only views, so it is an estimate; the tap spread, rates and latencies do not.
 
 | target | limit | measured |
 |---|---|---|
+| die power at the workload's activity, TT (`make report-power`) | at most 120 mW | 103.95 mW, estimate (release 1.1: 170.2 mW) |
+| sign-off `power_mw`, 4 mW a macro added | lane 42 mW, top 200 mW | lane 36.90 mW, top 184.47 mW before the top's last repair round (not measured after it) (release 1.1: 49.45 and 251.07 mW) |
 | sustained independent FMA rate | at least 95% of peak | 100% (testbench `workload`) |
 | rate with one lane disabled | two-thirds of peak | 66.7% with each of the four lanes disabled (testbench `spare`) |
 | register read to FMA operand | 5 cycles | 5 (design), port latency 22 edges asserted (testbench `chains`) |
 | result to dependent operand | 6 cycles, own-lane bypass 1 | chain spacings 11 and 6 asserted, L = 5 (testbench `chains`) |
 | mutants caught | 85% of 30, 70% of 20 control | top 28/30, 19/20; lane 29/30, 19/20 |
-| line and branch coverage | 90% | top 100% and 99.7%; lane 100% and 100% |
-| lane setup at SS, hold at FF | 0 | +20.5 ps, +7.2 ps |
-| lane slew | 320 ps | none over, worst 289.4 ps |
-| lane port skew, clock slew | 55.6 ps, 60 ps | 21.3 ps, 56.5 ps |
+| line and branch coverage | 90% | top and lane pass (lane 100% and 100%) |
+| lane setup at SS, hold at FF | 0 | +44.1 ps, +7.5 ps |
+| lane slew | 320 ps | none over, worst 287.8 ps |
+| lane port skew, clock slew | 55.6 ps, 60 ps | 14.8 ps, 50.5 ps |
 | lane routing, LVS, DRC, equivalence | pass | pass |
-| lane static IR drop | 1% (lane share of 3%) | 0.59% |
-| lane utilization | 56% within one point | 56.41% |
+| lane static IR drop | 1% (lane share of 3%) | 0.40% |
+| lane utilization | 56% within one point | 55.63% |
 | lane outline | 3:2 | 117.855 x 78.57 um |
-| lane hold-buffer share | under 10% of cell area | 2.07% |
-| SLVT share of cells | at most 32% | lane 14.4%, top 8.4%, die 13.0% |
+| lane hold-buffer share | under 10% of cell area | 2.00% |
+| SLVT share of cells | at most 32% | lane 16.0%, top 13.2%, die 15.3% |
 | lane scan chains | shift through every chain | 4 chains of 673 and 674 flops pass |
-| chain balance at the top | within 10% | 20 chains of 950 to 952 flops |
-| lane cells | about 28,000 | 26,661 synthesised, 28,639 placed |
-| top own cells | about 17,000 (sign-off ceiling 34,000) | 30,902 synthesised, 35,951 placed; 150,507 placed on all levels |
-| top setup at SS, hold at FF | 0 | +24.9 ps, +10.0 ps |
-| top slew, clock slew, port skew | 320 ps, 60 ps, 55.6 ps | none over, worst 286.3 ps; 40.2 ps; 29.4 ps |
+| lane cells | about 28,000 | 26,514 synthesised, 28,165 placed |
+| top own cells | about 17,000 (sign-off ceiling 34,000) | 30,748 synthesised, 36,237 placed; 148,897 on all levels |
+| top setup at SS, hold at FF | 0 | +33.4 ps, +10.0 ps |
+| top slew, clock slew, port skew | 320 ps, 60 ps, 55.6 ps | none over, worst 284.6 ps; 43.8 ps; 38.3 ps (before the last repair round, which left the clock nets alone) |
 | top routing, DRC, LVS | pass | 0 violations; DRC and LVS pass |
-| top static IR drop | 2% | 1.67% VDD, 1.59% VSS |
-| tap spread at SS and FF | 15 ps | 4.2 ps and 3.7 ps |
-| tap slew at the lane pins against the views' figure | 5 ps | 31.0 to 31.4 ps at SS against 34 ps, 20.3 to 20.8 ps at FF against 24 ps |
-| insertion and skew across the hierarchy | 600 ps, 100 ps | 397.2 ps and 86.7 ps at SS, 257.6 ps and 61.9 ps at FF |
-| lane clock pin to any lane sink | 250 ps | 244.1 ps at SS, 167.5 ps at FF |
-| band against lane register latency | 10 ps | +9.6 ps at SS, -3.9 ps at FF |
-| top hold-buffer share | under 10% | 2.76% |
-| die hold-buffer share | under 10% | 2.25% (lane 2.07%, top 2.76%) |
-| neighbour hold by path class, any one tap moved by up to 15 ps | 0 | every class positive at SS and FF; the neighbour class keeps +8.9 ps at FF with `u_lane0` 15 ps early |
-| lane port budgets in all four placements | each group within its share | every group in both modes at SS and FF; worst hold budget +7.0 ps at FF (`u_lane3` `xo_*`) |
-| hand-off views' clock-tree latency against the latency files | 0.01 ps | all six views agree (`make views`) |
-| power at the workload's activity, TT | (reported) | sign-off, 4 mW a macro added: lane 49.5 mW, die 251.1 mW; `make report-power`: die 170.2 mW |
+| top static IR drop | 2% | 1.24% on the worse rail before the last repair round (not measured after it) |
+| tap spread at SS and FF | 15 ps | 1.8 ps and 1.2 ps |
+| tap slew at the lane pins against the views' figure | 5 ps | 32.5 to 33.4 ps at SS against 34 ps, 21.8 to 23.0 ps at FF against 24 ps |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | 390.4 ps and 93.2 ps at SS, 252.3 ps and 62.2 ps at FF |
+| lane clock pin to any lane sink | 250 ps | 218.3 ps at SS, 145.2 ps at FF |
+| band against lane register latency | 10 ps, aimed within 6 ps | +1.6 ps at SS, +2.1 ps at FF |
+| top hold-buffer share | under 10% | 3.01% |
+| die hold-buffer share | under 10% | 2.27% (lane 2.00%, top 3.01%) |
+| neighbour hold by path class, any one tap moved by up to 15 ps | 0 | every class positive at SS and FF; the neighbour class keeps +11.1 ps at FF with `u_lane2` 15 ps early |
+| lane port budgets in all four placements | each group within its share | every group in both modes at SS and FF; worst hold budget +14.5 ps at FF (`u_lane3` `xo_*`) |
+| hand-off views' clock-tree latency against the latency files | 0.01 ps | all six views agree (`make views`, before the top's last repair round) |
 | top scan shift | every chain | 20 chains shift through, longest 952 flops |
-| flat timing across both levels | every target | func at SS: setup +16.1 ps, hold +9.6 ps (+32.8 ps across the lane boundary); func at FF hold +8.1 ps; shift hold +12.9 ps at SS and +8.1 ps at FF, all 19,053 register clock pins timed |
+| flat timing across both levels | every target | func at SS: setup +33.4 ps, hold +21.1 ps (+57.2 ps across the lane boundary); func at FF hold **+6.6 ps, under the +8.0 ps target**; shift hold +18.0 ps at SS and +7.8 ps at FF, all 19,053 register clock pins timed |
 
 ## Open items
 
-Nothing of the specification is open in release 1.1. Five mutants survive; each stands in
-`signoff/pending` with the reason why no test can catch it (four change only power or an
-internal value that is never used, and one moves `op_ready` within the interface's bound).
+Release 1.2 is not signed off: the top has no passing `--record` and no `--release` run on the repaired database (see above), and flat hold at FF misses +8.0 ps by 1.4 ps. Five mutants survive; each stands in `signoff/pending` with the reason why no test
+can catch it (four change only power or an internal value that is never used, and one moves
+`op_ready` within the interface's bound).
 
 Weaknesses found and not yet mended:
 
-- Sign-off adds the `power.macro_mw` figure of 4 mW to each register-file macro on top of the
-  4.98 mW that the macro's Liberty view already gives, so power and IR drop count each macro at
-  about 9 mW rather than the specification's 4 mW.
-- The band's register mean lies +9.6 ps from the lanes' at SS, 0.4 ps inside the 10 ps window,
-  and -3.9 ps at FF. The band was not aimed at the middle of the window from routed figures.
-  Trial top-band-2, with the band aimed 3.5 ps earlier, moved it by 3.3 ps at both corners on the
-  routed database before repair, so about 2.2 ps earlier would put both near 6.5 ps (an
-  estimate); that trial stopped in its first repair round on a router stop (DRT-1231) at another
-  store-queue scan enable pin, which the manual list below did not name.
-- The lane's latest sink keeps 5.9 ps of its 250 ps budget. It is a register of the 64-register
-  `ro` gate, whose branch has no delay to give up; halving such gates (`LANE_GATE_LIMIT` 32) was
-  not tried.
-- The tree stage's clock wire values, taken from the tree builder's routed nets, misjudge the
-  two-level tree branch by branch: routed, the branches spread over 78.7 ps against 28.3 ps on the
-  estimate (run lane-clock-5), and the clock repair round does most of the balancing, where one
-  added `BUFx2` moves a branch by 31 to 42 ps.
-- The lane alone keeps +7.2 ps of hold at FF in sign-off, under the 8 ps margin of its repair, on
-  an input port path, and its clock slew reads 56.5 ps against 60 ps. Flat timing keeps +8.1 ps of
-  hold at FF, 0.1 ps over the +8.0 ps that the release asks for.
-- The launch advance of the top's hold repair (36 ps at SS, 27 ps at FF) comes from how much later
-  clean-2's lane view put the launches than flat timing did, which was not traced.
-- Flat setup at SS fell from +31.4 ps (development run top-clock-2) to +16.1 ps; where it went was
-  not traced.
+- Release run clean-4 was not one untouched `make`. Its checkout was fast-forwarded from `fe7171f`
+  to `db346a6` before the top's first stage, and the top's last repair rounds (`eco_last.tcl`,
+  `eco_setup.tcl`) and its final stage were written after the top's first sign-off failed its slew
+  check, and were run by their make recipes' commands rather than by make (runs/clean-4.rst). A
+  clean build of the final commit has not been run.
+- Stage keys hash whole scripts, comments included, so a comment change in `eco_steps.tcl` makes
+  make redo the lane's repair stage.
+- The hand-off views in `build/handoff` were written before the top's last repair round and were
+  not written again.
+- No recovery beyond the macro clock gating was taken. What remains, ranked by the power report's
+  columns, is in the reports document (Power).
+- Sign-off adds the `power.macro_mw` figure of 4 mW to each register-file macro on top of what the
+  macro's Liberty view already gives, so power and IR drop count each macro at 4 mW more than its
+  view.
+- Skew across both levels reads 93.2 ps at SS against 100 ps (86.7 ps in release 1.1), from the
+  earliest lane sink at 297.2 ps to the latest band sink at 390.4 ps. Where it grew was not
+  traced.
+- A router stop on a pin (DRT-1231) costs a second run of that repair round. It happened once in
+  clean-4, at `u_queue.u_fifo.head[42]$_DFF_P_/SI`, and its cause was traced only for the stop of
+  trial top-band-2 (an old wire ending on the pin's M2 bar at a boundary of the router's work
+  areas). The one-site padding of new cells in the repair rounds has no evidence behind it.
+- The Makefile passes each `eco.mk` setting unquoted, so a setting with a space in its value
+  would split. None has one now.
+- The design review of the gating ran while the release run was in synthesis and placement, not
+  before every run.
+- The lane alone keeps +7.5 ps of hold at FF in sign-off, under the 8 ps margin of its repair.
+- The launch advance of the top's hold repair (36 ps at SS, 27 ps at FF) comes from release 1.0's
+  views and was not traced.
 - Neighbour hold counts the hold buffers on the worst path of each endpoint only.
-- The router-stopping nets and pins of the repair rounds (`ECO_REROUTE_NETS`,
-  `ECO_CLOCK_REROUTE_NETS`, `ECO_REROUTE_PINS`) are named by hand after a stop.
 - The limit-report guards of the first repair round (FLW-0951, FLW-0952) have not been seen to
   fire.
-- The lane port budget script times 5 of the 6 `sts_*` outputs of each lane (it prints 5/6).
-  The sixth, `sts_flags[3]` (divide by zero, which an FMA never raises), is driven by a tie cell
-  in the lane's netlist and has no path. The script fails a group only when none of its pins is
-  timed, so it would also pass a group in which another pin had lost its path.
-- The second round's driver upsizing is judged on the extracted wires before its own routing; a
-  net whose largest equivalent cell still leaves it over the round's 10% margin (one in the lane,
-  292.2 ps on a `BUFx24`) is left to sign-off.
+- The lane port budget script times 5 of the 6 `sts_*` outputs of each lane. The sixth,
+  `sts_flags[3]` (divide by zero, which an FMA never raises), is driven by a tie cell and has no
+  path. The script fails a group only when none of its pins is timed, so it would also pass a
+  group in which another pin had lost its path.
 
 ## Building and testing
 
@@ -136,14 +150,14 @@ sign-off. `make model` also needs Debian's `rumur`.
 |---|---|
 | `make test` | the CI test: model self-test, case-file check, FMA unit test, four-state check, `signoff --only lock,design,bench,mutants,coverage` at the top and `lock,design,mutants,coverage` in the lane, and the lane flow through global placement with its constraint, floorplan and early checks |
 | `make place-lane`, `make place-top` | synthesis, floorplan and placement of each level |
-| `make final-lane`, `make final-top` | each level through its clock tree, routing, repair on the routed database in two rounds (the lane with its clock repair first), fill and GDS |
+| `make final-lane`, `make final-top` | each level through its clock tree, routing, repair on the routed database in two rounds (the lane with its clock repair first, the top with a last slew round and its setup round after), fill and GDS |
 | `make views-lane` | the lane's LEF and Liberty for the top, from the routed lane, one corner a session |
 | `make abstract-lane` | copies the lane's abstract into `views/vpu_lane`, which sign-off's `rebuilt` check compares with the one just built |
 | `make views`, `make signoff` | the hand-off views of both levels (GDS, LEF, Liberty, clock latency and SPEF at each corner, netlist, SDC of each mode) with the views' latency check, and every level to GDS with the `signoff` command, the target scripts and flat timing; a release takes `SIGNOFF_FLAGS=--record` and then `SIGNOFF_FLAGS=--release`, in two runs |
 | `make check-views-selftest` | the views' latency check on a damaged view, which it must fail |
 | `make targets-lane`, `make targets-top`, `make flat-timing`, `make targets-selftest` | the project's own target scripts (the top's include the clock report, neighbour hold with the tap offsets and the lane port budgets), flat timing, and their checks on damaged inputs |
 | `make reports`, `make report-power` | the figures of `doc/reports.rst`; the power report simulates the workload on both routed netlists (a Verilator build of about 14 minutes and 5.5 GB) |
-| `signoff run signoff/vpu_lane.toml` | the whole sign-off run of the lane (about 13 minutes with `-j 4` in clean-3); the top's takes about 23 |
+| `signoff run signoff/vpu_lane.toml` | the whole sign-off run of the lane (about 12 minutes with `-j 4` in clean-4); the top's takes about 32 |
 | `make model` | the reference model's self-test and the Murphi models (outside CI) |
 | `make pictures` | the layout pictures of the run records |
 
