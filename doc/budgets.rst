@@ -396,3 +396,7 @@ when it hung from the buffer tree that also feeds the band's own registers, it a
 597.7 ps after the mean clock (``u_lane2``) and missed the share in three placements. The lane's
 own sign-off times the reset against 444.4 ps, so a change to the band's reset tree must be
 checked here again.
+
+A third top sign-off with ``--record``, run after the lane's release run had finished, ended
+``SIGNOFF PASS vpu_top: 29 passed`` on the repaired top, with ``power_mw`` 184.47 mW (the lanes
+at 36.90 mW each) and a drop of 1.24% on VDD and 1.19% on VSS (run clean-4, estimates).

@@ -861,3 +861,7 @@ a miss of a target.
 The lanes' reset input, which missed its budget in clean-1 (597.7 ps against 444.4 ps), has a
 branch of its own since run top-clock-1 and meets the budget in clean-4 with 48.4 ps to spare
 at SS (``u_lane0``, 17.0 ps in clean-3).
+
+A third top sign-off with ``--record``, run after the lane's release run had finished, ended
+``SIGNOFF PASS vpu_top: 29 passed`` on the repaired top, with ``power_mw`` 184.47 mW (the lanes
+at 36.90 mW each) and a drop of 1.24% on VDD and 1.19% on VSS (run clean-4, estimates).

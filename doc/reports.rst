@@ -477,3 +477,7 @@ Not reported
   figures, 0.40% on VDD and 0.39% on VSS in the lane. The top's drop with the lanes' current was
   not measured in clean-4 (see Titicaca-VPU partition budgets, Static drop).
 - The trunk's length from the port to each tap, since the root net is shared by both sides.
+
+A third top sign-off with ``--record``, run after the lane's release run had finished, ended
+``SIGNOFF PASS vpu_top: 29 passed`` on the repaired top, with ``power_mw`` 184.47 mW (the lanes
+at 36.90 mW each) and a drop of 1.24% on VDD and 1.19% on VSS (run clean-4, estimates).

@@ -134,7 +134,12 @@ Top, first on the database before the last repair round, then after it:
 The second top run failed ``levels`` because the lane's ``--release`` run was emptying and
 rewriting the lane's sign-off folder while it ran, and the same run counted the lanes at 0 mW in
 its power and drop. Its slew, slack, DRC, LVS and routing checks passed (worst slew 284.6 ps at
-SS, setup +33.4 ps, hold +10.0 ps). A third top run with ``--record`` was under way when this record was written, so the top's power and drop on the repaired database are not given here.
+SS, setup +33.4 ps, hold +10.0 ps). A third top run with ``--record``, after the lane's release run, ended::
+
+    SIGNOFF PASS vpu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with ``power_mw`` 184.47 mW, drop 1.24% (VDD) and 1.19% (VSS), clock slew 43.8 ps and port skew
+38.3 ps. Its record is commit ``2bed576``. No ``--release`` run of the top was made.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +237,7 @@ simulation, extracted parasitics; estimates, since the macro has a typical-only 
 The lane's macros fell from 19.91 to 7.77 mW and the store queue's from 19.89 to 1.99 mW, because
 a gated macro clock toggles only in a cycle that uses its port. The top's clock tree rose by
 1.53 mW, most of it the band's SLVT tree and its 173 pads against 114. Sign-off's own figure
-(``power_mw``, 4 mW added for each macro) is 36.90 mW for the lane and 184.47 mW for the top before its last repair round.
+(``power_mw``, 4 mW added for each macro) is 36.90 mW for the lane and 184.47 mW for the top.
 What remains, largest first, is the die's logic (34.71 mW), macros (33.08 mW), clock tree
 (18.22 mW), registers (17.95 mW) and leakage (2.97 mW). No recovery beyond the
 gating was taken in this release, since each needs a release run of its own.

@@ -16,12 +16,12 @@ Release 1.2 is run clean-4, built from a clean checkout of `fe7171f` at 7 thread
 top's stages from `db346a6` and its last repair rounds from `b04474d`; its figures below come
 from that run. Release 1.2 is **not signed off**. The lane ends SIGNOFF PASS with `--record` and
 with `--release` (at the checkout's commit `3885690`, which holds the lane's abstract and
-record), and meets its power goal (36.90 mW against 42 mW). The top's sign-off on the repaired database passed every check but `levels` (28 passed), which
-failed because the lane's `--release` run was rewriting the lane's sign-off folder at the same
-time; that run also counted the lanes at 0 mW in its power and drop. Its `--record` run was being
-repeated when this README was written, and no `--release` run of the top has been made. Before the
-last repair round, the top's sign-off failed only its slew check (three pins at up to 337.6 ps)
-and read 184.47 mW against its 200 mW goal. Flat hold at FF reads
+record), and meets its power goal (36.90 mW against 42 mW). The top's sign-off on the repaired database ends SIGNOFF PASS with `--record`
+(29 passed, commit `2bed576` holds the record), reading 184.47 mW against its 200 mW goal. That
+was its third run: the first, before the top's last repair round, failed its slew check at three
+pins, and the second failed `levels` because the lane's `--release` run was rewriting the lane's
+sign-off folder at the same time. No `--release` run of the top has been made, so release 1.2 is
+not signed off; it needs `signoff run signoff/vpu_top.toml --release` on this build. Flat hold at FF reads
 +6.6 ps, under the +8.0 ps that release 1.1 held, and this was not traced. The die takes
 103.95 mW at the workload (estimate), against 120 mW and release 1.1's 170.2 mW.
 
@@ -60,13 +60,13 @@ typical-only views, so it is an estimate; the tap spread, rates and latencies do
 | target | limit | measured |
 |---|---|---|
 | die power at the workload's activity, TT (`make report-power`) | at most 120 mW | 103.95 mW, estimate (release 1.1: 170.2 mW) |
-| sign-off `power_mw`, 4 mW a macro added | lane 42 mW, top 200 mW | lane 36.90 mW, top 184.47 mW before the top's last repair round (not measured after it) (release 1.1: 49.45 and 251.07 mW) |
+| sign-off `power_mw`, 4 mW a macro added | lane 42 mW, top 200 mW | lane 36.90 mW, top 184.47 mW (release 1.1: 49.45 and 251.07 mW) |
 | sustained independent FMA rate | at least 95% of peak | 100% (testbench `workload`) |
 | rate with one lane disabled | two-thirds of peak | 66.7% with each of the four lanes disabled (testbench `spare`) |
 | register read to FMA operand | 5 cycles | 5 (design), port latency 22 edges asserted (testbench `chains`) |
 | result to dependent operand | 6 cycles, own-lane bypass 1 | chain spacings 11 and 6 asserted, L = 5 (testbench `chains`) |
 | mutants caught | 85% of 30, 70% of 20 control | top 28/30, 19/20; lane 29/30, 19/20 |
-| line and branch coverage | 90% | top and lane pass (lane 100% and 100%) |
+| line and branch coverage | 90% | top 100% and 99.7%; lane 100% and 100% |
 | lane setup at SS, hold at FF | 0 | +44.1 ps, +7.5 ps |
 | lane slew | 320 ps | none over, worst 287.8 ps |
 | lane port skew, clock slew | 55.6 ps, 60 ps | 14.8 ps, 50.5 ps |
@@ -79,10 +79,10 @@ typical-only views, so it is an estimate; the tap spread, rates and latencies do
 | lane scan chains | shift through every chain | 4 chains of 673 and 674 flops pass |
 | lane cells | about 28,000 | 26,514 synthesised, 28,165 placed |
 | top own cells | about 17,000 (sign-off ceiling 34,000) | 30,748 synthesised, 36,237 placed; 148,897 on all levels |
-| top setup at SS, hold at FF | 0 | +33.4 ps, +10.0 ps |
-| top slew, clock slew, port skew | 320 ps, 60 ps, 55.6 ps | none over, worst 284.6 ps; 43.8 ps; 38.3 ps (before the last repair round, which left the clock nets alone) |
+| top setup at SS, hold at FF | 0 | +33.4 ps, +10.0 ps (SIGNOFF PASS with `--record`) |
+| top slew, clock slew, port skew | 320 ps, 60 ps, 55.6 ps | none over, worst 284.6 ps; 43.8 ps; 38.3 ps |
 | top routing, DRC, LVS | pass | 0 violations; DRC and LVS pass |
-| top static IR drop | 2% | 1.24% on the worse rail before the last repair round (not measured after it) |
+| top static IR drop | 2% | 1.24% VDD, 1.19% VSS |
 | tap spread at SS and FF | 15 ps | 1.8 ps and 1.2 ps |
 | tap slew at the lane pins against the views' figure | 5 ps | 32.5 to 33.4 ps at SS against 34 ps, 21.8 to 23.0 ps at FF against 24 ps |
 | insertion and skew across the hierarchy | 600 ps, 100 ps | 390.4 ps and 93.2 ps at SS, 252.3 ps and 62.2 ps at FF |
@@ -98,7 +98,7 @@ typical-only views, so it is an estimate; the tap spread, rates and latencies do
 
 ## Open items
 
-Release 1.2 is not signed off: the top has no passing `--record` and no `--release` run on the repaired database (see above), and flat hold at FF misses +8.0 ps by 1.4 ps. Five mutants survive; each stands in `signoff/pending` with the reason why no test
+Release 1.2 is not signed off: the top has no `--release` run yet (see above), and flat hold at FF misses +8.0 ps by 1.4 ps. Five mutants survive; each stands in `signoff/pending` with the reason why no test
 can catch it (four change only power or an internal value that is never used, and one moves
 `op_ready` within the interface's bound).
 
