@@ -57,18 +57,29 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # core interface
 set core [at_mean_arrival clk]
+# Flat timing of the die counts these budgets from the register nearest the
+# mean clock arrival of every register, the lanes' included, which at FF sat
+# 3.5 ps ahead of the top's own reference register (run clean-4: 187.5 ps
+# against 191.0 ps), so ld_data into the store queue's return registers read
+# +10.1 ps of hold at the top and +6.6 ps flat. The flow therefore repairs
+# the hold of the inputs on clk against an early minimum delay; sign-off and
+# the timing views keep 0.
+set core_min 0
+if {![info exists ::env(SIGNOFF_MODE)] && ![info exists ::env(TIMING_VIEW)]} {
+  set core_min -5
+}
 set issue [get_ports {op_valid op_code* op_vd* op_vs* op_mask* op_rm* op_sel* op_tag*}]
 set_input_delay {*}$core -max [expr {0.40 * $period}] $issue
-set_input_delay {*}$core -min 0 $issue
+set_input_delay {*}$core -min $core_min $issue
 set_input_delay {*}$core -max [expr {0.45 * $period}] [get_ports op_scalar*]
-set_input_delay {*}$core -min 0 [get_ports op_scalar*]
+set_input_delay {*}$core -min $core_min [get_ports op_scalar*]
 set_output_delay {*}$core -max [expr {0.40 * $period}] [get_ports {op_ready cmp_*}]
 set_output_delay {*}$core -min 0 [get_ports {op_ready cmp_*}]
 
 # L1 interface
 set from_l1 [get_ports -filter "direction == input" {ld_* st_*}]
 set_input_delay {*}$core -max [expr {0.50 * $period}] $from_l1
-set_input_delay {*}$core -min 0 $from_l1
+set_input_delay {*}$core -min $core_min $from_l1
 set to_l1 [get_ports -filter "direction == output" {ld_* st_*}]
 set_output_delay {*}$core -max [expr {0.50 * $period}] $to_l1
 set_output_delay {*}$core -min 0 $to_l1
@@ -85,7 +96,7 @@ set_output_delay {*}$register -min 0 $mgmt_outputs
 # scan
 set scan_inputs [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$core -max [expr {0.40 * $period}] $scan_inputs
-set_input_delay {*}$core -min 0 $scan_inputs
+set_input_delay {*}$core -min $core_min $scan_inputs
 set_output_delay {*}$core -max [expr {0.40 * $period}] [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
