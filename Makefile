@@ -422,8 +422,9 @@ target-top-scan: $(SCAN_CELLS)
 
 # each lane pin group against the lane's budgets in flat timing, one session
 # a corner and mode
+# lane_budgets CORNER MODE [LANE_NETLIST]
 lane_budgets = CORNER=$(1) MODE=$(2) FLOW_HOME=$(FLOW_HOME) SDC=flow/sdc/vpu_top.sdc LANE_CONFIG=signoff/vpu_lane.toml \
-	LANE_NETLIST=$(FLAT_LANE).v TOP_NETLIST=$(FLAT_TOP).v TOP_SPEF=$(FLAT_TOP).spef \
+	LANE_NETLIST=$(or $(3),$(FLAT_LANE).v) TOP_NETLIST=$(FLAT_TOP).v TOP_SPEF=$(FLAT_TOP).spef \
 	sta -no_init -no_splash -threads $(TARGETS_THREADS) -exit flow/targets/lane_budgets.tcl
 target-top-budgets:
 	mkdir -p $(TARGETS_WORK)/budgets
@@ -509,6 +510,14 @@ targets-selftest: $(SCAN_CELLS)
 	# also be seen to push its outputs past their share
 	grep -q "lane_budgets miss: u_lane[0-3] xo_\* budget setup" $(SELFTEST)/budgets.log
 	grep -q "lane_budgets FAIL; pending row" $(SELFTEST)/budgets.log
+	# one status output of the lane left without its driver, beside its
+	# timed neighbours in the group
+	sed 's/\.Y(sts_flags\[2\]));/.Y());/' $(FLAT_LANE).v > $(SELFTEST)/lane_open.v
+	! grep -q "Y(sts_flags\[2\])" $(SELFTEST)/lane_open.v
+	! LANE_SPEF=$(FLAT_LANE).spef $(call lane_budgets,fast,func,$(SELFTEST)/lane_open.v) \
+		> $(SELFTEST)/budgets_open.log 2>&1
+	grep -q "lane_budgets miss: u_lane[0-3]/sts_flags\[2\] has no arrival, and no tie cell drives it" \
+		$(SELFTEST)/budgets_open.log
 	awk '/^\*D_NET/ { nets++ } nets == 100 && !done { skip = 1 } skip && /^\*END/ { skip = 0; done = 1; next } !skip { print }' \
 		$(FLAT_LANE).spef > $(SELFTEST)/lane_partial.spef
 	! LANE_SPEF=$(SELFTEST)/lane_partial.spef $(call flat_timing,slow,func) > $(SELFTEST)/flat_partial.log 2>&1

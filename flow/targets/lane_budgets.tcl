@@ -202,6 +202,30 @@ proc pin_arrivals {lane pin} {
   return [list [tcl::mathfunc::max {*}$late] [tcl::mathfunc::min {*}$early]]
 }
 
+# A pin whose only driver is a tie cell carries a constant and has no path,
+# like each lane's sts_flags[3]; any other pin without an arrival fails.
+proc tied {lane pin} {
+  set port [string range [get_full_name $pin] [string length $lane/] end]
+  if {[get_property $pin direction] eq "output"} {
+    set drivers [leaf_pins [get_nets -quiet $lane/$port] output]
+  } else {
+    set outside [get_nets -quiet -of_objects $pin]
+    if {[llength [top_ports $outside input]]} {
+      return 0
+    }
+    set drivers [leaf_pins $outside output]
+  }
+  if {![llength $drivers]} {
+    return 0
+  }
+  foreach driver $drivers {
+    if {![string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc path_slack {pins side} {
   set path [lindex [find_timing_paths -path_delay $side -through $pins] 0]
   if {$path eq ""} {
@@ -250,9 +274,13 @@ foreach lane $lanes {
     set late ""
     set early ""
     set timed 0
+    set untimed {}
     foreach pin $pins {
       set times [pin_arrivals $lane $pin]
       if {$times eq ""} {
+        if {![tied $lane $pin]} {
+          lappend untimed [get_full_name $pin]
+        }
         continue
       }
       incr timed
@@ -279,6 +307,9 @@ foreach lane $lanes {
       "$timed/[llength $pins]" [figure $late] [figure $early] [figure $setup] [figure $hold] \
       [figure $budget_setup] [figure $budget_hold]]
 
+    foreach name $untimed {
+      lappend failures "$name has no arrival, and no tie cell drives it"
+    }
     if {!$timed || $setup eq "" || $hold eq ""} {
       lappend failures "$lane $pattern has no timed path"
       continue
