@@ -29,7 +29,7 @@ eco_round = flow/scripts/eco_attempts.sh $(abspath $(2))/eco_stops_$(4).txt \
 	$(abspath $(2))/logs/asap7/$(3)/base/$(5).log \
 	$(orfs_$(1)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(4).tcl \
 	RUN_LOG_NAME_STEM=$(5) ECO_ROUTE_STOPS=$(abspath $(2))/eco_stops_$(4).txt \
-	$(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\2/p' flow/$(1)/eco.mk)
+	$(shell sed -n 's/^export \([A-Z_]*\) = \(.*\)/\1=\x27\2\x27/p' flow/$(1)/eco.mk)
 
 # cell_count WORK DESIGN: the synthesised cell count, macros and ties included
 cell_count = awk '$$NF == "cells" { print "$(2) cells after synthesis:", $$1; exit }' \

@@ -68,6 +68,55 @@ its 10 ps margin against the top's own reference, so flat timing reads them 3.5 
 The capture registers are clocked 37 ps after the top's reference register at FF (228.0 ps
 against 191.0 ps), which is why each ``ld_data`` bit already carries four hold buffers.
 
+The band's late sinks and the skew
+----------------------------------
+
+The same top database was read at SS in ``openroad`` (``flow/targets/load.tcl``, the top's SPEF
+and the lane's slow view), once with clean-3's top for comparison, listing the band's clock sinks
+by arrival and printing the full clock paths of two late sinks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - at SS
+     - clean-3
+     - clean-4
+   * - latest band sinks
+     - ``u_stq.skid_data``, 397.2 ps
+     - ``u_stq.g_entry[3].line_q``, 390.4 ps
+   * - earliest lane sink (tap plus the lane's earliest sink)
+     - 310.5 ps (141.2 + 169.3)
+     - 297.2 ps (141.6 + 155.6)
+   * - lane register mean after its clock pin
+     - 220.0 ps
+     - 202.5 ps
+   * - band register mean against the lanes'
+     - +9.6 ps
+     - +1.6 ps
+   * - band's latest sink after the band's register mean
+     - about 26 ps (the band mean taken from the +9.6 ps)
+     - 43.8 ps
+   * - skew across both levels
+     - 86.7 ps
+     - 93.2 ps
+
+The lane's shorter tree of release 1.2 moved its earliest sink 13.3 ps earlier, the band's mean
+followed the lanes' down, and the band's tail after its own mean grew by about 17 ps, so the skew grew
+by 6.5 ps. Both the tail and the return registers' late clock run through one band leaf buffer:
+
+::
+
+    5   31.3   53.5   58.4 1302.8 ^ clkbuf_leaf_11_clock_band/Y (BUFx8_ASAP7_75t_SL)
+    1    1.9   14.9   37.7 1340.5 ^ clock_pad_cell6200/Y (BUFx24_ASAP7_75t_SL)
+    1    1.9   11.1   20.3 1360.7 ^ clock_pad_cell6289/Y (BUFx24_ASAP7_75t_SL)
+    1    1.5   10.8   19.3 1380.1 ^ clock_pad_cell6320/Y (BUFx24_ASAP7_75t_SL)
+    1    2.1   16.6   18.6 1398.7 ^ u_stq.g_entry[3].u_gate.u_icg/GCLK (ICGx2_ASAP7_75t_L)
+
+That leaf drives 31.3 fF at 53.5 ps of slew and takes 58.4 ps with the early derate, while the two
+leaves on the launch paths of the same reports take 40.1 and 47.4 ps with the late one; its
+store-queue gates sit behind one to three pad buffers.
+Why the tree left that leaf so loaded was not traced.
+
 Decision
 --------
 
