@@ -486,7 +486,12 @@ correction of their input arcs. Flat timing (``make flat-timing``) reads both le
 netlists with their extracted parasitics and no view, so it covers what the views leave out at
 the lane boundary. In run clean-4 it gives setup +33.4 ps and hold +21.1 ps in func at SS
 (+171.9 ps and +57.2 ps across the lane boundary), and hold +6.6 ps in func at FF (+26.1 ps
-across the lane boundary). Run clean-3 gave +16.1 ps and +9.6 ps at SS and +8.1 ps at FF.
+across the lane boundary). Run clean-3 gave +16.1 ps and +9.6 ps at SS and +8.1 ps at FF. The
+hold path at FF is ``ld_data`` into the store queue's return registers, which the top alone reads
+at +10.1 ps: flat timing chooses the input budgets' reference register among all the die's
+registers, the lanes' included, and at FF that register's clock arrives 3.5 ps before the one that
+the top alone chooses (run record flat-hold-1). An integration that times the die flat against
+the same budgets sees the flat figure.
 
 The two SDC files are sign-off's modes, written by ``flow/scripts/write_mode_sdc.tcl`` from
 ``flow/sdc/vpu_top.sdc`` with ``SIGNOFF_MODE`` set to ``func`` or ``shift``. Each begins with

@@ -480,4 +480,6 @@ Not reported
 
 A third top sign-off with ``--record``, run after the lane's release run had finished, ended
 ``SIGNOFF PASS vpu_top: 29 passed`` on the repaired top, with ``power_mw`` 184.47 mW (the lanes
-at 36.90 mW each) and a drop of 1.24% on VDD and 1.19% on VSS (run clean-4, estimates).
+at 36.90 mW each) and a drop of 1.24% on VDD and 1.19% on VSS (run clean-4, estimates). The
+top's ``--release`` run on the same build ended ``SIGNOFF PASS vpu_top: 30 passed`` with the same
+figures.

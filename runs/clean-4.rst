@@ -139,7 +139,14 @@ SS, setup +33.4 ps, hold +10.0 ps). A third top run with ``--record``, after the
     SIGNOFF PASS vpu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 with ``power_mw`` 184.47 mW, drop 1.24% (VDD) and 1.19% (VSS), clock slew 43.8 ps and port skew
-38.3 ps. Its record is commit ``2bed576``. No ``--release`` run of the top was made.
+38.3 ps. Its record is commit ``2bed576``. The top's ``--release`` run (``-j 4``) on the same
+build, in a checkout of ``2bed576``, in a later session, ended::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS vpu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+with the same figures (``power_mw=184.47``, ``setup_slack_ns=0.033365``,
+``hold_slack_ns=0.01001``).
 
 .. list-table::
    :header-rows: 1
@@ -267,8 +274,10 @@ hold and SLVT shares, lane utilization (55.63%), scan shift through every chain 
 the lane port budgets in both modes at both corners, and neighbour hold over the 15 ps tap sweep.
 The band now stands +1.6 ps (SS) and +2.1 ps (FF) from the lanes' register mean, inside the 6 ps
 aim at both corners. Flat hold at FF reads +6.6 ps in func and +7.8 ps in shift, under the +8.0 ps
-that release 1.1 held (+8.1 ps), so that target is missed. Its path was not traced; the lane alone
-keeps +7.5 ps of hold at FF.
+that release 1.1 held (+8.1 ps), so that target is missed. Run record flat-hold-1 traced it: all
+40 endpoints under +8.0 ps are store-queue return registers fed from ``ld_data``, which the top
+alone reads at +10.1 ps, since flat timing takes the port budgets from a reference register 3.5 ps
+earlier at FF. Lane-internal hold reads +8.21 ps or more flat.
 
 Not checked
 -----------

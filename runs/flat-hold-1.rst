@@ -8,7 +8,7 @@ without changing them, and it decided the change of ``ea52b18``.
 
 .. image:: clean-4-top.png
 
-The picture is clean-4's top (``runs/clean-4.rst``); the trace wrote no layout of its own.
+The picture is clean-4's top (run record clean-4); the trace wrote no layout of its own.
 
 What was run
 ------------

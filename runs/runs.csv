@@ -48,4 +48,5 @@ gate-1,vpu_lane,4_cts (development),0.000,0.000,,not routed,not routed,,,,gated 
 gate-1,vpu_top,4_cts (development; release 1.1 lane views),0.000,0.000,,not routed,not routed,,,,8 store-queue bank gates beside their pins 42.0 ps ahead; band aimed -7.8 ps on the LVT tree read -4.8 ps SS and -18.1 ps FF
 band-slvt-1,vpu_top,4_cts (trial; release 1.1 lane views),0.000,0.000,,not routed,not routed,,,,band tree in SLVT; band aimed -7.8 ps read -6.8 ps SS and -8.3 ps FF (1.5 ps apart against 13.3 with LVT); 220 pads; adopted in db346a6 at -9.5
 clean-4,vpu_lane,6_final (release 1.2 run; SIGNOFF PASS with --record and --release),0.044,0.000,0.007,0,0,3925.5,28165,55.6,make signoff from a clean checkout of fe7171f at 7 threads; macro clocks gated; power_mw 36.90 (goal 42); latest sink 218.3 ps at SS; banks 38.4 ps ahead at SS and 20.5 ps at FF
-clean-4,vpu_top,6_final (release 1.2 run; SIGNOFF PASS with --record on the third run; no --release; flat hold at FF +6.6 ps),0.033,0.000,0.010,0,0,5878.8,36237,85.5,top stages from db346a6 (SLVT band tree); first sign-off failed slew at 3 pins; last repair rounds from b04474d split net7986 into 8 groups; band +1.6 ps SS and +2.1 ps FF; skew 93.2 ps SS; die 103.95 mW at TT (estimate)
+clean-4,vpu_top,6_final (release 1.2 run; SIGNOFF PASS with --record on the third run and with --release; flat hold at FF +6.6 ps),0.033,0.000,0.010,0,0,5878.8,36237,85.5,top stages from db346a6 (SLVT band tree); first sign-off failed slew at 3 pins; last repair rounds from b04474d split net7986 into 8 groups; band +1.6 ps SS and +2.1 ps FF; skew 93.2 ps SS; die 103.95 mW at TT (estimate)
+flat-hold-1,vpu_top,trace on clean-4's 6_final (no new database),0.033,0.000,0.007,0,0,5878.8,36237,85.5,flat hold at FF +6.6 ps: 40 endpoints under +8.0 all u_stq.g_return data_q from ld_data; flat reference register 187.5 ps against the top's 191.0 ps at FF; lane-internal worst +8.21 ps flat; led to ea52b18

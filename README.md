@@ -14,16 +14,21 @@ integration notes in `doc/integration.rst`.
 
 Release 1.2 is run clean-4, built from a clean checkout of `fe7171f` at 7 threads, with the
 top's stages from `db346a6` and its last repair rounds from `b04474d`; its figures below come
-from that run. Release 1.2 is **not signed off**. The lane ends SIGNOFF PASS with `--record` and
-with `--release` (at the checkout's commit `3885690`, which holds the lane's abstract and
-record), and meets its power goal (36.90 mW against 42 mW). The top's sign-off on the repaired database ends SIGNOFF PASS with `--record`
-(29 passed, commit `2bed576` holds the record), reading 184.47 mW against its 200 mW goal. That
-was its third run: the first, before the top's last repair round, failed its slew check at three
-pins, and the second failed `levels` because the lane's `--release` run was rewriting the lane's
-sign-off folder at the same time. No `--release` run of the top has been made, so release 1.2 is
-not signed off; it needs `signoff run signoff/vpu_top.toml --release` on this build. Flat hold at FF reads
-+6.6 ps, under the +8.0 ps that release 1.1 held, and this was not traced. The die takes
-103.95 mW at the workload (estimate), against 120 mW and release 1.1's 170.2 mW.
+from that run. Release 1.2 is **not signed off**. Both levels end SIGNOFF PASS with `--record`
+and then with `--release`: the lane at `3885690` (30 passed), the top on the repaired database
+at `2bed576` (30 passed, on its third `--record` run), each meeting its power goal (lane 36.90 mW
+against 42 mW, top 184.47 mW against 200 mW). Two things keep it open: flat hold at FF reads
++6.6 ps, under the +8.0 ps that release 1.1 held, and the run was not one untouched `make` (see
+Open items). The die takes 103.95 mW at the workload (estimate), against 120 mW and release
+1.1's 170.2 mW.
+
+Run record flat-hold-1 traced the flat hold miss on clean-4's databases: all 40 endpoints under
++8.0 ps are the store queue's return registers fed from `ld_data`, which the top alone reads at
++10.1 ps, because flat timing takes the input budgets from the register nearest the mean clock
+arrival of the whole die, 3.5 ps earlier at FF than the top's own reference. Commit `ea52b18`
+has the flow repair those inputs' hold against a minimum delay of -5 ps (sign-off keeps 0). Run
+clean-5, one `make signoff SIGNOFF_FLAGS=--record` from an empty `build/` at `ea52b18`, builds it;
+it had not ended when this was written.
 
 Release 1.2 gates each register-file macro's read and write clock by that port's enable
 (specification, Register file and Clocking), after release 1.1's power report showed the 20
@@ -79,7 +84,7 @@ typical-only views, so it is an estimate; the tap spread, rates and latencies do
 | lane scan chains | shift through every chain | 4 chains of 673 and 674 flops pass |
 | lane cells | about 28,000 | 26,514 synthesised, 28,165 placed |
 | top own cells | about 17,000 (sign-off ceiling 34,000) | 30,748 synthesised, 36,237 placed; 148,897 on all levels |
-| top setup at SS, hold at FF | 0 | +33.4 ps, +10.0 ps (SIGNOFF PASS with `--record`) |
+| top setup at SS, hold at FF | 0 | +33.4 ps, +10.0 ps (SIGNOFF PASS with `--record` and `--release`) |
 | top slew, clock slew, port skew | 320 ps, 60 ps, 55.6 ps | none over, worst 284.6 ps; 43.8 ps; 38.3 ps |
 | top routing, DRC, LVS | pass | 0 violations; DRC and LVS pass |
 | top static IR drop | 2% | 1.24% VDD, 1.19% VSS |
@@ -94,11 +99,11 @@ typical-only views, so it is an estimate; the tap spread, rates and latencies do
 | lane port budgets in all four placements | each group within its share | every group in both modes at SS and FF; worst hold budget +14.5 ps at FF (`u_lane3` `xo_*`) |
 | hand-off views' clock-tree latency against the latency files | 0.01 ps | all six views agree (`make views`, before the top's last repair round) |
 | top scan shift | every chain | 20 chains shift through, longest 952 flops |
-| flat timing across both levels | every target | func at SS: setup +33.4 ps, hold +21.1 ps (+57.2 ps across the lane boundary); func at FF hold **+6.6 ps, under the +8.0 ps target**; shift hold +18.0 ps at SS and +7.8 ps at FF, all 19,053 register clock pins timed |
+| flat timing across both levels | every target | func at SS: setup +33.4 ps, hold +21.1 ps (+57.2 ps across the lane boundary); func at FF hold **+6.6 ps, under the +8.0 ps target** (run record flat-hold-1); shift hold +18.0 ps at SS and +7.8 ps at FF, all 19,053 register clock pins timed |
 
 ## Open items
 
-Release 1.2 is not signed off: the top has no `--release` run yet (see above), and flat hold at FF misses +8.0 ps by 1.4 ps. Five mutants survive; each stands in `signoff/pending` with the reason why no test
+Release 1.2 is not signed off: flat hold at FF misses +8.0 ps by 1.4 ps in clean-4 (cause traced in run record flat-hold-1, change `ea52b18` in run clean-5), and clean-4 was not one untouched `make`. Five mutants survive; each stands in `signoff/pending` with the reason why no test
 can catch it (four change only power or an internal value that is never used, and one moves
 `op_ready` within the interface's bound).
 
@@ -111,34 +116,37 @@ Weaknesses found and not yet mended:
   clean build of the final commit has not been run.
 - Stage keys hash whole scripts, comments included, so a comment change in `eco_steps.tcl` makes
   make redo the lane's repair stage.
-- The hand-off views in `build/handoff` were written before the top's last repair round and were
-  not written again.
+- The hand-off views of clean-4 in `build/handoff` were written before the top's last repair round
+  and were not written again.
 - No recovery beyond the macro clock gating was taken. What remains, ranked by the power report's
   columns, is in the reports document (Power).
 - Sign-off adds the `power.macro_mw` figure of 4 mW to each register-file macro on top of what the
   macro's Liberty view already gives, so power and IR drop count each macro at 4 mW more than its
   view.
 - Skew across both levels reads 93.2 ps at SS against 100 ps (86.7 ps in release 1.1), from the
-  earliest lane sink at 297.2 ps to the latest band sink at 390.4 ps. Where it grew was not
-  traced.
+  earliest lane sink at 297.2 ps to the latest band sink at 390.4 ps. Run record flat-hold-1 found
+  the lanes' earliest sink 13.3 ps earlier with their shorter tree and the band's tail after its
+  own mean about 17 ps longer, through one loaded band leaf buffer (53.5 ps of slew) ahead of
+  store-queue gates and pad buffers; why the tree loads that leaf so was not traced, and
+  nothing was changed for it.
 - A router stop on a pin (DRT-1231) costs a second run of that repair round. It happened once in
   clean-4, at `u_queue.u_fifo.head[42]$_DFF_P_/SI`, and its cause was traced only for the stop of
   trial top-band-2 (an old wire ending on the pin's M2 bar at a boundary of the router's work
   areas). The one-site padding of new cells in the repair rounds has no evidence behind it.
-- The Makefile passes each `eco.mk` setting unquoted, so a setting with a space in its value
-  would split. None has one now.
 - The design review of the gating ran while the release run was in synthesis and placement, not
   before every run.
-- The lane alone keeps +7.5 ps of hold at FF in sign-off, under the 8 ps margin of its repair.
+- The lane alone keeps +7.5 ps of hold at FF in sign-off, under the 8 ps margin of its repair. Its
+  internal paths read +8.21 ps or more in flat timing (run record flat-hold-1), so the +7.5 ps
+  path runs through a port; which one was not read.
 - The launch advance of the top's hold repair (36 ps at SS, 27 ps at FF) comes from release 1.0's
   views and was not traced.
 - Neighbour hold counts the hold buffers on the worst path of each endpoint only.
 - The limit-report guards of the first repair round (FLW-0951, FLW-0952) have not been seen to
   fire.
-- The lane port budget script times 5 of the 6 `sts_*` outputs of each lane. The sixth,
-  `sts_flags[3]` (divide by zero, which an FMA never raises), is driven by a tie cell and has no
-  path. The script fails a group only when none of its pins is timed, so it would also pass a
-  group in which another pin had lost its path.
+- The lane port budget script times 5 of the 6 `sts_*` outputs of each lane; the sixth,
+  `sts_flags[3]`, is driven by a tie cell. Since `2370841` a pin without an arrival fails unless
+  a tie cell alone drives it (`make targets-selftest` leaves `sts_flags[2]` undriven to see it
+  fail), but clean-4's figures come from the script before that change.
 
 ## Building and testing
 
