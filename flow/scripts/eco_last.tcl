@@ -28,9 +28,13 @@ foreach pin [get_pins -hierarchical *] {
     }
   }
 }
+# With no such net the second round's database and extraction stand, and the
+# setup round after this one reads them under this round's names (run
+# clean-5 stopped here when only the database was copied).
 if {[dict size $failing] == 0} {
   puts "eco: no net within 5% of the slew limit; 5_route.odb is the second round's"
   file copy -force $::env(RESULTS_DIR)/5_4_eco_finish.odb $::env(RESULTS_DIR)/5_route.odb
+  file copy -force $::env(RESULTS_DIR)/5_4_eco_finish.spef $::env(RESULTS_DIR)/5_5_eco_last.spef
   exit
 }
 set held_nets {}
