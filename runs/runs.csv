@@ -50,3 +50,5 @@ band-slvt-1,vpu_top,4_cts (trial; release 1.1 lane views),0.000,0.000,,not route
 clean-4,vpu_lane,6_final (release 1.2 run; SIGNOFF PASS with --record and --release),0.044,0.000,0.007,0,0,3925.5,28165,55.6,make signoff from a clean checkout of fe7171f at 7 threads; macro clocks gated; power_mw 36.90 (goal 42); latest sink 218.3 ps at SS; banks 38.4 ps ahead at SS and 20.5 ps at FF
 clean-4,vpu_top,6_final (release 1.2 run; SIGNOFF PASS with --record on the third run and with --release; flat hold at FF +6.6 ps),0.033,0.000,0.010,0,0,5878.8,36237,85.5,top stages from db346a6 (SLVT band tree); first sign-off failed slew at 3 pins; last repair rounds from b04474d split net7986 into 8 groups; band +1.6 ps SS and +2.1 ps FF; skew 93.2 ps SS; die 103.95 mW at TT (estimate)
 flat-hold-1,vpu_top,trace on clean-4's 6_final (no new database),0.033,0.000,0.007,0,0,5878.8,36237,85.5,flat hold at FF +6.6 ps: 40 endpoints under +8.0 all u_stq.g_return data_q from ld_data; flat reference register 187.5 ps against the top's 191.0 ps at FF; lane-internal worst +8.21 ps flat; led to ea52b18
+clean-5,vpu_lane,6_final (release 1.2 run; SIGNOFF PASS with --record and --release),0.044,0.000,0.007,0,0,3925.5,28165,55.6,make signoff from an empty build/ at ea52b18 at 7 threads; the lane's netlist DEF LEF and Liberty have clean-4's SHA-1 sums; power_mw 36.90 (goal 42)
+clean-5,vpu_top,6_final (release 1.2 run; SIGNOFF PASS with --record and --release),0.029,0.000,0.010,0,0,5885.2,36325,85.5,inputs on clk repaired against -5 ps (ea52b18); stopped at the last round's early exit (no extraction copied) and resumed at 2512b93; no router stop; band +0.8 ps SS and +1.4 ps FF; skew 86.5 ps SS; power_mw 184.49; die 103.98 mW at TT (estimate)

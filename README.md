@@ -10,36 +10,44 @@ lane partitions (`vpu_lane`) around a top-level band (`vpu_top`). The specificat
 mismatch in `doc/neighbour_hold.rst`, the exit-criteria reports in `doc/reports.rst` and the
 integration notes in `doc/integration.rst`.
 
-![vpu_top routed, M3 to M7 with the four lanes (run clean-4)](runs/clean-4-top.png)
+![vpu_top routed, M3 to M7 with the four lanes (run clean-5)](runs/clean-5-top.png)
 
-Release 1.2 is run clean-4, built from a clean checkout of `fe7171f` at 7 threads, with the
-top's stages from `db346a6` and its last repair rounds from `b04474d`; its figures below come
-from that run. Release 1.2 is **not signed off**. Both levels end SIGNOFF PASS with `--record`
-and then with `--release`: the lane at `3885690` (30 passed), the top on the repaired database
-at `2bed576` (30 passed, on its third `--record` run), each meeting its power goal (lane 36.90 mW
-against 42 mW, top 184.47 mW against 200 mW). Two things keep it open: flat hold at FF reads
-+6.6 ps, under the +8.0 ps that release 1.1 held, and the run was not one untouched `make` (see
-Open items). The die takes 103.95 mW at the workload (estimate), against 120 mW and release
-1.1's 170.2 mW.
+Release 1.2 is run clean-5: `make signoff SIGNOFF_FLAGS=--record` at 7 threads from an empty
+`build/` in a fresh clone of `ea52b18`, resumed once at `2512b93` (below), with the records at
+`35df46b` and the `--release` runs on that commit. Every figure below comes from that run.
+Release 1.2 is **signed off**: both levels end SIGNOFF PASS with `--record` (29 passed each)
+and with `--release` (30 passed each), and every target script and flat timing passes, flat hold
+at FF included (+8.2 ps in func and shift against +8.0 ps). The die takes 103.98 mW at the
+workload (estimate), against 120 mW and release 1.1's 170.2 mW, and sign-off's `power_mw` reads 36.90 mW for the lane and 184.49 mW for the top
+against 42 mW and 200 mW.
 
-Run record flat-hold-1 traced the flat hold miss on clean-4's databases: all 40 endpoints under
-+8.0 ps are the store queue's return registers fed from `ld_data`, which the top alone reads at
-+10.1 ps, because flat timing takes the input budgets from the register nearest the mean clock
-arrival of the whole die, 3.5 ps earlier at FF than the top's own reference. Commit `ea52b18`
-has the flow repair those inputs' hold against a minimum delay of -5 ps (sign-off keeps 0). Run
-clean-5, one `make signoff SIGNOFF_FLAGS=--record` from an empty `build/` at `ea52b18`, builds it;
-it had not ended when this was written.
+The run was not one untouched `make`. The top's second repair round left no net near the slew
+limit, so the last slew round took its early exit for the first time, copied the database but
+not its extraction, and the setup round after it stopped on the missing file. Commit `2512b93`
+mends that exit. The checkout was fast-forwarded to it and the same `make` started again, which
+redid only the top's last stage and what follows it, since no other stage key had changed. The
+lane's netlist, DEF and views rebuilt bit for bit the same as in run clean-4 (its GDS and SPEF
+differ only in their dates), so a clean build of `2512b93` is expected to give the same
+databases, but none was run. The record of the release run is run record clean-5. Release 1.2
+rebuilds from an empty `build/` with `git checkout 35df46b`, `make signoff
+SIGNOFF_FLAGS=--record` and then `make signoff SIGNOFF_FLAGS=--release`.
 
 Release 1.2 gates each register-file macro's read and write clock by that port's enable
 (specification, Register file and Clocking), after release 1.1's power report showed the 20
 macros taking 99.5 mW of the die's 170.2 mW whatever they did. The gates hang beside their macro
 pins on the banks' branch of each level's tree, so the banks keep their lead. The band's tree is
 built of SLVT buffers, which scale between the corners as the lanes' wire-heavy latency does, and
-the band now stands within 2.1 ps of the lanes' register mean at both corners. The repair
-rounds on the routed database name no net or pin by hand: a round whose router stops on a pin
-without an access point runs again with that pin's neighbourhood rerouted, and a last round on
-the top repairs the slews that the second round's own routing leaves. The record of the release
-run is `runs/clean-4.rst`.
+the band stands within 1.4 ps of the lanes' register mean at both corners. The flow repairs the
+hold of the top's inputs on clk against a minimum delay of -5 ps, because flat timing takes the
+input budgets from a reference register 3.5 ps earlier at FF than the top alone (run record
+flat-hold-1, where run clean-4 read +6.6 ps of flat hold at FF). The repair rounds on the routed
+database name no net or pin by hand: a round whose router stops on a pin without an access point
+runs again with that pin's neighbourhood rerouted, and a last round on the top repairs the slews
+that the second round's own routing leaves.
+
+Run clean-4 (built from `fe7171f` and `db346a6`) was the first build of release 1.2. Both its
+levels passed sign-off with `--record` and `--release`, but its flat hold at FF read +6.6 ps and
+its top's last repair rounds were run by hand (run record clean-4).
 
 Release 1.1 is run clean-3: `make signoff` from a clean checkout at 7 threads, built by commit
 `61b0150` and signed off at `fb82b3a`. It stays buildable from an empty `build/` with `git
@@ -57,15 +65,17 @@ release 1.2 is the one change to the RTL since, made for power.
 
 ## Targets and results
 
-Every figure comes from run clean-4: its sign-off runs, the target scripts and flat timing run
-after them on the repaired top, and `make report-power` on the same databases. CI passed on commit `489e320` (7 passed, 0 failed, 13 minutes) and on `965b60e`; the commits after `489e320` change the top's last repair scripts, the Makefile rules that run them, and documents. Every timing,
-hold-share, SLVT, IR-drop and power figure rests on the register-file macro's abstract and
-typical-only views, so it is an estimate; the tap spread, rates and latencies do not.
+Every figure comes from run clean-5: its sign-off runs, the target scripts and flat timing that
+`make signoff` runs after them, and `make report-power` on the same databases. CI passed on commit
+`35df46b` (7 passed, 0 failed, 14 minutes); the commits after it change only documents and run
+records. Every timing, hold-share, SLVT, IR-drop and power figure rests on the register-file
+macro's abstract and typical-only views, so it is an estimate; the tap spread, rates and latencies
+do not.
 
 | target | limit | measured |
 |---|---|---|
-| die power at the workload's activity, TT (`make report-power`) | at most 120 mW | 103.95 mW, estimate (release 1.1: 170.2 mW) |
-| sign-off `power_mw`, 4 mW a macro added | lane 42 mW, top 200 mW | lane 36.90 mW, top 184.47 mW (release 1.1: 49.45 and 251.07 mW) |
+| die power at the workload's activity, TT (`make report-power`) | at most 120 mW | 103.98 mW, estimate (release 1.1: 170.2 mW) |
+| sign-off `power_mw`, 4 mW a macro added | lane 42 mW, top 200 mW | lane 36.90 mW, top 184.49 mW (release 1.1: 49.45 and 251.07 mW) |
 | sustained independent FMA rate | at least 95% of peak | 100% (testbench `workload`) |
 | rate with one lane disabled | two-thirds of peak | 66.7% with each of the four lanes disabled (testbench `spare`) |
 | register read to FMA operand | 5 cycles | 5 (design), port latency 22 edges asserted (testbench `chains`) |
@@ -80,73 +90,67 @@ typical-only views, so it is an estimate; the tap spread, rates and latencies do
 | lane utilization | 56% within one point | 55.63% |
 | lane outline | 3:2 | 117.855 x 78.57 um |
 | lane hold-buffer share | under 10% of cell area | 2.00% |
-| SLVT share of cells | at most 32% | lane 16.0%, top 13.2%, die 15.3% |
+| SLVT share of cells | at most 32% | lane 16.0%, top 13.1%, die 15.3% |
 | lane scan chains | shift through every chain | 4 chains of 673 and 674 flops pass |
 | lane cells | about 28,000 | 26,514 synthesised, 28,165 placed |
-| top own cells | about 17,000 (sign-off ceiling 34,000) | 30,748 synthesised, 36,237 placed; 148,897 on all levels |
-| top setup at SS, hold at FF | 0 | +33.4 ps, +10.0 ps (SIGNOFF PASS with `--record` and `--release`) |
-| top slew, clock slew, port skew | 320 ps, 60 ps, 55.6 ps | none over, worst 284.6 ps; 43.8 ps; 38.3 ps |
+| top own cells | about 17,000 (sign-off ceiling 34,000) | 30,748 synthesised, 36,325 placed; 148,985 on all levels |
+| top setup at SS, hold at FF | 0 | +29.5 ps, +9.9 ps (SIGNOFF PASS with `--record` and `--release`) |
+| top slew, clock slew, port skew | 320 ps, 60 ps, 55.6 ps | none over, worst 297.0 ps; 44.6 ps; 32.6 ps |
 | top routing, DRC, LVS | pass | 0 violations; DRC and LVS pass |
 | top static IR drop | 2% | 1.24% VDD, 1.19% VSS |
-| tap spread at SS and FF | 15 ps | 1.8 ps and 1.2 ps |
-| tap slew at the lane pins against the views' figure | 5 ps | 32.5 to 33.4 ps at SS against 34 ps, 21.8 to 23.0 ps at FF against 24 ps |
-| insertion and skew across the hierarchy | 600 ps, 100 ps | 390.4 ps and 93.2 ps at SS, 252.3 ps and 62.2 ps at FF |
+| tap spread at SS and FF | 15 ps | 1.4 ps and 0.8 ps |
+| tap slew at the lane pins against the views' figure | 5 ps | 32.5 to 33.2 ps at SS against 34 ps, 21.9 to 22.6 ps at FF against 24 ps |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | 383.5 ps and 86.5 ps at SS, 247.4 ps and 57.3 ps at FF |
 | lane clock pin to any lane sink | 250 ps | 218.3 ps at SS, 145.2 ps at FF |
-| band against lane register latency | 10 ps, aimed within 6 ps | +1.6 ps at SS, +2.1 ps at FF |
-| top hold-buffer share | under 10% | 3.01% |
-| die hold-buffer share | under 10% | 2.27% (lane 2.00%, top 3.01%) |
-| neighbour hold by path class, any one tap moved by up to 15 ps | 0 | every class positive at SS and FF; the neighbour class keeps +11.1 ps at FF with `u_lane2` 15 ps early |
-| lane port budgets in all four placements | each group within its share | every group in both modes at SS and FF; worst hold budget +14.5 ps at FF (`u_lane3` `xo_*`) |
-| hand-off views' clock-tree latency against the latency files | 0.01 ps | all six views agree (`make views`, before the top's last repair round) |
+| band against lane register latency | 10 ps, aimed within 6 ps | +0.8 ps at SS, +1.4 ps at FF |
+| top hold-buffer share | under 10% | 3.13% |
+| die hold-buffer share | under 10% | 2.31% (lane 2.00%, top 3.13%) |
+| neighbour hold by path class, any one tap moved by up to 15 ps | 0 | every class positive at SS and FF; the neighbour class keeps +11.6 ps at FF with `u_lane0` 15 ps early |
+| lane port budgets in all four placements | each group within its share | every group in both modes at SS and FF; worst hold budget +14.6 ps at FF (`u_lane3` `xo_*`) |
+| hand-off views' clock-tree latency against the latency files | 0.01 ps | all six views agree (`make views`) |
 | top scan shift | every chain | 20 chains shift through, longest 952 flops |
-| flat timing across both levels | every target | func at SS: setup +33.4 ps, hold +21.1 ps (+57.2 ps across the lane boundary); func at FF hold **+6.6 ps, under the +8.0 ps target** (run record flat-hold-1); shift hold +18.0 ps at SS and +7.8 ps at FF, all 19,053 register clock pins timed |
+| flat timing across both levels | every target, hold at FF at least +8.0 ps | func at SS: setup +29.5 ps, hold +24.5 ps (+57.6 ps across the lane boundary); func at FF: hold +8.2 ps; shift hold +21.6 ps at SS and +8.2 ps at FF; all 19,053 register clock pins timed (clean-4: +6.6 and +7.8 ps at FF, run record flat-hold-1) |
 
 ## Open items
 
-Release 1.2 is not signed off: flat hold at FF misses +8.0 ps by 1.4 ps in clean-4 (cause traced in run record flat-hold-1, change `ea52b18` in run clean-5), and clean-4 was not one untouched `make`. Five mutants survive; each stands in `signoff/pending` with the reason why no test
+Release 1.2 is signed off, with the departure from one untouched `make` described above. Five mutants survive; each stands in `signoff/pending` with the reason why no test
 can catch it (four change only power or an internal value that is never used, and one moves
-`op_ready` within the interface's bound).
+`op_ready` within the interface's bound). Their better tests come after this release, since the
+testbench is locked for it.
 
 Weaknesses found and not yet mended:
 
-- Release run clean-4 was not one untouched `make`. Its checkout was fast-forwarded from `fe7171f`
-  to `db346a6` before the top's first stage, and the top's last repair rounds (`eco_last.tcl`,
-  `eco_setup.tcl`) and its final stage were written after the top's first sign-off failed its slew
-  check, and were run by their make recipes' commands rather than by make (runs/clean-4.rst). A
-  clean build of the final commit has not been run.
-- Stage keys hash whole scripts, comments included, so a comment change in `eco_steps.tcl` makes
-  make redo the lane's repair stage.
-- The hand-off views of clean-4 in `build/handoff` were written before the top's last repair round
-  and were not written again.
+- Release run clean-5 was not one untouched `make`: it stopped at the top's last repair stage on
+  the flow bug that `2512b93` mends, and was resumed at that commit (see above). A clean build of
+  `2512b93` or of a later commit has not been run. Run clean-4's departures are in its record.
+- Stage keys hash whole scripts, comments included, so a comment change in a repair script makes
+  make redo that stage.
 - No recovery beyond the macro clock gating was taken. What remains, ranked by the power report's
   columns, is in the reports document (Power).
 - Sign-off adds the `power.macro_mw` figure of 4 mW to each register-file macro on top of what the
   macro's Liberty view already gives, so power and IR drop count each macro at 4 mW more than its
   view.
-- Skew across both levels reads 93.2 ps at SS against 100 ps (86.7 ps in release 1.1), from the
-  earliest lane sink at 297.2 ps to the latest band sink at 390.4 ps. Run record flat-hold-1 found
-  the lanes' earliest sink 13.3 ps earlier with their shorter tree and the band's tail after its
-  own mean about 17 ps longer, through one loaded band leaf buffer (53.5 ps of slew) ahead of
-  store-queue gates and pad buffers; why the tree loads that leaf so was not traced, and
-  nothing was changed for it.
-- A router stop on a pin (DRT-1231) costs a second run of that repair round. It happened once in
-  clean-4, at `u_queue.u_fifo.head[42]$_DFF_P_/SI`, and its cause was traced only for the stop of
-  trial top-band-2 (an old wire ending on the pin's M2 bar at a boundary of the router's work
-  areas). The one-site padding of new cells in the repair rounds has no evidence behind it.
-- The design review of the gating ran while the release run was in synthesis and placement, not
+- Skew across both levels reads 86.5 ps at SS against 100 ps (93.2 ps in clean-4, 86.7 ps in
+  release 1.1). Run record flat-hold-1 traced clean-4's growth to the lanes' earliest sink, 13.3 ps
+  earlier with their shorter tree, and to a band tail about 17 ps longer through one loaded band
+  leaf buffer (53.5 ps of slew) ahead of store-queue gates and pad buffers. Why the tree loads
+  that leaf so was not traced, and nothing was changed for it.
+- The cause of the router stops on a pin (DRT-1231) was traced only for the stop of trial
+  top-band-2 (an old wire ending on the pin's M2 bar at a boundary of the router's work areas).
+  Clean-4 stopped once and ran that round again; clean-5 did not stop. The one-site padding of new
+  cells in the repair rounds has no evidence behind it.
+- The design review of the gating ran while run clean-4 was in synthesis and placement, not
   before every run.
-- The lane alone keeps +7.5 ps of hold at FF in sign-off, under the 8 ps margin of its repair. Its
-  internal paths read +8.21 ps or more in flat timing (run record flat-hold-1), so the +7.5 ps
-  path runs through a port; which one was not read.
+- The lane alone keeps +7.5 ps of hold at FF in sign-off, under the 8 ps margin of its repair, on
+  the input path from `li_data[4]` to `li_q[4]`. Flat timing, where the band drives that input,
+  reads no lane endpoint under +8.21 ps.
 - The launch advance of the top's hold repair (36 ps at SS, 27 ps at FF) comes from release 1.0's
   views and was not traced.
 - Neighbour hold counts the hold buffers on the worst path of each endpoint only.
 - The limit-report guards of the first repair round (FLW-0951, FLW-0952) have not been seen to
   fire.
-- The lane port budget script times 5 of the 6 `sts_*` outputs of each lane; the sixth,
-  `sts_flags[3]`, is driven by a tie cell. Since `2370841` a pin without an arrival fails unless
-  a tie cell alone drives it (`make targets-selftest` leaves `sts_flags[2]` undriven to see it
-  fail), but clean-4's figures come from the script before that change.
+- Run clean-4's flat hold in shift at FF read +7.8 ps, also under the +8.0 ps target, and its
+  README did not mark it as a miss.
 
 ## Building and testing
 
