@@ -5,25 +5,38 @@ Titicaca-VPU is routed as four ``vpu_lane`` partitions around the ``vpu_top`` ba
 reaches the lanes through a scripted H-tree. In release 1.2 the read and write clocks of every
 register-file macro are gated by the enables of their ports (specification, Register file and
 Clocking), and the band's clock tree is built of SLVT cells. The figures below are read from the
-routed databases of run clean-4, release 1.2, by the project's target scripts and the power report
+routed databases of run clean-5, release 1.2, by the project's target scripts and the power report
 of ``flow/reports.mk``.
 
-Run clean-4 ran ``make views``, ``make abstract-lane`` and then ``make signoff
-SIGNOFF_FLAGS=--record`` at 7 threads in a clean checkout of commit ``fe7171f``, which was
-fast-forwarded to ``db346a6`` before the top's first stage. The top's first sign-off failed its
-slew check, with one pin over the 320 ps limit at SS (337.6 ps) and six at FF (323.0 ps at worst).
-The last repair round of ``flow/scripts/eco_last.tcl`` and ``flow/scripts/eco_setup.tcl``, as of
-commit ``b04474d``, and the final stage were therefore run on the routed top, and the top's sign-off
-and the target scripts were run again on the repaired database. That sign-off passed its slew
-check and 27 other checks, but it ended in ``SIGNOFF FAIL`` on its ``levels`` check, which found no
-run of the lane's own that had judged the lane's GDS. The lane was not rebuilt, and its
-sign-off is that of the record run. ``make signoff`` runs the sign-off command on each level and
-then the target scripts on the routed databases with their extracted parasitics. The power report
-is not part of it and was made by ``make report-power`` in the same checkout on the same databases,
-with ``TARGETS_WORK`` set to a folder of its own in the run's build folder. ``make reports`` was not
-run for clean-4. The rates and latencies come from the sign-off command's check of the testbench in
+Run clean-5 ran ``make signoff SIGNOFF_FLAGS=--record`` at 7 threads in a fresh clone of commit
+``ea52b18`` whose build folder began empty. The one change to the design flow since run clean-4 is
+that commit, with which the flow repairs the hold of the top's inputs on ``clk`` against a minimum
+delay of -5 ps, while sign-off, the timing views and the hand-off SDC keep 0. Flat timing takes the
+input budgets from a reference register that lies 3.5 ps earlier at FF than the one that the top
+alone chooses, which left clean-4's flat hold at FF at +6.6 ps against the 8 ps target (run record
+flat-hold-1).
+
+The top's last repair stage stopped on a fault of the flow. The second repair round had left no
+net within 5% of the slew limit, so ``flow/scripts/eco_last.tcl`` took its early exit, which copied
+the database but not its extraction, and the setup round after it found no ``5_5_eco_last.spef``.
+Commit ``2512b93`` mends the early exit. The checkout was fast-forwarded to it and the same ``make``
+was started again. Only the top's last stage and what follows it ran again: the last and setup
+rounds, which found nothing to repair, the final stage and the views. The databases therefore come
+from ``ea52b18`` up to the top's second repair round and from ``2512b93`` after it. A clean build
+of ``2512b93`` was not run. The lane's netlist, DEF, LEF and Liberty views have the same SHA-1 sums
+as those of clean-4, so the lane is the same as clean-4's and its figures below stand for both
+runs.
+
+Both sign-off runs passed with ``--record`` (``SIGNOFF PASS vpu_lane: 29 passed`` and ``SIGNOFF PASS
+vpu_top: 29 passed``), and their records are commit ``35df46b``. ``make signoff`` runs the sign-off
+command on each level and then the target scripts on the routed databases with their extracted
+parasitics. Every target script passed, flat timing included at both corners and in both modes,
+and flat hold at FF in func now reads +8.2 ps against the 8 ps target. The power report is not
+part of ``make signoff`` and was made by ``make report-power`` in the same clone on the same
+databases, beside the sign-off runs, with ``TARGETS_WORK`` set to a folder of its own in the run's
+build folder. The rates and latencies come from the sign-off command's check of the testbench in
 the same run. Figures of release 1.1 (run clean-3, built by ``61b0150``) are kept where they show
-what changed.
+what changed, and those of clean-4 where the top differs.
 
 The register-file macro ``fakeregfile_64x64`` has an abstract view and a single Liberty view at
 the typical corner, which the flow and these reports use at every corner. Figures that depend on
@@ -39,27 +52,27 @@ The taps are the four lane clock pins. ``make target-top-taps`` reads the late a
 rising edge at each of them on the routed top, with its extracted parasitics, the lanes' timing
 views and the 5% derates, at SS (0.63 V, 100 C) and at FF.
 
-.. list-table:: Tap arrivals (run clean-4)
+.. list-table:: Tap arrivals (run clean-5)
    :header-rows: 1
 
    * - lane clock pin
      - SS
      - FF
    * - ``u_lane0/clk``
-     - 141.7 ps
-     - 86.8 ps
+     - 141.4 ps
+     - 86.7 ps
    * - ``u_lane1/clk``
-     - 143.3 ps
-     - 87.9 ps
+     - 142.7 ps
+     - 87.4 ps
    * - ``u_lane2/clk``
-     - 141.6 ps
+     - 141.5 ps
      - 86.7 ps
    * - ``u_lane3/clk``
-     - 143.4 ps
-     - 87.9 ps
+     - 142.8 ps
+     - 87.4 ps
    * - spread (limit 15 ps), taken before rounding
-     - 1.8 ps
-     - 1.2 ps
+     - 1.4 ps
+     - 0.8 ps
 
 Each tap is reached from the ``clk`` port through the root buffer ``clock_root_cell``
 (``BUFx16f_ASAP7_75t_L``), the branch buffer of its side, ``clock_branch_west_cell`` or
@@ -67,7 +80,7 @@ Each tap is reached from the ``clk`` port through the root buffer ``clock_root_c
 ``clock_tap_u_laneN_cell`` (``BUFx12f_ASAP7_75t_L``). The script finds this path by walking back
 from each lane clock pin, and sums the routed wire of each net on it by layer.
 
-.. list-table:: Routed trunk wire (run clean-4)
+.. list-table:: Routed trunk wire (run clean-5)
    :header-rows: 1
 
    * - net
@@ -77,49 +90,49 @@ from each lane clock pin, and sums the routed wire of each net on it by layer.
      - M2 to M5
    * - ``clk``
      - the ``clk`` port
-     - 0.55 um
-     - 105.08 um
-     - 0.75 um
+     - 0.26 um
+     - 105.01 um
+     - 0.99 um
    * - ``clock_root``
      - ``clock_root_cell``
-     - 126.08 um
-     - 5.18 um
-     - 1.74 um
+     - 126.19 um
+     - 3.97 um
+     - 0.84 um
    * - ``clock_branch_west``
      - ``clock_branch_west_cell``
      - 0.78 um
-     - 48.32 um
-     - 1.16 um
+     - 48.45 um
+     - 1.11 um
    * - ``clock_branch_east``
      - ``clock_branch_east_cell``
      - 0.85 um
-     - 49.47 um
-     - 1.84 um
+     - 49.41 um
+     - 2.37 um
    * - ``clock_tap_u_lane0``
      - ``clock_tap_u_lane0_cell``
-     - 0.19 um
+     - 0.05 um
      - 0.26 um
-     - 1.14 um
+     - 0.98 um
    * - ``clock_tap_u_lane1``
      - ``clock_tap_u_lane1_cell``
-     - 0.01 um
-     - 0.38 um
-     - 0.94 um
+     - 0.29 um
+     - 0.32 um
+     - 0.92 um
    * - ``clock_tap_u_lane2``
      - ``clock_tap_u_lane2_cell``
-     - 0.48 um
-     - 0.77 um
-     - 0.51 um
+     - 0.02 um
+     - 0.32 um
+     - 1.45 um
    * - ``clock_tap_u_lane3``
      - ``clock_tap_u_lane3_cell``
-     - 0.20 um
-     - 0.96 um
-     - 1.03 um
+     - 0.82 um
+     - 0.45 um
+     - 1.49 um
    * - all eight nets
      -
-     - 129.14 um
-     - 210.42 um
-     - 9.11 um
+     - 129.26 um
+     - 208.18 um
+     - 10.16 um
 
 ``clock_root`` also feeds the head buffer of the band's own tree. The wire on M2 to M5 lies at the
 buffers' pins, where the trunk drops from M6 and M7 to them. Every trunk net carries the
@@ -139,10 +152,10 @@ non-default rule ``clock_trunk``, whose widths and spacings differ from the laye
      - 0.064 um
 
 The two taps of each side lie within 0.1 ps of each other at both corners, and the east taps
-(``u_lane1`` and ``u_lane3``) arrive 1.6 to 1.8 ps after the west ones at SS and 1.1 to 1.2 ps after
-them at FF. The east branch has 1.15 um more M7 than the west one. In release 1.1 (run clean-3) the
-spread was 4.2 ps at SS and 3.7 ps at FF, and in release 1.0 (run clean-2, built by ``27d6345``)
-0.1 ps at SS and 0.8 ps at FF.
+(``u_lane1`` and ``u_lane3``) arrive 1.2 to 1.4 ps after the west ones at SS and about 0.7 ps after
+them at FF. The east branch has 0.96 um more M7 than the west one. In clean-4 the spread was 1.8 ps
+at SS and 1.2 ps at FF, in release 1.1 (run clean-3) 4.2 ps and 3.7 ps, and in release 1.0 (run
+clean-2, built by ``27d6345``) 0.1 ps at SS and 0.8 ps at FF.
 
 Cell shares
 -----------
@@ -152,7 +165,7 @@ counts leave out taps, fill and macros. At the top, ``hold_share.tcl`` and ``slv
 read the lane's database (``LANE_ODB``) and count it once for each lane instance, which gives the
 die.
 
-.. list-table:: Hold buffers (run clean-4, estimates)
+.. list-table:: Hold buffers (run clean-5, estimates)
    :header-rows: 1
 
    * - level
@@ -168,19 +181,19 @@ die.
      - 2.00%
      - 2.07%
    * - ``vpu_top``, own cells
-     - 2,430
-     - 177.1 um2
-     - 5,878.8 um2
-     - 3.01%
+     - 2,525
+     - 184.1 um2
+     - 5,885.2 um2
+     - 3.13%
      - 2.76%
    * - die, top and four lanes
-     - 6,734
-     - 490.9 um2
-     - 21,580.8 um2
-     - 2.27%
+     - 6,829
+     - 497.8 um2
+     - 21,587.2 um2
+     - 2.31%
      - 2.25%
 
-.. list-table:: SLVT cells (run clean-4, estimates)
+.. list-table:: SLVT cells (run clean-5, estimates)
    :header-rows: 1
 
    * - level
@@ -195,29 +208,31 @@ die.
      - 14.4%
    * - ``vpu_top``, own cells
      - 4,771
-     - 36,237
-     - 13.2%
+     - 36,325
+     - 13.1%
      - 8.4%
    * - die, top and four lanes
      - 22,771
-     - 148,897
+     - 148,985
      - 15.3%
      - 13.0%
 
-The top has 1,736 more SLVT cells than in clean-3. The band's clock tree, built of SLVT cells in
+The top holds 95 more hold buffers and 88 more cells than in clean-4 (2,430 hold buffers, 3.01%,
+36,237 cells), the first run in which its inputs are repaired against -5 ps. Its SLVT cells are as
+many as in clean-4, and 1,736 more than in clean-3. The band's clock tree, built of SLVT cells in
 release 1.2, is counted among them, but its own share of the rise was not counted.
 
 Throughput and latencies
 ------------------------
 
 The testbench measures these at the ports of ``vpu_top`` (see the specification's verification
-section). The figures are those of the sign-off ``bench`` check on the RTL in the lane's sign-off
-run of clean-4, which runs the top-level testbench with the four lanes in it. Its ``gatesim`` check
-passes the same runs on the synthesised and final netlists and prints the same rates and
-latencies, and so do the top's own ``bench`` and ``gatesim`` checks in the record sign-off of
-clean-4. Every figure is the same as in clean-3.
+section). The figures are those of the sign-off ``bench`` check on the RTL in the top's record
+sign-off of clean-5, which runs the top-level testbench with the four lanes in it. Its ``gatesim``
+check passes the same runs on the synthesised and final netlists and prints the same rates and
+latencies. The lane's record sign-off runs its ``bench`` check through the same testbench and
+passed it too. Every figure is the same as in clean-3 and clean-4.
 
-.. list-table:: Rates and latencies (run clean-4)
+.. list-table:: Rates and latencies (run clean-5)
    :header-rows: 1
 
    * - figure
@@ -277,7 +292,7 @@ macro's Liberty. The lane is reported once for each lane instance, at that insta
 and the die adds the four lanes to the top's own cells and macros. Registers, logic, clock tree
 and macros add up to the total, and so do internal, switching and leakage power.
 
-.. list-table:: Power at the workload's activity, TT (run clean-4, estimates)
+.. list-table:: Power at the workload's activity, TT (run clean-5, estimates)
    :header-rows: 1
 
    * - level
@@ -326,38 +341,42 @@ and macros add up to the total, and so do internal, switching and leakage power.
      - 2.47 mW
      - 7.77 mW
    * - ``vpu_top``, own cells and macros
-     - 20.20 mW
-     - 13.43 mW
-     - 6.10 mW
+     - 20.23 mW
+     - 13.47 mW
+     - 6.11 mW
      - 0.66 mW
      - 5.69 mW
-     - 4.17 mW
+     - 4.21 mW
      - 8.35 mW
      - 1.99 mW
    * - die
-     - 103.95 mW
-     - 71.17 mW
+     - 103.98 mW
+     - 71.20 mW
      - 29.81 mW
      - 2.97 mW
      - 17.95 mW
-     - 34.71 mW
+     - 34.75 mW
      - 18.22 mW
      - 33.08 mW
 
-The table below sets the report's columns of run clean-4 against those of run clean-3, with the
+The four lane figures are the same as in clean-4. The top takes 0.03 mW more than in clean-4
+(20.20 mW). Its logic rose from 4.17 mW to 4.21 mW, and its registers, clock tree and macros are
+as they were.
+
+The table below sets the report's columns of run clean-5 against those of run clean-3, with the
 lane taken as the mean of its four instances. Leakage is not a column of its own in that sum, but
 the part of the total that the other four columns leak.
 
-.. list-table:: Power by the report's columns, TT, run clean-3 against run clean-4 (estimates)
+.. list-table:: Power by the report's columns, TT, run clean-3 against run clean-5 (estimates)
    :header-rows: 1
 
    * - column
      - lane, clean-3
-     - lane, clean-4
+     - lane, clean-5
      - top, clean-3
-     - top, clean-4
+     - top, clean-5
      - die, clean-3
-     - die, clean-4
+     - die, clean-5
    * - macros
      - 19.91 mW
      - 7.77 mW
@@ -381,18 +400,18 @@ the part of the total that the other four columns leak.
      - 17.95 mW
    * - logic
      - 7.85 mW
-     - 7.64 mW
+     - 7.63 mW
      - 4.06 mW
-     - 4.17 mW
+     - 4.21 mW
      - 35.46 mW
-     - 34.71 mW
+     - 34.75 mW
    * - total
      - 33.45 mW
      - 20.94 mW
      - 36.43 mW
-     - 20.20 mW
+     - 20.23 mW
      - 170.20 mW
-     - 103.95 mW
+     - 103.98 mW
    * - of which leakage
      - 0.57 mW
      - 0.58 mW
@@ -406,7 +425,7 @@ from 19.89 mW to 1.99 mW, so the die's twenty macros take 33.08 mW instead of 99
 macro's Liberty view charges its energy at every edge of ``rclk`` and ``wclk``, whatever the
 enables, and with the gates a pin sees an edge only in a cycle that uses its port. Each lane macro
 now takes about 1.94 mW at the workload and each top macro about 0.50 mW, against about 4.98 mW
-in clean-3. The die as a whole takes 66.25 mW less, and its macros alone 66.45 mW less. The
+in clean-3. The die as a whole takes 66.22 mW less, and its macros alone 66.45 mW less. The
 lane's clock tree takes 0.19 mW less. The top's clock tree takes 1.53 mW more. It now holds the
 clock gates of the top's macro pins and the band's tree of SLVT cells, and the rise was not split
 between them. Registers, logic and leakage change by less than 0.8 mW on the die.
@@ -414,12 +433,12 @@ between them. Registers, logic and leakage change by less than 0.8 mW on the die
 The sign-off command's ``power`` check adds the specification's 4 mW to the Liberty figure of each
 macro and takes its activity from the workload run of its own bench (3,785 ns in the lane's run).
 
-.. list-table:: Power against the specification's goals (run clean-3 against run clean-4, estimates)
+.. list-table:: Power against the specification's goals (run clean-3 against run clean-5, estimates)
    :header-rows: 1
 
    * - figure
      - clean-3
-     - clean-4
+     - clean-5
      - goal
    * - sign-off ``power_mw`` of ``vpu_lane``
      - 49.45 mW
@@ -427,26 +446,24 @@ macro and takes its activity from the workload run of its own bench (3,785 ns in
      - 42 mW
    * - sign-off ``power_mw`` of ``vpu_top`` with its four lanes
      - 251.07 mW
-     - not measured with the lanes
+     - 184.49 mW
      - 200 mW
    * - die at the workload, TT (``make report-power``)
      - 170.20 mW
-     - 103.95 mW
+     - 103.98 mW
      - 120 mW
 
 The lane's sign-off figure contains 23.78 mW for its four macros, 16 mW of it added, and lies
 within 0.04 mW of the mean of the four lane figures above with 16 mW added.
 
-The top's record sign-off of clean-4, on the repaired database, found no run of the lane's own
-that had judged the lane's GDS, which failed its ``levels`` check, and it counted each lane at
-0 mW. Its ``power_mw`` of 36.88 mW therefore covers the top's own cells and macros alone
-(17.99 mW of macros, 16 mW of them added). The figure of the top with its four lanes was not measured on the
-repaired top. The top's first sign-off of clean-4, on the database before the last repair round,
-counted each lane at the 36.9 mW of its own run and gave 184.47 mW.
+The top's record sign-off of clean-5 passed its ``levels`` check on the lane's own record run and
+counted each lane at the 36.9 mW of that run. Of its ``power_mw`` of 184.49 mW, the top's own
+cells and macros take 36.90 mW (17.99 mW of macros, 16 mW of them added). The third top sign-off
+of clean-4 gave 184.47 mW in the same way.
 
-After gating, the die's 103.95 mW is made up as follows, largest first (run clean-4, estimates):
+After gating, the die's 103.98 mW is made up as follows, largest first (run clean-5, estimates):
 
-1. logic, 34.71 mW (33.4%)
+1. logic, 34.75 mW (33.4%)
 2. macros, 33.08 mW (31.8%)
 3. clock tree, 18.22 mW (17.5%)
 4. registers, 17.95 mW (17.3%)
@@ -461,11 +478,11 @@ The script accepts two kinds and fails on any other:
   between the pin and the ``clk`` port, which the script checks: 641 pins in each lane and 2,885 at
   the top, against 749 and 2,817 in clean-3.
 - The outputs of the macros and of the lanes' timing views are left idle, with the buffers and
-  loads that they alone drive: 512 pins on 256 nets in each lane, and 4,638 pins on 1,813 nets at
-  the top. At one transition a cycle the switching power of those nets would be at most 0.19 mW in
-  a lane, 3.24 mW at the top and 3.99 mW for the die, and the internal power of the buffers on
-  them is left out too. The 0.68 mW by which the top's own sign-off figure exceeds the top's figure
-  above with 16 mW added lies within the top's bound.
+  loads that they alone drive: 512 pins on 256 nets in each lane, and 4,528 pins on 1,758 nets at
+  the top (4,638 on 1,813 in clean-4). At one transition a cycle the switching power of those nets
+  would be at most 0.19 mW in a lane, 3.22 mW at the top and 3.98 mW for the die, and the internal
+  power of the buffers on them is left out too. The 0.67 mW by which the top's own sign-off figure
+  exceeds the top's figure above with 16 mW added lies within the top's bound.
 
 Not reported
 ------------
@@ -473,13 +490,12 @@ Not reported
 - Power at SS and FF, with a lane disabled, or over the stream alone. The activity window is the
   whole ``workload`` run, with seed 1.
 - Glitch power, since the simulation has no delays.
-- The static drop at these figures. The sign-off ``ir`` check of run clean-4 uses its own power
-  figures, 0.40% on VDD and 0.39% on VSS in the lane. The top's drop with the lanes' current was
-  not measured in clean-4 (see Titicaca-VPU partition budgets, Static drop).
+- The static drop at these figures. The sign-off ``ir`` check of run clean-5 uses its own power
+  figures and gives 0.40% on VDD and 0.39% on VSS in the lane (limit 1%), and 1.24% on VDD and
+  1.19% on VSS at the top with the lanes at 36.9 mW each (limit 2%, see Titicaca-VPU partition
+  budgets, Static drop).
 - The trunk's length from the port to each tap, since the root net is shared by both sides.
 
-A third top sign-off with ``--record``, run after the lane's release run had finished, ended
-``SIGNOFF PASS vpu_top: 29 passed`` on the repaired top, with ``power_mw`` 184.47 mW (the lanes
-at 36.90 mW each) and a drop of 1.24% on VDD and 1.19% on VSS (run clean-4, estimates). The
-top's ``--release`` run on the same build ended ``SIGNOFF PASS vpu_top: 30 passed`` with the same
-figures.
+The ``--release`` runs of the sign-off command at commit ``35df46b``, on the same build, ended
+``SIGNOFF PASS vpu_lane: 30 passed`` and ``SIGNOFF PASS vpu_top: 30 passed`` with the same figures
+as the record runs (``power_mw`` 36.90 mW and 184.49 mW, estimates).
