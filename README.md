@@ -113,10 +113,11 @@ do not.
 
 ## Open items
 
-Release 1.2 is signed off, with the departure from one untouched `make` described above. Five mutants survive; each stands in `signoff/pending` with the reason why no test
-can catch it (four change only power or an internal value that is never used, and one moves
-`op_ready` within the interface's bound). Their better tests come after this release, since the
-testbench is locked for it.
+Release 1.2 is signed off, with the departure from one untouched `make` described above. Five
+mutants survive; each stands in `signoff/pending` with the reason why no test can catch it (four
+change only power or an internal value that is never used, and one moves `op_ready` within the
+interface's bound). Their better tests come after this release, since the testbench is locked for
+it.
 
 Weaknesses found and not yet mended:
 
@@ -149,6 +150,9 @@ Weaknesses found and not yet mended:
 - Neighbour hold counts the hold buffers on the worst path of each endpoint only.
 - The limit-report guards of the first repair round (FLW-0951, FLW-0952) have not been seen to
   fire.
+- Flat hold at FF keeps only 0.2 ps over its +8.0 ps target, on a path inside each lane
+  (`u_fma.s2_special[3]` to `u_fma.s3_special[3]`, +8.21 ps). The lane's hold repair keeps 8 ps,
+  the target itself, so a lane rebuilt with other changes can fall under it in flat timing.
 - Run clean-4's flat hold in shift at FF read +7.8 ps, also under the +8.0 ps target, and its
   README did not mark it as a miss.
 
