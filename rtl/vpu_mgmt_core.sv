@@ -60,7 +60,8 @@ module vpu_mgmt_core (
   assign apply = field_pending && core_idle;
   assign applied_next = apply ? field_waiting : lane_disable;
   assign waiting_next = changed ? answer_field_q : field_waiting;
-  assign pending_next = changed || (field_pending && !core_idle);
+  // A taken field waits only while it differs from the field applied on this edge.
+  assign pending_next = changed ? (answer_field_q != applied_next) : (field_pending && !core_idle);
   assign ready_next = field_ready || take;
   assign newest_next = pending_next ? waiting_next : applied_next;
 
@@ -104,8 +105,9 @@ module vpu_mgmt_core (
     end
   end
 
+  // The toggle flips only with the reset released, so flags from power-up send nothing.
   always_ff @(posedge clk) begin
-    if (request_armed) begin
+    if (request_armed && rst_n) begin
       request_toggle <= ~request_toggle;
     end
   end

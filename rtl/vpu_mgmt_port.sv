@@ -49,8 +49,9 @@ module vpu_mgmt_port (
   logic       status_waiting;
   logic [4:0] read_data;
 
-  // The toggles, the held data and this synchroniser have no reset. A reset of one side then
-  // never changes what the other side sees, and the flags below make any start value harmless.
+  // The toggles, the held data and this synchroniser have no reset, so a reset of one side never
+  // changes what the other side sees. The toggle flips only with the reset released, and the
+  // flags below are cleared on the first edge under the reset, so any start value is harmless.
   vpu_sync u_request_sync (
     .clk     (mgmt_clk),
     .rst_n   (1'b1),
@@ -106,7 +107,7 @@ module vpu_mgmt_port (
   end
 
   always_ff @(posedge mgmt_clk) begin
-    if (answer_armed) begin
+    if (answer_armed && rst_n) begin
       answer_toggle <= ~answer_toggle;
     end
   end
