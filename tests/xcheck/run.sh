@@ -1,6 +1,7 @@
 #!/bin/sh
 # Four-state check with Icarus: no control output of vpu_top is unknown after reset.
 # Usage: tests/xcheck/run.sh [project root]; the RTL list comes from designs/vpu_top.json.
+# XCHECK_SEED sets the seed of the crossing's start values (default 1).
 set -e
 
 root=$(cd "${1:-$(dirname "$0")/../..}" && pwd)
@@ -12,5 +13,5 @@ cd "$root"
 iverilog -g2012 -o "$out/xcheck.vvp" -s vpu_xcheck_tb \
   $files macros/fakeregfile_64x64.sv \
   tests/xcheck/vpu_clock_gate_cell.v tests/xcheck/vpu_xcheck_tb.sv
-vvp -n "$out/xcheck.vvp" | tee "$out/xcheck.log"
+vvp -n "$out/xcheck.vvp" "+seed=${XCHECK_SEED:-1}" | tee "$out/xcheck.log"
 grep -q "^XCHECK PASS" "$out/xcheck.log"
