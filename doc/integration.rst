@@ -405,16 +405,17 @@ synchroniser, so the chip needs no timing relation between a reset and its clock
      - ``op_ready`` rises at most 125 ``clk`` cycles after release
    * - ``mgmt_rst_n``
      - 3 ``mgmt_clk`` cycles
-     - a request can be taken 11 ``mgmt_clk`` cycles after release
+     - the earliest request is taken on the 11th ``mgmt_clk`` edge after release
 
-The minimum lengths count cycles of a running clock, ``clk`` for ``rst_n`` and ``mgmt_clk`` for
-``mgmt_rst_n``. After ``rst_n`` the core side fetches the lane-disable field from the register
-port, so the recovery needs ``mgmt_clk`` running and ``mgmt_rst_n`` released. The L1's load
-return path must be reset together with ``rst_n``, because loads that the L1 has accepted are
-lost. ``op_ready``, ``cmp_valid``, ``ld_req_valid``, ``ld_ready`` and ``st_valid`` fall with
-``rst_n`` through logic, without a clock edge (within about 0.5 ns at SS in the timing view),
-and ``mgmt_ack``, ``mgmt_err`` and ``mgmt_rdata`` likewise with ``mgmt_rst_n``. The constraints
-bound the path from each reset pin to one cycle of its clock and leave its hold untimed.
+The minimum lengths count rising edges of the reset's own clock while the reset is asserted,
+``clk`` for ``rst_n`` and ``mgmt_clk`` for ``mgmt_rst_n``. After ``rst_n`` the core side fetches
+the lane-disable field from the register port, so the recovery needs ``mgmt_clk`` running and
+``mgmt_rst_n`` released. The L1's load return path must be reset together with ``rst_n``,
+because loads that the L1 has accepted are lost. ``op_ready``, ``cmp_valid``, ``ld_req_valid``,
+``ld_ready`` and ``st_valid`` fall with ``rst_n`` through logic, without a clock edge (within
+about 0.5 ns at SS in the timing view), and ``mgmt_ack``, ``mgmt_err`` and ``mgmt_rdata`` likewise
+with ``mgmt_rst_n``. The constraints bound the path from each reset pin to one cycle of its clock
+and leave its hold untimed.
 
 Scan
 ----

@@ -373,8 +373,9 @@ must not make a load return wait for the store port.
 
 Stores. A store's data enter a store queue of ``SQ_DEPTH`` entries (32 at most, set in the
 specification) and leave in acceptance order as two beats, each complete in itself with its
-address (``st_addr[5]`` is the beat number) and strobes, so the L1 keeps no beat count. Both
-beats are always sent, with ``st_strb`` of zero where the mask enables no element of a beat.
+address (``st_addr[5]`` is the beat number) and strobes, so the L1 keeps no beat count. Beat 0
+is sent first, and both beats of a store are sent before any beat of the next. Both beats are
+always sent, with ``st_strb`` of zero where the mask enables no element of a beat.
 
 Ordering of loads and stores (the outcome where requests meet on one address):
 
@@ -438,9 +439,16 @@ which is taken on the edge after it.
      -
      - a read or write is refused with ``mgmt_err``, and a read returns zero
 
-A write to ``LANE_DISABLE`` with two or more bits set is refused with ``mgmt_err`` and leaves the
-field unchanged. A write to ``LANE_STATUS`` is refused. A refused request is still answered with
-``mgmt_ack``. ``mgmt_rdata`` is zero in every cycle but a read's ack cycle.
+A write to ``LANE_DISABLE`` with two or more of bits 3:0 set is refused with ``mgmt_err`` and
+leaves the field unchanged. Bits 31:4 of the write data are ignored (a write of 0x12 sets the field
+to 0010). A write to ``LANE_STATUS`` is refused. A refused request is still answered with
+``mgmt_ack``. ``mgmt_rdata`` is zero in every cycle but a read's ack cycle, and ``mgmt_err`` is high
+only in the ack cycle of a refused request.
+
+``LANE_STATUS`` shows the core side as of its latest report across the crossing, which is at most
+eight ``mgmt_clk`` cycles older than the edge that takes the read. From the fall of ``rst_n`` until
+the first report after the fetch has arrived, it can show the field from before the reset, or 0
+with bit 4 set while the core side already runs with the fetched field.
 
 Write answer. With T the ``mgmt_clk`` edge that takes a request, ``mgmt_ack`` is high in the
 cycle after the edge given below. The bounds hold with ``clk`` running at its period and
@@ -462,16 +470,17 @@ cycle after the edge given below. The bounds hold with ``clk`` running at its pe
 
 A write waits for its answer while ``rst_n`` is asserted and while the core side fetches the
 field after it. Because the answer follows a report that the core side sent before its reset
-took effect, ``mgmt_ack`` of a write can still rise on the first six ``mgmt_clk`` edges after
-``rst_n`` falls. From the seventh edge on, no write is answered until ``op_ready`` has risen after
+took effect, ``mgmt_ack`` of a write can still rise on the first five ``mgmt_clk`` edges after
+``rst_n`` falls. From the sixth edge on, no write is answered until ``op_ready`` has risen after
 the reset.
 
 Lane disable. The field disables the FMA of at most one lane. The registers, loads and stores of
 that lane go on as before, and its elements are computed by two healthy lanes, so an FMA-class
-operation (codes 0 to 9) then takes three cycles instead of two (two-thirds rate). A newly
-written field is applied only when every operation in flight has completed, so no operation runs
-partly in each mode. Operations that are offered meanwhile wait (``op_ready`` low) until the new
-field is applied, and results never depend on the field.
+operation (codes 0 to 9) then takes three cycles instead of two (two-thirds rate). A written
+field that differs from the applied one is applied only when every operation in flight has
+completed, so no operation runs partly in each mode. Operations that are offered meanwhile wait
+(``op_ready`` low) until the new field is applied, and results never depend on the field. A write
+of the applied field waits for nothing, and a field that was still waiting is then never applied.
 
 Resets
 ------
@@ -499,13 +508,14 @@ undisturbed.
 
 A reset is alone when the other side's reset and recovery have ended before it falls, and the
 other reset stays released until this reset's own recovery has ended. When both resets are
-asserted at the same time, the field is cleared to 0. When one reset falls while the other side is
-still recovering, the field after both recoveries is 0 or a field that was written before, and
-``LANE_DISABLE`` read after both recoveries shows which.
+asserted at the same time, at power-up from any state as well as later, the field is cleared to 0.
+When one reset falls while the other side is still recovering, the field after both recoveries is
+0 or a field that was written before, and ``LANE_DISABLE`` read after both recoveries shows which.
 
-Each reset must stay asserted for at least the length that the specification gives, and a
-request may be offered on the first edge after the reset's minimum recovery that the
-specification gives.
+Each reset must stay asserted for at least the length that the specification gives, counted in
+rising edges of its own clock while the reset is asserted. After ``mgmt_rst_n`` rises, ``mgmt_req``
+must stay low on the first ten ``mgmt_clk`` edges, so that the earliest request is taken on the
+eleventh (the specification's earliest request that may be offered).
 
 Scan
 ----

@@ -1060,14 +1060,15 @@ Checks
        write to ``LANE_DISABLE`` that is not refused is answered after edge T+6 to T+10. When
        ``rst_n`` falls after T, or T lies between ``rst_n`` falling and ``op_ready`` rising, the
        answer comes at most 10 edges after the later of T and the end of the ``rst_n`` recovery,
-       and from the seventh ``mgmt_clk`` edge after ``rst_n`` falls no write is answered until
+       and from the sixth ``mgmt_clk`` edge after ``rst_n`` falls no write is answered until
        ``op_ready`` has risen. ``mgmt_ack`` is high for one cycle for each request and at no other
        time. ``mgmt_err`` follows the register table, ``mgmt_rdata`` is zero in every cycle but a
        read's ack cycle (also while a write waits), and ``LANE_STATUS`` bits 31:5 are zero.
    * - lane-disable field
-     - from the answer of a write that changes the field, no operation is taken while an operation
-       taken before the write is still in flight. Wherever a run checks the field, ``LANE_STATUS``
-       must show it applied within 60 reads and ``LANE_DISABLE`` must read it.
+     - from the answer of a write of a field that differs from the applied one, no operation is
+       taken while an operation taken before the write is still in flight. Wherever a run checks
+       the field, ``LANE_STATUS`` must show it applied within 60 reads and ``LANE_DISABLE`` must
+       read it.
    * - resets
      - ``op_ready``, ``cmp_valid``, ``ld_req_valid``, ``ld_ready`` and ``st_valid`` are low from
        1 ps after rst_n falls and at every edge while it is low. ``mgmt_ack`` likewise for
@@ -1157,10 +1158,13 @@ Runs
        late writes fall between the writes of later operations. Refused writes (two or more
        bits, ``LANE_STATUS``, addresses 2 to 15). A changed field that waits behind a load held
        for at least 150 cycles, with an FMA offered after the write's answer that must be taken
-       only after the load completes. Eight requests back to back (writes, reads and refused
-       writes), the last seven each taken on the edge after the previous ack cycle, the reads
-       returning the fields written. Six mode changes in mid-traffic, then the rate with lane 1
-       disabled.
+       only after the load completes. A changed field waiting behind three loads that the L1
+       holds for 400 cycles, with ``LANE_STATUS`` showing bit 4, then the applied field written
+       back (0000 and 0100), after which ``LANE_STATUS`` must read the applied field with bit 4
+       clear and a ``vbcast`` must be taken within 4 cycles, ahead of the loads. Eight requests
+       back to back (writes, reads and refused writes), the last seven each taken on the edge
+       after the previous ack cycle, the reads returning the fields written. Six mode changes in
+       mid-traffic, then the rate with lane 1 disabled.
      - S1
    * - ``reset_core``
      - rst_n alone at seven phases of clk in a random mix, loads outstanding with the L1 reset
@@ -1182,21 +1186,25 @@ Runs
        issued again.
      - R7, S2
    * - ``reset_both``
-     - both resets together at their minimum length from a random state. rst_n in every clk cycle
-       from a write's request to three cycles after its answer, with the take at each of the five
-       phases of the field loop, so that the answers come after T+6 to T+10 (58 to 95 cycles after
-       the request). Some of these writes are answered after rst_n falls and before ``op_ready``
-       rises, which the register port check bounds. rst_n in every clk cycle from 0 to 128 cycles
-       after an earlier rst_n rises, past the end of the fetch (about 60 cycles) and the recovery of
-       125 cycles. mgmt_rst_n after each ``mgmt_clk`` edge from before a write's take to T+13, at
-       each phase of the loop (an answered write must be kept, an unanswered one leaves the new or
-       the old field), and after rst_n rises, before its first ``mgmt_clk`` edge and after each of
-       edges 1 to 17, past the end of the fetch (edge 7). The loop phase is set by offering the
-       write 0 to 4 ``mgmt_clk`` cycles after an event of known phase (the rise of ``op_ready``
-       after a fetch, or the answer of a write). Each sweep checks that it reached three cycles or
-       edges past the answer or the end of the fetch. Both resets released within one ``mgmt_clk``
-       cycle of each other after varied handshake histories (40 trials, the counterexample of the
-       lane-field model).
+     - power-up from the simulator's start values, with rst_n falling at 50 ps and mgmt_rst_n at
+       60 ps, before the first edge of either clock, each released at its minimum length, and the
+       first ``mgmt_clk`` edge late in its period (whole clk periods are taken off the seed's
+       phase). ``op_ready`` must stay low until a ``mgmt_clk`` edge after mgmt_rst_n rises, and
+       ``LANE_DISABLE`` and ``LANE_STATUS`` must then read 0. Both resets together at their minimum
+       length from a random state. rst_n in every clk cycle from a write's request to three cycles
+       after its answer, with the take at each of the five phases of the field loop, so that the
+       answers come after T+6 to T+10 (58 to 95 cycles after the request). Some of these writes are
+       answered after rst_n falls and before ``op_ready`` rises, which the register port check
+       bounds. rst_n in every clk cycle from 0 to 128 cycles after an earlier rst_n rises, past the
+       end of the fetch (about 60 cycles) and the recovery of 125 cycles. mgmt_rst_n after each
+       ``mgmt_clk`` edge from before a write's take to T+13, at each phase of the loop (an answered
+       write must be kept, an unanswered one leaves the new or the old field), and after rst_n
+       rises, before its first ``mgmt_clk`` edge and after each of edges 1 to 17, past the end of
+       the fetch (edge 7). The loop phase is set by offering the write 0 to 4 ``mgmt_clk`` cycles
+       after an event of known phase (the rise of ``op_ready`` after a fetch, or the answer of a
+       write). Each sweep checks that it reached three cycles or edges past the answer or the end of
+       the fetch. Both resets released within one ``mgmt_clk`` cycle of each other after varied
+       handshake histories (40 trials, the counterexample of the lane-field model).
      - R6, R7
    * - ``random`` (seeds 1, 2)
      - a random mix of every code, reserved ones included, with random masks, modes, register
@@ -1283,8 +1291,9 @@ toggle one edge later. The management side sees the toggle through a two-flop sy
 captures the report, loads its answer (the copy and whether it is valid) and flips its answer
 toggle one edge later. The core side sees that toggle through its own synchroniser, captures
 the answer, takes its field if the answer is valid and follows a request made after the core
-reset, and loads the next report. A field that differs from the applied one waits until every
-operation in flight has completed and is then applied.
+reset, and loads the next report. A taken field that differs from the field applied on that edge
+waits until every operation in flight has completed and is then applied. A taken field equal to
+it waits for nothing, and a field that was waiting is dropped.
 
 Loop period. With the request event on ``mgmt_clk`` edge e, the answer is loaded on e+1 and its
 toggle flips on e+2. The core side's first synchroniser stage takes the new value within two
@@ -1323,10 +1332,10 @@ the field again from the copy.
      - the core side takes the field at the end of its fetch, and its report reaches
        ``mgmt_ack`` within 5 edges of that; a write taken later meets the running loop
    * - last answer after ``rst_n`` falls
-     - on the sixth ``mgmt_clk`` edge after the fall at the latest
-     - a report loaded before the reset takes effect can still flip the request toggle up to
-       two ``clk`` cycles after the fall, so one ``mgmt_clk`` edge can pass before the toggle
-       moves, and 2 + 1 + 1 + 1 edges of synchroniser, request event and ``mgmt_ack`` follow
+     - on the fifth ``mgmt_clk`` edge after the fall at the latest
+     - the internal reset falls with ``rst_n``, so the request toggle last moves before the
+       fall, and 2 + 1 + 1 + 1 edges of synchroniser (one where it resolves late), request event
+       and ``mgmt_ack`` follow
 
 Resets
 ------
@@ -1336,9 +1345,11 @@ qualifies, or the synchronisers of the toggles, because every design that cleare
 race through a stale view of the other side in the model of the lane-disable crossing
 (``model/murphi/lane_field.m``). Instead each side clears its own flags: the core side applies
 an answer only to a request made after its reset, and the management side answers the first
-request after its reset as invalid and ignores its report. A management reset also drops a
-write that waits for its answer. That write may already have reached the core side, and the
-copy that reloads from the second report after the reset shows whether it did.
+request after its reset as invalid and ignores its report. Each toggle flips only while its own
+side's synchronised reset is released, so flags at their power-up values send nothing before the
+first edge under reset clears them. A management reset also drops a write that waits for its
+answer. That write may already have reached the core side, and the copy that reloads from the
+second report after the reset shows whether it did.
 
 .. list-table::
    :header-rows: 1
@@ -1358,10 +1369,11 @@ copy that reloads from the second report after the reset shows whether it did.
      - the field fetch takes at most 12 mgmt_clk and 11 clk cycles (132 ns, about 119 clk
        cycles) after the internal reset rises, which is up to 3 clk edges after ``rst_n``, and
        ``op_ready`` follows ``field_ready`` on the next edges
-   * - recovery, ``mgmt_rst_n`` rising to the first request taken
-     - 11 mgmt_clk cycles
-     - 3 + 2 + 3 + 1 + 1 edges of synchronisers, answer and reload, plus 2 where the release and
-       the request are sampled late
+   * - earliest request that may be offered after ``mgmt_rst_n`` rises
+     - the 11th mgmt_clk edge
+     - 2 edges of reset synchroniser, 1 to the first request event, 2 to its invalid answer's
+       toggle, 3 to the next request event, 1 for the reload and 1 for the request, plus 1 where
+       the release is sampled late
 
 These bounds, like the write answer, assume that six clk cycles are shorter than one mgmt_clk
 cycle, which the model does not check. The write answer's two flags are cleared with the
