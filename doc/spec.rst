@@ -1211,10 +1211,21 @@ Runs
        pools of 16 and 128 (dependencies and conflicts), L1 behaviour and lane-disable writes
      -
 
-The four-state check (``tests/xcheck/run.sh``, Icarus) releases both resets, offers a few
-operations and register requests, and fails if ``op_ready``, ``cmp_valid``, ``ld_req_valid``,
-``ld_ready``, ``st_valid``, ``mgmt_ack`` or ``mgmt_err`` is unknown at any edge from three cycles
-into the reset.
+The four-state check (``tests/xcheck/run.sh``, Icarus) starts with every flop unknown except the
+toggles of the lane-disable crossing, their held answer and report, and their synchronisers.
+These get random known values from a seed (plusarg ``+seed``, 1 by default, printed in the log),
+because an unknown toggle stops the crossing in a four-state simulation and any known start value
+is harmless (see Resets). Both resets are asserted together. ``mgmt_rst_n`` is released after
+three ``mgmt_clk`` edges, and ``rst_n`` half a clk cycle later. A ``vbcast``, a ``vld``, a
+``vfmadd`` and a ``vst`` are offered at once. Then ``LANE_STATUS`` is read, 1 is written to
+``LANE_DISABLE`` and read back, and a ``vfmadd`` and a reserved operation are offered with lane 0
+disabled. The check fails unless every operation is taken within 500 cycles and completes once
+with its tag. The load must send its request and take both beats, and the store must send both
+beats with their addresses and strobes. Every register request must be answered within 40
+``mgmt_clk`` cycles, without ``mgmt_err``, and each read must return the expected field. It also
+fails if ``op_ready``, ``cmp_valid``, ``ld_req_valid``, ``ld_ready``, ``st_valid``, ``mgmt_ack``
+or ``mgmt_err`` is unknown at any edge of either clock, from the third edge of its own clock after
+its reset falls to the end of the run, or if fewer than 1,000 samples are taken.
 
 Results
 ~~~~~~~
@@ -1255,7 +1266,10 @@ Not checked
 ~~~~~~~~~~~
 
 - Unknown values in the Verilator runs, which are two-state. Only the four-state check looks for
-  them, on the control outputs alone and with a short stimulus.
+  them, on the control outputs alone, on the RTL alone and with a short stimulus. Icarus takes the
+  else branch of an unknown condition, so unknown flags never act there, and the power-up state of
+  the crossing's flags is left to the power-up test of ``reset_both``, the crossing test and the
+  model of the crossing.
 - Pipeline events that do not reach the ports. The own-lane bypass is inferred from the
   completion spacing of an addend chain (five edges shorter than a multiplicand chain), and the
   coincidence of an FMA write and a load write on one edge is reached by a sweep, not observed.
