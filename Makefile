@@ -293,20 +293,13 @@ ci-flow:
 test:
 	tests/run_all.sh
 
-# protocol models, outside CI (Debian package rumur)
-MURPHI_MODELS = $(wildcard model/murphi/*.m)
+# protocol models, outside CI (Debian package rumur), with the configurations and
+# negative runs of model/murphi/Makefile
+MODEL_THREADS ?= 3
 .PHONY: model
 model:
 	python3 model/vpu_model.py --selftest
-	mkdir -p build/model
-	for m in $(MURPHI_MODELS); do \
-		name=$$(basename $$m .m); \
-		rumur --output build/model/$$name.c $$m || exit 1; \
-		cc -O2 -mcx16 -o build/model/$$name build/model/$$name.c -lpthread || exit 1; \
-		timeout 300 build/model/$$name > build/model/$$name.log 2>&1; status=$$?; \
-		tail -4 build/model/$$name.log; \
-		grep -q "No error found" build/model/$$name.log || { echo "model $$name failed (exit $$status)"; exit 1; }; \
-	done
+	$(MAKE) -C model/murphi model model-negative OUT=$(CURDIR)/build/model THREADS=$(MODEL_THREADS)
 
 # layout pictures for the run records
 PLATFORM_LEF = $(FLOW_HOME)/platforms/asap7/lef

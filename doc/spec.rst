@@ -1393,14 +1393,31 @@ These bounds, like the write answer, assume that six clk cycles are shorter than
 cycle, which the model does not check. The write answer's two flags are cleared with the
 register port's other flags, so they add nothing to the reset lengths.
 
-The model of the crossing runs both clocks edge by edge at any ratio, from every power-up state of
-the toggles, their data and the synchronisers, with resets at any edge and flop groups that miss a
-reset assertion on the next edge. It checks that no field that was never written reaches either
-side, that an answered write is never lost to a reset alone, that the field after a management
-reset alone is the one that the reload shows, and that a settled field is the last write, or what
-a reset may leave of an unanswered write or of overlapping resets. A second run without the missed
-assertions checks that the field settles and every write is answered once resets and writes stop.
-Its requester may offer a write on the edge after an answer, one edge earlier than the port takes
-it, and it leaves out reads, refused writes and the timing bounds above. Both runs are part of
-``make -C model/murphi model`` (68 s and 37 s with four threads), and ``model-negative`` includes
-a run in which a write is answered on the edge that takes it, which fails.
+The model of the crossing runs both clocks edge by edge at any ratio. It starts with both resets
+asserted and every flop of the crossing at any value: the toggles, their data, the synchronisers
+and the flags that the resets clear. Each reset is taken to be asserted ahead of its clock's first
+edge, so the flags keep their power-up values only up to that edge, where the model chooses them.
+Resets then fall and rise at any edge, and flop groups may miss a reset assertion on the next
+edge. The model checks that no field that was never written reaches either side, that a waiting
+field differs from the applied one, that an answered write is never lost to a reset alone, that
+the field after a management reset alone is the one that the reload shows, and that a settled
+field is the last write, or what a reset may leave of an unanswered write or of overlapping
+resets. An answer or report captured while it changes is an error, except for the first capture
+after the capturing side's reset, which is never used. A second run without the missed
+assertions checks that the field settles and every write is answered once resets and writes
+stop. Its requester may offer a write on the edge after an answer, one edge earlier than the port
+takes it, and it leaves out reads, refused writes and the timing bounds above. Both runs are part
+of ``make model`` (249 s and 213 s with three threads, the second mostly in its single-threaded
+liveness pass), which also runs ``model-negative``. That includes a run in which a write is
+answered on the edge that takes it, one in which a toggle flips while its side's reset is
+asserted, and one in which a taken field equal to the applied one still waits, and each of them
+fails.
+
+The crossing test (``tests/crossing/run.sh``, Icarus, part of the test command) simulates
+``vpu_mgmt`` from every power-up value of the two toggles, the four synchroniser stages, the four
+event and armed flags and a valid answer that holds an unwritten field. Both resets are asserted
+before the first edges for their minimum lengths, ``mgmt_clk``'s first edge comes at five phases,
+and in a second sweep ``clk`` starts only after the management recovery. ``field_ready`` must rise
+only after the invalid answer and the fetch that follow the management reset, with the field 0.
+The test also replays the model's counterexample edge by edge, and checks that a write back to the
+applied field while another field waits ends the wait at once.

@@ -38,6 +38,7 @@ step model python3 model/vpu_model.py --selftest
 step cases python3 model/gen_cases.py --check
 step fma_unit tests/unit/run_vpu_fma_unit.sh
 step xcheck tests/xcheck/run.sh
+step crossing tests/crossing/run.sh
 step signoff_top signoff_step signoff/vpu_top.toml -j 8 --only lock,design,bench,mutants,coverage --out build/ci/vpu_top
 step signoff_lane signoff_step signoff/vpu_lane.toml -j 8 --only lock,design,mutants,coverage --out build/ci/vpu_lane
 step flow make ci-flow

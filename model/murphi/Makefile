@@ -13,7 +13,8 @@ POSITIVE = messages pipeline_e2_r1 pipeline_e1_r2 pipeline_e2_r2 lane_field lane
 NEGATIVE = messages_COMPARE_BEFORE_REQUEST messages_REQUEST_WAITS_FOR_DATA \
 	messages_STORE_WAITS_FOR_REQUEST messages_RELEASE_WAITS_FOR_LOADS \
 	messages_L1_READS_AT_ACCEPT pipeline_LOAD_READ_PRIORITY \
-	pipeline_COMPARE_LIVE_ONLY pipeline_RELEASE_SEES_MATCH lane_field_ANSWER_AFTER_REPORT
+	pipeline_COMPARE_LIVE_ONLY pipeline_RELEASE_SEES_MATCH lane_field_ANSWER_AFTER_REPORT \
+	lane_field_FLIP_SEES_RESET lane_field_PENDING_DIFFERS
 
 .PHONY: model model-negative clean
 .SECONDARY:

@@ -16,6 +16,8 @@ const
   RELOAD_COPY      : 1;   -- the management copy reloads from the clk side's report
   RESET_ASSERT_MIX : 1;   -- a flop group may miss an asynchronous reset assertion on the next edge
   ANSWER_AFTER_REPORT : 1; -- a write is answered from a report that follows an answer carrying it
+  FLIP_SEES_RESET  : 1;   -- a toggle flips only with its side's reset released
+  PENDING_DIFFERS  : 1;   -- a taken field waits only while it differs from the field applied with it
 
   -- the liveness pass is slow with RESET_ASSERT_MIX, so liveness is checked in a second run
   -- with RESET_ASSERT_MIX = 0 and CHECK_LIVENESS = 1
@@ -32,6 +34,7 @@ type
 
 var
   -- mgmt_clk domain
+  m_powered     : boolean;   -- no mgmt_clk edge since power-up
   m_port        : boolean;   -- mgmt_rst_n low at its port
   m_meta        : boolean;   -- reset synchroniser, true once released
   m_rst_n       : boolean;
@@ -53,6 +56,7 @@ var
   answer_field  : field_t;
 
   -- clk domain (c_rst_n is rst_core_n from the issue control's synchroniser)
+  c_powered      : boolean;
   c_port         : boolean;
   c_meta         : boolean;
   c_rst_n        : boolean;
@@ -150,7 +154,7 @@ end;
 
 -- mgmt_clk edge; mix marks the flop groups that miss a reset assertion:
 -- 0 request_event, 1 answer_armed, 2 primed, copy, loaded, the write flags and the report
--- capture, 3 toggle and held data where the reset clears them
+-- capture, 3 the toggle, and held data where the reset clears them
 
 procedure mgmt_edge(w : field_t; mr, ms : boolean; mix : mmix_t);
 var
@@ -171,7 +175,9 @@ begin
 
   -- request seen, report captured with it
   open := req_seen != answer_toggle & !request_event & !answer_armed;
-  if open & !rst0 then
+  -- A report captured for the first request after the reset is never used, and it may be one
+  -- that a flag from power-up loads on the clk side's first edge.
+  if open & !rst0 & (primed | PRIMED_REQUEST = 0) then
     assert !rep_moved "report captured while the clk side loads it";
   end;
   reload := request_event & (primed | PRIMED_REQUEST = 0) & !loaded;
@@ -216,7 +222,7 @@ begin
       n_valid := loaded | reload;
       n_field := rfield;
     end;
-    if answer_armed then
+    if answer_armed & (FLIP_SEES_RESET = 0 | !rst3) then
       n_toggle := !answer_toggle;
     end;
   else
@@ -304,7 +310,7 @@ begin
 end;
 
 -- clk edge; mix groups: 0 answer_event, 1 request_armed, 2 fresh and the field
--- registers, 3 toggle and report where the reset clears them
+-- registers, 3 the toggle, and report where the reset clears them
 
 procedure clk_edge(idle, ma, ms : boolean; mix : cmix_t);
 var
@@ -332,7 +338,8 @@ begin
   n_qf := ans_field_q;
   n_qcur := q_current;
   if open then
-    if !rst0 then
+    -- likewise an answer to a request from before the reset
+    if !rst0 & (fresh | FRESH_REQUEST = 0) then
       assert !d_moved "answer captured while the mgmt side loads it";
     end;
     n_qv := answer_valid;
@@ -346,7 +353,11 @@ begin
   apply := pending & idle;
   n_applied := apply ? waiting : applied;
   n_waiting := changed ? ans_field_q : waiting;
-  n_pending := changed | (pending & !idle);
+  if PENDING_DIFFERS = 1 then
+    n_pending := changed ? (ans_field_q != n_applied) : (pending & !idle);
+  else
+    n_pending := changed | (pending & !idle);
+  end;
   n_ready := ready | take;
   n_newest := n_pending ? n_waiting : n_applied;
 
@@ -372,7 +383,7 @@ begin
       n_rr := n_ready;
       n_rn := n_newest;
     end;
-    if request_armed then
+    if request_armed & (FLIP_SEES_RESET = 0 | !rst3) then
       n_toggle := !request_toggle;
     end;
   else
@@ -497,7 +508,7 @@ end;
 
 ruleset w : field_t; mr : boolean; ms : boolean do
   rule "mgmt_clk edge"
-    !m_fell
+    !m_powered & !m_fell
     & (w = NOWRITE | (w < NWRITE & !quiet & m_rst_n & !write_open))
     & (!mr | req_moved) & (!ms | m_rose)
   ==>
@@ -518,7 +529,7 @@ end;
 
 ruleset idle : boolean; ma : boolean; ms : boolean do
   rule "clk edge"
-    !c_fell
+    !c_powered & !c_fell
     & (idle | !quiet)
     & (!ma | ans_moved) & (!ms | c_rose)
   ==>
@@ -532,6 +543,44 @@ ruleset idle : boolean; ma : boolean; mix : cmix_t do
     & (!ma | ans_moved)
   ==>
     clk_edge(idle, ma, c_rose, mix);
+  end;
+end;
+
+-- First edges after power-up. The flags that the resets clear hold any value until then, and
+-- they reach the other side only through a toggle flip and the held data loaded on this edge.
+-- One set of flag values therefore stands for every set that loads the same data. Nothing is
+-- applied on an edge under the reset, so core_idle is left out.
+
+ruleset re : boolean; aa : boolean; v : boolean; f : field_t; mr : boolean; ms : boolean do
+  rule "first mgmt_clk edge"
+    m_powered
+    & (re | (!v & f = 0))
+    & (!mr | req_moved) & (!ms | m_rose)
+  ==>
+    request_event := re;
+    answer_armed := aa;
+    primed := false;
+    loaded := v;
+    copy := f;
+    mgmt_edge(NOWRITE, mr, ms, 0);
+    m_powered := false;
+  end;
+end;
+
+ruleset ae : boolean; ra : boolean; r : boolean; f : field_t; ma : boolean; ms : boolean do
+  rule "first clk edge"
+    c_powered
+    & (ae | (!r & f = 0))
+    & (!ma | ans_moved) & (!ms | c_rose)
+  ==>
+    answer_event := ae;
+    request_armed := ra;
+    fresh := false;
+    ready := r;
+    pending := false;
+    applied := f;
+    clk_edge(true, ma, ms, 0);
+    c_powered := false;
   end;
 end;
 
@@ -561,17 +610,21 @@ rule "rst_n rises"
   c_rose := true;
 end;
 
+-- After the first edges, so that the liveness run has fewer states to prove; a state before
+-- them reaches one after them with the same resets and no write.
 rule "no more resets or writes"
-  !quiet & !m_port & !c_port
+  !quiet & !m_port & !c_port & !m_powered & !c_powered
 ==>
   quiet := true;
 end;
 
--- power-up: both resets low; toggles, held data and synchronisers at every value
+-- power-up: both resets low; toggles, held data and synchronisers at every value, and the
+-- flags at theirs from the first edges above
 
 ruleset mt : boolean; ct : boolean; mv : boolean; af : field_t; rr : boolean; rn : field_t;
         r0 : boolean; r1 : boolean; a0 : boolean; a1 : boolean do
   startstate "power-up"
+    m_powered := true;
     m_port := true;
     m_meta := false;
     m_rst_n := false;
@@ -592,6 +645,7 @@ ruleset mt : boolean; ct : boolean; mv : boolean; af : field_t; rr : boolean; rn
     answer_valid := mv;
     answer_field := af;
 
+    c_powered := true;
     c_port := true;
     c_meta := false;
     c_rst_n := false;
@@ -634,6 +688,9 @@ invariant "no field that was never written"
   (c_rst_n -> applied < NWRITE)
   & (c_rst_n & pending -> waiting < NWRITE)
   & (m_rst_n & loaded -> copy < NWRITE);
+
+invariant "a waiting field differs from the applied one"
+  c_rst_n & pending -> waiting != applied;
 
 -- while kept, allowed holds the answered write alone
 invariant "an answered write is never lost to a reset alone"

@@ -174,7 +174,7 @@ sign-off. `make model` also needs Debian's `rumur`.
 | `make targets-lane`, `make targets-top`, `make flat-timing`, `make targets-selftest` | the project's own target scripts (the top's include the clock report, neighbour hold with the tap offsets and the lane port budgets), flat timing, and their checks on damaged inputs |
 | `make reports`, `make report-power` | the figures of `doc/reports.rst`; the power report simulates the workload on both routed netlists (a Verilator build of about 14 minutes and 5.5 GB) |
 | `signoff run signoff/vpu_lane.toml` | the whole sign-off run of the lane (about 12 minutes with `-j 4` in clean-4); the top's takes about 32 |
-| `make model` | the reference model's self-test and the Murphi models (outside CI) |
+| `make model` | the reference model's self-test and the Murphi models with their negative runs (outside CI, about 30 minutes with three threads) |
 | `make pictures` | the layout pictures of the run records |
 
 Stages are redone when the content of their inputs changes, and every stage runs at 7 threads
