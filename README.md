@@ -164,7 +164,7 @@ sign-off. `make model` also needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: model self-test, case-file check, FMA unit test, four-state check, `signoff --only lock,design,bench,mutants,coverage` at the top and `lock,design,mutants,coverage` in the lane, and the lane flow through global placement with its constraint, floorplan and early checks |
+| `make test` | the CI test: model self-test, case-file check, FMA unit test, four-state check, crossing test, `signoff --only lock,design,bench,mutants,coverage` at the top and `lock,design,mutants,coverage` in the lane, and the lane flow through global placement with its constraint, floorplan and early checks |
 | `make place-lane`, `make place-top` | synthesis, floorplan and placement of each level |
 | `make final-lane`, `make final-top` | each level through its clock tree, routing, repair on the routed database in two rounds (the lane with its clock repair first, the top with a last slew round and its setup round after), fill and GDS |
 | `make views-lane` | the lane's LEF and Liberty for the top, from the routed lane, one corner a session |
