@@ -161,7 +161,9 @@ $(TOP_WORK)/eco.key: $(TOP_WORK)/route.key FORCE
 	$(call key,flow/top/eco.mk flow/scripts/eco_attempts.sh flow/scripts/eco_extract.tcl flow/scripts/eco_repair.tcl flow/scripts/eco_finish.tcl flow/scripts/eco_steps.tcl $(TOP_CONFIG),$<)
 $(TOP_WORK)/last.key: $(TOP_WORK)/eco.key FORCE
 	$(call key,flow/scripts/eco_last.tcl flow/scripts/eco_setup.tcl flow/scripts/eco_steps.tcl flow/top/eco.mk $(TOP_CONFIG),$<)
-$(TOP_WORK)/final.key: $(TOP_WORK)/last.key FORCE
+$(TOP_WORK)/clock.key: $(TOP_WORK)/last.key FORCE
+	$(call key,flow/scripts/clock_slew_extract.tcl flow/scripts/top_clock_slew.tcl flow/scripts/top_clock_hold.tcl flow/scripts/eco_steps.tcl flow/scripts/clock_branches.tcl $(TOP_CONFIG),$<)
+$(TOP_WORK)/final.key: $(TOP_WORK)/clock.key FORCE
 	$(call key,flow/scripts/top_final.tcl $(wildcard $(LANE_GDS)) $(TOP_CONFIG),$<)
 
 # synthesis needs only the lane's ports, so the top's cell count comes early
@@ -204,15 +206,23 @@ $(TOP_WORK)/eco.done: $(TOP_WORK)/eco.key $(TOP_WORK)/route.done
 $(TOP_WORK)/last.done: $(TOP_WORK)/last.key $(TOP_WORK)/eco.done
 	$(call eco_round,top,$(TOP_WORK),vpu_top,eco_last,5_5_eco_last)
 	$(call eco_round,top,$(TOP_WORK),vpu_top,eco_setup,5_5_eco_setup)
+	cp $(TOP_WORK)/results/asap7/vpu_top/base/5_route.odb $(TOP_WORK)/results/asap7/vpu_top/base/5_5_last.odb
+	touch $@
+# clock pin slew repair on the last rounds' database (5_5_last.odb to
+# 5_route.odb), and hold repair on its extracted wires
+$(TOP_WORK)/clock.done: $(TOP_WORK)/clock.key $(TOP_WORK)/last.done
+	$(orfs_top) run RUN_SCRIPT=$(CURDIR)/flow/scripts/clock_slew_extract.tcl RUN_LOG_NAME_STEM=5_6_clock_extract
+	$(call eco_round,top,$(TOP_WORK),vpu_top,top_clock_slew,5_6_clock)
+	$(call eco_round,top,$(TOP_WORK),vpu_top,top_clock_hold,5_6_clock_hold)
 	touch $@
 # metal fill, the final report on extracted parasitics and the GDS with the
 # lanes' own (6_1_fill.odb, 6_final.odb, 6_final.gds)
-$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/last.done
+$(TOP_WORK)/final.done: $(TOP_WORK)/final.key $(TOP_WORK)/clock.done
 	$(orfs_top) do-finish
 	$(orfs_top) do-gds
 	touch $@
 
-.PHONY: synth-top floorplan-top globalplace-top place-top cts-top route-top eco-top last-top final-top
+.PHONY: synth-top floorplan-top globalplace-top place-top cts-top route-top eco-top last-top clock-top final-top
 synth-top: $(TOP_WORK)/synth.done
 floorplan-top: $(TOP_WORK)/floorplan.done
 globalplace-top: $(TOP_WORK)/globalplace.done
@@ -221,6 +231,7 @@ cts-top: $(TOP_WORK)/cts.done
 route-top: $(TOP_WORK)/route.done
 eco-top: $(TOP_WORK)/eco.done
 last-top: $(TOP_WORK)/last.done
+clock-top: $(TOP_WORK)/clock.done
 final-top: $(TOP_WORK)/final.done
 
 # floorplan and scan targets; CHECK_STAGE 3_place holds the legalised
