@@ -12,6 +12,11 @@ integration notes in `doc/integration.rst`.
 
 ![vpu_top routed, M3 to M7 with the four lanes (run clean-5)](runs/clean-5-top.png)
 
+The RTL of commit `ebd7975` mends two faults of the lane-disable crossing (a field applied from
+power-up flags with both resets asserted, and a write back to the applied field that waited), and
+commit `39294d9` adds the top's clock stage. Run clean-6, which builds them, is in sign-off; until
+its record lands, every figure below is run clean-5's, built from the RTL before the mend.
+
 Release 1.2 is run clean-5: `make signoff SIGNOFF_FLAGS=--record` at 7 threads from an empty
 `build/` in a fresh clone of `ea52b18`, resumed once at `2512b93` (below), with the records at
 `35df46b` and the `--release` runs on that commit. Every figure below comes from that run.
