@@ -6,13 +6,13 @@ The lane partition ``vpu_lane`` is hardened once and placed four times around th
 (MX), each with its pin edge facing the band. One lane constraint set serves all four placements.
 It divides every crossing between a lane and the band at the lane pin, and the clock latency and
 the static drop between the two levels. The figures from layout on this page come from run
-clean-5, release 1.2, built from a clean checkout of commit ``ea52b18`` and resumed at
-``2512b93`` for the top's last repair stage, with its sign-off records in commit ``35df46b``
-(Titicaca-VPU reports). Against run clean-4 the one change to the flow is that the top's repair
-holds its ``clk`` inputs against a minimum delay of -5 ps, while sign-off and the views keep 0.
-The lane of clean-5 is bit for bit that of clean-4, so the lane's own figures are unchanged. The
-static drop rests on the bank macros' abstract and typical-only views, so its figures are
-estimates.
+clean-6, release 1.3, with its sign-off records in commit ``51dbb5c`` (Titicaca-VPU reports).
+Against release 1.2 (run clean-5) the band's register block has a mended lane-disable crossing
+and the top's flow a clock stage after its last repair round, so the top was built again. The
+lane was built again from the same RTL, its LEF and Liberty views are byte for byte those of
+clean-5, whose lane is that of clean-4, and its sign-off figures are the same, so the lane's own
+figures are unchanged. The static drop rests on the bank macros' abstract and typical-only views,
+so its figures are estimates.
 
 Port budgets
 ------------
@@ -122,32 +122,32 @@ in every crossing. Held to 250 ps, it costs a crossing bit at FF no more than th
 of hold that the hold budget covers (specification, Timing). The band's tree is balanced to the
 lane's mean register latency.
 
-.. list-table:: Clock budgets across the partition (run clean-5, ``make targets-top``)
+.. list-table:: Clock budgets across the partition (run clean-6, ``make targets-top``)
    :header-rows: 1
 
    * - figure
      - budget
      - SS
      - FF
-     - clean-4, SS / FF
+     - clean-5, SS / FF
      - clean-3, SS / FF
    * - clk port to the four lane taps
      - about 150 ps
-     - 141.4 to 142.8 ps
-     - 86.7 to 87.4 ps
-     - 141.6 to 143.4 ps / 86.7 to 87.9 ps
+     - 143.1 to 147.1 ps
+     - 88.2 to 91.9 ps
+     - 141.4 to 142.8 ps / 86.7 to 87.4 ps
      - 141.2 to 145.4 ps / 86.4 to 90.1 ps
    * - spread of the four taps
      - 15 ps
-     - 1.4 ps
-     - 0.8 ps
-     - 1.8 ps / 1.2 ps
+     - 4.1 ps
+     - 3.7 ps
+     - 1.4 ps / 0.8 ps
      - 4.2 ps / 3.7 ps
    * - slew at the lane clock pins
      - within 5 ps of 34 ps (SS) and 24 ps (FF)
-     - 32.5 to 33.2 ps
-     - 21.9 to 22.6 ps
-     - 32.5 to 33.4 ps / 21.8 to 23.0 ps
+     - 32.4 to 35.1 ps
+     - 21.6 to 25.0 ps
+     - 32.5 to 33.2 ps / 21.9 to 22.6 ps
      - 31.0 to 31.4 ps / 20.3 to 20.8 ps
    * - lane clock pin to its latest sink
      - 250 ps
@@ -163,37 +163,40 @@ lane's mean register latency.
      - 220.0 ps / 141.3 ps
    * - band registers against lane registers
      - 10 ps
-     - +0.8 ps
-     - +1.4 ps
-     - +1.6 ps / +2.1 ps
+     - +0.2 ps
+     - +0.2 ps
+     - +0.8 ps / +1.4 ps
      - +9.6 ps / -3.9 ps
    * - insertion, clk port to any sink
      - 600 ps
-     - 383.5 ps
-     - 247.4 ps
-     - 390.4 ps / 252.3 ps
+     - 373.9 ps
+     - 237.9 ps
+     - 383.5 ps / 247.4 ps
      - 397.2 ps / 257.6 ps
    * - skew across both levels
      - 100 ps
-     - 86.5 ps
-     - 57.3 ps
-     - 93.2 ps / 62.2 ps
+     - 75.3 ps
+     - 46.3 ps
+     - 86.5 ps / 57.3 ps
      - 86.7 ps / 61.9 ps
 
 Every clock budget is met at both corners. The lane's sinks lie 155.6 to 218.3 ps after its pin
 at SS, so the lane meets its 250 ps latency budget with 31.7 ps to spare. The lane reaches its
 clock gates through the two placed levels of its own distribution (specification, Clocking, Lane
 tree), and the bank gates stand beside the macro clock pins that they drive. The lane latencies are
-timed with the slew of 34 ps (SS) and 24 ps (FF) that the lane's views assume at the clock pin, and
-the routed taps give 0.8 to 1.5 ps less at SS and 1.4 to 2.1 ps less at FF.
+timed with the slew of 34 ps (SS) and 24 ps (FF) that the lane's views assume at the clock pin. The
+routed taps give 1.6 ps less to 1.1 ps more at SS and 2.4 ps less to 1.0 ps more at FF.
 
-The band's register mean lies 0.8 ps after the lanes' at SS and 1.4 ps after it at FF, against
-+1.6 ps and +2.1 ps in run clean-4 and +9.6 ps and -3.9 ps in run clean-3. With the band's tree in
-SLVT cells and aimed 9.5 ps early, the two offsets lie within 0.6 ps of each other. The skew across
-both levels runs from the lanes' earliest sinks, 297.0 ps after the ``clk`` port at SS, to the
-band's latest, 383.5 ps. It leaves 13.5 ps of the 100 ps budget, against 6.8 ps in clean-4, whose
-band's latest sink lay at 390.4 ps, and 13.3 ps in clean-3. The crossings meet hold in flat timing
-(see below).
+The band's register mean lies 0.2 ps after the lanes' at both SS and FF, against +0.8 ps and
++1.4 ps in run clean-5 and +9.6 ps and -3.9 ps in run clean-3. With the band's tree in SLVT cells
+and aimed 9.5 ps early, the two corners give the same offset. The skew across both levels runs
+from the lanes' earliest sinks, 298.7 ps after the ``clk`` port at SS, to the band's latest,
+373.9 ps. It leaves 24.7 ps of the 100 ps budget, against 13.5 ps in clean-5, whose band's latest
+sink lay at 383.5 ps, and 13.3 ps in clean-3. The crossings meet hold in flat timing (see
+below), and ``make target-top-neighbour`` shows that they still meet it at SS and FF with any one
+lane's tap moved by up to 15 ps. In run clean-6 the least margin is at FF, on the paths from a
+lane's ``xo_*`` registers to the band's permute input registers, 26.4 ps with the taps as routed
+and 11.4 ps with one tap 15 ps early.
 
 Static drop
 -----------
@@ -202,13 +205,13 @@ The static drop limit of 3% of the supply on each rail is shared as 1% inside a 
 top, because the drops of the two levels add (specification, Power). The specification takes each
 register-file macro at 4 mW. Sign-off adds those 4 mW to what the macro's Liberty view gives at
 the workload's activity. With the macro clocks gated, the view gives 1.72 to 2.16 mW a macro in
-the lane's sign-off of run clean-5, whose lane is that of clean-4, so sign-off counts 23.78 mW
+the lane's sign-off of run clean-5, and clean-6's lane is the same, so sign-off counts 23.78 mW
 for a lane's four macros, against about 36.0 mW in clean-3, and the drops below are still higher
 than the specification's figure would give. The lane's analysis feeds its M5 supply pins as
 ideal sources and the top's analysis draws each lane's current at the lane's straps, so the sum
 of the two worst figures bounds the drop at any lane sink.
 
-.. list-table:: Static drop (sign-off, run clean-5, estimates)
+.. list-table:: Static drop (sign-off, run clean-6, estimates)
    :header-rows: 1
 
    * - rail
@@ -227,10 +230,10 @@ of the two worst figures bounds the drop at any lane sink.
      - 1.58%
      - 0.57%, 1.59%, 2.16%
 
-The lane's figures are unchanged from clean-4, since the lane is the same. The top's sign-off of
-clean-5 counted each lane at the 36.9 mW of the lane's own run, 184.5 mW for the block, and gave
-the same drop as the record sign-off of clean-4. Against clean-3, at 251.1 mW for the block, the
-sum fell by about 0.6 percentage points on each rail.
+The lane's figures are unchanged since clean-4, because the lane is the same. The top's sign-off
+of clean-6 counted each lane at the 36.9 mW of the lane's own run, 184.7 mW for the block, and
+gave the same drop as clean-5 at 184.5 mW. Against clean-3, at 251.1 mW for the block, the sum
+fell by about 0.6 percentage points on each rail.
 
 Budgets in the four placements
 ------------------------------
@@ -242,7 +245,7 @@ SS and FF for the scan ports. For each lane instance and group it reports the wo
 hold slack of the paths through the group's pins, and the budget's own slack, which is the flat
 arrival at the lane pin against the share of the period. Each lane's reference is the mean clock
 arrival at its own registers in that placement, each register taken midway between its early and
-late arrival (316.2 to 317.7 ps after the clk port at SS, 198.8 to 199.7 ps at FF, run clean-5).
+late arrival (317.9 to 322.2 ps after the clk port at SS, 200.1 to 204.4 ps at FF, run clean-6).
 
 The timer keeps no arrival at a hierarchical pin, so a lane pin is read at the leaf pins on either
 side of it: the latest arrival at the receiving cells for setup and the earliest at the driver for
@@ -265,13 +268,13 @@ period, S the band's share, r the reference and a the arrival, the budget slacks
 In shift OpenSTA takes a clock gate whose SE is held at 1 for a constant, and drops the rising
 edge of the gated clock. The shift sessions here and those of ``make flat-timing`` therefore hold
 only the scan flops' SE at 1 and leave the gates' enables free, which passes the same clock. In
-run clean-5 flat timing in shift times all 19,053 register clock pins of the die at SS and FF.
+run clean-6 flat timing in shift times all 19,053 register clock pins of the die at SS and FF.
 
 Each cell below gives the budget's slack and then the flat slack of the worst path through the
 group, in ps, setup at SS and hold at FF. The scan ports are timed in shift, the other groups in
 func.
 
-.. list-table:: Setup at SS (run clean-5)
+.. list-table:: Setup at SS (run clean-6)
    :header-rows: 1
 
    * - group
@@ -280,57 +283,57 @@ func.
      - ``u_lane2``
      - ``u_lane3``
    * - ``rst_n``
-     - 65.5 / 343.7
-     - 56.7 / 335.8
-     - 67.6 / 346.3
-     - 55.8 / 334.6
+     - 80.5 / 354.2
+     - 68.3 / 340.9
+     - 78.4 / 351.9
+     - 69.7 / 342.3
    * - ``ctl_*``
-     - 243.7 / 689.3
-     - 201.2 / 678.5
-     - 204.6 / 684.5
-     - 180.7 / 611.3
+     - 272.0 / 719.6
+     - 234.8 / 682.8
+     - 261.7 / 710.2
+     - 165.4 / 633.9
    * - ``xi_*``
-     - 169.8 / 598.1
-     - 192.5 / 632.8
-     - 173.4 / 599.1
-     - 219.8 / 636.8
+     - 208.6 / 646.2
+     - 191.3 / 615.5
+     - 223.7 / 657.7
+     - 191.6 / 591.5
    * - ``wi_*``
-     - 226.2 / 689.8
-     - 152.1 / 602.5
-     - 224.5 / 666.5
-     - 193.9 / 638.5
+     - 262.2 / 700.3
+     - 187.6 / 629.5
+     - 253.8 / 702.0
+     - 205.0 / 654.1
    * - ``li_*``
-     - 205.6 / 661.9
-     - 128.9 / 576.1
-     - 166.2 / 627.1
-     - 189.1 / 638.0
+     - 234.8 / 652.6
+     - 80.1 / 514.4
+     - 250.6 / 687.1
+     - 178.2 / 611.4
    * - ``sts_*``
-     - 509.8 / 834.1
-     - 455.2 / 709.5
-     - 504.7 / 819.3
-     - 446.0 / 697.6
+     - 508.5 / 817.2
+     - 497.4 / 679.3
+     - 506.2 / 822.4
+     - 481.6 / 661.8
    * - ``xo_*``
-     - 477.1 / 648.4
-     - 443.7 / 580.2
-     - 454.8 / 646.0
-     - 437.3 / 558.2
+     - 479.4 / 655.0
+     - 427.2 / 573.4
+     - 452.5 / 642.2
+     - 444.4 / 580.4
    * - ``ro_*``
-     - 521.0 / 802.7
-     - 518.6 / 803.2
-     - 518.6 / 794.8
-     - 514.4 / 787.4
+     - 515.4 / 790.3
+     - 501.3 / 788.0
+     - 511.7 / 796.8
+     - 438.8 / 747.1
    * - ``scan_in``
-     - 3,835.0 / 9,587.1
-     - 3,832.5 / 9,587.3
-     - 3,806.8 / 9,583.8
-     - 3,835.1 / 9,595.3
+     - 3,836.2 / 9,619.4
+     - 3,825.3 / 9,580.6
+     - 3,833.2 / 9,615.6
+     - 3,823.9 / 9,578.8
    * - ``scan_out``
-     - 5,657.8 / 5,510.1
-     - 5,658.5 / 5,556.4
-     - 5,652.2 / 5,512.9
-     - 5,660.2 / 5,614.2
+     - 5,658.3 / 5,520.4
+     - 5,658.5 / 5,557.2
+     - 5,654.5 / 5,514.8
+     - 5,660.5 / 5,594.8
 
-.. list-table:: Hold at FF (run clean-5)
+.. list-table:: Hold at FF (run clean-6)
    :header-rows: 1
 
    * - group
@@ -339,76 +342,75 @@ func.
      - ``u_lane2``
      - ``u_lane3``
    * - ``rst_n``
-     - 147.6 / 200.4
-     - 158.1 / 208.8
-     - 147.5 / 198.3
-     - 158.0 / 209.8
+     - 151.3 / 201.6
+     - 159.3 / 211.5
+     - 151.4 / 203.7
+     - 158.1 / 209.9
    * - ``ctl_*``
-     - 22.7 / 51.7
-     - 27.3 / 53.6
-     - 26.1 / 50.2
-     - 23.2 / 48.9
+     - 27.1 / 56.4
+     - 20.5 / 46.5
+     - 25.8 / 54.8
+     - 20.3 / 47.5
    * - ``xi_*``
-     - 18.0 / 41.0
-     - 20.1 / 45.6
-     - 25.3 / 47.6
-     - 24.1 / 48.3
+     - 23.6 / 45.5
+     - 23.7 / 48.9
+     - 17.5 / 41.5
+     - 27.6 / 49.7
    * - ``wi_*``
-     - 18.6 / 45.1
-     - 35.5 / 66.6
-     - 27.5 / 57.4
-     - 37.6 / 64.0
+     - 23.6 / 51.8
+     - 38.7 / 64.1
+     - 22.1 / 49.1
+     - 31.2 / 60.6
    * - ``li_*``
-     - 16.9 / 39.8
-     - 35.3 / 74.4
-     - 33.4 / 57.8
-     - 23.8 / 51.1
+     - 24.8 / 48.7
+     - 33.1 / 64.8
+     - 22.4 / 45.2
+     - 32.4 / 61.6
    * - ``sts_*``
-     - 27.6 / 33.8
-     - 28.2 / 78.2
-     - 29.2 / 27.5
-     - 31.8 / 84.7
+     - 27.6 / 28.0
+     - 27.6 / 81.7
+     - 30.8 / 34.5
+     - 30.0 / 100.0
    * - ``xo_*``
-     - 15.2 / 26.6
-     - 15.0 / 27.7
-     - 15.4 / 26.6
-     - 14.6 / 30.9
+     - 14.0 / 26.4
+     - 14.6 / 32.1
+     - 17.1 / 26.4
+     - 14.2 / 36.4
    * - ``ro_*``
-     - 19.3 / 27.8
-     - 18.8 / 27.8
-     - 19.9 / 26.9
-     - 19.6 / 29.2
+     - 19.0 / 26.6
+     - 18.8 / 26.9
+     - 19.3 / 26.4
+     - 18.7 / 27.2
    * - ``scan_in``
-     - 26.7 / 72.4
-     - 32.8 / 64.1
-     - 24.9 / 62.3
-     - 29.5 / 65.2
+     - 23.6 / 60.8
+     - 27.1 / 54.4
+     - 31.2 / 75.2
+     - 30.5 / 67.7
    * - ``scan_out``
-     - 43.7 / 119.3
-     - 34.0 / 147.0
-     - 34.2 / 107.2
-     - 33.7 / 115.4
+     - 44.1 / 137.8
+     - 34.4 / 142.6
+     - 33.5 / 89.7
+     - 33.1 / 104.9
 
-At the other corners every budget has more slack: setup at FF at least 229.4 ps (``rst_n`` of
-``u_lane3``) and hold at SS at least 42.6 ps (``xi_*`` of ``u_lane0``). Every flat path through a
-lane pin meets, the worst being the reset into ``u_lane3`` at +334.6 ps for setup at SS and
-``xo_*`` of ``u_lane0`` at +26.6 ps for hold at FF (the reset into ``u_lane0`` at +327.1 ps and
-``xo_*`` of ``u_lane2`` at +26.1 ps in run clean-4).
+At the other corners every budget has more slack: setup at FF at least 225.3 ps (``rst_n`` of
+``u_lane1``) and hold at SS at least 38.6 ps (``xi_*`` of ``u_lane2``). Every flat path through a
+lane pin meets, the worst being the reset into ``u_lane1`` at +340.9 ps for setup at SS and
+``xo_*`` of ``u_lane0`` and ``u_lane2`` at +26.4 ps for hold at FF (the reset into ``u_lane3`` at
++334.6 ps and ``xo_*`` of ``u_lane0`` at +26.6 ps in run clean-5).
 
-The lane constraint set therefore holds in all four placements for every group, in both modes
-and at both corners. The tightest margins are the hold budget of the ``xo_*`` outputs at FF,
-14.6 to 15.4 ps, and the reset's setup budget, 55.8 to 67.6 ps at SS. The functional inputs keep
-16.9 to 37.6 ps of their hold budgets at FF. In run clean-4 the reset's setup budget kept 48.4 to
-49.5 ps and the ``xo_*`` hold budget 14.5 to 16.4 ps, and in run clean-3 17.0 to 19.6 ps and
-7.0 to 10.5 ps.
+The lane constraint set therefore holds in all four placements for every group, in both modes and at
+both corners. The tightest margins are the hold budget of the ``xo_*`` outputs at FF, 14.0 to 17.1
+ps, and the reset's setup budget, 68.3 to 80.5 ps at SS. Among the other groups the load data of
+``u_lane1`` (``li_*``) keeps the least setup budget, 80.1 ps. The functional inputs keep 17.5 to
+38.7 ps of their hold budgets at FF. In run clean-5 the reset's setup budget kept 55.8 to 67.6 ps
+and the ``xo_*`` hold budget 14.6 to 15.4 ps, and in run clean-3 17.0 to 19.6 ps and 7.0 to 10.5 ps.
 
 The reset is the one lane input that has no register of its own at the band's lane edge. It leaves
-the band's reset synchroniser and passes the ``test_mode`` bypass gate, and since run top-clock-1
-it reaches the four lanes on a branch of its own, which the tree stage of clean-5 logs as
-``reset: the lanes' rst_n on a copy of _35826_ (INVx8_ASAP7_75t_R) and two buffers``, as in
-clean-4. In run clean-5 it arrives 376.8 to
-388.6 ps after each lane's mean clock at SS, inside its 444.4 ps share (394.9 to 396.0 ps in
-clean-4). In run clean-1, when it hung from the buffer tree that also feeds the band's own
-registers, it arrived up to 597.7 ps after the mean clock (``u_lane2``) and missed the share in
-three placements. The lane's own sign-off times the reset against 444.4 ps, so a change to the
-band's reset tree must be checked here again.
+the band's reset synchroniser and passes the ``test_mode`` bypass gate, and since run top-clock-1 it
+reaches the four lanes on a branch of its own. The tree stage of clean-5 logs it as ``reset: the
+lanes' rst_n on a copy of _35826_ (INVx8_ASAP7_75t_R) and two buffers``, and clean-6's tree-stage
+log was not read for this. In run clean-6 the reset arrives 363.9 to 376.1 ps after each lane's mean
+clock at SS, inside its 444.4 ps share (376.8 to 388.6 ps in clean-5). In run clean-1, when it hung
+from the buffer tree that also feeds the band's own registers, it arrived up to 597.7 ps after the
+mean clock (``u_lane2``) and missed the share in three placements. The lane's own sign-off times the
+reset against 444.4 ps, so a change to the band's reset tree must be checked here again.

@@ -5,20 +5,19 @@ Titicaca-VPU is delivered to chip integration as one hard block, ``vpu_top``, a 
 247.87 x 211.30 um in ASAP7. It holds four hardened ``vpu_lane`` partitions and the band between
 them, and has one supply pair, two clocks, two asynchronous resets and 20 scan chains. Its
 function and port behaviour are given in the specification (Titicaca-VPU specification) and the
-interface document (Titicaca-VPU interface). Every figure below comes from run clean-5, release
-1.2, unless another run is named. Run clean-5 was built by ``make signoff`` from a clean checkout
-of commit ``ea52b18`` with an empty build folder. The top's last repair stage stopped on a flow
-fault (the early exit of ``flow/scripts/eco_last.tcl`` copied the database but not its
-extraction), commit ``2512b93`` mended it, and the same build resumed from that stage. The
-databases therefore come from ``ea52b18`` up to the top's second repair round and from
-``2512b93`` after it, and the sign-off records are commit ``35df46b``. The one change to the
-design flow against run clean-4, the previous build of release 1.2 (commits ``fe7171f``,
-``db346a6`` and ``b04474d``), is that the top's flow repairs the hold of its inputs on ``clk``
-against a minimum delay of -5 ps (see Timing views). The lane of clean-5 is bit for bit the lane
-of clean-4 (the same netlist, DEF, LEF and Liberty), so its figures are the same. Release 1.1 is
-run clean-3 (built by commit ``61b0150``) and release 1.0 is run clean-2 (built by commit
-``27d6345``, signed off at ``00782a7``). A table or sentence that still gives the figures of an
-older run says so, and those figures were not read again from clean-5. The register-file macro
+interface document (Titicaca-VPU interface). Every figure below comes from run clean-6, release
+1.3, unless another run is named. Run clean-6 was built by ``make signoff`` in an empty build
+folder, from a checkout of commit ``ebd7975`` for the lane and the top's synthesis and of
+``25f58fb`` from the top's floorplan on. The top's clock stage of commit ``39294d9`` (``make
+clock-top``, see Open items) then ran on the database of the top's last repair stage, and the
+sign-off records are commit ``51dbb5c``. Against release 1.2 (run clean-5, records at
+``35df46b``) the RTL changes only in the lane-disable crossing of the register block, which lies
+in the band, and the top's flow gains that clock stage. The lane's LEF and Liberty views of
+clean-6 are byte for byte those of clean-5, whose lane is that of clean-4, and its sign-off
+figures are the same, so the lane's figures hold for all three runs. Release 1.1 is run clean-3
+(built by commit ``61b0150``) and release 1.0 is run clean-2 (built by commit ``27d6345``, signed
+off at ``00782a7``). A table or sentence that still gives the figures of an older run says so,
+and those figures were not read again from clean-6. The register-file macro
 ``fakeregfile_64x64`` has a typical-only timing view and an assumed power of 4 mW, so every
 timing, power and drop figure here is an estimate.
 
@@ -29,8 +28,8 @@ Hand-off views
 with their checksums in ``SHA256SUMS``, and checks the clock latency of every timing view (see
 Clock latency of the views). Chip integration needs those of ``vpu_top``. The lane's views are
 the ones that the top was built and timed with. ``make abstract-lane`` writes the lane's LEF and
-Liberty views into ``views/vpu_lane``, and in run clean-5 the lane's sign-off found them equal to
-those of the build.
+Liberty views into ``views/vpu_lane``, and in run clean-6 the lane's build gave views equal to
+them byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -57,9 +56,9 @@ those of the build.
      - the constraints of each mode with its case analysis and the budgets' reference register
        resolved, in ps and fF as their ``set_units`` line states
 
-Run clean-5 wrote every file of the table from the final database of each level (``6_final``),
-after the top's last repair stage, and its view check ended ``check_views PASS: 6 views``. In run
-clean-4 the top's files had been written before its last repair round. Against release 1.0,
+The files of the table are written from the final database of each level (``6_final``), after
+the top's last repair stage. In run clean-5 the view check ended ``check_views PASS: 6 views``,
+and clean-6's view check was not read for these notes. Against release 1.0,
 the timing views of release 1.1 and later carry the ``clk`` latency of their own corner through
 both levels, the latency files carry the views' clock-tree paths, and the lane's views are timed
 with the slew of the tap at the lane clock pin.
@@ -72,7 +71,8 @@ arrangement around a central band, the north pair in R0 and the south pair in MX
 lane's pin edge faces the band. The two vertical channels between the lanes of a pair are 9.87 um
 wide and hold no standard cells. The positions below were read from the final DEF of the top in
 run clean-4, and they are the same as in releases 1.0 and 1.1. They were not read again from
-clean-5's DEF, whose die has the same size of 247.87 x 211.30 um in its sign-off.
+the DEF of clean-5 or clean-6, whose dies have the same size of 247.87 x 211.30 um in their
+sign-off.
 
 .. list-table:: Placement inside the outline (um from the lower-left corner)
    :header-rows: 1
@@ -121,9 +121,9 @@ west end, the L1 at its east end, and the register port and the test pins in the
 0.084 um) and M7 (0.032 x 0.069 um). Every pin touches the die edge. The pin placer puts each pin
 within its edge's range, so positions can move between runs, and the hand-off LEF gives those of
 its run. The layers and positions below were read from the hand-off LEF of run clean-4, and
-they were not read again from clean-5's LEF. Against release 1.1, the pin placer moved the west
-and east pins within their edges' ranges and put ``rst_n`` on M4 in place of M6. The south and
-north pins kept their places.
+they were not read again from the LEF of clean-5 or clean-6. Against release 1.1, the pin placer
+moved the west and east pins within their edges' ranges and put ``rst_n`` on M4 in place of M6.
+The south and north pins kept their places.
 
 .. list-table:: Top-level pins
    :header-rows: 1
@@ -226,58 +226,58 @@ the pin driven by ``BUFx4_ASAP7_75t_L``. The port references are the exception, 
 the table. The tap, band, lane and hierarchy rows come from ``make targets-top``, and the port
 references from the sign-off run of ``vpu_top``. The band's sinks include the store-queue
 macros' clock pins, which are clocked ahead of the band's registers by design. The capacitances
-come from the top's timing views of run clean-4 and were not read again from clean-5's views. The
+come from the top's timing views of run clean-4 and were not read again from later views. The
 ``mgmt_clk`` register row was read in sta from the hand-off netlist, SPEF and func SDC of run
-clean-3, because neither the target scripts nor sign-off report it, and it was not read again in
-clean-4 or clean-5.
+clean-3, because neither the target scripts nor sign-off report it, and it was not read again
+since.
 
-.. list-table:: Clock latency (ps, run clean-5)
+.. list-table:: Clock latency (ps, run clean-6)
    :header-rows: 1
 
    * - path
      - SS
      - FF
-     - clean-4, SS / FF
+     - clean-5, SS / FF
    * - ``clk`` to the four lane clock pins (H-tree taps)
-     - 141.4 to 142.8
-     - 86.7 to 87.4
-     - 141.6 to 143.4 / 86.7 to 87.9
+     - 143.1 to 147.1
+     - 88.2 to 91.9
+     - 141.4 to 142.8 / 86.7 to 87.4
    * - ``clk`` to the band's sinks, registers and macros
-     - 320.0 to 383.5
-     - 195.1 to 247.4
-     - 324.6 to 390.4 / 198.0 to 252.3
+     - 317.1 to 373.9
+     - 195.9 to 237.9
+     - 320.0 to 383.5 / 195.1 to 247.4
    * - ``clk`` to the lanes' sinks
-     - 297.0 to 361.1
-     - 190.1 to 232.6
-     - 297.2 to 361.7 / 190.2 to 233.1
+     - 298.7 to 365.4
+     - 191.6 to 237.0
+     - 297.0 to 361.1 / 190.1 to 232.6
    * - ``clk`` to the band's registers, mean
-     - 345.4
-     - 217.6
-     - 346.6 / 218.6
+     - 347.6
+     - 219.2
+     - 345.4 / 217.6
    * - ``clk`` to the lanes' registers, mean
-     - 344.6
-     - 216.2
-     - 345.0 / 216.5
+     - 347.4
+     - 219.0
+     - 344.6 / 216.2
    * - ``clk`` to any flop or macro clock pin (insertion delay)
-     - 383.5
-     - 247.4
-     - 390.4 / 252.3
+     - 373.9
+     - 237.9
+     - 383.5 / 247.4
    * - skew across both levels
-     - 86.5
-     - 57.3
-     - 93.2 / 62.2
+     - 75.3
+     - 46.3
+     - 86.5 / 57.3
    * - ``clk`` port reference
-     - 322.7
-     - 203.9
-     - 323.7 / 204.8
+     - 324.6
+     - 205.4
+     - 322.7 / 203.9
    * - ``mgmt_clk`` to its registers (run clean-3)
      - 369.1 to 372.6
      - 243.3 to 246.5
      -
    * - ``mgmt_clk`` port reference
-     - 323.7
-     - 216.3
-     - 322.1 / 216.0
+     - 336.0
+     - 223.2
+     - 323.7 / 216.3
 
 The port budgets count from the mean clock arrival at the band's registers, each taken midway
 between its early and late arrival (``at_mean_arrival`` of the sign-off command's constraint
@@ -323,11 +323,11 @@ rail's bumps at these positions, or feed the M9 straps at least as densely.
      - value
      - source
    * - power of the whole block
-     - 184.5 mW
+     - 184.7 mW
      - sign-off of ``vpu_top``
    * - current of each rail
      - 264 mA
-     - 184.5 mW at 0.70 V
+     - 184.7 mW at 0.70 V
    * - mean current of each bump
      - 7.3 mA
      - 36 bumps of each rail
@@ -338,23 +338,22 @@ rail's bumps at these positions, or feed the M9 straps at least as densely.
      - 104.0 mW
      - ``make report-power``
 
-The power is the mean over the testbench's workload run, a sustained stream of independent FMAs.
-The block's figure counts each lane with the 36.9 mW of its own sign-off and the band with its
-macros at 36.9 mW, 184.49 mW in all, against 184.47 mW in the record sign-off of run clean-4.
-Against release 1.1 (251.1 mW for the block, 49.5 mW for a lane), the power falls mostly in the
-register-file macros, whose read and write clocks now run only with their port's enable.
-Sign-off adds the specification's 4 mW for each of the 20 macros to what the macro's Liberty view
-gives. The four macros of a lane count at 23.8 mW in all, 16 mW of it added, so each counts at
-about 5.9 mW, and the four store-queue macros count at 18.0 mW in all, about 4.5 mW each. The
-power, current and drop figures here are therefore higher than the specification's assumption
-would give.
+The power is the mean over the testbench's workload run, a sustained stream of independent FMAs. The
+block's figure counts each lane with the 36.9 mW of its own sign-off and the band with its macros at
+37.1 mW, 184.74 mW in all, against 184.49 mW in run clean-5. Against release 1.1 (251.1 mW for the
+block, 49.5 mW for a lane), the power falls mostly in the register-file macros, whose read and write
+clocks now run only with their port's enable. Sign-off adds the specification's 4 mW for each of the
+20 macros to what the macro's Liberty view gives. The four macros of a lane count at 23.8 mW in all,
+16 mW of it added, so each counts at about 5.9 mW, and the four store-queue macros count at 18.0 mW
+in all, about 4.5 mW each. The power, current and drop figures here are therefore higher than the
+specification's assumption would give.
 
 ``make report-power`` annotates the activity of the same workload, run on the routed netlists of
 both levels, onto each level at TT with extracted parasitics, and adds nothing to the macros'
-Liberty power. In run clean-5 it gives 103.98 mW for the block: 20.23 mW for the band with its
-store-queue macros (1.99 mW of it in the macros) and 20.90 to 20.97 mW for each lane (7.77 mW of
-it in the lane's macros). These are estimates as well, since the macro's view is typical-only. No
-peak or transient current has been computed.
+Liberty power. In run clean-6 it gives 103.99 mW for the block: 20.43 mW for the band with its
+store-queue macros (1.98 mW of it in the macros) and 20.85 to 20.91 mW for each lane (7.74 to 7.75
+mW of it in the lane's macros). These are estimates as well, since the macro's view is typical-only.
+No peak or transient current has been computed.
 
 The specification shares the static drop limit of 3% of each rail as 2% in the top's grid and 1%
 inside a lane, because the two drops add at a lane's cells. The top's figure is the drop from the
@@ -362,7 +361,7 @@ bump feed points to the lanes' supply pins and the band's cells, and the lane's 
 from its own supply pins to its cells. Whatever the bumps, the package and the chip's own
 distribution add lies outside the 3%.
 
-.. list-table:: Static drop at 0.70 V (run clean-5)
+.. list-table:: Static drop at 0.70 V (run clean-6)
    :header-rows: 1
 
    * - rail
@@ -381,9 +380,9 @@ distribution add lies outside the 3%.
      - 1.58%
      - 2.16%
 
-The top's sign-off of clean-5 drew each lane's current at the 36.9 mW of the lane's own run. Its
-figures are the same as in the record sign-off of run clean-4 on the repaired top. Against run
-clean-3, at 251.1 mW for the block, the top's drop fell from 1.67% and 1.59%.
+The top's sign-off of clean-6 drew each lane's current at the 36.9 mW of the lane's own run. Its
+figures are the same as those of runs clean-5 and clean-4. Against run clean-3, at 251.1 mW for
+the block, the top's drop fell from 1.67% and 1.59%.
 
 Resets
 ------
@@ -426,7 +425,7 @@ band flops into chain i mod 4 of lane i / 4 (rounded down). Chains 16 to 19 hold
 band. Chain 16 starts with the 34 ``mgmt_clk`` flops, followed by the lockup latch
 ``scan_lockup``, which holds their data through the high phase of ``mgmt_clk``.
 
-.. list-table:: Scan chains (run clean-5)
+.. list-table:: Scan chains (run clean-6)
    :header-rows: 1
 
    * - chains
@@ -474,10 +473,10 @@ Shift procedure:
    flop (``SDFH*``) passes its data on through its QN output.
 
 ``make targets-top`` simulates this shift on the routed netlists of both levels (Verilator, with
-the kit's cell models) and compares a pseudo-random pattern at every ``scan_out``. In run clean-5
+the kit's cell models) and compares a pseudo-random pattern at every ``scan_out``. In run clean-6
 all 20 chains shift through, the longest of 952 flops. Flat timing in shift passes at SS (setup
-+4504.3 ps, hold +21.6 ps) and at FF (hold +8.2 ps), with all 19,053 register clock pins timed.
-Clean-4 gave +4506.2 ps, +18.0 ps and +7.8 ps.
++4495.0 ps, hold +23.1 ps) and at FF (hold +8.2 ps), with all 19,053 register clock pins timed.
+Clean-5 gave +4504.3 ps, +21.6 ps and +8.2 ps.
 Sign-off times two modes, func (``scan_en`` and ``test_mode`` low) and shift (both high).
 Capture, with ``test_mode`` high and ``scan_en`` low, is timed only by the flow's own
 constraints, which leave both pins free. No test pattern or capture cycle has been made or
@@ -495,8 +494,9 @@ outputs. It holds no power data and no limit on transition or capacitance. The w
 the register nearest the mean arrival as the reference of each port budget. In run clean-4 the
 func SDC names ``u_sched.u_exec_fifo.entry[82]$_DFF_P_/CLK`` for ``clk``, the shift SDC
 ``u_stq.stq_done_tag[2]$_SDFFE_PN0P_/CLK``, and both name
-``u_mgmt.u_port.answer_field[1]$_DFFE_PP_/CLK`` for ``mgmt_clk``. The SDC files of clean-5 were
-not read for these names, and its top was built again from synthesis, so they can differ.
+``u_mgmt.u_port.answer_field[1]$_DFFE_PP_/CLK`` for ``mgmt_clk``. The SDC files of clean-5 and
+clean-6 were not read for these names, and their tops were built again from synthesis, so they can
+differ.
 
 What the views leave out:
 
@@ -504,13 +504,13 @@ What the views leave out:
   transition. Each input's setup and hold arcs are therefore moved by what the derates and a
   slower input take from the slack of the paths behind it, as tables over the input transition
   from 5 to 320 ps. Hold keeps its ideal-transition value where a slower input would ease it. In
-  run clean-5, as in clean-4 and clean-3, this moved 1,724 arcs of 458 inputs of the top at every
-  corner, and the lane's views, unchanged since clean-4, have 1,372 arcs of 344 inputs moved. The
-  clock-to-output and combinational arcs are not corrected, so the chip must derate them itself.
-  In the SS view of run clean-3 ``op_ready`` follows ``clk`` by about 856 ps at 10 fF, and this
-  arc was not read again in clean-4 or clean-5. In run
-  clean-1 the view gave about 863 ps against 907.6 ps with the derates in a session
-  set up as the view's on the same database, and that session has not been repeated since.
+  runs clean-3 to clean-5 this moved 1,724 arcs of 458 inputs of the top at every corner (the
+  views of clean-6 were not read for this), and the lane's views, unchanged since clean-4, have
+  1,372 arcs of 344 inputs moved. The clock-to-output and combinational arcs are not corrected,
+  so the chip must derate them itself. In the SS view of run clean-3 ``op_ready`` follows ``clk``
+  by about 856 ps at 10 fF, and this arc was not read again in later runs. In run clean-1 the
+  view gave about 863 ps against 907.6 ps with the derates in a session set up as the view's on
+  the same database, and that session has not been repeated since.
 - The corners of the register-file macro. ``fakeregfile_64x64`` is characterised at TT only. The
   constraints use its view at every corner with derates of 10% in place of 5%. The store-queue
   paths of the top and every bank path of the lanes rest on it.
@@ -530,36 +530,43 @@ keep 0. An integration that times the die flat against the same budgets sees the
    :header-rows: 1
 
    * - figure
+     - clean-6
      - clean-5
      - clean-4
      - clean-3
    * - setup at SS
      - +29.5
+     - +29.5
      - +33.4
      - +16.1
    * - setup at SS across the lane boundary
+     - +183.9
      - +182.0
      - +171.9
      -
    * - hold at SS
+     - +29.1
      - +24.5
      - +21.1
      - +9.6
    * - hold at SS across the lane boundary
+     - +57.5
      - +57.6
      - +57.2
      -
    * - hold at FF
      - +8.2
+     - +8.2
      - +6.6
      - +8.1
    * - hold at FF across the lane boundary
+     - +26.4
      - +26.6
      - +26.1
      -
 
-The flat timing log of clean-5 names only the worst paths across the lane boundary, so the
-endpoint of its +8.2 ps at FF was not read.
+The flat timing log names only the worst paths across the lane boundary, so the endpoint of
+clean-6's +8.2 ps at FF was not read for these notes.
 
 The two SDC files are sign-off's modes, written by ``flow/scripts/write_mode_sdc.tcl`` from
 ``flow/sdc/vpu_top.sdc`` with ``SIGNOFF_MODE`` set to ``func`` or ``shift``. Each begins with
@@ -581,8 +588,8 @@ To time the netlist of the block alone, an integrator loads the kit's NLDM Liber
 (AO, INVBUF, OA, SIMPLE and SEQ, each in LVT, RVT and SLVT), ``fakeregfile_64x64.lib`` and the
 lane's view of the same corner from ``vpu_lane``, then ``vpu_top.v``, the SDC of the mode and the
 SPEF. Timed this way in sta with the hand-off files of run clean-3, no endpoint is unconstrained
-in either mode at SS or FF. This session was not repeated on the hand-off files of runs clean-4
-and clean-5, so the table below gives clean-3's figures. The shift files of release 1.0 (run
+in either mode at SS or FF. This session was not repeated on the hand-off files of later runs, so
+the table below gives clean-3's figures. The shift files of release 1.0 (run
 clean-2) left 10,517 endpoints of the top and 4,040 of the lane unconstrained at SS. In func the
 timer lists ``rst_n`` and ``mgmt_rst_n`` as inputs without an input delay, and their paths are
 bounded by ``set_max_delay``. The lanes are timed through their views here, and flat timing
@@ -621,8 +628,8 @@ in the top, every sink inside the lanes. The top's views take an ideal transitio
 lane's views, and the lane latency in the top's clock report, take the slew that the H-tree's tap
 gives the lane clock pin (34 ps at SS, 29 ps at TT and 24 ps at FF), since the lane's root buffers
 take 0.29 ps of delay for each ps of it at SS. The top's clock report fails when a routed tap's
-slew lies more than 5 ps from that figure. In run clean-5 the routed taps give 32.5 to 33.2 ps at
-SS and 21.9 to 22.6 ps at FF (32.5 to 33.4 ps and 21.8 to 23.0 ps in clean-4).
+slew lies more than 5 ps from that figure. In run clean-6 the routed taps give 32.4 to 35.1 ps at
+SS and 21.6 to 25.0 ps at FF (32.5 to 33.2 ps and 21.9 to 22.6 ps in clean-5).
 
 ``write_timing_model`` picks the earliest and the latest sink with a lane's own tree path added,
 but writes only the arrival at that lane's clock pin, so a lane sink that came first or last lost
@@ -663,10 +670,11 @@ fails on a difference over 0.01 ps, or on a missing file, field or Liberty group
 and one group renamed.
 
 The tree paths below are those of run clean-5's views, written from the final database of the
-top, as ``FLW-0949`` and the view check logged them. The register arrivals of the latency files
-were not read from clean-5's files, so those columns give clean-4's, whose views were written
-before the top's last repair round. The minimum path ends at a lane's bank macros, which are
-clocked ahead of its flops. Release 1.0's views (run clean-2) held the tool's values.
+top, as ``FLW-0949`` and the view check logged them. The views of clean-6, whose top was built
+again, were not read for this table. The register arrivals of the latency files were not read
+from clean-5's files either, so those columns give clean-4's, whose views were written before the
+top's last repair round. The minimum path ends at a lane's bank macros, which are clocked ahead of
+its flops. Release 1.0's views (run clean-2) held the tool's values.
 
 .. list-table:: ``clk`` latency of the top's views, rising edge (ps)
    :header-rows: 1
@@ -738,13 +746,13 @@ buffer that shares its net's name with a ``_cell`` suffix (``clock_root_cell``, 
 With lane width W, channel width C and band height B, each M6 arm is (W + C) / 2 long and each M7
 arm B / 2, less the distance from the band edge to the tap's row. For the outline of releases
 1.0 and 1.1 these are 63.9 um and 24.7 um, the tap rows standing 1.2 um inside the band because
-the rows stop 1 um short of the lanes. As routed in run clean-5, ``clock_root`` has 126.2 um of
-M6 and the two branches 48.5 um (west) and 49.4 um (east) of M7 (126.0 um, 49.5 um and 45.8 um
+the rows stop 1 um short of the lanes. As routed in run clean-6, ``clock_root`` has 126.0 um of
+M6 and the two branches 49.5 um (west) and 46.8 um (east) of M7 (126.0 um, 49.5 um and 45.8 um
 in run clean-3). The feed from the ``clk`` pin to the root is 105.0 um of M7 (103.4 um in
 clean-3). It is shared by all four taps, so it adds to every latency but not to the spread. The
-four paths are equal by construction and are not tuned. In run clean-5 the tap spread is 1.4 ps
-at SS and 0.8 ps at FF against the 15 ps budget (``make target-top-taps``), with the east taps
-the later (1.8 ps and 1.2 ps in run clean-4, 4.2 ps and 3.7 ps in run clean-3).
+four paths are equal by construction and are not tuned. In run clean-6 the tap spread is 4.1 ps
+at SS and 3.7 ps at FF against the 15 ps budget (``make target-top-taps``), with the east taps
+the later (1.4 ps and 0.8 ps in run clean-5, 4.2 ps and 3.7 ps in run clean-3).
 
 Objects found by query
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -761,8 +769,9 @@ Objects found by query
   each midline) or on M6 (along the band's middle). The H-tree script takes every placement
   blockage of the block as a site and every M6 or M7 obstruction without an instance as a
   corridor, and removes them all. In run clean-4 it logged
-  ``clock: 7 buffer sites and 5 trunk corridors released``. The tree-stage logs of clean-5 were
-  not read for this page, so the logged figures in this list are clean-4's.
+  ``clock: 7 buffer sites and 5 trunk corridors released``. The tree-stage logs of clean-5 and
+  clean-6 were not read for this list, so its logged figures are clean-4's where no other run is
+  named.
 - Each buffer goes to the site nearest its point, centred on the site and snapped to the site grid
   of the row under it that is nearest the point, with that row's orientation.
 - The ``clk`` net's sinks are sorted by master. The lanes go to the taps, the clock gates of the
@@ -777,11 +786,11 @@ Objects found by query
   (``BAND_LEAF_OFFSET``), from the tap arrivals and the lane's register latency file
   (``vpu_lane_slow.clock``, see Clock latency of the views), logs the offset at SS and FF
   (``FLW-0943``), and hangs the store-queue macros' clock gates on the tree so that the macros
-  are clocked about 40 ps ahead of the band's registers. In run clean-4 it logged ``66 band
-  branches padded with 173 buffers`` and ``band registers -10.5 ps from the lanes' at SS and
-  -10.4 ps at FF``, and the routed top read +1.6 ps and +2.1 ps. The routed top of clean-5 reads
-  +0.8 ps and +1.4 ps. With release 1.1's LVT tree, aimed 5.0 ps early, run clean-3 read -1.0 ps
-  and -13.6 ps at the tree stage and +9.6 ps and -3.9 ps routed.
+  are clocked about 40 ps ahead of the band's registers. In run clean-6 it logged ``66 band
+  branches padded with 175 buffers`` and ``band registers -9.4 ps from the lanes' at SS and
+  -9.3 ps at FF``, and the routed top reads +0.2 ps at both corners (+0.8 ps and +1.4 ps in
+  clean-5). With release 1.1's LVT tree, aimed 5.0 ps early, run clean-3 read -1.0 ps and
+  -13.6 ps at the tree stage and +9.6 ps and -3.9 ps routed.
 
 Assumptions about the outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -841,22 +850,22 @@ Limitations
   values of the rule are those of the ASAP7 kit.
 - The band's tree is balanced at SS, with pads chosen for their FF to SS delay ratio (0.65 in run
   clean-4) and an offset that allows for the rise from the tree stage to the routed and repaired
-  top. In run clean-4 the padded band stood 1.0 ps earlier than its 9.5 ps aim at the tree stage
-  at SS, and the offset then rose by 12.1 ps at SS and 12.5 ps at FF, which left 8.4 ps of the
-  10 ps budget at SS and 7.9 ps at FF. The routed top of run clean-5 leaves 9.2 ps at SS and
-  8.6 ps at FF. Its tree-stage offsets were not read. In run clean-3, aimed 5.0 ps early with an
-  LVT tree, the offset rose by 10.6 ps and 9.7 ps and left 0.4 ps at SS. Another lane tree or pad
-  cell needs that offset checked again on a routed top.
+  top. In run clean-6 the padded band stood 0.1 ps later than its 9.5 ps aim at the tree stage at
+  SS, and the offset then rose by 9.6 ps at SS and 9.5 ps at FF, which left 9.8 ps of the 10 ps
+  budget at both corners (9.2 ps and 8.6 ps in clean-5). In run clean-4 the same aim rose by
+  12.1 ps and 12.5 ps. In run clean-3, aimed 5.0 ps early with an LVT tree, the offset rose by
+  10.6 ps and 9.7 ps and left 0.4 ps at SS. Another lane tree or pad cell needs that offset
+  checked again on a routed top.
 
 Open items
 ----------
 
-In run clean-5 both levels ended SIGNOFF PASS with ``--record``, ``SIGNOFF PASS vpu_lane: 29
-passed`` and ``SIGNOFF PASS vpu_top: 29 passed``. Every target script and flat timing then
-passed in both modes at SS and FF, and the build ended ``signoff exit 0``. Flat hold at FF in
-func reads +8.2 ps, against +6.6 ps in clean-4 (see Timing views). The ``--release`` runs on
-commit ``35df46b`` ended ``SIGNOFF PASS vpu_lane: 30 passed`` and ``SIGNOFF PASS vpu_top: 30
-passed``, their record checks passing 16 of 16 and 17 of 17 items.
+In run clean-6 both levels end SIGNOFF PASS with ``--record``, ``SIGNOFF PASS vpu_lane: 29
+passed`` and ``SIGNOFF PASS vpu_top: 29 passed``, the top after its clock stage. Every target
+script and flat timing passes in both modes at SS and FF. Flat hold at FF in func reads +8.2 ps,
+as in clean-5 (see Timing views). With ``--release`` the lane ends ``SIGNOFF PASS vpu_lane: 30
+passed``, its record check passing 16 of 16 items, and the top ``SIGNOFF PASS vpu_top: 30
+passed``.
 
 The second repair round of the top checks each net's slew before it routes the nets that it
 changed, so its own routing can leave a net over the limit. In run clean-4 this left one pin at SS
@@ -867,18 +876,34 @@ these pins up to 3 ps slower than the flow's. A net with more than 16 loads is s
 into groups of at most 16, each with a buffer at its centre, and the nets are built to half the
 slew and capacitance limits. ``flow/scripts/eco_setup.tcl`` then times the result on the
 extracted wires and repairs setup only where the margin was lost. In run clean-4 the round split
-the 85 loads of ``net7986`` into 8 groups and resized one cell, nine cells in all. In run clean-5
-the second round left no net within 5% of the limit, so the last round took its early exit, which
-passed on the database but not its extraction, and the setup round stopped on the missing
-parasitics. Commit ``2512b93`` makes the early exit pass on both, and the build resumed from that
-stage. On the final database of clean-5 no pin is over the slew limit (worst 297.0 ps at SS), the
-worst setup slack in sign-off is +29.5 ps at SS and the worst hold slack +9.9 ps at FF. The lane's
-latest sink lies 218.3 ps after the lane clock pin, the skew across both levels is 86.5 ps at SS
-against 100 ps, the routed taps' slew lies 0.8 to 1.5 ps (SS) and 1.4 to 2.1 ps (FF) below the
-figures that the lane's views were timed with, and the lane's own hold at FF is +7.5 ps. What
-stays open is listed below, and none of it is a miss of a target.
+the 85 loads of ``net7986`` into 8 groups and resized one cell, nine cells in all. In run clean-6
+the second round left no net within 5% of the limit, so the last round passed the database and
+its extraction on unchanged, and the setup round found that setup kept its margin.
 
-.. list-table:: Open items of release 1.2
+The tree stage can hang a register that placement put far from its leaf buffer on that buffer's
+net, and the routed branch can then give the register's clock pin more slew than sign-off
+allows. The top therefore has a clock stage after its last rounds (``make clock-top``).
+``flow/scripts/clock_slew_extract.tcl`` extracts the last rounds' database (``5_5_last.odb``) in
+a session of its own. ``flow/scripts/top_clock_slew.tcl`` finds every register clock pin over
+50 ps at SS and moves the far pins of its leaf net onto a copy of the leaf buffer, driven from that
+buffer's own input net. ``flow/scripts/top_clock_hold.tcl`` then repairs hold on the extracted
+wires, because the copy's load moves the clock of the net's other leaves. In run clean-6 the stage
+moved ``u_lanes.g_lane[3].ro_held[42]``, whose clock pin read 68.9 ps at SS, onto one copy of a
+``BUFx12f``, and the hold repair added 21 hold buffers and left the flow's worst hold at +10.03 ps
+at FF. Sign-off then reads at most 38.2 ps at a register clock pin of the top at TT, against
+60 ps. The ``5_5_last.odb`` that the stage ran on in clean-6 was copied by hand from the last
+repair round's database, because that build's last stage did not yet save it (run record
+clean-6), so the top's final database of release 1.3 has not yet been made by one ``make`` run
+from a clean checkout.
+
+On the final database of clean-6 no pin is over the slew limit (worst 283.9 ps at SS), the worst
+setup slack in sign-off is +29.5 ps at SS and the worst hold slack +10.0 ps at FF. The lane's
+latest sink lies 218.3 ps after the lane clock pin, the skew across both levels is 75.3 ps at SS
+against 100 ps, the routed taps' slew lies within 1.6 ps (SS) and 2.4 ps (FF) of the figures that
+the lane's views were timed with, and the lane's own hold at FF is +7.5 ps. What stays open is
+listed below, and none of it is a miss of a target.
+
+.. list-table:: Open items of release 1.3
    :header-rows: 1
    :widths: 24 22 54
 
@@ -887,14 +912,14 @@ stays open is listed below, and none of it is a miss of a target.
      - cause or status
    * - surviving mutants
      - top 28 of 30 and 19 of 20 caught, lane 29 of 30 and 19 of 20
-     - The same five survive in clean-4 and clean-5. Four of them change no port, and the
+     - The same five survive in clean-4 to clean-6. Four of them change no port, and the
        fifth (``mutant_top_28``) lets ``op_ready`` rise one ``mgmt_clk`` cycle earlier after
        ``rst_n``, within the interface's bound of 125 ``clk`` cycles. ``signoff/pending`` gives
        the reason for each. Both levels are above sign-off's bars of 85% and 70%.
    * - band against lane register latency
-     - +0.8 ps at SS and +1.4 ps at FF against 10 ps
-     - Met with 8.6 ps to spare (+1.6 ps and +2.1 ps in clean-4). With the band's tree in SLVT
-       and aimed 9.5 ps early, the two corners lie 0.6 ps apart (see Limitations), where
+     - +0.2 ps at SS and at FF against 10 ps
+     - Met with 9.8 ps to spare (+0.8 ps and +1.4 ps in clean-5). With the band's tree in SLVT
+       and aimed 9.5 ps early, the two corners give the same offset (see Limitations), where
        release 1.1 left +9.6 ps at SS and -3.9 ps at FF.
    * - lane clock pin to its latest sink at SS
      - 218.3 ps against 250 ps (145.2 ps at FF)
@@ -923,8 +948,9 @@ stays open is listed below, and none of it is a miss of a target.
      - Buffers on the other paths into an endpoint are not counted, so a class can need more
        buffers than the report gives.
    * - router stops on a pin in the repair rounds
-     - one stop in run clean-4, at ``u_queue.u_fifo.head[42]$_DFF_P_/SI`` (clean-5's repair
-       logs were not read for this)
+     - one stop in run clean-4, at ``u_queue.u_fifo.head[42]$_DFF_P_/SI``, and none in the
+       first round of clean-6 (clean-5's repair logs and clean-6's other rounds were not read
+       for this)
      - A repair round whose router stops on a pin without an access point (``DRT-1231``) runs
        again with the wires of that pin's neighbourhood removed, the nets on the pin's cell and
        on every cell within 2 um of it. The pin is taken from the router's message
@@ -934,14 +960,15 @@ stays open is listed below, and none of it is a miss of a target.
        second attempt.
    * - limit-report guards of the first repair round
      - ``FLW-0951``, ``FLW-0952``
-     - Not seen to fire up to run clean-4. Clean-5's repair logs were not read for them.
+     - Not seen to fire up to run clean-4. The repair logs of clean-5 and clean-6 were not read
+       for them.
 
 The lanes' reset input, which missed its budget in clean-1 (597.7 ps against 444.4 ps), has a
-branch of its own since run top-clock-1 and meets the budget in clean-5 with 55.8 ps to spare
-at SS (``u_lane3``, 48.4 ps in clean-4 and 17.0 ps in clean-3).
+branch of its own since run top-clock-1 and meets the budget in clean-6 with 68.3 ps to spare
+at SS (``u_lane1``, 55.8 ps in clean-5 and 17.0 ps in clean-3).
 
 In run clean-4 the top's sign-off after its last repair round failed its levels check and
 counted the lanes with no power. A ``--release`` run of the lane was writing the lane's sign-off
 folder at the same time, which is the likely cause, but this was not traced. A third
 ``--record`` sign-off, run after the lane's release run had ended, passed on the same database
-with 184.47 mW and the drop that clean-5 gives.
+with 184.47 mW and the drop that clean-6 gives.
