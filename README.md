@@ -95,9 +95,8 @@ since.
 
 Every figure comes from run clean-6: its sign-off runs, the target scripts and flat timing run
 after them on the same databases, and `make report-power`. The lane's layout is clean-5's, so its
-figures are those of run clean-5 as well. CI passed on commit `25f58fb` (8 passed, 0 failed, 22
-minutes beside the top's build); the commits after it change the top's flow, records and
-documents. Every timing, hold-share, SLVT, IR-drop and power figure rests on the register-file
+figures are those of run clean-5 as well. CI passed on commit `2fd2625` (8 passed, 0 failed, 18
+minutes); the commits after it change only documents. Every timing, hold-share, SLVT, IR-drop and power figure rests on the register-file
 macro's abstract and typical-only views, so it is an estimate; the tap spread, rates and latencies
 do not.
 
