@@ -62,8 +62,9 @@ module vpu_mgmt_port (
   // request seen
   assign request_open = (request_seen != answer_toggle) && !request_event && !answer_armed;
 
-  // The first request after the reset may be left from before power-up, so its report is not
-  // used and it gets an invalid answer.
+  // The first request after the reset may be left from before power-up, and its report may be
+  // the core side's power-up state, so the report is not captured. Its answer is valid only when
+  // a write has already set the copy.
   assign reload = request_event && primed && !loaded;
   assign reload_field = (reload && report_ready_q) ? report_newest_q : copy;
 
@@ -87,7 +88,7 @@ module vpu_mgmt_port (
       if (request_event) begin
         primed <= 1'b1;
       end
-      if (request_open) begin
+      if (request_open && primed) begin
         report_ready_q   <= report_ready;
         report_newest_q  <= report_newest;
         report_applied_q <= report_applied;
@@ -97,8 +98,9 @@ module vpu_mgmt_port (
   end
 
   // answer
-  // The answer is loaded one edge before its toggle flips, and neither enable sees the reset.
-  // A reset assertion that only some flops catch then never sends a half-loaded answer.
+  // The answer is loaded one edge before its toggle flips. The load does not see the reset, and
+  // the toggle flips only with the reset released, so a reset assertion that only some flops
+  // catch never sends a half-loaded answer.
   always_ff @(posedge mgmt_clk) begin
     if (request_event) begin
       answer_valid <= loaded || reload;
