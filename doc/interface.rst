@@ -448,7 +448,9 @@ only in the ack cycle of a refused request.
 ``LANE_STATUS`` shows the core side as of its latest report across the crossing, which is at most
 eight ``mgmt_clk`` cycles older than the edge that takes the read. From the fall of ``rst_n`` until
 the first report after the fetch has arrived, it can show the field from before the reset, or 0
-with bit 4 set while the core side already runs with the fetched field.
+with bit 4 set while the core side already runs with the fetched field. From the fall of
+``mgmt_rst_n`` until the core side's first report after the management reset has arrived, it reads
+0. While the core side runs, that report arrives before the earliest request that may be offered.
 
 Write answer. With T the ``mgmt_clk`` edge that takes a request, ``mgmt_ack`` is high in the
 cycle after the edge given below. The bounds hold with ``clk`` running at its period and

@@ -1358,8 +1358,9 @@ Each reset clears only its own side. No reset touches a handshake toggle, the da
 qualifies, or the synchronisers of the toggles, because every design that cleared them left a
 race through a stale view of the other side in the model of the lane-disable crossing
 (``model/murphi/lane_field.m``). Instead each side clears its own flags: the core side applies
-an answer only to a request made after its reset, and the management side answers the first
-request after its reset as invalid and ignores its report. Each toggle flips only while its own
+an answer only to a request made after its reset, and the management side never captures the
+report of the first request after its reset and answers that request with a valid field only
+when a write has set the copy since the reset. Each toggle flips only while its own
 side's synchronised reset is released, so flags at their power-up values send nothing before the
 first edge under reset clears them. A management reset also drops a write that waits for its
 answer. That write may already have reached the core side, and the copy that reloads from the
@@ -1421,3 +1422,12 @@ and in a second sweep ``clk`` starts only after the management recovery. ``field
 only after the invalid answer and the fetch that follow the management reset, with the field 0.
 The test also replays the model's counterexample edge by edge, and checks that a write back to the
 applied field while another field waits ends the wait at once.
+
+A further sweep of the crossing test holds ``rst_n`` asserted throughout, releases ``mgmt_rst_n``
+after its minimum length and reads ``LANE_DISABLE`` and ``LANE_STATUS`` in turn from the 11th
+``mgmt_clk`` edge for about 60 cycles. It starts from every value of the two toggles, the request
+synchroniser and the core side's report registers, with the rest of the crossing drawn from seed 1
+(16,384 runs), and from 16,384 more states in which every flop of the crossing is drawn from the
+seed. Every read must give ``LANE_DISABLE`` 0 and a ``LANE_STATUS`` field of 0. The answer
+synchroniser is drawn only from the seed, because it cannot change a read while the core side is
+in reset.

@@ -362,6 +362,108 @@ module vpu_crossing_tb;
     end
   endtask
 
+  integer held_failures_shown = 0;
+
+  // reads with rst_n held
+  // The core side stays in reset, so its report registers keep their power-up values, or the
+  // values loaded on the first clk edge when answer_event powered up high. No field was ever
+  // written, so LANE_STATUS must show field 0.
+  task check_held_core(input [13:0] state, input [63:0] other, input integer phase);
+    integer mgmt_edges;
+    integer reads;
+    integer failures_before;
+    reg [31:0] status;
+    begin
+      runs = runs + 1;
+      $sformat(run_name, "state %04h, other %016h, mgmt_clk first edge %0d ps", state, other, phase);
+      power_up({other[6:0], state[3:0]}, other[10:7], other[11]);
+
+      dut.u_port.primed = other[12];
+      dut.u_port.loaded = other[13];
+      dut.u_port.copy = other[17:14];
+      dut.u_port.report_ready_q = other[18];
+      dut.u_port.report_newest_q = other[22:19];
+      dut.u_port.report_applied_q = other[26:23];
+      dut.u_port.report_pending_q = other[27];
+      dut.u_port.write_open = other[28];
+      dut.u_port.write_sent = other[29];
+      dut.u_port.ack_q = other[30];
+      dut.u_port.err_q = other[31];
+      dut.u_port.rdata_q = other[36:32];
+      dut.u_core.answer_valid_q = other[37];
+      dut.u_core.answer_field_q = other[41:38];
+      dut.u_core.fresh = other[42];
+      dut.u_core.lane_disable = other[46:43];
+      dut.u_core.field_waiting = other[50:47];
+      dut.u_core.field_pending = other[51];
+      dut.u_core.field_ready = other[52];
+
+      dut.u_core.report_ready = state[4];
+      dut.u_core.report_newest = state[8:5];
+      dut.u_core.report_applied = state[12:9];
+      dut.u_core.report_pending = state[13];
+
+      failures_before = failures;
+      fork : held_clocks
+        forever begin
+          #555 clk = 1'b1;
+          #556 clk = 1'b0;
+        end
+        begin
+          #(phase) mgmt_clk = 1'b1;
+          forever begin
+            #5000 mgmt_clk = 1'b0;
+            #5000 mgmt_clk = 1'b1;
+          end
+        end
+        begin
+          #50 rst_n = 1'b0;
+          #10 mgmt_rst_n = 1'b0;
+          for (mgmt_edges = 0; mgmt_edges < 3; mgmt_edges = mgmt_edges + 1) begin
+            @(posedge mgmt_clk);
+          end
+          #1000 mgmt_rst_n = 1'b1;
+          repeat (10) @(posedge mgmt_clk);
+
+          // the first request is taken on the 11th edge, the last one about 60 cycles later
+          for (reads = 0; reads < 10; reads = reads + 1) begin
+            access(1'b0, 4'd0, 32'd0);
+            if (read_data !== 32'd0 && failures == failures_before) begin
+              failures = failures + 1;
+              if (held_failures_shown < 8) begin
+                $display("%0t: FAIL LANE_DISABLE read %08h with rst_n held: %0s", $time, read_data,
+                         run_name);
+                held_failures_shown = held_failures_shown + 1;
+              end
+            end
+            repeat (1 + reads % 3) @(posedge mgmt_clk);
+            access(1'b0, 4'd1, 32'd0);
+            status = read_data;
+            if (status !== 32'h00 && status !== 32'h10 && failures == failures_before) begin
+              failures = failures + 1;
+              if (held_failures_shown < 8) begin
+                $display("%0t: FAIL LANE_STATUS read %08h with rst_n held and lane_disable %b: %0s", $time,
+                         status, lane_disable, run_name);
+                held_failures_shown = held_failures_shown + 1;
+              end
+            end
+            repeat (3 - reads % 3) @(posedge mgmt_clk);
+          end
+          disable held_clocks;
+        end
+      join
+
+      // one failure for each failing run
+      if (failures != failures_before) begin
+        failures = failures_before + 1;
+      end
+    end
+  endtask
+
+  integer held_seed;
+  integer held_runs;
+  reg [63:0] held_other;
+
   integer start;
   integer phase_index;
   integer sync_high;
@@ -409,6 +511,29 @@ module vpu_crossing_tb;
     run_name = "write back to the applied field";
     write_back;
     $display("write back to the applied field: %0d failures", failures - previous_failures);
+
+    // status with rst_n held, from every value of the toggles, the request synchroniser and the
+    // core side's report registers, with the rest of the crossing drawn from the seed. answer_event
+    // starts low, so the report registers keep their start values.
+    previous_failures = failures;
+    held_seed = 1;
+    for (start = 0; start < 16384; start = start + 1) begin
+      held_other = {$random(held_seed), $random(held_seed)};
+      held_other[4] = 1'b0;
+      check_held_core(start, held_other, phases[start % 5]);
+    end
+    $display("status with rst_n held, answer_event low: 16384 runs, %0d failures",
+             failures - previous_failures);
+
+    // every flop of the crossing drawn from the seed, so the report registers can also load on
+    // the first clk edge
+    previous_failures = failures;
+    for (held_runs = 0; held_runs < 16384; held_runs = held_runs + 1) begin
+      held_other = {$random(held_seed), $random(held_seed)};
+      check_held_core($random(held_seed), held_other, phases[held_runs % 5]);
+    end
+    $display("status with rst_n held, every flop from seed 1: 16384 runs, %0d failures",
+             failures - previous_failures);
 
     $display("CROSSING %0s", failures == 0 ? "PASS" : "FAIL");
     $finish(0);
