@@ -1399,20 +1399,25 @@ asserted and every flop of the crossing at any value: the toggles, their data, t
 and the flags that the resets clear. Each reset is taken to be asserted ahead of its clock's first
 edge, so the flags keep their power-up values only up to that edge, where the model chooses them.
 Resets then fall and rise at any edge, and flop groups may miss a reset assertion on the next
-edge. The model checks that no field that was never written reaches either side, that a waiting
+edge. The model checks that no field that was never written reaches either side or
+``LANE_STATUS``, that a waiting
 field differs from the applied one, that an answered write is never lost to a reset alone, that
 the field after a management reset alone is the one that the reload shows, and that a settled
 field is the last write, or what a reset may leave of an unanswered write or of overlapping
-resets. An answer or report captured while it changes is an error, except for the first capture
-after the capturing side's reset, which is never used. A second run without the missed
+resets. An answer or report captured while it changes is an error. The exception is the core
+side's first capture of an answer after its reset, which is never used, since the management side
+captures no report for its first request. Of the report's applied field the model keeps only
+whether it is a field that was never written, to hold its run under five minutes. A second run
+without the missed
 assertions checks that the field settles and every write is answered once resets and writes
 stop. Its requester may offer a write on the edge after an answer, one edge earlier than the port
 takes it, and it leaves out reads, refused writes and the timing bounds above. Both runs are part
-of ``make model`` (249 s and 213 s with three threads, the second mostly in its single-threaded
-liveness pass), which also runs ``model-negative``. That includes a run in which a write is
-answered on the edge that takes it, one in which a toggle flips while its side's reset is
-asserted, and one in which a taken field equal to the applied one still waits, and each of them
-fails.
+of ``make model`` (300 s and 257 s with three threads beside a layout run, the second mostly in
+its single-threaded liveness pass), which also runs ``model-negative``. That includes a run in
+which a write is answered on the edge that takes it, one in which a toggle flips while its side's
+reset is asserted, one in which a taken field equal to the applied one still waits, and one in
+which the management side captures the report of its first request after its reset, and each of
+them fails.
 
 The crossing test (``tests/crossing/run.sh``, Icarus, part of the test command) simulates
 ``vpu_mgmt`` from every power-up value of the two toggles, the four synchroniser stages, the four

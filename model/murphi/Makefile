@@ -14,7 +14,7 @@ NEGATIVE = messages_COMPARE_BEFORE_REQUEST messages_REQUEST_WAITS_FOR_DATA \
 	messages_STORE_WAITS_FOR_REQUEST messages_RELEASE_WAITS_FOR_LOADS \
 	messages_L1_READS_AT_ACCEPT pipeline_LOAD_READ_PRIORITY \
 	pipeline_COMPARE_LIVE_ONLY pipeline_RELEASE_SEES_MATCH lane_field_ANSWER_AFTER_REPORT \
-	lane_field_FLIP_SEES_RESET lane_field_PENDING_DIFFERS
+	lane_field_FLIP_SEES_RESET lane_field_PENDING_DIFFERS lane_field_PRIMED_REPORT
 
 .PHONY: model model-negative clean
 .SECONDARY:

@@ -12,6 +12,7 @@ const
   RESET_TOGGLES    : 0;   -- 1: each reset also clears its own toggle and held data
   FRESH_REQUEST    : 1;   -- the clk side applies only answers to requests made after its reset
   PRIMED_REQUEST   : 1;   -- the mgmt side answers the first request after its reset as invalid
+  PRIMED_REPORT    : 1;   -- the mgmt side captures no report for the first request after its reset
   DATA_BEFORE_FLIP : 1;   -- held data are loaded one edge before their toggle flips
   RELOAD_COPY      : 1;   -- the management copy reloads from the clk side's report
   RESET_ASSERT_MIX : 1;   -- a flop group may miss an asynchronous reset assertion on the next edge
@@ -47,6 +48,9 @@ var
   primed        : boolean;
   rep_ready_q   : boolean;
   rep_newest_q  : field_t;
+  -- LANE_STATUS bits 3:0 hold a field that was never written. Nothing else in the model reads
+  -- the applied field, so only this is kept, on both sides, to save states.
+  rep_unwritten_q : boolean;
   copy          : field_t;
   loaded        : boolean;
   write_open    : boolean;
@@ -76,6 +80,7 @@ var
   request_toggle : boolean;
   rep_ready      : boolean;
   rep_newest     : field_t;
+  rep_unwritten  : boolean;   -- report_applied holds a field that was never written
 
   -- crossing: what moved after the receiving clock's last edge
   req_moved  : boolean;
@@ -163,7 +168,7 @@ var
   done, n_open, n_sent             : boolean;
   n_event, n_armed, n_primed       : boolean;
   n_loaded, n_rep_ready, n_toggle  : boolean;
-  n_valid                          : boolean;
+  n_valid, capture, n_unwritten    : boolean;
   rfield, n_copy, n_rep_newest     : field_t;
   n_field                          : field_t;
   n_meta, n_rst_n                  : boolean;
@@ -175,8 +180,10 @@ begin
 
   -- request seen, report captured with it
   open := req_seen != answer_toggle & !request_event & !answer_armed;
-  -- A report captured for the first request after the reset is never used, and it may be one
-  -- that a flag from power-up loads on the clk side's first edge.
+  -- The first request after the reset may be left from power-up while the clk side is still in
+  -- reset, and its report may then be the clk side's power-up state or one that a flag from
+  -- power-up loads on its first edge. That report is not captured.
+  capture := open & (primed | PRIMED_REQUEST = 0 | PRIMED_REPORT = 0);
   if open & !rst0 & (primed | PRIMED_REQUEST = 0) then
     assert !rep_moved "report captured while the clk side loads it";
   end;
@@ -201,8 +208,9 @@ begin
   n_primed := primed | request_event;
   n_copy := write ? w : rfield;
   n_loaded := loaded | write | reload;
-  n_rep_ready := open ? rep_ready : rep_ready_q;
-  n_rep_newest := open ? rep_newest : rep_newest_q;
+  n_rep_ready := capture ? rep_ready : rep_ready_q;
+  n_rep_newest := capture ? rep_newest : rep_newest_q;
+  n_unwritten := capture ? rep_unwritten : rep_unwritten_q;
   if rst2 then
     n_primed := false;
     n_copy := 0;
@@ -211,6 +219,7 @@ begin
     n_sent := false;
     n_rep_ready := false;
     n_rep_newest := 0;
+    n_unwritten := false;
   end;
 
   -- answer
@@ -293,6 +302,7 @@ begin
   write_sent := n_sent;
   rep_ready_q := n_rep_ready;
   rep_newest_q := n_rep_newest;
+  rep_unwritten_q := n_unwritten;
   answer_valid := n_valid;
   answer_field := n_field;
   answer_toggle := n_toggle;
@@ -321,7 +331,7 @@ var
   n_qf                                      : field_t;
   n_applied, n_waiting, n_newest, n_rn      : field_t;
   n_pending, n_ready, n_event, n_armed      : boolean;
-  n_fresh, n_rr, n_toggle                   : boolean;
+  n_fresh, n_rr, n_toggle, n_unwritten      : boolean;
   r_applied                                 : field_t;
   r_pending, r_ready                        : boolean;
   n_meta, n_rst_n                           : boolean;
@@ -377,11 +387,13 @@ begin
   -- request
   n_rr := rep_ready;
   n_rn := rep_newest;
+  n_unwritten := rep_unwritten;
   n_toggle := request_toggle;
   if DATA_BEFORE_FLIP = 1 then
     if answer_event then
       n_rr := n_ready;
       n_rn := n_newest;
+      n_unwritten := n_applied >= NWRITE;
     end;
     if request_armed & (FLIP_SEES_RESET = 0 | !rst3) then
       n_toggle := !request_toggle;
@@ -390,6 +402,7 @@ begin
     if answer_event & !rst1 then
       n_rr := n_ready;
       n_rn := n_newest;
+      n_unwritten := n_applied >= NWRITE;
     end;
     if answer_event & !rst3 then
       n_toggle := !request_toggle;
@@ -398,6 +411,7 @@ begin
   if RESET_TOGGLES = 1 & rst3 then
     n_rr := false;
     n_rn := 0;
+    n_unwritten := false;
     n_toggle := false;
   end;
 
@@ -412,7 +426,7 @@ begin
   end;
 
   -- what the mgmt side sees move
-  if n_rr != rep_ready | n_rn != rep_newest then
+  if n_rr != rep_ready | n_rn != rep_newest | n_unwritten != rep_unwritten then
     rep_moved := true;
   end;
   if n_toggle != request_toggle then
@@ -439,6 +453,7 @@ begin
   ready := r_ready;
   rep_ready := n_rr;
   rep_newest := n_rn;
+  rep_unwritten := n_unwritten;
   request_toggle := n_toggle;
 
   c_fell := false;
@@ -622,7 +637,7 @@ end;
 -- flags at theirs from the first edges above
 
 ruleset mt : boolean; ct : boolean; mv : boolean; af : field_t; rr : boolean; rn : field_t;
-        r0 : boolean; r1 : boolean; a0 : boolean; a1 : boolean do
+        ru : boolean; r0 : boolean; r1 : boolean; a0 : boolean; a1 : boolean do
   startstate "power-up"
     m_powered := true;
     m_port := true;
@@ -637,6 +652,7 @@ ruleset mt : boolean; ct : boolean; mv : boolean; af : field_t; rr : boolean; rn
     primed := false;
     rep_ready_q := false;
     rep_newest_q := 0;
+    rep_unwritten_q := false;
     copy := 0;
     loaded := false;
     write_open := false;
@@ -665,6 +681,7 @@ ruleset mt : boolean; ct : boolean; mv : boolean; af : field_t; rr : boolean; rn
     request_toggle := ct;
     rep_ready := rr;
     rep_newest := rn;
+    rep_unwritten := ru;
 
     req_moved := false;
     rep_moved := false;
@@ -688,6 +705,9 @@ invariant "no field that was never written"
   (c_rst_n -> applied < NWRITE)
   & (c_rst_n & pending -> waiting < NWRITE)
   & (m_rst_n & loaded -> copy < NWRITE);
+
+invariant "LANE_STATUS shows no field that was never written"
+  m_rst_n -> !rep_unwritten_q;
 
 invariant "a waiting field differs from the applied one"
   c_rst_n & pending -> waiting != applied;
