@@ -12,93 +12,46 @@ integration notes in `doc/integration.rst`.
 
 ![vpu_top routed, M3 to M7 with the four lanes (run clean-6)](runs/clean-6-top.png)
 
-Release 1.3 is run clean-6. It builds the RTL of commit `ebd7975`, which mends two faults of the
-lane-disable crossing: each handshake toggle now flips only while its own side's reset is
-released, so flags at their power-up values send nothing, and a taken field equal to the field
-applied on that edge no longer waits. The change lies in `vpu_mgmt`, in the band, so the lane's
-RTL and layout are unchanged. Every figure below comes from that run. Release 1.3 is **signed
-off**: both levels end SIGNOFF PASS with `--record` (29 passed each), both with `--release`
-(30 passed each), and every target script and flat timing passes, flat hold at FF
-included (+8.2 ps in func and shift against +8.0 ps). The die takes 103.99 mW at the workload (estimate), against
-120 mW, and sign-off's `power_mw` reads 36.90 mW for the lane and 184.74 mW for the top against
-42 mW and 200 mW.
+## Release
 
-Run clean-6 was not one untouched `make`. Its build folder began empty on a new machine. The
-lane's stages (`make views-lane`) and the top's synthesis (`make synth-top`) ran from `ebd7975`
-while the tests were written, and `make signoff SIGNOFF_FLAGS=--record` from `25f58fb`, which adds
-tests and documents only. The lane passed sign-off, with figures equal to clean-5's records. The
-top's first sign-off failed one item of the `clocks` check (64.4 ps of clock slew at TT on
-`u_lanes.g_lane[3].ro_held[42]`, against 60 ps), so the make was stopped before the target
-scripts. Commit `39294d9` adds a clock stage to the top (`make clock-top`, below). It was run on
-the routed database, with the last rounds' database `5_5_last.odb`, which the last stage now
-saves, copied by hand from `5_4_eco_finish.odb` (the database that the last rounds had left
-standing). Then `make views`, the top's sign-off with `--record`, the target scripts, flat
-timing and `make report-power` ran on the result, and the top's `--release` run on the records'
-commit `51dbb5c`. A clean build of `39294d9` or later has not been run. The record of the run is
-run record clean-6. Release 1.3 rebuilds from an empty `build/` with `git checkout 51dbb5c`, `make
-signoff SIGNOFF_FLAGS=--record` and then `make signoff SIGNOFF_FLAGS=--release`.
+Release 1.4 is **not signed off**. Its RTL, commit `999e825`, mends the register port of the
+lane-disable crossing: the port captures the core side's report only from the second request after
+its own reset, so `LANE_STATUS` never shows a field that was never written, even while the core
+side is held in reset from power-up. That change lies in `vpu_mgmt`, in the band, so the lane's RTL
+and layout are unchanged. Run clean-7, one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
+of `999e825` with an empty `build/`, has not ended yet. No layout of this RTL exists yet, so the
+figures below are those of run clean-6, which built the RTL before the mend (`ebd7975`).
 
-The top's clock stage runs after its last repair rounds. It hangs the far sinks of any leaf net
-with a register clock pin over 50 ps of slew at SS on a copy of the leaf buffer, on that buffer's
-own input net, and then repairs hold on the extracted wires. In clean-6 the tree stage had hung
-`ro_held[42]` on a leaf net whose buffer and seven other sinks stood 60 um away; one copy took it,
-and 21 hold buffers restored the top's +10.0 ps of hold after the copy moved the clock of the
-neighbouring leaves.
+Release 1.3 (run clean-6) was called signed off, but it was not one `make signoff` from a clean
+checkout: it ran in steps, and its top's clock stage was added and run on the routed database
+after a first sign-off failure (run record clean-6). It is therefore not signed off either.
 
-Tests for the crossing mend: the testbench's `reset_both` run starts with a power-up with both
-resets asserted before either clock's first edge and released at their minimum lengths, and its
-`spare` run writes the applied field back over a waiting one. The crossing test
-(`tests/crossing/run.sh`) runs the power-up from all 2,048 start values of the crossing's flags,
-toggles and synchronisers and replays the model's counterexample, and the model of the crossing
-now starts from any flag values. The four-state check now fails unless every operation that it
-offers completes and every register request is answered, with the crossing's un-reset state
-given seeded known start values.
+Since the RTL freeze at `b0cd4a7` the RTL has changed three times: release 1.2 gates each
+register-file macro's read and write clock by that port's enable, release 1.3 lets each handshake
+toggle of the crossing flip only while its own side's reset is released and lets a taken field
+equal to the applied one end a wait, and release 1.4 holds back the first report after a
+management reset. The lane outline is 117.855 x 78.57 um and the die outline 247.87 x 211.30 um.
 
-Release 1.2 is run clean-5, built from `ea52b18` (resumed at `2512b93`) and signed off at
-`35df46b`, with the RTL before the crossing mend. It stays buildable from an empty `build/` with
-`git checkout 35df46b`, `make signoff SIGNOFF_FLAGS=--record` and then `make signoff
-SIGNOFF_FLAGS=--release` (run record clean-5).
+| release | run | RTL | built and recorded | sign-off |
+|---|---|---|---|---|
+| 1.4 | clean-7 | `999e825` | running | not yet |
+| 1.3 | clean-6 | `ebd7975` | in steps from `ebd7975` and `25f58fb`, clock stage added by hand; records `51dbb5c` | SIGNOFF PASS at both levels, not from one make |
+| 1.2 | clean-5 | `51ee7a5` | `ea52b18`, resumed at `2512b93`; records `35df46b` | SIGNOFF PASS at both levels, resumed once |
+| 1.1 | clean-3 | `b0cd4a7` | one make from `61b0150`; records `fb82b3a` | signed off under its own limits, over release 1.2's power limits |
+| 1.0 | clean-2 | `b0cd4a7` | `27d6345`; records `00782a7` | not signed off (lane sink latency 289.7 ps against 250 ps) |
 
-Release 1.2 gates each register-file macro's read and write clock by that port's enable
-(specification, Register file and Clocking), after release 1.1's power report showed the 20
-macros taking 99.5 mW of the die's 170.2 mW whatever they did. The gates hang beside their macro
-pins on the banks' branch of each level's tree, so the banks keep their lead. The band's tree is
-built of SLVT buffers, which scale between the corners as the lanes' wire-heavy latency does, and
-the band stands within 1.4 ps of the lanes' register mean at both corners. The flow repairs the
-hold of the top's inputs on clk against a minimum delay of -5 ps, because flat timing takes the
-input budgets from a reference register 3.5 ps earlier at FF than the top alone (run record
-flat-hold-1, where run clean-4 read +6.6 ps of flat hold at FF). The repair rounds on the routed
-database name no net or pin by hand: a round whose router stops on a pin without an access point
-runs again with that pin's neighbourhood rerouted, and a last round on the top repairs the slews
-that the second round's own routing leaves.
-
-Run clean-4 (built from `fe7171f` and `db346a6`) was the first build of release 1.2. Both its
-levels passed sign-off with `--record` and `--release`, but its flat hold at FF read +6.6 ps and
-its top's last repair rounds were run by hand (run record clean-4).
-
-Release 1.1 is run clean-3: `make signoff` from a clean checkout at 7 threads, built by commit
-`61b0150` and signed off at `fb82b3a`. It stays buildable from an empty `build/` with `git
-checkout fb82b3a`, `make signoff SIGNOFF_FLAGS=--record` and then `make signoff
-SIGNOFF_FLAGS=--release`. Its limits files are those of that commit, since the power goals of
-release 1.2 came after it, and it does not meet them (lane 49.45 mW, top 251.07 mW).
-
-Release 1.0 is run clean-2, built by commit `27d6345` and signed off at `00782a7`. Both levels
-passed sign-off, but the lane's latest sink lay 289.7 ps after its clock pin at SS against the
-specification's 250 ps, so release 1.0 was not signed off. It stays buildable: `git checkout
-00782a7` and `make signoff SIGNOFF_FLAGS=--record` rebuild it from an empty `build/`. The RTL
-was frozen at commit `b0cd4a7`, with a lane outline of 117.855 x 78.57 um and a die outline of
-247.87 x 211.30 um (a 52 um band, see the specification's floorplan section). The clock gating of
-release 1.2, made for power, and the crossing mend of release 1.3 are the changes to the RTL
-since.
+Each release rebuilds from an empty `build/` with `git checkout` of its records commit, `make
+signoff SIGNOFF_FLAGS=--record` and then `make signoff SIGNOFF_FLAGS=--release`. Its run record
+in `runs/` gives its figures and how it ran.
 
 ## Targets and results
 
-Every figure comes from run clean-6: its sign-off runs, the target scripts and flat timing run
-after them on the same databases, and `make report-power`. The lane's layout is clean-5's, so its
-figures are those of run clean-5 as well. CI passed on commit `2fd2625` (8 passed, 0 failed, 18
-minutes); the commits after it change only documents. Every timing, hold-share, SLVT, IR-drop and power figure rests on the register-file
-macro's abstract and typical-only views, so it is an estimate; the tap spread, rates and latencies
-do not.
+Release 1.4 is not signed off, and no layout of its RTL exists yet. Every figure comes from run
+clean-6, which built the RTL before the mend: its sign-off runs, the target scripts and flat timing
+run after them on the same databases, and `make report-power`. The lane's layout is clean-5's, so
+its figures are those of run clean-5 as well. Every timing, hold-share, SLVT, IR-drop and power
+figure rests on the register-file macro's abstract and typical-only views, so it is an estimate;
+the tap spread, rates and latencies do not.
 
 | target | limit | measured |
 |---|---|---|
@@ -141,18 +94,14 @@ do not.
 
 ## Open items
 
-Release 1.3 is signed off, with the departures from one untouched `make` described above. Five
-mutants survive; each stands in `signoff/pending` with the reason why no test can catch it (four
-change only power or an internal value that is never used, and one moves `op_ready` within the
-interface's bound). No better test for them was written with the crossing mend, which asked for
-no other work.
+Release 1.4 is not signed off until run clean-7 has ended SIGNOFF PASS at both levels with every
+target script and flat timing passing. Five mutants survive; each stands in `signoff/pending` with
+the reason why no test can catch it (four change only power or an internal value that is never
+used, and one moves `op_ready` within the interface's bound). No better test for them was
+written.
 
 Weaknesses found and not yet mended:
 
-- Release run clean-6 was not one untouched `make` (see above): its top's first sign-off failed
-  the clock slew of one pin, the clock stage was added and run on the routed database, and
-  `5_5_last.odb` was copied by hand. A clean build of `39294d9` or of a later commit has not been
-  run. The departures of runs clean-4 and clean-5 are in their records.
 - The tree stage hung `ro_held[42]` on a leaf net 60 um away from its buffer. Why its clustering
   did so was not traced; the clock stage mends the slew after routing instead.
 - The power-up test in `reset_both` fails on the RTL before the mend only from random start
@@ -163,15 +112,17 @@ Weaknesses found and not yet mended:
   seen at the ports.
 - The model of the crossing assumes each reset is asserted before its clock's first edge; a reset
   that falls just before that edge while the other side already has a fresh request is not
-  covered. It chooses one set of flag values for each answer or report that they can load, and its
-  safety run takes 249 s with three threads.
-- The register port can capture the core side's powered-up report at its first request while
-  `clk` has not started, so `LANE_STATUS` read before both recoveries could show a field that was
-  never written. The interface asks for reads only after both recoveries; this was found by
-  reading the RTL and was not simulated.
+  covered. It chooses one set of flag values for each answer or report that they can load, keeps
+  of the report's applied field only whether it was ever written, and its safety run took 300 s
+  with three threads beside a layout run, at the five-minute limit for a model.
 - The four-state check cannot see the crossing's power-up fault: Icarus takes the else branch of
   an unknown condition, so unknown flags never act. It runs the RTL alone, one reset sequence and
   one clock phase, and its `clk` period is 1.112 ns (1 ps rounding of the half period).
+- The crossing test's sweeps with `rst_n` held from power-up hold `core_idle` high, run each start
+  state at one `mgmt_clk` phase without delays, and draw the answer synchroniser's start value
+  from the seed only.
+- The Makefile is not safe under `make -j`: the stock flow's stage lists then run side by side,
+  and a first try of run clean-7 with `-j2` stopped in the lane's synthesis after a minute.
 - Stage keys hash whole scripts, comments included, so a comment change in a repair script makes
   make redo that stage. The top's last and clock stages read and write `5_route.odb` in turn, so a
   clock stage redone alone after an earlier one reads `5_5_last.odb`, which only the last stage
@@ -217,9 +168,9 @@ sign-off. `make model` also needs Debian's `rumur`.
 | `make targets-lane`, `make targets-top`, `make flat-timing`, `make targets-selftest` | the project's own target scripts (the top's include the clock report, neighbour hold with the tap offsets and the lane port budgets), flat timing, and their checks on damaged inputs |
 | `make reports`, `make report-power` | the figures of `doc/reports.rst`; the power report simulates the workload on both routed netlists (a Verilator build of about 14 minutes and 5.5 GB) |
 | `signoff run signoff/vpu_lane.toml` | the whole sign-off run of the lane (about 12 minutes with `-j 4` in clean-4); the top's takes about 32 |
-| `make model` | the reference model's self-test and the Murphi models with their negative runs (outside CI, about 30 minutes with three threads) |
+| `make model` | the reference model's self-test and the Murphi models with their negative runs (outside CI, about 40 minutes with three threads) |
 | `make pictures` | the layout pictures of the run records |
 
-Stages are redone when the content of their inputs changes, and every stage runs at 7 threads
+Make runs without `-j`. Stages are redone when the content of their inputs changes, and every stage runs at 7 threads
 (`NUM_CORES` is pinned), since a run repeats exactly only at one thread count. `build/` may be a
 link to a folder elsewhere.
