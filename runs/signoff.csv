@@ -15,16 +15,16 @@ vpu_lane,timed_endpoints,11978
 vpu_lane,wire_length_um,203850
 vpu_top,bench_fma_peak_pct,100
 vpu_top,bench_spare_fma_pct,66.7
-vpu_top,cell_area_um2,5923.3
+vpu_top,cell_area_um2,5906.39
 vpu_top,core_area_um2,51346.4
 vpu_top,die_area_um2,52374.9
 vpu_top,excepted_endpoints,2036
 vpu_top,exceptions,9
-vpu_top,hold_slack_ns,0.010029
+vpu_top,hold_slack_ns,0.010044
 vpu_top,max_delays_ns,11.111
 vpu_top,period_ns,1.111
-vpu_top,power_mw,184.742
-vpu_top,setup_slack_ns,0.02954
-vpu_top,synth_cells,30809
+vpu_top,power_mw,184.209
+vpu_top,setup_slack_ns,0.0409
+vpu_top,synth_cells,31029
 vpu_top,timed_endpoints,37284
-vpu_top,wire_length_um,489737
+vpu_top,wire_length_um,483687
