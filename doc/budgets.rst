@@ -6,13 +6,11 @@ The lane partition ``vpu_lane`` is hardened once and placed four times around th
 (MX), each with its pin edge facing the band. One lane constraint set serves all four placements.
 It divides every crossing between a lane and the band at the lane pin, and the clock latency and
 the static drop between the two levels. The figures from layout on this page come from run
-clean-6, release 1.3, with its sign-off records in commit ``51dbb5c`` (Titicaca-VPU reports).
-Against release 1.2 (run clean-5) the band's register block has a mended lane-disable crossing
-and the top's flow a clock stage after its last repair round, so the top was built again. The
-lane was built again from the same RTL, its LEF and Liberty views are byte for byte those of
-clean-5, whose lane is that of clean-4, and its sign-off figures are the same, so the lane's own
-figures are unchanged. The static drop rests on the bank macros' abstract and typical-only views,
-so its figures are estimates.
+clean-7, release 1.4, one ``make signoff`` from a clean checkout of commit ``999e825``, with its
+sign-off records in commit ``71aa3fc`` (Titicaca-VPU reports). The lane's LEF and Liberty views
+are byte for byte those of runs clean-4 to clean-6, so the lane's own figures are unchanged since
+run clean-4. The static drop rests on the bank macros' abstract and typical-only views, so its
+figures are estimates.
 
 Port budgets
 ------------
@@ -122,7 +120,7 @@ in every crossing. Held to 250 ps, it costs a crossing bit at FF no more than th
 of hold that the hold budget covers (specification, Timing). The band's tree is balanced to the
 lane's mean register latency.
 
-.. list-table:: Clock budgets across the partition (run clean-6, ``make targets-top``)
+.. list-table:: Clock budgets across the partition (run clean-7, ``make targets-top``)
    :header-rows: 1
 
    * - figure
@@ -133,20 +131,20 @@ lane's mean register latency.
      - clean-3, SS / FF
    * - clk port to the four lane taps
      - about 150 ps
-     - 143.1 to 147.1 ps
-     - 88.2 to 91.9 ps
+     - 141.3 to 143.1 ps
+     - 86.5 to 88.3 ps
      - 141.4 to 142.8 ps / 86.7 to 87.4 ps
      - 141.2 to 145.4 ps / 86.4 to 90.1 ps
    * - spread of the four taps
      - 15 ps
-     - 4.1 ps
-     - 3.7 ps
+     - 1.8 ps
+     - 1.8 ps
      - 1.4 ps / 0.8 ps
      - 4.2 ps / 3.7 ps
    * - slew at the lane clock pins
      - within 5 ps of 34 ps (SS) and 24 ps (FF)
-     - 32.4 to 35.1 ps
-     - 21.6 to 25.0 ps
+     - 32.6 to 35.3 ps
+     - 21.9 to 25.6 ps
      - 32.5 to 33.2 ps / 21.9 to 22.6 ps
      - 31.0 to 31.4 ps / 20.3 to 20.8 ps
    * - lane clock pin to its latest sink
@@ -163,20 +161,20 @@ lane's mean register latency.
      - 220.0 ps / 141.3 ps
    * - band registers against lane registers
      - 10 ps
-     - +0.2 ps
-     - +0.2 ps
+     - -0.3 ps
+     - +1.3 ps
      - +0.8 ps / +1.4 ps
      - +9.6 ps / -3.9 ps
    * - insertion, clk port to any sink
      - 600 ps
-     - 373.9 ps
-     - 237.9 ps
+     - 376.1 ps
+     - 239.0 ps
      - 383.5 ps / 247.4 ps
      - 397.2 ps / 257.6 ps
    * - skew across both levels
      - 100 ps
-     - 75.3 ps
-     - 46.3 ps
+     - 79.2 ps
+     - 49.1 ps
      - 86.5 ps / 57.3 ps
      - 86.7 ps / 61.9 ps
 
@@ -185,18 +183,18 @@ at SS, so the lane meets its 250 ps latency budget with 31.7 ps to spare. The la
 clock gates through the two placed levels of its own distribution (specification, Clocking, Lane
 tree), and the bank gates stand beside the macro clock pins that they drive. The lane latencies are
 timed with the slew of 34 ps (SS) and 24 ps (FF) that the lane's views assume at the clock pin. The
-routed taps give 1.6 ps less to 1.1 ps more at SS and 2.4 ps less to 1.0 ps more at FF.
+routed taps give 1.4 ps less to 1.3 ps more at SS and 2.1 ps less to 1.6 ps more at FF.
 
-The band's register mean lies 0.2 ps after the lanes' at both SS and FF, against +0.8 ps and
-+1.4 ps in run clean-5 and +9.6 ps and -3.9 ps in run clean-3. With the band's tree in SLVT cells
-and aimed 9.5 ps early, the two corners give the same offset. The skew across both levels runs
-from the lanes' earliest sinks, 298.7 ps after the ``clk`` port at SS, to the band's latest,
-373.9 ps. It leaves 24.7 ps of the 100 ps budget, against 13.5 ps in clean-5, whose band's latest
-sink lay at 383.5 ps, and 13.3 ps in clean-3. The crossings meet hold in flat timing (see
-below), and ``make target-top-neighbour`` shows that they still meet it at SS and FF with any one
-lane's tap moved by up to 15 ps. In run clean-6 the least margin is at FF, on the paths from a
-lane's ``xo_*`` registers to the band's permute input registers, 26.4 ps with the taps as routed
-and 11.4 ps with one tap 15 ps early.
+The band's register mean lies 0.3 ps ahead of the lanes' at SS and 1.3 ps after it at FF, against
++0.8 ps and +1.4 ps in run clean-5 and +9.6 ps and -3.9 ps in run clean-3. With the band's tree in
+SLVT cells and aimed 9.5 ps early, the two corners lie within 1.6 ps of each other. The skew across
+both levels runs from the lanes' earliest sinks, 296.9 ps after the ``clk`` port at SS, to the
+band's latest, 376.1 ps. It leaves 20.8 ps of the 100 ps budget, against 13.5 ps in clean-5, whose
+band's latest sink lay at 383.5 ps, and 13.3 ps in clean-3. The crossings meet hold in flat timing
+(see below), and ``make target-top-neighbour`` shows that they still meet it at SS and FF with any
+one lane's tap moved by up to 15 ps. The least margin is at FF, on the paths from a lane's
+``xo_*`` registers to the band's permute input registers, 25.8 ps with the taps as routed and
+10.8 ps with the tap of ``u_lane1`` 15 ps early.
 
 Static drop
 -----------
@@ -205,13 +203,13 @@ The static drop limit of 3% of the supply on each rail is shared as 1% inside a 
 top, because the drops of the two levels add (specification, Power). The specification takes each
 register-file macro at 4 mW. Sign-off adds those 4 mW to what the macro's Liberty view gives at
 the workload's activity. With the macro clocks gated, the view gives 1.72 to 2.16 mW a macro in
-the lane's sign-off of run clean-5, and clean-6's lane is the same, so sign-off counts 23.78 mW
+the lane's sign-off of run clean-5, and clean-7's lane is the same, so sign-off counts 23.78 mW
 for a lane's four macros, against about 36.0 mW in clean-3, and the drops below are still higher
 than the specification's figure would give. The lane's analysis feeds its M5 supply pins as
 ideal sources and the top's analysis draws each lane's current at the lane's straps, so the sum
 of the two worst figures bounds the drop at any lane sink.
 
-.. list-table:: Static drop (sign-off, run clean-6, estimates)
+.. list-table:: Static drop (sign-off, run clean-7, estimates)
    :header-rows: 1
 
    * - rail
@@ -231,7 +229,7 @@ of the two worst figures bounds the drop at any lane sink.
      - 0.57%, 1.59%, 2.16%
 
 The lane's figures are unchanged since clean-4, because the lane is the same. The top's sign-off
-of clean-6 counted each lane at the 36.9 mW of the lane's own run, 184.7 mW for the block, and
+of clean-7 counted each lane at the 36.9 mW of the lane's own run, 184.2 mW for the block, and
 gave the same drop as clean-5 at 184.5 mW. Against clean-3, at 251.1 mW for the block, the sum
 fell by about 0.6 percentage points on each rail.
 
@@ -245,7 +243,7 @@ SS and FF for the scan ports. For each lane instance and group it reports the wo
 hold slack of the paths through the group's pins, and the budget's own slack, which is the flat
 arrival at the lane pin against the share of the period. Each lane's reference is the mean clock
 arrival at its own registers in that placement, each register taken midway between its early and
-late arrival (317.9 to 322.2 ps after the clk port at SS, 200.1 to 204.4 ps at FF, run clean-6).
+late arrival (316.2 to 318.2 ps after the clk port at SS, 198.7 to 201.2 ps at FF).
 
 The timer keeps no arrival at a hierarchical pin, so a lane pin is read at the leaf pins on either
 side of it: the latest arrival at the receiving cells for setup and the earliest at the driver for
@@ -267,14 +265,14 @@ period, S the band's share, r the reference and a the arrival, the budget slacks
 
 In shift OpenSTA takes a clock gate whose SE is held at 1 for a constant, and drops the rising
 edge of the gated clock. The shift sessions here and those of ``make flat-timing`` therefore hold
-only the scan flops' SE at 1 and leave the gates' enables free, which passes the same clock. In
-run clean-6 flat timing in shift times all 19,053 register clock pins of the die at SS and FF.
+only the scan flops' SE at 1 and leave the gates' enables free, which passes the same clock. Flat
+timing in shift times all 19,053 register clock pins of the die at SS and FF.
 
 Each cell below gives the budget's slack and then the flat slack of the worst path through the
 group, in ps, setup at SS and hold at FF. The scan ports are timed in shift, the other groups in
 func.
 
-.. list-table:: Setup at SS (run clean-6)
+.. list-table:: Setup at SS (run clean-7)
    :header-rows: 1
 
    * - group
@@ -283,57 +281,57 @@ func.
      - ``u_lane2``
      - ``u_lane3``
    * - ``rst_n``
-     - 80.5 / 354.2
-     - 68.3 / 340.9
-     - 78.4 / 351.9
-     - 69.7 / 342.3
+     - 59.3 / 335.7
+     - 50.4 / 325.1
+     - 60.7 / 337.0
+     - 52.5 / 327.5
    * - ``ctl_*``
-     - 272.0 / 719.6
-     - 234.8 / 682.8
-     - 261.7 / 710.2
-     - 165.4 / 633.9
+     - 261.6 / 716.3
+     - 172.8 / 633.9
+     - 253.1 / 722.2
+     - 210.5 / 643.0
    * - ``xi_*``
-     - 208.6 / 646.2
-     - 191.3 / 615.5
-     - 223.7 / 657.7
-     - 191.6 / 591.5
+     - 221.2 / 641.8
+     - 168.6 / 593.1
+     - 155.6 / 611.7
+     - 162.9 / 584.1
    * - ``wi_*``
-     - 262.2 / 700.3
-     - 187.6 / 629.5
-     - 253.8 / 702.0
-     - 205.0 / 654.1
+     - 184.7 / 652.7
+     - 173.6 / 621.0
+     - 216.5 / 688.6
+     - 141.0 / 579.3
    * - ``li_*``
-     - 234.8 / 652.6
-     - 80.1 / 514.4
-     - 250.6 / 687.1
-     - 178.2 / 611.4
+     - 156.9 / 600.5
+     - 96.9 / 535.1
+     - 230.4 / 631.6
+     - 197.0 / 627.7
    * - ``sts_*``
-     - 508.5 / 817.2
-     - 497.4 / 679.3
-     - 506.2 / 822.4
-     - 481.6 / 661.8
+     - 508.9 / 834.4
+     - 459.0 / 723.7
+     - 508.4 / 834.1
+     - 487.5 / 693.6
    * - ``xo_*``
-     - 479.4 / 655.0
-     - 427.2 / 573.4
-     - 452.5 / 642.2
-     - 444.4 / 580.4
+     - 468.7 / 656.3
+     - 434.3 / 588.7
+     - 466.8 / 634.1
+     - 440.7 / 583.6
    * - ``ro_*``
-     - 515.4 / 790.3
-     - 501.3 / 788.0
-     - 511.7 / 796.8
-     - 438.8 / 747.1
+     - 519.2 / 806.6
+     - 512.9 / 805.4
+     - 519.0 / 795.2
+     - 504.3 / 780.8
    * - ``scan_in``
-     - 3,836.2 / 9,619.4
-     - 3,825.3 / 9,580.6
-     - 3,833.2 / 9,615.6
-     - 3,823.9 / 9,578.8
+     - 3,801.9 / 9,578.5
+     - 3,832.2 / 9,591.2
+     - 3,810.6 / 9,555.7
+     - 3,837.4 / 9,595.1
    * - ``scan_out``
-     - 5,658.3 / 5,520.4
-     - 5,658.5 / 5,557.2
-     - 5,654.5 / 5,514.8
-     - 5,660.5 / 5,594.8
+     - 5,660.3 / 5,513.5
+     - 5,659.2 / 5,572.5
+     - 5,656.4 / 5,512.3
+     - 5,660.4 / 5,604.4
 
-.. list-table:: Hold at FF (run clean-6)
+.. list-table:: Hold at FF (run clean-7)
    :header-rows: 1
 
    * - group
@@ -342,75 +340,75 @@ func.
      - ``u_lane2``
      - ``u_lane3``
    * - ``rst_n``
-     - 151.3 / 201.6
-     - 159.3 / 211.5
-     - 151.4 / 203.7
-     - 158.1 / 209.9
+     - 160.4 / 209.4
+     - 165.9 / 217.8
+     - 158.6 / 207.4
+     - 166.0 / 215.5
    * - ``ctl_*``
-     - 27.1 / 56.4
-     - 20.5 / 46.5
-     - 25.8 / 54.8
-     - 20.3 / 47.5
+     - 29.1 / 58.0
+     - 25.7 / 53.3
+     - 27.6 / 55.0
+     - 27.5 / 55.8
    * - ``xi_*``
-     - 23.6 / 45.5
-     - 23.7 / 48.9
-     - 17.5 / 41.5
-     - 27.6 / 49.7
+     - 17.3 / 42.7
+     - 33.3 / 62.4
+     - 19.0 / 42.6
+     - 27.5 / 57.2
    * - ``wi_*``
-     - 23.6 / 51.8
-     - 38.7 / 64.1
-     - 22.1 / 49.1
-     - 31.2 / 60.6
+     - 32.7 / 59.3
+     - 27.8 / 52.0
+     - 25.5 / 48.0
+     - 39.3 / 68.5
    * - ``li_*``
-     - 24.8 / 48.7
-     - 33.1 / 64.8
-     - 22.4 / 45.2
-     - 32.4 / 61.6
+     - 30.9 / 53.8
+     - 39.8 / 71.1
+     - 28.5 / 53.2
+     - 26.1 / 58.4
    * - ``sts_*``
-     - 27.6 / 28.0
-     - 27.6 / 81.7
-     - 30.8 / 34.5
-     - 30.0 / 100.0
+     - 27.4 / 28.1
+     - 34.6 / 74.4
+     - 27.7 / 27.8
+     - 28.4 / 77.8
    * - ``xo_*``
-     - 14.0 / 26.4
-     - 14.6 / 32.1
-     - 17.1 / 26.4
-     - 14.2 / 36.4
+     - 15.2 / 26.7
+     - 14.8 / 25.8
+     - 16.9 / 27.6
+     - 14.5 / 28.7
    * - ``ro_*``
-     - 19.0 / 26.6
-     - 18.8 / 26.9
-     - 19.3 / 26.4
-     - 18.7 / 27.2
+     - 18.9 / 27.0
+     - 19.5 / 27.3
+     - 19.4 / 27.0
+     - 20.7 / 26.6
    * - ``scan_in``
-     - 23.6 / 60.8
-     - 27.1 / 54.4
-     - 31.2 / 75.2
-     - 30.5 / 67.7
+     - 35.8 / 76.0
+     - 38.6 / 70.9
+     - 33.7 / 72.4
+     - 34.4 / 67.7
    * - ``scan_out``
-     - 44.1 / 137.8
-     - 34.4 / 142.6
-     - 33.5 / 89.7
-     - 33.1 / 104.9
+     - 42.8 / 134.8
+     - 33.7 / 135.4
+     - 33.4 / 94.0
+     - 34.0 / 114.5
 
-At the other corners every budget has more slack: setup at FF at least 225.3 ps (``rst_n`` of
-``u_lane1``) and hold at SS at least 38.6 ps (``xi_*`` of ``u_lane2``). Every flat path through a
-lane pin meets, the worst being the reset into ``u_lane1`` at +340.9 ps for setup at SS and
-``xo_*`` of ``u_lane0`` and ``u_lane2`` at +26.4 ps for hold at FF (the reset into ``u_lane3`` at
-+334.6 ps and ``xo_*`` of ``u_lane0`` at +26.6 ps in run clean-5).
+At the other corners every budget has more slack: setup at FF at least 220.0 ps (``rst_n`` of
+``u_lane1``) and hold at SS at least 37.4 ps (``xi_*`` of ``u_lane0``). Every flat path through a
+lane pin meets, the worst being the reset into ``u_lane1`` at +325.1 ps for setup at SS and
+``xo_*`` of ``u_lane1`` at +25.8 ps for hold at FF (the reset into ``u_lane3`` at +334.6 ps and
+``xo_*`` of ``u_lane0`` at +26.6 ps in run clean-5).
 
 The lane constraint set therefore holds in all four placements for every group, in both modes and at
-both corners. The tightest margins are the hold budget of the ``xo_*`` outputs at FF, 14.0 to 17.1
-ps, and the reset's setup budget, 68.3 to 80.5 ps at SS. Among the other groups the load data of
-``u_lane1`` (``li_*``) keeps the least setup budget, 80.1 ps. The functional inputs keep 17.5 to
-38.7 ps of their hold budgets at FF. In run clean-5 the reset's setup budget kept 55.8 to 67.6 ps
+both corners. The tightest margins are the hold budget of the ``xo_*`` outputs at FF, 14.5 to 16.9
+ps, and the reset's setup budget, 50.4 to 60.7 ps at SS. Among the other groups the load data of
+``u_lane1`` (``li_*``) keeps the least setup budget, 96.9 ps. The functional inputs keep 17.3 to
+39.8 ps of their hold budgets at FF. In run clean-5 the reset's setup budget kept 55.8 to 67.6 ps
 and the ``xo_*`` hold budget 14.6 to 15.4 ps, and in run clean-3 17.0 to 19.6 ps and 7.0 to 10.5 ps.
 
 The reset is the one lane input that has no register of its own at the band's lane edge. It leaves
 the band's reset synchroniser and passes the ``test_mode`` bypass gate, and since run top-clock-1 it
-reaches the four lanes on a branch of its own. The tree stage of clean-5 logs it as ``reset: the
-lanes' rst_n on a copy of _35826_ (INVx8_ASAP7_75t_R) and two buffers``, and clean-6's tree-stage
-log was not read for this. In run clean-6 the reset arrives 363.9 to 376.1 ps after each lane's mean
-clock at SS, inside its 444.4 ps share (376.8 to 388.6 ps in clean-5). In run clean-1, when it hung
-from the buffer tree that also feeds the band's own registers, it arrived up to 597.7 ps after the
-mean clock (``u_lane2``) and missed the share in three placements. The lane's own sign-off times the
-reset against 444.4 ps, so a change to the band's reset tree must be checked here again.
+reaches the four lanes on a branch of its own, which the tree stage logs as
+``reset: the lanes' rst_n on a copy of _36473_ (INVx4_ASAP7_75t_R) and two buffers``. The reset
+arrives 383.7 to 394.0 ps after each lane's mean clock at SS, inside its 444.4 ps share (376.8 to
+388.6 ps in clean-5). In run clean-1, when it hung from the buffer tree that also feeds the band's
+own registers, it arrived up to 597.7 ps after the mean clock (``u_lane2``) and missed the share in
+three placements. The lane's own sign-off times the reset against 444.4 ps, so a change to the
+band's reset tree must be checked here again.

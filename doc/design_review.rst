@@ -94,7 +94,7 @@ First review
      - low
      - The mgmt_clk flops head one band chain behind a lockup latch, and the shift mode times
        both clocks with one 10 ns waveform.
-     - scan shift simulation and the chain-length report of the top (run clean-6: 20 chains of
+     - scan shift simulation and the chain-length report of the top (run clean-7: 20 chains of
        950 to 952 flops, all shift through)
    * - R11
      - The macro's signal pins lie along its 28 um edge. Rotated to face the logic, four macros
@@ -109,7 +109,7 @@ First review
      - none
      - Port budgets count from the mean clock arrival at the port registers, so the tree
        latency cancels. The plan already implied it and now says so.
-     - sign-off's hold check of the top at the fast corner (run clean-6: +10.0 ps, port budgets
+     - sign-off's hold check of the top at the fast corner (run clean-7: +10.0 ps, port budgets
        counted from the mean register arrival)
    * - R13
      - At the fast corner, 5% derates on about 216 ps of unshared clock path leave a lane to band
@@ -119,11 +119,11 @@ First review
      - About two BUFx2 per crossing bit are budgeted, the banks are clocked about 40 ps ahead of
        their drivers, the lane tree is held to 250 ps, and band and lane leaf latency are
        matched within 10 ps.
-     - flat timing at the fast corner and the hold-buffer share script (run clean-6: func hold
-       +8.2 ps, +26.4 ps across the lane boundary, hold buffers 2.00% of the lane's cell area and
-       3.49% of the top's). The lane tree reaches 218.3 ps at SS against 250, where run clean-2
-       reached 289.7 ps, and the band's leaves lie 0.2 ps from the lanes' at SS and at FF, inside
-       10.
+     - flat timing at the fast corner and the hold-buffer share script (run clean-7: func hold
+       +8.2 ps, +25.8 ps across the lane boundary, hold buffers 2.00% of the lane's cell area and
+       3.46% of the top's). The lane tree reaches 218.3 ps at SS against 250, where run clean-2
+       reached 289.7 ps, and the band's leaves lie 0.3 ps from the lanes' at SS and 1.3 ps at FF,
+       inside 10.
    * - R14
      - 28,000 cells at 0.12 um2 with four macros at 56% give about 107 x 72 um, not the
        116 x 78 um first written.
@@ -174,7 +174,7 @@ Second review
      - Each lane's power from the workload, its four macros at 4 mW included, is applied at the
        lane's supply pins in the top's drop analysis, and the analysis fails if a lane has no
        power.
-     - top-level IR drop in sign-off (run clean-6: 1.24% on VDD and 1.19% on VSS, every lane
+     - top-level IR drop in sign-off (run clean-7: 1.24% on VDD and 1.19% on VSS, every lane
        with the 36.9 mW of its own sign-off run)
 
 Lane clock distribution review
@@ -204,9 +204,9 @@ review's own estimates from the kit's Liberty tables and the development run lan
        ahead at SS and 52.1 ps at FF, and the skew across both levels, which counts the banks,
        read 142.2 ps at SS against 100 ps (run top-clock-2).
      - lane sign-off hold at FF: the bank inputs pass with the lead at 52.1 ps (run
-       lane-clock-5), 25.2 ps (run clean-3) and 20.5 ps (run clean-6, whose lane is that of
-       clean-5); the skew across both levels reads 86.7 ps at SS with the lead at 41.8 ps (run
-       clean-3) and 75.3 ps with the lead at 38.4 ps (run clean-6)
+       lane-clock-5), 25.2 ps (run clean-3) and 20.5 ps (run clean-7, whose lane is that of
+       clean-4 to clean-6); the skew across both levels reads 86.7 ps at SS with the lead at
+       41.8 ps (run clean-3) and 79.2 ps with the lead at 38.4 ps (run clean-7)
    * - L2
      - A far cluster's root wire (103 um) keeps 0.78 of its SS delay at FF, a near branch padded
        with ``BUFx2`` 0.58 to 0.64, so branches balanced within 10 ps at SS could part by 19 to
@@ -226,8 +226,8 @@ review's own estimates from the kit's Liberty tables and the development run lan
        the routed taps of run top-clock-2 (32.9 to 35.4 ps and 22.0 to 25.2 ps), and the flow now
        takes 34 and 24 ps.
      - the top's clock report at SS and FF: run top-clock-2 failed it, and runs clean-3 and
-       clean-6 pass with the routed taps at 31.0 to 31.4 ps and 32.4 to 35.1 ps (SS), and 20.3
-       to 20.8 ps and 21.6 to 25.0 ps (FF)
+       clean-7 pass with the routed taps at 31.0 to 31.4 ps and 32.6 to 35.3 ps (SS), and 20.3
+       to 20.8 ps and 21.9 to 25.6 ps (FF)
    * - L4
      - The gates are copied after the scan reorder, so a chain hops between copies, and between
        clusters, at many links; with 19 to 43 ps of skew between them such a hop fails hold in
@@ -278,7 +278,7 @@ rest on its typical-only view.
      - low
      - Correct the Clocking section to about 55 ps at SS and 29 ps at FF for the gate, and about 95
        ps and 53 ps for the advance.
-     - run clean-6, whose lane is that of clean-4: each lane bank gate takes 53.4 to 54.3 ps
+     - run clean-7, whose lane is that of clean-4: each lane bank gate takes 53.4 to 54.3 ps
        at SS and 28.2 to 28.9 ps at FF with 52 and 26 ps of slew at the pin, and the Clocking
        section now gives these figures
    * - G2
@@ -290,7 +290,7 @@ rest on its typical-only view.
      - None to the design, because the gate keeps 0.54 of its SS delay at FF, close to the 0.53 to
        0.58 of the BUFx2 it replaces, so the FF lead stays near 24 ps. The tree stage should report
        the branch's BUFx2 count and fail when none is left.
-     - run clean-6 (the lane of run clean-4): banks 38.4 ps ahead at SS and 20.5 ps at FF after
+     - run clean-7 (the lane of run clean-4): banks 38.4 ps ahead at SS and 20.5 ps at FF after
        the lane's clock repair, lane sign-off hold at FF +7.5 ps, lane hold-buffer share 2.00%
    * - G3
      - Gating setup at SS, with the gate's CLK 95 ps before the register mean and 51 to 57 ps of ENA
@@ -300,7 +300,7 @@ rest on its typical-only view.
      - low
      - None, because every enable is launched by a flop, as the specification states. A
        ``read_next`` found to depend on ``st_ready`` must be registered.
-     - run clean-6: the lane's bank gate enables keep at least 224.7 ps of setup at SS and 101.8 ps
+     - run clean-7: the lane's bank gate enables keep at least 224.7 ps of setup at SS and 101.8 ps
        of hold at FF; lane and top sign-off slack pass in both modes
    * - G4
      - The change swaps the store queue's gates to ICGx5 in ``top_clock.tcl`` but none in the lane,
@@ -311,7 +311,7 @@ rest on its typical-only view.
      - Swap each bank gate to ``ICGx5_ASAP7_75t_L`` in ``lane_post_cts.tcl`` where it is placed, as
        ``hang_banks`` does in the top.
      - None needed: the lane's upsizing step swaps every ICGx2, the bank gates included, and the
-       lane of runs clean-4 to clean-6 has ICGx5 on all eight bank pins
+       lane of runs clean-4 to clean-7 has ICGx5 on all eight bank pins
    * - G5
      - The bank pins arrive about 40 ps before the register mean (near 160 ps at SS), so neither
        they nor the gates set the lane's latest sink against 250 ps. A report that took every
@@ -320,8 +320,8 @@ rest on its typical-only view.
      - low
      - None while the report counts only flop and macro clock pins, as the budget reads. It should
        name a macro pin as the earliest sink.
-     - run clean-6: lane clock pin to its latest sink 218.3 ps at SS; skew across both levels 75.3
-       ps at SS and 46.3 ps at FF
+     - run clean-7: lane clock pin to its latest sink 218.3 ps at SS; skew across both levels 79.2
+       ps at SS and 49.1 ps at FF
    * - G6
      - In shift, ``scan_en`` opens all 40 gates, so every macro is clocked on each 10 ns shift edge
        and written with whatever its write inputs carry, as before the change. ``scan_en`` is
@@ -330,7 +330,7 @@ rest on its typical-only view.
      - low
      - None, because the macro contents are in no chain and the timing at the macro pins in shift is
        unchanged.
-     - run clean-6: scan shift through the lane's 4 and the top's 20 chains passes; shift-mode
+     - run clean-7: scan shift through the lane's 4 and the top's 20 chains passes; shift-mode
        sign-off hold passes at both levels
    * - G7
      - The gate's enable is ``ren_in`` itself, so ``rdata_out`` changes on exactly the edges it did
@@ -339,7 +339,7 @@ rest on its typical-only view.
        rests on ``load_read | read_current | read_next``, not on the gate.
      - low
      - None, because gating changes neither when ``rdata_out`` holds nor its timing.
-     - run clean-6: the testbench passes on the RTL and, in sign-off's gate-level check, on both
+     - run clean-7: the testbench passes on the RTL and, in sign-off's gate-level check, on both
        netlists
    * - G8
      - ``lane_post_cts.tcl`` centres each gate on its pin's x, rounded to 1 um, at the pin's y.
@@ -350,7 +350,7 @@ rest on its typical-only view.
      - Place the two gates on legal sites in adjacent rows beside the pin and the buffer a row away,
        padded by one site like the ECO's new cells, to keep the pin access that the router lost
        before (DRT-1231).
-     - run clean-5, whose lane is that of runs clean-4 and clean-6: the lane's tree stage and
+     - run clean-7, whose lane is that of runs clean-4 to clean-6: the lane's tree stage and
        repair rounds placed and routed the gates with no router stop
    * - G9
      - OpenSTA gives a pin in the clock network the clock's activity, two transitions a period,
@@ -360,8 +360,8 @@ rest on its typical-only view.
      - medium
      - Annotate the gated nets from the workload activity, and make the power report list each
        ``rclk`` and ``wclk`` pin's activity and its source and fail on a clock-derived one.
-     - run clean-6: make report-power reads every gated macro pin from the SAIF, and the die reads
-       103.99 mW (estimate); sign-off power_mw 36.90 mW for the lane
+     - run clean-7: make report-power reads every gated macro pin from the SAIF, and the die reads
+       103.43 mW (estimate); sign-off power_mw 36.90 mW for the lane
    * - G10
      - A macro's ``rclk`` and ``wclk`` now come from two gates, a few ps apart (5% of about 55 ps
        plus load and wire), where one net fed both before. The view has no check between them, so
@@ -369,7 +369,7 @@ rest on its typical-only view.
      - low
      - None, because the bank's write bypass supplies the new word on that edge and the macro's word
        is not used there.
-     - run clean-6: testbench run chains passes on the gated RTL
+     - run clean-7: testbench run chains passes on the gated RTL
    * - G11
      - Until the first reset edge clears the enable registers, each gate's latch holds X and its
        clock goes from 0 to X, which Icarus takes as a rising edge. A macro model that corrupts its
@@ -385,8 +385,8 @@ rest on its typical-only view.
        macro pins, 40 ps early among about 2,700 sinks, are counted.
      - low
      - None, because no arc or latency figure changes in kind.
-     - run clean-5: the lane views were written again and the views' latency check passes. Run
-       clean-6 wrote them again, byte for byte the same. Flat timing at SS and FF (run clean-6)
+     - run clean-7: the lane views were written again, byte for byte the committed abstract, and
+       the views' latency check passes. Flat timing at SS and FF (run clean-7)
    * - G13
      - The Makefile's ``eco_round`` runs ``flow/scripts/eco_attempts.sh``, and both levels' ECO keys
        hash it, but the change does not contain that file. The change also drops the named reroute
@@ -395,15 +395,14 @@ rest on its typical-only view.
      - medium
      - Commit and review ``eco_attempts.sh`` with the change, and keep the named reroute nets as a
        fallback until a clean-checkout build has passed both ECO stages.
-     - eco_attempts.sh came in commit 8eed4f2; in run clean-4 the top's first repair round stopped
-       once (DRT-1231) and passed on its second attempt. Run clean-5 built both ECO stages of each
-       level from a clean checkout, with the top's last round run again after commit 2512b93
-       mended its early exit, and run clean-6 built them in a build folder that began empty
+     - eco_attempts.sh came in commit 8eed4f2. Run clean-7 built both ECO stages of each level in
+       one make from a clean checkout, and the top's first repair round stopped once (DRT-1231)
+       and passed on its second attempt
    * - G14
      - ``BAND_LEAF_OFFSET`` moves from -5.0 to -7.8 ps on one trial, in which 3.5 ps more aim moved
        the band 3.3 ps. Both corners then land about 6.8 ps from the lanes' mean, 3.2 ps inside the
        10 ps budget, while the specification still gives 5.0 ps.
      - low
      - Give 7.8 ps and the runs behind it in the Clocking section.
-     - run clean-6: the band tree in SLVT, aimed 9.5 ps early, reads +0.2 ps at SS and at FF;
-       the Clocking section gives the aim
+     - run clean-7: the band tree in SLVT, aimed 9.5 ps early, reads -0.3 ps at SS and +1.3 ps at
+       FF; the Clocking section gives the aim

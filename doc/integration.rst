@@ -5,19 +5,11 @@ Titicaca-VPU is delivered to chip integration as one hard block, ``vpu_top``, a 
 247.87 x 211.30 um in ASAP7. It holds four hardened ``vpu_lane`` partitions and the band between
 them, and has one supply pair, two clocks, two asynchronous resets and 20 scan chains. Its
 function and port behaviour are given in the specification (Titicaca-VPU specification) and the
-interface document (Titicaca-VPU interface). Every figure below comes from run clean-6, release
-1.3, unless another run is named. Run clean-6 was built by ``make signoff`` in an empty build
-folder, from a checkout of commit ``ebd7975`` for the lane and the top's synthesis and of
-``25f58fb`` from the top's floorplan on. The top's clock stage of commit ``39294d9`` (``make
-clock-top``, see Open items) then ran on the database of the top's last repair stage, and the
-sign-off records are commit ``51dbb5c``. Against release 1.2 (run clean-5, records at
-``35df46b``) the RTL changes only in the lane-disable crossing of the register block, which lies
-in the band, and the top's flow gains that clock stage. The lane's LEF and Liberty views of
-clean-6 are byte for byte those of clean-5, whose lane is that of clean-4, and its sign-off
-figures are the same, so the lane's figures hold for all three runs. Release 1.1 is run clean-3
-(built by commit ``61b0150``) and release 1.0 is run clean-2 (built by commit ``27d6345``, signed
-off at ``00782a7``). A table or sentence that still gives the figures of an older run says so,
-and those figures were not read again from clean-6. The register-file macro
+interface document (Titicaca-VPU interface). Every figure below comes from run clean-7
+(release 1.4), one ``make signoff`` from a clean checkout of commit ``999e825`` with an empty
+build folder, unless another run is named. Releases 1.0 to 1.3 are runs clean-2, clean-3,
+clean-5 and clean-6. A table or sentence that gives the figures of an older run names it, and
+those figures were not read again from clean-7. The register-file macro
 ``fakeregfile_64x64`` has a typical-only timing view and an assumed power of 4 mW, so every
 timing, power and drop figure here is an estimate.
 
@@ -28,7 +20,7 @@ Hand-off views
 with their checksums in ``SHA256SUMS``, and checks the clock latency of every timing view (see
 Clock latency of the views). Chip integration needs those of ``vpu_top``. The lane's views are
 the ones that the top was built and timed with. ``make abstract-lane`` writes the lane's LEF and
-Liberty views into ``views/vpu_lane``, and in run clean-6 the lane's build gave views equal to
+Liberty views into ``views/vpu_lane``, and in run clean-7 the lane's build gave views equal to
 them byte for byte.
 
 .. list-table::
@@ -57,11 +49,7 @@ them byte for byte.
        resolved, in ps and fF as their ``set_units`` line states
 
 The files of the table are written from the final database of each level (``6_final``), after
-the top's last repair stage. In run clean-5 the view check ended ``check_views PASS: 6 views``,
-and clean-6's view check was not read for these notes. Against release 1.0,
-the timing views of release 1.1 and later carry the ``clk`` latency of their own corner through
-both levels, the latency files carry the views' clock-tree paths, and the lane's views are timed
-with the slew of the tap at the lane clock pin.
+the top's clock stage. In run clean-7 the view check ended ``check_views PASS: 6 views``.
 
 Outline and layers
 ------------------
@@ -69,10 +57,8 @@ Outline and layers
 The block is built in R0 with its origin at the lower-left corner. The lanes sit in a 2x2
 arrangement around a central band, the north pair in R0 and the south pair in MX, so that every
 lane's pin edge faces the band. The two vertical channels between the lanes of a pair are 9.87 um
-wide and hold no standard cells. The positions below were read from the final DEF of the top in
-run clean-4, and they are the same as in releases 1.0 and 1.1. They were not read again from
-the DEF of clean-5 or clean-6, whose dies have the same size of 247.87 x 211.30 um in their
-sign-off.
+wide and hold no standard cells. The positions of the lanes and the macros below were logged by
+the top's floorplan in run clean-7, and the band lies between the lanes' pin edges.
 
 .. list-table:: Placement inside the outline (um from the lower-left corner)
    :header-rows: 1
@@ -121,9 +107,7 @@ west end, the L1 at its east end, and the register port and the test pins in the
 0.084 um) and M7 (0.032 x 0.069 um). Every pin touches the die edge. The pin placer puts each pin
 within its edge's range, so positions can move between runs, and the hand-off LEF gives those of
 its run. The layers and positions below were read from the hand-off LEF of run clean-4, and
-they were not read again from the LEF of clean-5 or clean-6. Against release 1.1, the pin placer
-moved the west and east pins within their edges' ranges and put ``rst_n`` on M4 in place of M6.
-The south and north pins kept their places.
+they were not read again from the LEF of later runs.
 
 .. list-table:: Top-level pins
    :header-rows: 1
@@ -231,53 +215,53 @@ come from the top's timing views of run clean-4 and were not read again from lat
 clean-3, because neither the target scripts nor sign-off report it, and it was not read again
 since.
 
-.. list-table:: Clock latency (ps, run clean-6)
+.. list-table:: Clock latency (ps, run clean-7)
    :header-rows: 1
 
    * - path
      - SS
      - FF
-     - clean-5, SS / FF
+     - clean-6, SS / FF
    * - ``clk`` to the four lane clock pins (H-tree taps)
-     - 143.1 to 147.1
-     - 88.2 to 91.9
-     - 141.4 to 142.8 / 86.7 to 87.4
+     - 141.3 to 143.1
+     - 86.5 to 88.3
+     - 143.1 to 147.1 / 88.2 to 91.9
    * - ``clk`` to the band's sinks, registers and macros
-     - 317.1 to 373.9
-     - 195.9 to 237.9
-     - 320.0 to 383.5 / 195.1 to 247.4
+     - 315.7 to 376.1
+     - 192.3 to 239.0
+     - 317.1 to 373.9 / 195.9 to 237.9
    * - ``clk`` to the lanes' sinks
-     - 298.7 to 365.4
-     - 191.6 to 237.0
-     - 297.0 to 361.1 / 190.1 to 232.6
+     - 296.9 to 361.3
+     - 189.9 to 233.4
+     - 298.7 to 365.4 / 191.6 to 237.0
    * - ``clk`` to the band's registers, mean
-     - 347.6
-     - 219.2
-     - 345.4 / 217.6
+     - 344.1
+     - 217.6
+     - 347.6 / 219.2
    * - ``clk`` to the lanes' registers, mean
-     - 347.4
-     - 219.0
-     - 344.6 / 216.2
+     - 344.4
+     - 216.3
+     - 347.4 / 219.0
    * - ``clk`` to any flop or macro clock pin (insertion delay)
-     - 373.9
-     - 237.9
-     - 383.5 / 247.4
+     - 376.1
+     - 239.0
+     - 373.9 / 237.9
    * - skew across both levels
-     - 75.3
-     - 46.3
-     - 86.5 / 57.3
+     - 79.2
+     - 49.1
+     - 75.3 / 46.3
    * - ``clk`` port reference
-     - 324.6
-     - 205.4
-     - 322.7 / 203.9
+     - 321.2
+     - 203.8
+     - 324.6 / 205.4
    * - ``mgmt_clk`` to its registers (run clean-3)
      - 369.1 to 372.6
      - 243.3 to 246.5
      -
    * - ``mgmt_clk`` port reference
-     - 336.0
-     - 223.2
-     - 323.7 / 216.3
+     - 343.3
+     - 229.3
+     - 336.0 / 223.2
 
 The port budgets count from the mean clock arrival at the band's registers, each taken midway
 between its early and late arrival (``at_mean_arrival`` of the sign-off command's constraint
@@ -323,11 +307,11 @@ rail's bumps at these positions, or feed the M9 straps at least as densely.
      - value
      - source
    * - power of the whole block
-     - 184.7 mW
+     - 184.2 mW
      - sign-off of ``vpu_top``
    * - current of each rail
-     - 264 mA
-     - 184.7 mW at 0.70 V
+     - 263 mA
+     - 184.2 mW at 0.70 V
    * - mean current of each bump
      - 7.3 mA
      - 36 bumps of each rail
@@ -335,12 +319,12 @@ rail's bumps at these positions, or feed the M9 straps at least as densely.
      - 36.9 mW, 52.7 mA
      - sign-off of ``vpu_lane``
    * - power of the whole block, macros as their Liberty view gives
-     - 104.0 mW
+     - 103.4 mW
      - ``make report-power``
 
 The power is the mean over the testbench's workload run, a sustained stream of independent FMAs. The
 block's figure counts each lane with the 36.9 mW of its own sign-off and the band with its macros at
-37.1 mW, 184.74 mW in all, against 184.49 mW in run clean-5. Against release 1.1 (251.1 mW for the
+36.6 mW, 184.21 mW in all, against 184.74 mW in run clean-6. Against release 1.1 (251.1 mW for the
 block, 49.5 mW for a lane), the power falls mostly in the register-file macros, whose read and write
 clocks now run only with their port's enable. Sign-off adds the specification's 4 mW for each of the
 20 macros to what the macro's Liberty view gives. The four macros of a lane count at 23.8 mW in all,
@@ -350,7 +334,7 @@ specification's assumption would give.
 
 ``make report-power`` annotates the activity of the same workload, run on the routed netlists of
 both levels, onto each level at TT with extracted parasitics, and adds nothing to the macros'
-Liberty power. In run clean-6 it gives 103.99 mW for the block: 20.43 mW for the band with its
+Liberty power. In run clean-7 it gives 103.43 mW for the block: 19.88 mW for the band with its
 store-queue macros (1.98 mW of it in the macros) and 20.85 to 20.91 mW for each lane (7.74 to 7.75
 mW of it in the lane's macros). These are estimates as well, since the macro's view is typical-only.
 No peak or transient current has been computed.
@@ -361,7 +345,7 @@ bump feed points to the lanes' supply pins and the band's cells, and the lane's 
 from its own supply pins to its cells. Whatever the bumps, the package and the chip's own
 distribution add lies outside the 3%.
 
-.. list-table:: Static drop at 0.70 V (run clean-6)
+.. list-table:: Static drop at 0.70 V (run clean-7)
    :header-rows: 1
 
    * - rail
@@ -380,9 +364,9 @@ distribution add lies outside the 3%.
      - 1.58%
      - 2.16%
 
-The top's sign-off of clean-6 drew each lane's current at the 36.9 mW of the lane's own run. Its
-figures are the same as those of runs clean-5 and clean-4. Against run clean-3, at 251.1 mW for
-the block, the top's drop fell from 1.67% and 1.59%.
+The top's sign-off draws each lane's current at the 36.9 mW of the lane's own run. Its figures
+are the same as those of runs clean-4 to clean-6. Against run clean-3, at 251.1 mW for the block,
+the top's drop fell from 1.67% and 1.59%.
 
 Resets
 ------
@@ -425,7 +409,7 @@ band flops into chain i mod 4 of lane i / 4 (rounded down). Chains 16 to 19 hold
 band. Chain 16 starts with the 34 ``mgmt_clk`` flops, followed by the lockup latch
 ``scan_lockup``, which holds their data through the high phase of ``mgmt_clk``.
 
-.. list-table:: Scan chains (run clean-6)
+.. list-table:: Scan chains (run clean-7)
    :header-rows: 1
 
    * - chains
@@ -473,10 +457,10 @@ Shift procedure:
    flop (``SDFH*``) passes its data on through its QN output.
 
 ``make targets-top`` simulates this shift on the routed netlists of both levels (Verilator, with
-the kit's cell models) and compares a pseudo-random pattern at every ``scan_out``. In run clean-6
+the kit's cell models) and compares a pseudo-random pattern at every ``scan_out``. In run clean-7
 all 20 chains shift through, the longest of 952 flops. Flat timing in shift passes at SS (setup
-+4495.0 ps, hold +23.1 ps) and at FF (hold +8.2 ps), with all 19,053 register clock pins timed.
-Clean-5 gave +4504.3 ps, +21.6 ps and +8.2 ps.
++4513.5 ps, hold +29.0 ps) and at FF (hold +8.2 ps), with all 19,053 register clock pins timed.
+Clean-6 gave +4495.0 ps, +23.1 ps and +8.2 ps.
 Sign-off times two modes, func (``scan_en`` and ``test_mode`` low) and shift (both high).
 Capture, with ``test_mode`` high and ``scan_en`` low, is timed only by the flow's own
 constraints, which leave both pins free. No test pattern or capture cycle has been made or
@@ -494,8 +478,8 @@ outputs. It holds no power data and no limit on transition or capacitance. The w
 the register nearest the mean arrival as the reference of each port budget. In run clean-4 the
 func SDC names ``u_sched.u_exec_fifo.entry[82]$_DFF_P_/CLK`` for ``clk``, the shift SDC
 ``u_stq.stq_done_tag[2]$_SDFFE_PN0P_/CLK``, and both name
-``u_mgmt.u_port.answer_field[1]$_DFFE_PP_/CLK`` for ``mgmt_clk``. The SDC files of clean-5 and
-clean-6 were not read for these names, and their tops were built again from synthesis, so they can
+``u_mgmt.u_port.answer_field[1]$_DFFE_PP_/CLK`` for ``mgmt_clk``. The SDC files of later runs
+were not read for these names, and their tops were built again from synthesis, so they can
 differ.
 
 What the views leave out:
@@ -504,13 +488,12 @@ What the views leave out:
   transition. Each input's setup and hold arcs are therefore moved by what the derates and a
   slower input take from the slack of the paths behind it, as tables over the input transition
   from 5 to 320 ps. Hold keeps its ideal-transition value where a slower input would ease it. In
-  runs clean-3 to clean-5 this moved 1,724 arcs of 458 inputs of the top at every corner (the
-  views of clean-6 were not read for this), and the lane's views, unchanged since clean-4, have
-  1,372 arcs of 344 inputs moved. The clock-to-output and combinational arcs are not corrected,
-  so the chip must derate them itself. In the SS view of run clean-3 ``op_ready`` follows ``clk``
-  by about 856 ps at 10 fF, and this arc was not read again in later runs. In run clean-1 the
-  view gave about 863 ps against 907.6 ps with the derates in a session set up as the view's on
-  the same database, and that session has not been repeated since.
+  run clean-7 this moved 1,724 arcs of 458 inputs of the top and 1,372 arcs of 344 inputs of the
+  lane at every corner (``FLW-0934``). The clock-to-output and combinational arcs are not
+  corrected, so the chip must derate them itself. In the SS view of run clean-3 ``op_ready``
+  follows ``clk`` by about 856 ps at 10 fF, and this arc was not read again in later runs. In run
+  clean-1 the view gave about 863 ps against 907.6 ps with the derates in a session set up as the
+  view's on the same database, and that session has not been repeated since.
 - The corners of the register-file macro. ``fakeregfile_64x64`` is characterised at TT only. The
   constraints use its view at every corner with derates of 10% in place of 5%. The store-queue
   paths of the top and every bank path of the lanes rest on it.
@@ -519,37 +502,41 @@ The lanes inside the top's views are timed through the lanes' own views, which c
 correction of their input arcs. Flat timing (``make flat-timing``) reads both levels' routed
 netlists with their extracted parasitics and no view, so it covers what the views leave out at
 the lane boundary. Flat timing chooses the input budgets' reference register among all the
-die's registers, the lanes' included, and at FF that register's clock arrived 3.5 ps before the
-one that the top alone chooses in run clean-4 (run record flat-hold-1). Clean-4's flat hold at FF
-was therefore +6.6 ps on ``ld_data`` into the store queue's return registers, which the top alone
-read at +10.1 ps. Since commit ``ea52b18`` the top's flow repairs the hold of its inputs on
-``clk`` against a minimum delay of -5 ps, while sign-off's modes, the views and the hand-off SDC
-keep 0. An integration that times the die flat against the same budgets sees the flat figure.
+die's registers, the lanes' included, and that register's clock can arrive a few ps before the
+one that the top alone chooses (3.5 ps at FF in run clean-4, run record flat-hold-1). The top's
+flow therefore repairs the hold of its inputs on ``clk`` against a minimum delay of -5 ps, while
+sign-off's modes, the views and the hand-off SDC keep 0. An integration that times the die flat
+against the same budgets sees the flat figure.
 
 .. list-table:: Flat timing in func (ps)
    :header-rows: 1
 
    * - figure
+     - clean-7
      - clean-6
      - clean-5
      - clean-4
      - clean-3
    * - setup at SS
+     - +40.9
      - +29.5
      - +29.5
      - +33.4
      - +16.1
    * - setup at SS across the lane boundary
+     - +185.7
      - +183.9
      - +182.0
      - +171.9
      -
    * - hold at SS
+     - +29.0
      - +29.1
      - +24.5
      - +21.1
      - +9.6
    * - hold at SS across the lane boundary
+     - +60.1
      - +57.5
      - +57.6
      - +57.2
@@ -557,16 +544,18 @@ keep 0. An integration that times the die flat against the same budgets sees the
    * - hold at FF
      - +8.2
      - +8.2
+     - +8.2
      - +6.6
      - +8.1
    * - hold at FF across the lane boundary
+     - +25.8
      - +26.4
      - +26.6
      - +26.1
      -
 
 The flat timing log names only the worst paths across the lane boundary, so the endpoint of
-clean-6's +8.2 ps at FF was not read for these notes.
+clean-7's +8.2 ps at FF was not read for these notes.
 
 The two SDC files are sign-off's modes, written by ``flow/scripts/write_mode_sdc.tcl`` from
 ``flow/sdc/vpu_top.sdc`` with ``SIGNOFF_MODE`` set to ``func`` or ``shift``. Each begins with
@@ -628,14 +617,15 @@ in the top, every sink inside the lanes. The top's views take an ideal transitio
 lane's views, and the lane latency in the top's clock report, take the slew that the H-tree's tap
 gives the lane clock pin (34 ps at SS, 29 ps at TT and 24 ps at FF), since the lane's root buffers
 take 0.29 ps of delay for each ps of it at SS. The top's clock report fails when a routed tap's
-slew lies more than 5 ps from that figure. In run clean-6 the routed taps give 32.4 to 35.1 ps at
-SS and 21.6 to 25.0 ps at FF (32.5 to 33.2 ps and 21.9 to 22.6 ps in clean-5).
+slew lies more than 5 ps from that figure. In run clean-7 the routed taps give 32.6 to 35.3 ps at
+SS and 21.9 to 25.6 ps at FF (32.4 to 35.1 ps and 21.6 to 25.0 ps in clean-6).
 
 ``write_timing_model`` picks the earliest and the latest sink with a lane's own tree path added,
 but writes only the arrival at that lane's clock pin, so a lane sink that came first or last lost
-the lane's tree. In run clean-3 the tool's values cut every minimum path, and every maximum path
-but the rising one at SS, down to the arrival at a lane's clock pin. In runs clean-4 and clean-5
-they cut every minimum path, and every maximum path kept the tool's value. ``write_views.tcl``
+the lane's tree. In run clean-7 the tool's values cut every minimum path but the falling one at FF
+down to the arrival at a lane's clock pin, and every maximum path kept the tool's value. In runs
+clean-4 and clean-5 they cut every minimum path, and in run clean-3 every minimum path and every
+maximum path but the rising one at SS. ``write_views.tcl``
 therefore finds the paths itself over the sinks that the tool uses, and writes them over the
 tool's values where the two differ by more than 0.005 ps (``FLW-0949`` logs both). The lane's
 views keep the tool's values.
@@ -669,14 +659,13 @@ fails on a difference over 0.01 ps, or on a missing file, field or Liberty group
 ``make check-views-selftest`` shows it failing on a copy of the top's SS view with one path moved
 and one group renamed.
 
-The tree paths below are those of run clean-5's views, written from the final database of the
-top, as ``FLW-0949`` and the view check logged them. The views of clean-6, whose top was built
-again, were not read for this table. The register arrivals of the latency files were not read
-from clean-5's files either, so those columns give clean-4's, whose views were written before the
-top's last repair round. The minimum path ends at a lane's bank macros, which are clocked ahead of
-its flops. Release 1.0's views (run clean-2) held the tool's values.
+The tree paths below are those of run clean-7's views, written from the final database of the
+top, as ``FLW-0949`` and the view check logged them. The register arrivals of the latency files
+were not read from clean-7's files, so those columns give clean-4's, whose views were written
+before the top's last repair round. The minimum path ends at a lane's bank macros, which are
+clocked ahead of its flops. Release 1.0's views (run clean-2) held the tool's values.
 
-.. list-table:: ``clk`` latency of the top's views, rising edge (ps)
+.. list-table:: ``clk`` latency of the top's views, rising edge (ps, run clean-7)
    :header-rows: 1
 
    * - corner
@@ -686,20 +675,20 @@ its flops. Release 1.0's views (run clean-2) held the tool's values.
      - registers, earliest to latest, clean-4
      - registers, mean, clean-4
    * - SS
-     - 103.08 to 337.35
-     - 246.56 to 337.35
+     - 103.10 to 330.40
+     - 246.58 to 330.40
      - 247.32 to 344.53
      - 282.48 to 344.53
      - 301.90
    * - TT
-     - 81.42 to 263.59
-     - 194.35 to 263.59
+     - 81.42 to 255.88
+     - 194.35 to 255.88
      - 194.96 to 269.64
      - 216.76 to 269.64
      - 234.34
    * - FF
-     - 69.29 to 224.64
-     - 164.61 to 224.64
+     - 69.23 to 216.74
+     - 164.55 to 216.74
      - 165.14 to 229.88
      - 179.88 to 229.88
      - 196.60
@@ -744,15 +733,15 @@ for the via stacks. The H-tree buffers are marked dont_touch. The final stage re
 buffer that shares its net's name with a ``_cell`` suffix (``clock_root_cell``, and so on).
 
 With lane width W, channel width C and band height B, each M6 arm is (W + C) / 2 long and each M7
-arm B / 2, less the distance from the band edge to the tap's row. For the outline of releases
-1.0 and 1.1 these are 63.9 um and 24.7 um, the tap rows standing 1.2 um inside the band because
-the rows stop 1 um short of the lanes. As routed in run clean-6, ``clock_root`` has 126.0 um of
-M6 and the two branches 49.5 um (west) and 46.8 um (east) of M7 (126.0 um, 49.5 um and 45.8 um
-in run clean-3). The feed from the ``clk`` pin to the root is 105.0 um of M7 (103.4 um in
-clean-3). It is shared by all four taps, so it adds to every latency but not to the spread. The
-four paths are equal by construction and are not tuned. In run clean-6 the tap spread is 4.1 ps
-at SS and 3.7 ps at FF against the 15 ps budget (``make target-top-taps``), with the east taps
-the later (1.4 ps and 0.8 ps in run clean-5, 4.2 ps and 3.7 ps in run clean-3).
+arm B / 2, less the distance from the band edge to the tap's row. For this outline these are
+63.9 um and 24.7 um, the tap rows standing 1.2 um inside the band because the rows stop 1 um
+short of the lanes. As routed in run clean-7, ``clock_root`` has 126.0 um of M6 and the two
+branches 47.4 um (west) and 48.1 um (east) of M7 (126.0 um, 49.5 um and 46.8 um in run clean-6).
+The feed from the ``clk`` pin to the root is 105.0 um of M7. It is shared by all four taps, so it
+adds to every latency but not to the spread. The four paths are equal by construction and are
+not tuned. In run clean-7 the tap spread is 1.8 ps at SS and at FF against the 15 ps budget
+(``make target-top-taps``), with the west taps the later (4.1 ps and 3.7 ps in run clean-6,
+4.2 ps and 3.7 ps in run clean-3).
 
 Objects found by query
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -768,29 +757,27 @@ Objects found by query
   corridor is an obstruction 0.8 um wide on M7 (down the north channel and across the band at
   each midline) or on M6 (along the band's middle). The H-tree script takes every placement
   blockage of the block as a site and every M6 or M7 obstruction without an instance as a
-  corridor, and removes them all. In run clean-4 it logged
-  ``clock: 7 buffer sites and 5 trunk corridors released``. The tree-stage logs of clean-5 and
-  clean-6 were not read for this list, so its logged figures are clean-4's where no other run is
-  named.
+  corridor, and removes them all. In run clean-7 it logged
+  ``clock: 7 buffer sites and 5 trunk corridors released``.
 - Each buffer goes to the site nearest its point, centred on the site and snapped to the site grid
   of the row under it that is nearest the point, with that row's orientation.
 - The ``clk`` net's sinks are sorted by master. The lanes go to the taps, the clock gates of the
   store-queue macros' ``rclk`` and ``wclk`` are held off the tree, and every other sink moves to
-  ``clock_band``. In run clean-4 it logged ``1727 band sinks on clock_band, 8 bank clock gates
+  ``clock_band``. In run clean-7 it logged ``1727 band sinks on clock_band, 8 bank clock gates
   held off the tree``.
 - The tree builder gets only the band's nets: ``clock_band``, the ``mgmt_clk`` net and each clock
-  gate's output but those of the store-queue macros (66 nets in run clean-4). It builds them of
+  gate's output but those of the store-queue macros (66 nets in run clean-7). It builds them of
   SLVT buffers, whose delay scales from SS to FF about as the lanes' latency does, and its clock
   wires are estimated on M5. ``flow/scripts/top_post_cts.tcl`` then pads each branch of the band
   tree with ``BUFx24_ASAP7_75t_SL`` to the lanes' mean register arrival at SS less 9.5 ps
   (``BAND_LEAF_OFFSET``), from the tap arrivals and the lane's register latency file
   (``vpu_lane_slow.clock``, see Clock latency of the views), logs the offset at SS and FF
   (``FLW-0943``), and hangs the store-queue macros' clock gates on the tree so that the macros
-  are clocked about 40 ps ahead of the band's registers. In run clean-6 it logged ``66 band
-  branches padded with 175 buffers`` and ``band registers -9.4 ps from the lanes' at SS and
-  -9.3 ps at FF``, and the routed top reads +0.2 ps at both corners (+0.8 ps and +1.4 ps in
-  clean-5). With release 1.1's LVT tree, aimed 5.0 ps early, run clean-3 read -1.0 ps and
-  -13.6 ps at the tree stage and +9.6 ps and -3.9 ps routed.
+  are clocked about 40 ps ahead of the band's registers. In run clean-7 it logged ``66 band
+  branches padded with 141 buffers`` and ``band registers -9.9 ps from the lanes' at SS and
+  -8.7 ps at FF``, and the routed top reads -0.3 ps at SS and +1.3 ps at FF (+0.2 ps at both
+  corners in clean-6). With release 1.1's LVT tree, aimed 5.0 ps early, run clean-3 read
+  -1.0 ps and -13.6 ps at the tree stage and +9.6 ps and -3.9 ps routed.
 
 Assumptions about the outline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -848,11 +835,11 @@ Limitations
   removed.
 - The cells (``BUFx16f_ASAP7_75t_L``, ``BUFx12f_ASAP7_75t_L``), the row height and the M4 and M5
   values of the rule are those of the ASAP7 kit.
-- The band's tree is balanced at SS, with pads chosen for their FF to SS delay ratio (0.65 in run
-  clean-4) and an offset that allows for the rise from the tree stage to the routed and repaired
-  top. In run clean-6 the padded band stood 0.1 ps later than its 9.5 ps aim at the tree stage at
-  SS, and the offset then rose by 9.6 ps at SS and 9.5 ps at FF, which left 9.8 ps of the 10 ps
-  budget at both corners (9.2 ps and 8.6 ps in clean-5). In run clean-4 the same aim rose by
+- The band's tree is balanced at SS, with pads chosen for their FF to SS delay ratio (0.64 in run
+  clean-7) and an offset that allows for the rise from the tree stage to the routed and repaired
+  top. In run clean-7 the padded band stood 0.4 ps earlier than its 9.5 ps aim at the tree stage
+  at SS, and the offset then rose by 9.6 ps at SS and 10.0 ps at FF, which left 9.7 ps and 8.7 ps
+  of the 10 ps budget (9.8 ps at both corners in clean-6). In run clean-4 the same aim rose by
   12.1 ps and 12.5 ps. In run clean-3, aimed 5.0 ps early with an LVT tree, the offset rose by
   10.6 ps and 9.7 ps and left 0.4 ps at SS. Another lane tree or pad cell needs that offset
   checked again on a routed top.
@@ -860,25 +847,21 @@ Limitations
 Open items
 ----------
 
-In run clean-6 both levels end SIGNOFF PASS with ``--record``, ``SIGNOFF PASS vpu_lane: 29
-passed`` and ``SIGNOFF PASS vpu_top: 29 passed``, the top after its clock stage. Every target
-script and flat timing passes in both modes at SS and FF. Flat hold at FF in func reads +8.2 ps,
-as in clean-5 (see Timing views). With ``--release`` the lane ends ``SIGNOFF PASS vpu_lane: 30
-passed``, its record check passing 16 of 16 items, and the top ``SIGNOFF PASS vpu_top: 30
-passed``.
+In run clean-7 both levels end SIGNOFF PASS with ``--record``, ``SIGNOFF PASS vpu_lane: 29
+passed`` and ``SIGNOFF PASS vpu_top: 29 passed``. Every target script and flat timing passes in
+both modes at SS and FF. Flat hold at FF in func reads +8.2 ps (see Timing views).
 
 The second repair round of the top checks each net's slew before it routes the nets that it
-changed, so its own routing can leave a net over the limit. In run clean-4 this left one pin at SS
-and six at FF over the 320 ps limit in the top's first sign-off, the worst at 337.6 ps. The top
-therefore has a last slew round on its routed database (``flow/scripts/eco_last.tcl``), which
-repairs every net with a pin within 5% of the slew limit, because sign-off's extraction read
-these pins up to 3 ps slower than the flow's. A net with more than 16 loads is split by place
-into groups of at most 16, each with a buffer at its centre, and the nets are built to half the
-slew and capacitance limits. ``flow/scripts/eco_setup.tcl`` then times the result on the
-extracted wires and repairs setup only where the margin was lost. In run clean-4 the round split
-the 85 loads of ``net7986`` into 8 groups and resized one cell, nine cells in all. In run clean-6
-the second round left no net within 5% of the limit, so the last round passed the database and
-its extraction on unchanged, and the setup round found that setup kept its margin.
+changed, so its own routing can leave a net over the limit. The top therefore has a last slew
+round on its routed database (``flow/scripts/eco_last.tcl``), which repairs every net with a pin
+within 5% of the slew limit, because sign-off's extraction can read these pins up to 3 ps slower
+than the flow's. A net with more than 16 loads is split by place into groups of at most 16, each
+with a buffer at its centre, and the nets are built to half the slew and capacitance limits.
+``flow/scripts/eco_setup.tcl`` then times the result on the extracted wires and repairs setup
+only where the margin was lost. In run clean-4 the round split the 85 loads of ``net7986`` into
+8 groups and resized one cell, nine cells in all. In run clean-7 the second round left no net
+within 5% of the limit, so the last round passed the database and its extraction on unchanged,
+and the setup round found that setup kept its margin.
 
 The tree stage can hang a register that placement put far from its leaf buffer on that buffer's
 net, and the routed branch can then give the register's clock pin more slew than sign-off
@@ -887,23 +870,19 @@ allows. The top therefore has a clock stage after its last rounds (``make clock-
 a session of its own. ``flow/scripts/top_clock_slew.tcl`` finds every register clock pin over
 50 ps at SS and moves the far pins of its leaf net onto a copy of the leaf buffer, driven from that
 buffer's own input net. ``flow/scripts/top_clock_hold.tcl`` then repairs hold on the extracted
-wires, because the copy's load moves the clock of the net's other leaves. In run clean-6 the stage
-moved ``u_lanes.g_lane[3].ro_held[42]``, whose clock pin read 68.9 ps at SS, onto one copy of a
-``BUFx12f``, and the hold repair added 21 hold buffers and left the flow's worst hold at +10.03 ps
-at FF. Sign-off then reads at most 38.2 ps at a register clock pin of the top at TT, against
-60 ps. The ``5_5_last.odb`` that the stage ran on in clean-6 was copied by hand from the last
-repair round's database, because that build's last stage did not yet save it (run record
-clean-6), so the top's final database of release 1.3 has not yet been made by one ``make`` run
-from a clean checkout.
+wires, because the copy's load moves the clock of the net's other leaves. In run clean-7 the stage
+found no register clock pin over 50 ps and the hold round found that hold kept its margin, so the
+last rounds' database passed on unchanged. Sign-off reads at most 46.2 ps at a register clock pin
+of the top at TT (``u_lanes.g_lane[1].ld_vd_q[6]``), against 60 ps.
 
-On the final database of clean-6 no pin is over the slew limit (worst 283.9 ps at SS), the worst
-setup slack in sign-off is +29.5 ps at SS and the worst hold slack +10.0 ps at FF. The lane's
-latest sink lies 218.3 ps after the lane clock pin, the skew across both levels is 75.3 ps at SS
-against 100 ps, the routed taps' slew lies within 1.6 ps (SS) and 2.4 ps (FF) of the figures that
+On the final database of clean-7 no pin is over the slew limit (worst 288.0 ps at SS), the worst
+setup slack in sign-off is +40.9 ps at SS and the worst hold slack +10.0 ps at FF. The lane's
+latest sink lies 218.3 ps after the lane clock pin, the skew across both levels is 79.2 ps at SS
+against 100 ps, the routed taps' slew lies within 1.4 ps (SS) and 2.1 ps (FF) of the figures that
 the lane's views were timed with, and the lane's own hold at FF is +7.5 ps. What stays open is
 listed below, and none of it is a miss of a target.
 
-.. list-table:: Open items of release 1.3
+.. list-table:: Open items of release 1.4
    :header-rows: 1
    :widths: 24 22 54
 
@@ -912,15 +891,15 @@ listed below, and none of it is a miss of a target.
      - cause or status
    * - surviving mutants
      - top 28 of 30 and 19 of 20 caught, lane 29 of 30 and 19 of 20
-     - The same five survive in clean-4 to clean-6. Four of them change no port, and the
+     - The same five survive in clean-4 to clean-7. Four of them change no port, and the
        fifth (``mutant_top_28``) lets ``op_ready`` rise one ``mgmt_clk`` cycle earlier after
        ``rst_n``, within the interface's bound of 125 ``clk`` cycles. ``signoff/pending`` gives
        the reason for each. Both levels are above sign-off's bars of 85% and 70%.
    * - band against lane register latency
-     - +0.2 ps at SS and at FF against 10 ps
-     - Met with 9.8 ps to spare (+0.8 ps and +1.4 ps in clean-5). With the band's tree in SLVT
-       and aimed 9.5 ps early, the two corners give the same offset (see Limitations), where
-       release 1.1 left +9.6 ps at SS and -3.9 ps at FF.
+     - -0.3 ps at SS and +1.3 ps at FF against 10 ps
+     - Met with 8.7 ps to spare (+0.2 ps at both corners in clean-6). With the band's tree in
+       SLVT and aimed 9.5 ps early, the two corners give offsets within 1.6 ps of each other (see
+       Limitations), where release 1.1 left +9.6 ps at SS and -3.9 ps at FF.
    * - lane clock pin to its latest sink at SS
      - 218.3 ps against 250 ps (145.2 ps at FF)
      - Met with 31.7 ps to spare (244.1 ps in release 1.1). In development run lane-clock-5 the
@@ -948,27 +927,24 @@ listed below, and none of it is a miss of a target.
      - Buffers on the other paths into an endpoint are not counted, so a class can need more
        buffers than the report gives.
    * - router stops on a pin in the repair rounds
-     - one stop in run clean-4, at ``u_queue.u_fifo.head[42]$_DFF_P_/SI``, and none in the
-       first round of clean-6 (clean-5's repair logs and clean-6's other rounds were not read
-       for this)
+     - one stop in run clean-7, at ``u_stq.g_entry[4].line_q[14]$_DFF_P_/SE`` in the top's
+       first round, and none in the other rounds of either level
      - A repair round whose router stops on a pin without an access point (``DRT-1231``) runs
        again with the wires of that pin's neighbourhood removed, the nets on the pin's cell and
        on every cell within 2 um of it. The pin is taken from the router's message
        (``flow/scripts/eco_attempts.sh``), so no net or pin is named by hand. A round runs at
-       most three times, and a pin that stops it a second time fails the build. In run clean-4
-       the top's first round stopped once, at that pin in its third pass, and passed on the
-       second attempt.
+       most three times, and a pin that stops it a second time fails the build. In run clean-7
+       the top's first round stopped once, at that pin in its first routing pass, and passed on
+       the second attempt.
    * - limit-report guards of the first repair round
      - ``FLW-0951``, ``FLW-0952``
-     - Not seen to fire up to run clean-4. The repair logs of clean-5 and clean-6 were not read
-       for them.
+     - Not seen to fire in runs up to clean-4 or in run clean-7.
 
-The lanes' reset input, which missed its budget in clean-1 (597.7 ps against 444.4 ps), has a
-branch of its own since run top-clock-1 and meets the budget in clean-6 with 68.3 ps to spare
-at SS (``u_lane1``, 55.8 ps in clean-5 and 17.0 ps in clean-3).
+The lanes' reset input has a branch of its own (``FLW-0937``) and meets its budget of 444.4 ps
+in clean-7 with 50.4 ps to spare at SS (``u_lane1``, 68.3 ps in clean-6 and 17.0 ps in
+clean-3).
 
-In run clean-4 the top's sign-off after its last repair round failed its levels check and
-counted the lanes with no power. A ``--release`` run of the lane was writing the lane's sign-off
-folder at the same time, which is the likely cause, but this was not traced. A third
-``--record`` sign-off, run after the lane's release run had ended, passed on the same database
-with 184.47 mW and the drop that clean-6 gives.
+The top's levels check reads the lane's sign-off report (``build/signoff/vpu_lane/report.json``).
+In run clean-4 a top sign-off that ran while a ``--release`` run of the lane was writing that
+folder failed its levels check and counted the lanes with no power. The overlap is the likely
+cause but was not traced, so the two sign-offs should not run at the same time.

@@ -5,34 +5,23 @@ Titicaca-VPU is routed as four ``vpu_lane`` partitions around the ``vpu_top`` ba
 reaches the lanes through a scripted H-tree. The read and write clocks of every register-file
 macro are gated by the enables of their ports (specification, Register file and Clocking), and the
 band's clock tree is built of SLVT cells. The figures below are read from the routed databases of
-run clean-6, release 1.3, by the project's target scripts and the power report of
-``flow/reports.mk``.
+run clean-7, release 1.4, by the project's target scripts and the power report of
+``flow/reports.mk``. Run clean-7 is one ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+checkout of commit ``999e825`` in a build folder that began empty, and its records are commit
+``71aa3fc``. The lane's LEF and its Liberty views at all three corners match the committed abstract
+byte for byte, so the lane is that of runs clean-4 to clean-6 and its figures below stand for all
+four.
 
-Run clean-6 ran ``make signoff SIGNOFF_FLAGS=--record`` at 7 threads in a build folder that began
-empty, with the checkout at ``ebd7975`` for the lane's stages and the top's synthesis and at
-``25f58fb`` from the top's floorplan on. Two changes separate it from run clean-5. Commit
-``ebd7975`` changes the lane-disable crossing in ``vpu_mgmt``, which lies in the band, and the top's
-flow has a clock stage (``make clock-top``) between its last repair rounds and its final stage.
-That stage extracts the last rounds' database, moves the far sinks of every leaf net with a register
-clock pin over 50 ps of slew at SS onto a copy of its leaf buffer, and repairs hold on the extracted
-wires. In run clean-6 it moved
-``u_lanes.g_lane[3].ro_held[42]`` onto one copy of a ``BUFx12f`` and placed 21 hold buffers. The
-stage's input database (``5_5_last.odb``) was copied by hand from the last repair round's result,
-and a build in which the last stage writes that file itself was not run (run record clean-6). The
-lane's LEF and its Liberty views at all three corners match the committed abstract byte for byte,
-and its sign-off figures match those of clean-5, so the lane is that of runs clean-4 and clean-5
-and its figures below stand for all three.
-
-Both sign-off runs passed with ``--record`` (``SIGNOFF PASS vpu_lane: 29 passed`` and ``SIGNOFF PASS
-vpu_top: 29 passed``), and their records are commit ``51dbb5c``. ``make signoff`` runs the sign-off
-command on each level and then the target scripts on the routed databases with their extracted
-parasitics. Every target script passed, flat timing included at both corners and in both modes, with
-all 19,053 register clock pins timed. Flat timing in func reads a setup WNS of 29.5 ps at SS and a
-hold WNS of 8.2 ps at FF against the 8 ps target (8.2 ps in clean-5 as well). The power report is
-not part of ``make signoff`` and was made by ``make report-power`` on the same databases, with
-``TARGETS_WORK`` set to a folder of its own. The rates and latencies come from the sign-off
-command's check of the testbench in the same run. Figures of release 1.2 (run clean-5) and release
-1.1 (run clean-3, built by ``61b0150``) are kept where they show what changed.
+Both sign-off runs passed (``SIGNOFF PASS vpu_lane: 29 passed`` and ``SIGNOFF PASS vpu_top: 29
+passed``). ``make signoff`` runs the sign-off command on each level and then the target scripts on
+the routed databases with their extracted parasitics. Every target script passed, flat timing
+included at both corners and in both modes, with all 19,053 register clock pins timed. Flat timing
+in func reads a setup WNS of 40.9 ps at SS and a hold WNS of 8.2 ps at FF against the 8 ps target
+(8.2 ps in clean-5 as well). The power report is not part of ``make signoff`` and was made by
+``make report-power`` on the same databases, with ``TARGETS_WORK`` set to a folder of its own. The
+rates and latencies come from the sign-off command's check of the testbench in the same run.
+Figures of release 1.2 (run clean-5) and release 1.1 (run clean-3) are kept where they show what
+changed.
 
 The register-file macro ``fakeregfile_64x64`` has an abstract view and a single Liberty view at
 the typical corner, which the flow and these reports use at every corner. Figures that depend on
@@ -48,27 +37,27 @@ The taps are the four lane clock pins. ``make target-top-taps`` reads the late a
 rising edge at each of them on the routed top, with its extracted parasitics, the lanes' timing
 views and the 5% derates, at SS (0.63 V, 100 C) and at FF.
 
-.. list-table:: Tap arrivals (run clean-6)
+.. list-table:: Tap arrivals (run clean-7)
    :header-rows: 1
 
    * - lane clock pin
      - SS
      - FF
    * - ``u_lane0/clk``
-     - 143.2 ps
-     - 88.3 ps
+     - 142.0 ps
+     - 87.3 ps
    * - ``u_lane1/clk``
-     - 146.3 ps
-     - 91.3 ps
+     - 141.4 ps
+     - 86.6 ps
    * - ``u_lane2/clk``
      - 143.1 ps
-     - 88.2 ps
+     - 88.3 ps
    * - ``u_lane3/clk``
-     - 147.1 ps
-     - 91.9 ps
+     - 141.3 ps
+     - 86.5 ps
    * - spread (limit 15 ps), taken before rounding
-     - 4.1 ps
-     - 3.7 ps
+     - 1.8 ps
+     - 1.8 ps
 
 Each tap is reached from the ``clk`` port through the root buffer ``clock_root_cell``
 (``BUFx16f_ASAP7_75t_L``), the branch buffer of its side, ``clock_branch_west_cell`` or
@@ -76,7 +65,7 @@ Each tap is reached from the ``clk`` port through the root buffer ``clock_root_c
 ``clock_tap_u_laneN_cell`` (``BUFx12f_ASAP7_75t_L``). The script finds this path by walking back
 from each lane clock pin, and sums the routed wire of each net on it by layer.
 
-.. list-table:: Routed trunk wire (run clean-6)
+.. list-table:: Routed trunk wire (run clean-7)
    :header-rows: 1
 
    * - net
@@ -87,48 +76,48 @@ from each lane clock pin, and sums the routed wire of each net on it by layer.
    * - ``clk``
      - the ``clk`` port
      - 0.55 um
-     - 104.95 um
-     - 0.79 um
+     - 105.01 um
+     - 0.73 um
    * - ``clock_root``
      - ``clock_root_cell``
      - 126.00 um
-     - 20.29 um
-     - 2.35 um
+     - 0.77 um
+     - 1.55 um
    * - ``clock_branch_west``
      - ``clock_branch_west_cell``
      - 0.78 um
-     - 49.47 um
-     - 0.51 um
+     - 47.42 um
+     - 2.12 um
    * - ``clock_branch_east``
      - ``clock_branch_east_cell``
-     - 0.85 um
-     - 46.78 um
-     - 2.65 um
+     - 0.95 um
+     - 48.13 um
+     - 1.47 um
    * - ``clock_tap_u_lane0``
      - ``clock_tap_u_lane0_cell``
-     - 0.02 um
+     - 0.12 um
      - 0.26 um
-     - 1.13 um
+     - 0.93 um
    * - ``clock_tap_u_lane1``
      - ``clock_tap_u_lane1_cell``
-     - 0.19 um
-     - 0.45 um
-     - 1.10 um
+     - 0.01 um
+     - 0.26 um
+     - 1.39 um
    * - ``clock_tap_u_lane2``
      - ``clock_tap_u_lane2_cell``
-     - 0.19 um
-     - 0.45 um
-     - 0.77 um
+     - 1.15 um
+     - 0.32 um
+     - 2.29 um
    * - ``clock_tap_u_lane3``
      - ``clock_tap_u_lane3_cell``
-     - 0.19 um
-     - 2.37 um
-     - 3.05 um
+     - 0.25 um
+     - 0.32 um
+     - 1.07 um
    * - all eight nets
      -
-     - 128.78 um
-     - 225.01 um
-     - 12.34 um
+     - 129.80 um
+     - 202.48 um
+     - 11.52 um
 
 ``clock_root`` also feeds the head buffer of the band's own tree. The wire on M2 to M5 lies at the
 buffers' pins, where the trunk drops from M6 and M7 to them. Every trunk net carries the
@@ -147,15 +136,14 @@ non-default rule ``clock_trunk``, whose widths and spacings differ from the laye
      - 0.032 um
      - 0.064 um
 
-The two west taps (``u_lane0`` and ``u_lane2``) lie within 0.1 ps of each other at both corners,
-and the two east taps within 0.8 ps at SS and 0.6 ps at FF. The east taps arrive 3.1 to 4.0 ps
-after the west ones at SS and 3.0 to 3.7 ps after them at FF, although the east branch has 2.69 um
-less M7 than the west one. The root net carries 20.29 um of M7, where it carried 3.97 um in run
-clean-5, and ``clock_tap_u_lane3`` carries 2.37 um of M7 and 2.10 um of M5, more than any other
-tap. How this wire divides between the sides, and so the cause of the east taps' lag, was not
-traced. The spread was 1.4 ps at SS and 0.8 ps at FF in release 1.2 (run clean-5), 1.8 ps and
-1.2 ps in run clean-4, 4.2 ps and 3.7 ps in release 1.1 (run clean-3), and 0.1 ps and 0.8 ps in
-release 1.0 (run clean-2, built by ``27d6345``).
+The two east taps (``u_lane1`` and ``u_lane3``) lie within 0.1 ps of each other at both corners, and
+the two west taps 1.1 ps apart at SS and 1.0 ps at FF. ``u_lane2`` arrives last at both corners, 1.1
+to 1.8 ps after the others at SS and 1.0 to 1.8 ps at FF. The east branch carries 0.71 um more M7
+than the west one, and ``clock_tap_u_lane2`` carries 1.15 um of M6 and 2.29 um on M2 to M5, more
+than any other tap. Whether this wire causes the lag of ``u_lane2`` was not traced. The spread was
+4.1 ps at SS and 3.7 ps at FF in release 1.3 (run clean-6), 1.4 ps and 0.8 ps in release 1.2 (run
+clean-5), 1.8 ps and 1.2 ps in run clean-4, 4.2 ps and 3.7 ps in release 1.1 (run clean-3), and
+0.1 ps and 0.8 ps in release 1.0 (run clean-2).
 
 Cell shares
 -----------
@@ -165,7 +153,7 @@ counts leave out taps, fill and macros. At the top, ``hold_share.tcl`` and ``slv
 read the lane's database (``LANE_ODB``) and count it once for each lane instance, which gives the
 die.
 
-.. list-table:: Hold buffers (run clean-6, estimates)
+.. list-table:: Hold buffers (run clean-7, estimates)
    :header-rows: 1
 
    * - level
@@ -183,21 +171,21 @@ die.
      - 2.00%
      - 2.07%
    * - ``vpu_top``, own cells
-     - 2,835
-     - 206.7 um2
-     - 5,923.3 um2
-     - 3.49%
+     - 2,805
+     - 204.5 um2
+     - 5,906.4 um2
+     - 3.46%
      - 3.13%
      - 2.76%
    * - die, top and four lanes
-     - 7,139
-     - 520.4 um2
-     - 21,625.3 um2
-     - 2.41%
+     - 7,109
+     - 518.2 um2
+     - 21,608.3 um2
+     - 2.40%
      - 2.31%
      - 2.25%
 
-.. list-table:: SLVT cells (run clean-6, estimates)
+.. list-table:: SLVT cells (run clean-7, estimates)
    :header-rows: 1
 
    * - level
@@ -213,36 +201,35 @@ die.
      - 16.0%
      - 14.4%
    * - ``vpu_top``, own cells
-     - 4,665
-     - 36,815
-     - 12.7%
+     - 4,720
+     - 36,595
+     - 12.9%
      - 13.1%
      - 8.4%
    * - die, top and four lanes
-     - 22,665
-     - 149,475
+     - 22,720
+     - 149,255
      - 15.2%
      - 15.3%
      - 13.0%
 
-The top holds 310 more hold buffers and 490 more cells than in clean-5 (2,525 hold buffers, 3.13%,
-36,325 cells), and 106 fewer SLVT cells (4,771). The clock stage placed 21 of its hold buffers,
-and where the others of the 310 sit was not counted. The band's clock tree, built of SLVT cells, is
-counted among the SLVT cells.
+The top holds 280 more hold buffers and 270 more cells than in clean-5 (2,525 hold buffers, 3.13%,
+36,325 cells), and 51 fewer SLVT cells (4,771). Where the 280 added hold buffers sit was not
+counted. The band's clock tree, built of SLVT cells, is counted among the SLVT cells.
 
 Throughput and latencies
 ------------------------
 
 The testbench measures these at the ports of ``vpu_top`` (see the specification's verification
 section). The figures are those of the sign-off ``bench`` check on the RTL in the top's record
-sign-off of clean-6, which runs the top-level testbench with the four lanes in it. The four
+sign-off of clean-7, which runs the top-level testbench with the four lanes in it. The four
 disabled-lane rates are the least and the largest of the ``spare`` run, both 66.7%, and the
 ``chains`` run checks each latency below for equality with the specification. The ``gatesim``
 check passes the same runs on the synthesised and final netlists, each from three random power-up
 states and from all ones. The lane's record sign-off runs its ``bench`` check through the same
-testbench and passed it too. Every figure is the same as in releases 1.1 and 1.2.
+testbench and passed it too. Every figure is the same as in releases 1.1 to 1.3.
 
-.. list-table:: Rates and latencies (run clean-6)
+.. list-table:: Rates and latencies (run clean-7)
    :header-rows: 1
 
    * - figure
@@ -302,7 +289,7 @@ macro's Liberty. The lane is reported once for each lane instance, at that insta
 and the die adds the four lanes to the top's own cells and macros. Registers, logic, clock tree
 and macros add up to the total, and so do internal, switching and leakage power.
 
-.. list-table:: Power at the workload's activity, TT (run clean-6, estimates)
+.. list-table:: Power at the workload's activity, TT (run clean-7, estimates)
    :header-rows: 1
 
    * - level
@@ -344,54 +331,53 @@ and macros add up to the total, and so do internal, switching and leakage power.
    * - ``u_lane3``
      - 20.89 mW
      - 14.39 mW
-     - 5.93 mW
+     - 5.92 mW
      - 0.58 mW
      - 3.06 mW
      - 7.63 mW
      - 2.46 mW
      - 7.75 mW
    * - ``vpu_top``, own cells and macros
-     - 20.43 mW
-     - 13.59 mW
-     - 6.18 mW
+     - 19.88 mW
+     - 13.03 mW
+     - 6.19 mW
      - 0.66 mW
-     - 5.69 mW
-     - 4.26 mW
-     - 8.50 mW
+     - 5.66 mW
+     - 4.30 mW
+     - 7.93 mW
      - 1.98 mW
    * - die
-     - 103.99 mW
-     - 71.16 mW
-     - 29.86 mW
+     - 103.43 mW
+     - 70.59 mW
+     - 29.87 mW
      - 2.97 mW
-     - 17.91 mW
-     - 34.76 mW
-     - 18.35 mW
+     - 17.89 mW
+     - 34.81 mW
+     - 17.78 mW
      - 32.96 mW
 
 The lane is that of clean-5, and its four figures lie 0.04 to 0.07 mW under clean-5's at the
-activity of the new top's workload run. The top takes 0.20 mW more than in clean-5 (20.23 mW). Its
-logic rose from 4.21 mW to 4.26 mW and its clock tree from 8.35 mW to 8.50 mW, and its registers and
-macros are within 0.01 mW of what they were. How much of the clock tree's rise the clock stage's
-buffer and hold buffers take was not counted.
+activity of the top's workload run. The top takes 0.35 mW less than in clean-5 (20.23 mW). Its clock
+tree fell from 8.35 mW to 7.93 mW and its logic rose from 4.21 mW to 4.30 mW, and its registers and
+macros are within 0.03 mW of what they were. The cause of the clock tree's fall was not traced.
 
-The table below sets the report's columns of run clean-6 against those of releases 1.1 (run
+The table below sets the report's columns of run clean-7 against those of releases 1.1 (run
 clean-3) and 1.2 (run clean-5), with the lane taken as the mean of its four instances. Leakage is
 not a column of its own in that sum, but the part of the total that the other four columns leak.
 
-.. list-table:: Power by the report's columns, TT, releases 1.1 to 1.3 (estimates)
+.. list-table:: Power by the report's columns, TT, releases 1.1, 1.2 and 1.4 (estimates)
    :header-rows: 1
 
    * - column
      - lane, clean-3
      - lane, clean-5
-     - lane, clean-6
+     - lane, clean-7
      - top, clean-3
      - top, clean-5
-     - top, clean-6
+     - top, clean-7
      - die, clean-3
      - die, clean-5
-     - die, clean-6
+     - die, clean-7
    * - macros
      - 19.91 mW
      - 7.77 mW
@@ -408,40 +394,40 @@ not a column of its own in that sum, but the part of the total that the other fo
      - 2.46 mW
      - 6.82 mW
      - 8.35 mW
-     - 8.50 mW
+     - 7.93 mW
      - 17.46 mW
      - 18.22 mW
-     - 18.35 mW
+     - 17.78 mW
    * - registers
      - 3.02 mW
      - 3.06 mW
      - 3.06 mW
      - 5.66 mW
      - 5.69 mW
-     - 5.69 mW
+     - 5.66 mW
      - 17.75 mW
      - 17.95 mW
-     - 17.91 mW
+     - 17.89 mW
    * - logic
      - 7.85 mW
      - 7.63 mW
      - 7.63 mW
      - 4.06 mW
      - 4.21 mW
-     - 4.26 mW
+     - 4.30 mW
      - 35.46 mW
      - 34.75 mW
-     - 34.76 mW
+     - 34.81 mW
    * - total
      - 33.45 mW
      - 20.94 mW
      - 20.89 mW
      - 36.43 mW
      - 20.23 mW
-     - 20.43 mW
+     - 19.88 mW
      - 170.20 mW
      - 103.98 mW
-     - 103.99 mW
+     - 103.43 mW
    * - of which leakage
      - 0.57 mW
      - 0.58 mW
@@ -458,21 +444,21 @@ top's four from 19.89 mW to 1.98 mW, so the die's twenty macros take 32.96 mW in
 The macro's Liberty view charges its energy at every edge of ``rclk`` and ``wclk``, whatever the
 enables, and with the gates a pin sees an edge only in a cycle that uses its port. Each lane macro
 takes about 1.94 mW at the workload and each top macro about 0.50 mW, against about 4.98 mW in
-release 1.1. The die as a whole takes 66.21 mW less than in release 1.1, and its macros alone
-66.57 mW less. The lane's clock tree takes 0.20 mW less. The top's clock tree takes 1.68 mW more.
+release 1.1. The die as a whole takes 66.77 mW less than in release 1.1, and its macros alone
+66.57 mW less. The lane's clock tree takes 0.20 mW less. The top's clock tree takes 1.11 mW more.
 It holds the clock gates of the top's macro pins and the band's tree of SLVT cells, and the rise
 was not split between them. Registers, logic and leakage change by less than 0.8 mW on the die.
 
 The sign-off command's ``power`` check adds the specification's 4 mW to the Liberty figure of each
 macro and takes its activity from the workload run of its own bench (3,785 ns in the lane's run).
 
-.. list-table:: Power against the specification's goals (releases 1.1 to 1.3, estimates)
+.. list-table:: Power against the specification's goals (releases 1.1, 1.2 and 1.4, estimates)
    :header-rows: 1
 
    * - figure
      - clean-3
      - clean-5
-     - clean-6
+     - clean-7
      - goal
    * - sign-off ``power_mw`` of ``vpu_lane``
      - 49.45 mW
@@ -482,43 +468,43 @@ macro and takes its activity from the workload run of its own bench (3,785 ns in
    * - sign-off ``power_mw`` of ``vpu_top`` with its four lanes
      - 251.07 mW
      - 184.49 mW
-     - 184.74 mW
+     - 184.21 mW
      - 200 mW
    * - die at the workload, TT (``make report-power``)
      - 170.20 mW
      - 103.98 mW
-     - 103.99 mW
+     - 103.43 mW
      - 120 mW
 
 The lane's sign-off figure contains 23.78 mW for its four macros, 16 mW of it added, and lies
 within 0.02 mW of the mean of the four lane figures above with 16 mW added.
 
-The top's record sign-off of clean-6 passed its ``levels`` check on the lane's own record run and
-counted each lane at the 36.9 mW of that run. Of its ``power_mw`` of 184.74 mW, the top's own
-cells and macros take 37.15 mW (17.99 mW of macros, 16 mW of them added), against 36.90 mW in
+The top's record sign-off of clean-7 passed its ``levels`` check on the lane's own record run and
+counted each lane at the 36.9 mW of that run. Of its ``power_mw`` of 184.21 mW, the top's own
+cells and macros take 36.62 mW (17.99 mW of macros, 16 mW of them added), against 36.90 mW in
 clean-5.
 
-The die's 103.99 mW is made up as follows, largest first (run clean-6, estimates):
+The die's 103.43 mW is made up as follows, largest first (run clean-7, estimates):
 
-1. logic, 34.76 mW (33.4%)
-2. macros, 32.96 mW (31.7%)
-3. clock tree, 18.35 mW (17.6%)
-4. registers, 17.91 mW (17.2%)
+1. logic, 34.81 mW (33.7%)
+2. macros, 32.96 mW (31.9%)
+3. registers, 17.89 mW (17.3%)
+4. clock tree, 17.78 mW (17.2%)
 5. leakage, 2.97 mW (2.9%), within the four above
 
-No further recovery was taken in releases 1.2 and 1.3. Each would need a new release run.
+No further recovery was taken in releases 1.2 to 1.4. Each would need a new release run.
 
 The activity propagation of this OpenROAD never reaches some pins, whatever the SAIF gives them.
 The script accepts two kinds and fails on any other:
 
 - Clock pins take their clock's activity. This is exact where buffers and inverters alone lie
-  between the pin and the ``clk`` port, which the script checks: 641 pins in each lane and 2,925 at
+  between the pin and the ``clk`` port, which the script checks: 641 pins in each lane and 2,821 at
   the top, against 2,885 at the top in clean-5 and 749 and 2,817 in clean-3.
 - The outputs of the macros and of the lanes' timing views are left idle, with the buffers and
-  loads that they alone drive: 512 pins on 256 nets in each lane, and 4,416 pins on 1,702 nets at
+  loads that they alone drive: 512 pins on 256 nets in each lane, and 4,696 pins on 1,842 nets at
   the top (4,528 on 1,758 in clean-5). At one transition a cycle the switching power of those nets
-  would be at most 0.19 mW in a lane, 3.29 mW at the top and 4.05 mW for the die, and the internal
-  power of the buffers on them is left out too. The 0.72 mW by which the top's own sign-off figure
+  would be at most 0.19 mW in a lane, 3.23 mW at the top and 3.99 mW for the die, and the internal
+  power of the buffers on them is left out too. The 0.74 mW by which the top's own sign-off figure
   exceeds the top's figure above with 16 mW added lies within the top's bound.
 
 Not reported
@@ -527,12 +513,8 @@ Not reported
 - Power at SS and FF, with a lane disabled, or over the stream alone. The activity window is the
   whole ``workload`` run, with seed 1.
 - Glitch power, since the simulation has no delays.
-- The static drop at these figures. The sign-off ``ir`` check of run clean-6 uses its own power
+- The static drop at these figures. The sign-off ``ir`` check of run clean-7 uses its own power
   figures and gives 0.40% on VDD and 0.39% on VSS in the lane (limit 1%), and 1.24% on VDD and
   1.19% on VSS at the top with the lanes at 36.9 mW each (limit 2%, see Titicaca-VPU partition
   budgets, Static drop).
 - The trunk's length from the port to each tap, since the root net is shared by both sides.
-
-The ``--release`` runs of the sign-off command on the same build ended ``SIGNOFF PASS vpu_lane: 30
-passed`` and ``SIGNOFF PASS vpu_top: 30 passed`` with the same figures as the record runs
-(``power_mw`` 36.90 mW and 184.74 mW, estimates).

@@ -158,7 +158,7 @@ of their 50 ps hold time at every corner, and gives the read path the same time 
 is measured at the macro clock pins, through the macros' clock gates, so the gate's own delay
 is part of the banks' branch, and fewer delay buffers are needed ahead of it. An ``ICGx5``
 driving one macro clock pin takes 53.4 to 54.3 ps at SS and 28.2 to 28.9 ps at FF, with 52 ps and
-26 ps of slew at the pin, in the routed lane of run clean-6 (that of runs clean-4 and clean-5). In
+26 ps of slew at the pin, in the routed lane of run clean-7 (that of runs clean-4 to clean-6). In
 the band, the gate of each store-queue macro pin is an ``ICGx5_ASAP7_75t_L`` placed beside that
 pin, and the eight gates hang on one trunk buffer at the macros
 (``clock_banks_cell``), which is padded until the pins reach the lead.
@@ -175,7 +175,7 @@ Every macro enable is launched by a flop (the read-enable registers in the lane,
 queue's state registers and the write-data valid in the band). The setup of the gating check
 therefore has about one period less that advance and the enable logic. Its hold is met by the
 same advance, because the launching flops are clocked later than the gate. In the routed lane of
-run clean-6 the bank gates' enables keep at least 224.7 ps of setup at SS and 101.8 ps of hold
+run clean-7 the bank gates' enables keep at least 224.7 ps of setup at SS and 101.8 ps of hold
 at FF.
 
 In scan shift ``scan_en`` opens every gate, so the macros are clocked on every shift edge. Their

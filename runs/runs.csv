@@ -54,3 +54,5 @@ clean-5,vpu_lane,6_final (release 1.2 run; SIGNOFF PASS with --record and --rele
 clean-5,vpu_top,6_final (release 1.2 run; SIGNOFF PASS with --record and --release),0.029,0.000,0.010,0,0,5885.2,36325,85.5,inputs on clk repaired against -5 ps (ea52b18); stopped at the last round's early exit (no extraction copied) and resumed at 2512b93; no router stop; band +0.8 ps SS and +1.4 ps FF; skew 86.5 ps SS; power_mw 184.49; die 103.98 mW at TT (estimate)
 clean-6,vpu_lane,6_final (release 1.3 run; SIGNOFF PASS with --record and --release),0.044,0.000,0.007,0,0,3925.5,28165,55.6,lane stages from an empty build/ at ebd7975 (crossing mend; lane RTL unchanged); LEF and Liberty equal to the committed abstract; sign-off figures equal to clean-5's records
 clean-6,vpu_top,6_final (release 1.3 run; SIGNOFF PASS with --record and --release after the clock stage),0.030,0.000,0.010,0,0,5923.3,36815,85.6,RTL ebd7975 (crossing mend); first sign-off failed clock slew 64.4 ps at TT on ro_held[42]; clock stage of 39294d9 (one leaf buffer copy and 21 hold buffers) run on the routed database; skew 75.3 ps SS; power_mw 184.74; die 103.99 mW at TT (estimate)
+clean-7,vpu_lane,6_final (release 1.4 run; SIGNOFF PASS with --record and --release),0.044,0.000,0.007,0,0,3925.5,28165,55.6,one make signoff from a clean checkout of 999e825 (lane RTL unchanged); LEF and Liberty equal to the committed abstract; sign-off figures equal to clean-5's and clean-6's records
+clean-7,vpu_top,6_final (release 1.4 run; SIGNOFF PASS with --record and --release),0.041,0.000,0.010,0,0,5906.4,36595,85.6,one make signoff from a clean checkout of 999e825 (report port mend); one router stop in the first repair round passed on its second attempt; last rounds and clock stage found nothing to repair; skew 79.2 ps SS; power_mw 184.21; die 103.43 mW at TT (estimate)

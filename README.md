@@ -10,21 +10,23 @@ lane partitions (`vpu_lane`) around a top-level band (`vpu_top`). The specificat
 mismatch in `doc/neighbour_hold.rst`, the exit-criteria reports in `doc/reports.rst` and the
 integration notes in `doc/integration.rst`.
 
-![vpu_top routed, M3 to M7 with the four lanes (run clean-6)](runs/clean-6-top.png)
+![vpu_top routed, M3 to M7 with the four lanes (run clean-7)](runs/clean-7-top.png)
 
 ## Release
 
-Release 1.4 is **not signed off**. Its RTL, commit `999e825`, mends the register port of the
-lane-disable crossing: the port captures the core side's report only from the second request after
-its own reset, so `LANE_STATUS` never shows a field that was never written, even while the core
-side is held in reset from power-up. That change lies in `vpu_mgmt`, in the band, so the lane's RTL
-and layout are unchanged. Run clean-7, one `make signoff SIGNOFF_FLAGS=--record` in a fresh clone
-of `999e825` with an empty `build/`, has not ended yet. No layout of this RTL exists yet, so the
-figures below are those of run clean-6, which built the RTL before the mend (`ebd7975`).
+Release 1.4 is run clean-7 and is **signed off**. One `make signoff SIGNOFF_FLAGS=--record`, in a
+fresh clone of commit `999e825` with an empty `build/`, built both levels to GDS with every repair
+round and the top's clock stage, wrote the hand-off views and ended SIGNOFF PASS at both levels
+(29 passed each), with every target script and flat timing passing. With its records committed as
+`71aa3fc`, `make signoff SIGNOFF_FLAGS=--release` in the same checkout rebuilt no stage and ended
+SIGNOFF PASS at both levels (30 passed each), again with every target script and flat timing
+passing. Every figure below comes from that run (run record clean-7). The commits after `71aa3fc`
+change only documents and the run record.
 
-Release 1.3 (run clean-6) was called signed off, but it was not one `make signoff` from a clean
-checkout: it ran in steps, and its top's clock stage was added and run on the routed database
-after a first sign-off failure (run record clean-6). It is therefore not signed off either.
+The RTL of `999e825` mends the register port of the lane-disable crossing: the port captures the
+core side's report only from the second request after its own reset, so `LANE_STATUS` never shows
+a field that was never written, even while the core side is held in reset from power-up. The
+change lies in `vpu_mgmt`, in the band, so the lane's RTL and layout are unchanged.
 
 Since the RTL freeze at `b0cd4a7` the RTL has changed three times: release 1.2 gates each
 register-file macro's read and write clock by that port's enable, release 1.3 lets each handshake
@@ -32,9 +34,12 @@ toggle of the crossing flip only while its own side's reset is released and lets
 equal to the applied one end a wait, and release 1.4 holds back the first report after a
 management reset. The lane outline is 117.855 x 78.57 um and the die outline 247.87 x 211.30 um.
 
+Release 1.3 (run clean-6) was not one `make signoff` from a clean checkout (run record clean-6),
+so it is not signed off. Release 1.4 replaces it.
+
 | release | run | RTL | built and recorded | sign-off |
 |---|---|---|---|---|
-| 1.4 | clean-7 | `999e825` | running | not yet |
+| 1.4 | clean-7 | `999e825` | one make from `999e825`; records `71aa3fc` | signed off: SIGNOFF PASS at both levels with `--record` and `--release` |
 | 1.3 | clean-6 | `ebd7975` | in steps from `ebd7975` and `25f58fb`, clock stage added by hand; records `51dbb5c` | SIGNOFF PASS at both levels, not from one make |
 | 1.2 | clean-5 | `51ee7a5` | `ea52b18`, resumed at `2512b93`; records `35df46b` | SIGNOFF PASS at both levels, resumed once |
 | 1.1 | clean-3 | `b0cd4a7` | one make from `61b0150`; records `fb82b3a` | signed off under its own limits, over release 1.2's power limits |
@@ -46,17 +51,18 @@ in `runs/` gives its figures and how it ran.
 
 ## Targets and results
 
-Release 1.4 is not signed off, and no layout of its RTL exists yet. Every figure comes from run
-clean-6, which built the RTL before the mend: its sign-off runs, the target scripts and flat timing
-run after them on the same databases, and `make report-power`. The lane's layout is clean-5's, so
-its figures are those of run clean-5 as well. Every timing, hold-share, SLVT, IR-drop and power
-figure rests on the register-file macro's abstract and typical-only views, so it is an estimate;
-the tap spread, rates and latencies do not.
+Every figure comes from run clean-7: its sign-off runs, the target scripts and flat timing of the
+same make, and `make report-power` on the same databases. The lane's LEF and Liberty views equal the
+committed abstract, and its sign-off figures equal those of runs clean-5 and clean-6. CI passed on
+commit `39cf3a5` (8 passed, 0 failed, 15 minutes); the commits after it change only documents and
+records. Every timing, hold-share, SLVT, IR-drop and power figure rests on the register-file
+macro's abstract and typical-only views, so it is an estimate; the tap spread, rates and latencies
+do not.
 
 | target | limit | measured |
 |---|---|---|
-| die power at the workload's activity, TT (`make report-power`) | at most 120 mW | 103.99 mW, estimate (release 1.2: 103.98 mW, release 1.1: 170.2 mW) |
-| sign-off `power_mw`, 4 mW a macro added | lane 42 mW, top 200 mW | lane 36.90 mW, top 184.74 mW (release 1.1: 49.45 and 251.07 mW) |
+| die power at the workload's activity, TT (`make report-power`) | at most 120 mW | 103.43 mW, estimate |
+| sign-off `power_mw`, 4 mW a macro added | lane 42 mW, top 200 mW | lane 36.90 mW, top 184.21 mW |
 | sustained independent FMA rate | at least 95% of peak | 100% (testbench `workload`) |
 | rate with one lane disabled | two-thirds of peak | 66.7% with each of the four lanes disabled (testbench `spare`) |
 | register read to FMA operand | 5 cycles | 5 (design), port latency 22 edges asserted (testbench `chains`) |
@@ -71,31 +77,30 @@ the tap spread, rates and latencies do not.
 | lane utilization | 56% within one point | 55.63% |
 | lane outline | 3:2 | 117.855 x 78.57 um |
 | lane hold-buffer share | under 10% of cell area | 2.00% |
-| SLVT share of cells | at most 32% | lane 16.0%, top 12.7%, die 15.2% |
+| SLVT share of cells | at most 32% | lane 16.0%, top 12.9%, die 15.2% |
 | lane scan chains | shift through every chain | 4 chains of 673 and 674 flops pass |
 | lane cells | about 28,000 | 26,514 synthesised, 28,165 placed |
-| top own cells | about 17,000 (sign-off ceiling 34,000) | 30,817 synthesised, 36,815 placed; 149,475 on all levels |
-| top setup at SS, hold at FF | 0 | +29.5 ps, +10.0 ps (SIGNOFF PASS with `--record` and `--release`) |
-| top slew, clock slew, port skew | 320 ps, 60 ps, 55.6 ps | none over, worst 283.9 ps; 38.2 ps; 21.4 ps |
+| top own cells | about 17,000 (sign-off ceiling 34,000) | 31,037 synthesised, 36,595 placed; 149,255 on all levels |
+| top setup at SS, hold at FF | 0 | +40.9 ps, +10.0 ps |
+| top slew, clock slew, port skew | 320 ps, 60 ps, 55.6 ps | none over, worst 288.0 ps; 46.2 ps; 17.7 ps |
 | top routing, DRC, LVS | pass | 0 violations; DRC and LVS pass |
 | top static IR drop | 2% | 1.24% VDD, 1.19% VSS |
-| tap spread at SS and FF | 15 ps | 4.1 ps and 3.7 ps |
-| tap slew at the lane pins against the views' figure | 5 ps | 32.4 to 35.1 ps at SS against 34 ps, 21.6 to 25.0 ps at FF against 24 ps |
-| insertion and skew across the hierarchy | 600 ps, 100 ps | 373.9 ps and 75.3 ps at SS, 237.9 ps and 46.3 ps at FF |
+| tap spread at SS and FF | 15 ps | 1.8 ps and 1.8 ps |
+| tap slew at the lane pins against the views' figure | 5 ps | 32.6 to 35.3 ps at SS against 34 ps, 21.9 to 25.6 ps at FF against 24 ps |
+| insertion and skew across the hierarchy | 600 ps, 100 ps | 376.1 ps and 79.2 ps at SS, 239.0 ps and 49.1 ps at FF |
 | lane clock pin to any lane sink | 250 ps | 218.3 ps at SS, 145.2 ps at FF |
-| band against lane register latency | 10 ps, aimed within 6 ps | +0.2 ps at SS, +0.2 ps at FF |
-| top hold-buffer share | under 10% | 3.49% |
-| die hold-buffer share | under 10% | 2.41% (lane 2.00%, top 3.49%) |
-| neighbour hold by path class, any one tap moved by up to 15 ps | 0 | every class positive at SS and FF; the neighbour class keeps +11.4 ps at FF with `u_lane2` 15 ps early |
-| lane port budgets in all four placements | each group within its share | every group in both modes at SS and FF; worst hold budget +14.0 ps at FF (`u_lane0` `xo_*`) |
+| band against lane register latency | 10 ps, aimed within 6 ps | -0.3 ps at SS, +1.3 ps at FF |
+| top hold-buffer share | under 10% | 3.46% |
+| die hold-buffer share | under 10% | 2.40% (lane 2.00%, top 3.46%) |
+| neighbour hold by path class, any one tap moved by up to 15 ps | 0 | every class positive at SS and FF; the neighbour class keeps +10.8 ps at FF with `u_lane1` 15 ps early |
+| lane port budgets in all four placements | each group within its share | every group in both modes at SS and FF; worst hold budget +14.5 ps at FF (`u_lane3` `xo_*`) |
 | hand-off views' clock-tree latency against the latency files | 0.01 ps | all six views agree (`make views`) |
 | top scan shift | every chain | 20 chains shift through, longest 952 flops |
-| flat timing across both levels | every target, hold at FF at least +8.0 ps | func at SS: setup +29.5 ps, hold +29.1 ps (+57.5 ps across the lane boundary); func at FF: hold +8.2 ps; shift hold +23.1 ps at SS and +8.2 ps at FF; all 19,053 register clock pins timed (clean-4: +6.6 and +7.8 ps at FF, run record flat-hold-1) |
+| flat timing across both levels | every target, hold at FF at least +8.0 ps | func at SS: setup +40.9 ps, hold +29.0 ps (+60.1 ps across the lane boundary); func at FF: hold +8.2 ps; shift hold +29.0 ps at SS and +8.2 ps at FF; all 19,053 register clock pins timed |
 
 ## Open items
 
-Release 1.4 is not signed off until run clean-7 has ended SIGNOFF PASS at both levels with every
-target script and flat timing passing. Five mutants survive; each stands in `signoff/pending` with
+Release 1.4 is signed off. Five mutants survive; each stands in `signoff/pending` with
 the reason why no test can catch it (four change only power or an internal value that is never
 used, and one moves `op_ready` within the interface's bound). No better test for them was
 written.
@@ -134,7 +139,7 @@ Weaknesses found and not yet mended:
   view.
 - The cause of the router stops on a pin (DRT-1231) was traced only for the stop of trial
   top-band-2 (an old wire ending on the pin's M2 bar at a boundary of the router's work areas).
-  Clean-6 did not stop. The one-site padding of new cells in the repair rounds has no evidence
+  In clean-7 the top's first round stopped once and passed on its second attempt. The one-site padding of new cells in the repair rounds has no evidence
   behind it.
 - The design review of the gating ran while run clean-4 was in synthesis and placement, not
   before every run.
@@ -146,9 +151,9 @@ Weaknesses found and not yet mended:
 - The limit-report guards of the first repair round (FLW-0951, FLW-0952) have not been seen to
   fire.
 - Flat hold at FF keeps only 0.2 ps over its +8.0 ps target (+8.2 ps in func and in
-  shift). Its worst endpoint was not traced in clean-6; in clean-5 it was a path inside each lane
-  (`u_fma.s2_special[3]` to `u_fma.s3_special[3]`, +8.21 ps), and the lane's hold repair keeps
-  8 ps, the target itself.
+  shift). In clean-7, as in clean-5, its worst endpoint is a path inside each lane
+  (`u_fma.s2_special[3]` to `u_fma.s3_special[3]`, +8.21 ps in all four), and the lane's hold
+  repair keeps 8 ps, the target itself.
 
 ## Building and testing
 
@@ -167,7 +172,7 @@ sign-off. `make model` also needs Debian's `rumur`.
 | `make check-views-selftest` | the views' latency check on a damaged view, which it must fail |
 | `make targets-lane`, `make targets-top`, `make flat-timing`, `make targets-selftest` | the project's own target scripts (the top's include the clock report, neighbour hold with the tap offsets and the lane port budgets), flat timing, and their checks on damaged inputs |
 | `make reports`, `make report-power` | the figures of `doc/reports.rst`; the power report simulates the workload on both routed netlists (a Verilator build of about 14 minutes and 5.5 GB) |
-| `signoff run signoff/vpu_lane.toml` | the whole sign-off run of the lane (about 12 minutes with `-j 4` in clean-4); the top's takes about 32 |
+| `signoff run signoff/vpu_lane.toml` | the whole sign-off run of the lane (about 8 minutes with `-j 8` in clean-7); the top's takes about 17 |
 | `make model` | the reference model's self-test and the Murphi models with their negative runs (outside CI, about 40 minutes with three threads) |
 | `make pictures` | the layout pictures of the run records |
 
