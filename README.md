@@ -54,8 +54,7 @@ in `runs/` gives its figures and how it ran.
 Every figure comes from run clean-7: its sign-off runs, the target scripts and flat timing of the
 same make, and `make report-power` on the same databases. The lane's LEF and Liberty views equal the
 committed abstract, and its sign-off figures equal those of runs clean-5 and clean-6. CI passed on
-commit `39cf3a5` (8 passed, 0 failed, 15 minutes); the commits after it change only documents and
-records. Every timing, hold-share, SLVT, IR-drop and power figure rests on the register-file
+commit `39640e9` (8 passed, 0 failed, 16 minutes). Every timing, hold-share, SLVT, IR-drop and power figure rests on the register-file
 macro's abstract and typical-only views, so it is an estimate; the tap spread, rates and latencies
 do not.
 
