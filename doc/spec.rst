@@ -1219,13 +1219,54 @@ is harmless (see Resets). Both resets are asserted together. ``mgmt_rst_n`` is r
 three ``mgmt_clk`` edges, and ``rst_n`` half a clk cycle later. A ``vbcast``, a ``vld``, a
 ``vfmadd`` and a ``vst`` are offered at once. Then ``LANE_STATUS`` is read, 1 is written to
 ``LANE_DISABLE`` and read back, and a ``vfmadd`` and a reserved operation are offered with lane 0
-disabled. The check fails unless every operation is taken within 500 cycles and completes once
-with its tag. The load must send its request and take both beats, and the store must send both
-beats with their addresses and strobes. Every register request must be answered within 40
-``mgmt_clk`` cycles, without ``mgmt_err``, and each read must return the expected field. It also
-fails if ``op_ready``, ``cmp_valid``, ``ld_req_valid``, ``ld_ready``, ``st_valid``, ``mgmt_ack``
-or ``mgmt_err`` is unknown at any edge of either clock, from the third edge of its own clock after
-its reset falls to the end of the run, or if fewer than 1,000 samples are taken.
+disabled. The first ``vfmadd`` reads v2, which is never written, and the second reads its result,
+so their results, their flags and the store of the first are unknown and are not judged.
+
+The FMA cases then run twice, first with lane 0 disabled and again after 0 is written to
+``LANE_DISABLE`` and read back, so that every lane's FMA computes each of them. Registers are
+filled by ``vbcast`` and by a ``vld`` of a line whose element i holds 1 + (2i+1)/16 + 2^-30. Each
+case writes all eight elements of a register, which a ``vst`` then stores:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - operations
+     - flags
+   * - effective subtraction, product larger, exact
+     - 1.5 * 1.5 - 1 (``vfmsub``), x - 1 (``vfsub``)
+     - none
+   * - effective subtraction, product larger, rounded
+     - x * x - 1 (``vfmsub``), x * x + (-1) (``vfmadd``)
+     - inexact
+   * - effective subtraction, addend larger
+     - -(1 * 1) + x (``vfnmsub``), 1 * 1 - x (``vfmsub``)
+     - none
+   * - exact cancellation
+     - 1.5 * 1 - 1.5 to nearest (+0) and rounded down (-0)
+     - none
+   * - addend shifted out
+     - 1.5 * 1.5 - 2^-200 to nearest (2.25) and toward zero (2.25 - 2^-51)
+     - inexact
+   * - effective addition
+     - 1.5 * 1.5 + 1 = 3.25
+     - none
+
+Every element of every judged store beat must be known and equal to its binary64 constant in the
+testbench, and the flags of every completion but the two that read v2 must be known and equal to
+the stated flags. The check fails unless every operation is taken within 500 cycles and completes
+once with its tag. Each load must send its request to its line and take both beats, and each store
+must send both beats with their addresses and strobes. Every register request must be answered
+within 40 ``mgmt_clk`` cycles, without ``mgmt_err``, and each read must return the expected field.
+It also fails if ``op_ready``, ``cmp_valid``, ``ld_req_valid``, ``ld_ready``, ``st_valid``,
+``mgmt_ack`` or ``mgmt_err`` is unknown at any edge of either clock, from the third edge of its own
+clock after its reset falls to the end of the run, if fewer than 1,000 samples are taken, or if
+fewer store beats, elements or flags are judged than expected. A passing run judges 44 store
+beats with 176 elements and the flags of 58 of its 60 operations.
+
+The lint check (``tests/lint/run.sh``) runs Verilator's lint with every warning on over the RTL
+of ``vpu_top`` and fails on any undriven or multiply driven signal, or if Verilator stops on an
+error. The other warnings are written to its log and not judged.
 
 Results
 ~~~~~~~
@@ -1265,8 +1306,10 @@ the reason for each in ``signoff/pending``.
 Not checked
 ~~~~~~~~~~~
 
-- Unknown values in the Verilator runs, which are two-state. Only the four-state check looks for
-  them, on the control outputs alone, on the RTL alone and with a short stimulus. Icarus takes the
+- Unknown values in the Verilator runs, which are two-state, and which read an undriven net as 0.
+  Only the four-state check looks for them, on the RTL alone and with a short stimulus: on the
+  control outputs throughout, and on the data outputs only in the stores and flags of its FMA
+  cases. Icarus takes the
   else branch of an unknown condition, so unknown flags never act there, and the power-up state of
   the crossing's flags is left to the power-up test of ``reset_both``, the crossing test and the
   model of the crossing.

@@ -36,6 +36,7 @@ signoff_step() {
 
 step model python3 model/vpu_model.py --selftest
 step cases python3 model/gen_cases.py --check
+step lint tests/lint/run.sh
 step fma_unit tests/unit/run_vpu_fma_unit.sh
 step xcheck tests/xcheck/run.sh
 step crossing tests/crossing/run.sh

@@ -1,5 +1,6 @@
 #!/bin/sh
-# Four-state check with Icarus: no control output of vpu_top is unknown after reset.
+# Four-state check with Icarus: no control output of vpu_top is unknown after reset, and the
+# stored FMA results are known and equal to their IEEE binary64 values.
 # Usage: tests/xcheck/run.sh [project root]; the RTL list comes from designs/vpu_top.json.
 # XCHECK_SEED sets the seed of the crossing's start values (default 1).
 set -e

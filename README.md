@@ -21,7 +21,8 @@ round and the top's clock stage, wrote the hand-off views and ended SIGNOFF PASS
 `71aa3fc`, `make signoff SIGNOFF_FLAGS=--release` in the same checkout rebuilt no stage and ended
 SIGNOFF PASS at both levels (30 passed each), again with every target script and flat timing
 passing. Every figure below comes from that run (run record clean-7). The commits after `71aa3fc`
-change only documents and the run record.
+change only documents, the run record and the tests (the lint check and the four-state check's
+FMA cases), not the design, its constraints or the flow.
 
 The RTL of `999e825` mends the register port of the lane-disable crossing: the port captures the
 core side's report only from the second request after its own reset, so `LANE_STATUS` never shows
@@ -121,7 +122,14 @@ Weaknesses found and not yet mended:
   with three threads beside a layout run, at the five-minute limit for a model.
 - The four-state check cannot see the crossing's power-up fault: Icarus takes the else branch of
   an unknown condition, so unknown flags never act. It runs the RTL alone, one reset sequence and
-  one clock phase, and its `clk` period is 1.112 ns (1 ps rounding of the half period).
+  one clock phase, and its `clk` period is 1.112 ns (1 ps rounding of the half period). It judges
+  data outputs only in the stores and flags of its eleven FMA operations, each run twice (no
+  subnormal, overflow or NaN case), and it uses 60 of the 64 tags, so more cases would have to reuse tags.
+- The Verilator runs are two-state and read an undriven net as 0. An undriven net whose right
+  value is 0 wherever it is used passes them. The high part of the FMA sum's plus-one total is
+  such a net: with its assignment removed, sign-off's `bench` check (16 of 16 items) and the FMA
+  unit test pass. The lint check fails on any undriven signal, and the four-state check's FMA
+  cases see that one as unknown results, but only those two checks can show such a fault.
 - The crossing test's sweeps with `rst_n` held from power-up hold `core_idle` high, run each start
   state at one `mgmt_clk` phase without delays, and draw the answer synchroniser's start value
   from the seed only.
@@ -162,7 +170,7 @@ sign-off. `make model` also needs Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI test: model self-test, case-file check, FMA unit test, four-state check, crossing test, `signoff --only lock,design,bench,mutants,coverage` at the top and `lock,design,mutants,coverage` in the lane, and the lane flow through global placement with its constraint, floorplan and early checks |
+| `make test` | the CI test: model self-test, case-file check, lint check (no undriven or multiply driven signal), FMA unit test, four-state check (control outputs, and the stored results and flags of its FMA cases), crossing test, `signoff --only lock,design,bench,mutants,coverage` at the top and `lock,design,mutants,coverage` in the lane, and the lane flow through global placement with its constraint, floorplan and early checks |
 | `make place-lane`, `make place-top` | synthesis, floorplan and placement of each level |
 | `make final-lane`, `make final-top` | each level through its clock tree, routing, repair on the routed database in two rounds (the lane with its clock repair first, the top with a last slew round and its setup round after, then its clock stage), fill and GDS |
 | `make views-lane` | the lane's LEF and Liberty for the top, from the routed lane, one corner a session |
