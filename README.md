@@ -55,7 +55,7 @@ in `runs/` gives its figures and how it ran.
 Every figure comes from run clean-7: its sign-off runs, the target scripts and flat timing of the
 same make, and `make report-power` on the same databases. The lane's LEF and Liberty views equal the
 committed abstract, and its sign-off figures equal those of runs clean-5 and clean-6. CI passed on
-commit `39640e9` (8 passed, 0 failed, 16 minutes). Every timing, hold-share, SLVT, IR-drop and power figure rests on the register-file
+commit `2630027` (9 passed, 0 failed, 18 minutes). Every timing, hold-share, SLVT, IR-drop and power figure rests on the register-file
 macro's abstract and typical-only views, so it is an estimate; the tap spread, rates and latencies
 do not.
 
